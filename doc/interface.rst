@@ -1,0 +1,421 @@
+==========================
+pacarana_mp port interface
+==========================
+
+pacarana_mp sits beside a home agent. It takes every coherent request from the mesh stop, predicts whether the line will miss in both the cache slice and the snoop filter, and on a predicted miss sends a speculative read to the DDR5 memory controller in the request's sixth cycle. When the two lookup results confirm a clean miss it forwards the returned line to the home agent. Otherwise it cancels the read or drops its data. This document gives what is seen at the ports and registers, fully enough to verify the block from. Cycle numbers count core_clk cycles at the ports: a signal "in cycle n" is sampled by the block at the rising edge that ends cycle n, and an output "in cycle n" is valid from shortly after the edge that starts cycle n.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - core_clk
+     - in
+     - main clock, 800 MHz (1.25 ns)
+   * - core_rst_n
+     - in
+     - core domain reset, active low, asynchronous assertion
+   * - hclk
+     - in
+     - AHB clock, 200 MHz (5 ns), asynchronous to core_clk
+   * - hresetn
+     - in
+     - AHB domain reset, active low, asynchronous assertion
+   * - scan_clk
+     - in
+     - scan shift clock, 100 MHz, used only when test_mode is 1
+   * - test_mode
+     - in
+     - 1 selects scan_clk for every flop; 0 in functional mode
+   * - scan_en
+     - in
+     - 1 shifts the scan chains and opens every clock gate; 0 in functional mode
+   * - scan_in[15:0]
+     - in
+     - scan chain inputs
+   * - scan_out[15:0]
+     - out
+     - scan chain outputs (driven low until the chains are stitched in the layout)
+
+Each reset is synchronized into its own domain by two flops, so its effect starts two to three cycles after the port changes. It must be held asserted for at least 8 cycles of its own clock. Reset acts on control state only. Payload registers, SRAM contents and the counter tables are not reset.
+
+Core reset
+----------
+
+While the synchronized core reset is asserted, and until the counter tables are initialized, the block:
+
+- returns no request credit and ignores req_valid;
+- ignores lookup results, memory answers and command credits (command credits are counted again from the first cycle after the synchronized reset ends);
+- drives req_credit, rsp_data_valid, rsp_nodata_valid and mc_cmd_valid low;
+- answers AHB accesses with an ERROR response.
+
+After the synchronized reset ends, the counter tables are initialized in 128 cycles, every counter to 8. In the next cycle the block returns 32 request credits, one a cycle. A core reset ends every request, read and line held by the block. No response is sent for any of them, and the home agent must treat each request that was accepted before the reset and not answered as if it had received a no-data response. Registers return to their reset values, and every count is cleared.
+
+core_rst_n is also the reset of the far end of both credit links. The mesh stop clears its request credit count, and the memory controller clears its command credit state for this block, so both links restart from zero. The memory controller must not assert mc_cmd_credit earlier than 8 core_clk cycles after core_rst_n is released at the block's port, because the block's own reset ends up to 3 cycles after the port's. A memory answer to a read issued before the reset must not arrive after the reset is released.
+
+AHB reset
+---------
+
+hresetn resets only the AHB slave. The configuration registers and counts are kept. An access in progress when hresetn is asserted may or may not take effect, and its response is not given. The handshake between the two domains returns to idle from either side, so the first access after either reset completes normally.
+
+Request link (west)
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - req_valid
+     - in
+     - a request is on req_data in this cycle
+   * - req_data[95:0]
+     - in
+     - the request, fields below
+   * - req_credit
+     - out
+     - one request credit returned in this cycle
+
+.. list-table:: req_data fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 95:80
+     - pc_hash
+     - 16-bit hash of the requesting load's PC
+   * - 79:66
+     - txn
+     - transaction ID, returned with the response
+   * - 65:52
+     - requester
+     - requester ID, returned with the response
+   * - 51:46
+     - opcode
+     - request opcode, passed to the memory controller with the read
+   * - 45:0
+     - line_address
+     - physical address bits 51:6
+
+The mesh stop starts each core reset with no credits and sends a request only when it holds a credit. The block holds 32 credits, one for each order queue slot, and returns a credit in the cycle after the request that held its slot retires. A request that arrives while the mesh stop holds no credit is dropped and counted as a protocol error.
+
+Every request is predicted and, when both of its lookup results are in, trains the tables, whatever the prediction was.
+
+Lookup results (west)
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - lkp_slice_valid
+     - in
+     - a cache slice result is on lkp_slice_result
+   * - lkp_slice_result[15:0]
+     - in
+     - cache slice status of the line
+   * - lkp_sf_valid
+     - in
+     - a snoop filter result is on lkp_sf_result
+   * - lkp_sf_result[15:0]
+     - in
+     - snoop filter status of the line
+
+Each stream returns exactly one result for every accepted request, in request order, from 1 to 24 cycles after the request's cycle at the port. The two streams are independent of each other. A result is clean when no bit that its mask register (SLICE_MASK or SF_MASK) selects is set. The request is a clean miss when both of its results are clean. The slice must set a masked bit (pending) for a line that had an earlier request or a memory write in progress at any time from the request's cycle at the west port to its lookup, and not only at the lookup, because the speculative read may have passed memory ahead of such a write. Only a clean miss lets memory's copy of the line be forwarded. A result that arrives when no accepted request is waiting for a result of that stream is dropped and counted as a protocol error.
+
+Memory command link (east)
+==========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - mc_cmd_valid
+     - out
+     - a command is on mc_cmd
+   * - mc_cmd[63:0]
+     - out
+     - the command, fields below
+   * - mc_cmd_credit
+     - in
+     - one command credit granted in this cycle
+
+.. list-table:: mc_cmd fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - read
+     - cancel
+   * - 63
+     - cancel
+     - 0
+     - 1
+   * - 62
+     - read
+     - 1
+     - 0
+   * - 61:56
+     - tag
+     - tracker entry of the read
+     - tag of the read to cancel
+   * - 55:50
+     - opcode
+     - the request's opcode
+     - 0
+   * - 49:46
+     - confidence
+     - bits 4:1 of the counter sum P + C
+     - 0
+   * - 45:0
+     - line_address
+     - the request's line address
+     - the read's line address
+
+Every command, read or cancel, uses one credit. The block starts each core reset with no credits, counts each cycle of mc_cmd_credit as one credit, and holds at most 63. A credit beyond 63 is dropped and counted as a protocol error. A read leaves in the request's cycle 6 or not at all. A cancel is sent only in a cycle with no read and with a credit left over after the read decided in the same cycle. Tags are 0 to TRACKER_ENTRIES - 1. A tag is not reused until its read has been answered and the request's results are in.
+
+Memory answers (east)
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - mc_ret_valid
+     - in
+     - an answer is on the mc_ret ports
+   * - mc_ret_tag[5:0]
+     - in
+     - tag of the read answered
+   * - mc_ret_beat
+     - in
+     - 0 for the first 32 bytes of the line, 1 for the second
+   * - mc_ret_cancelled
+     - in
+     - the read was not performed, and no data follows
+   * - mc_ret_data[255:0]
+     - in
+     - one beat of the line
+
+The memory controller answers every read exactly once: with beat 0 and then beat 1, not necessarily in consecutive cycles, or with one answer that has mc_ret_cancelled set (mc_ret_beat and mc_ret_data are then ignored). It may cancel a read on its own, whether or not a cancel command was sent, and a cancel command takes effect only if the read's answer says so. Answers to different tags may interleave in any order. An answer for a tag that has no read waiting, or a beat out of order, is dropped and counted as a protocol error.
+
+Responses (west)
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - rsp_data_valid
+     - out
+     - a beat of a forwarded line is on rsp_data
+   * - rsp_data_last
+     - out
+     - 0 for beat 0, 1 for beat 1
+   * - rsp_data_txn[13:0]
+     - out
+     - txn of the request
+   * - rsp_data_requester[13:0]
+     - out
+     - requester of the request
+   * - rsp_data[255:0]
+     - out
+     - the beat, as it came from memory
+   * - rsp_nodata_valid
+     - out
+     - a no-data response is on rsp_nodata_txn and rsp_nodata_requester
+   * - rsp_nodata_txn[13:0]
+     - out
+     - txn of the request
+   * - rsp_nodata_requester[13:0]
+     - out
+     - requester of the request
+
+The home agent gets exactly one response for every accepted request that is a clean miss: either its line, as beat 0 and then beat 1 on the data port, or one no-data response. It gets nothing for a request that is not a clean miss. A no-data response tells the home agent to read memory itself. Beats of different lines may interleave, and responses may come in any order. The ports have no back pressure.
+
+A clean miss gets its line when its read was sent, both beats arrived, and the line found room in the 32-line data buffer. It gets a no-data response when no read was sent, when the read was cancelled, or when beat 0 found the buffer full (the data is then lost and beat 1 is dropped as well).
+
+Prediction and training
+=======================
+
+Two tables of 8,192 four-bit counters are kept, table P indexed by a fold of the page number and table C by a fold of the PC hash:
+
+- P index = page[12:0] ^ page[25:13] ^ page[38:26] ^ {12'b0, page[39]}, where page = line_address[45:6];
+- C index = pc_hash[12:0] ^ {10'b0, pc_hash[15:13]}.
+
+The request is predicted to miss when P + C is at least CTRL.threshold. The prediction uses the tables as they stand after every training written at or before the end of the request's cycle 2. A training is written at the end of the cycle in which its request retires, and req_credit for it is high in the next cycle, so a training whose credit is seen in cycle n is visible to a request whose cycle 0 is n - 3 or later.
+
+A predicted miss leaves as a read in cycle 6 unless one of these holds, and it is then counted as suppressed:
+
+- CTRL.predict_enable is 0;
+- no command credit is held (a cancel never takes the last credit from a read);
+- every tracker entry is in use;
+- the line address equals that of a tracker entry in use in the request's cycle 2, or that of an older request that was sent as a read.
+
+Retirement takes the oldest accepted request once both of its results are in and at least 6 cycles after its cycle 0, one request a cycle. It trains both counters of the request: +1 on a clean miss and -1 otherwise, each held between 0 and 15. The result is the same as applying every request's training to the tables in request order, however close together requests on one index come. Retirement is held for one cycle whenever a no-data response for a read that was already resolved takes the no-data port, so two no-data responses never fall due in one cycle.
+
+Reads and data after the results
+================================
+
+When a request retires with a read in flight:
+
+- On a clean miss the line is forwarded once both beats are in the buffer. If the read was cancelled, or its data was lost, a no-data response is sent instead.
+- On any other result the read is cancelled if no beat has arrived yet, and any data that arrives is dropped.
+
+The tracker entry of a read is in use from the read's cycle 6 until its answer is complete and its request has retired. A no-data response owed for a read is sent before its entry is freed. Counted as useful are reads whose line is forwarded; counted as wasted are the rest.
+
+Latency
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cycles
+     - limit
+   * - req_valid to mc_cmd_valid for a read
+     - 6
+     - 7
+   * - mc_ret beat to the same beat on rsp_data, for a read whose results arrived before the beat, with the data port otherwise idle
+     - 5
+     - 6
+   * - last lookup result to req_credit, in-order head
+     - 2 to 3
+     -
+   * - last lookup result to rsp_nodata for a request with no read
+     - 3 to 4
+     -
+
+Registers
+=========
+
+Registers are 32-bit words on the AHB-Lite slave at haddr[11:0] on hclk. Only word accesses (hsize 2, haddr[1:0] 0) to the addresses below are taken. Any other access, and any access while the core domain is in reset, gets a two-cycle ERROR response, and a write is then ignored. An access takes several hclk cycles with hreadyout low, because it is carried out in the core_clk domain. Writes to read-only fields are ignored. A count wraps at 2^32 and takes the value written to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - description
+   * - 0x000
+     - CTRL
+     - 0 predict_enable, 12:8 threshold
+     - RW
+     - 0x0000_1001
+     - predictor on, threshold 16
+   * - 0x004
+     - SLICE_MASK
+     - 15:0
+     - RW
+     - 0x0000_FFFF
+     - slice result bits that make a result not clean
+   * - 0x008
+     - SF_MASK
+     - 15:0
+     - RW
+     - 0x0000_FFFF
+     - snoop filter result bits that make a result not clean
+   * - 0x00C
+     - STATUS
+     - 0 ready, 14:8 tracker entries in use, 21:16 order queue entries in use, 29:24 buffer lines in use
+     - RO
+     - 0
+     - ready is 1 once the tables are initialized
+   * - 0x010
+     - COUNT_REQUESTS
+     - 31:0
+     - RW
+     - 0
+     - requests accepted
+   * - 0x014
+     - COUNT_PREDICTED
+     - 31:0
+     - RW
+     - 0
+     - requests predicted to miss
+   * - 0x018
+     - COUNT_ISSUED
+     - 31:0
+     - RW
+     - 0
+     - reads sent
+   * - 0x01C
+     - COUNT_SUPPRESSED
+     - 31:0
+     - RW
+     - 0
+     - predicted misses not sent
+   * - 0x020
+     - COUNT_USEFUL
+     - 31:0
+     - RW
+     - 0
+     - reads whose line was forwarded
+   * - 0x024
+     - COUNT_WASTED
+     - 31:0
+     - RW
+     - 0
+     - reads not forwarded
+   * - 0x028
+     - COUNT_ERRORS
+     - 31:0
+     - RW
+     - 0
+     - protocol errors
+
+A count and STATUS are read as they stand in the core domain during the access. A change to CTRL, SLICE_MASK or SF_MASK takes effect within a few cycles after the write's response, and requests in flight at the time may see either value.
+
+Collisions and ordering
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two requests on one line in flight
+     - the younger is not sent as a read while the older's read is in use; both train the tables
+   * - two requests on one counter index
+     - trainings apply in request order, each from the value the previous one left
+   * - a request on an index whose training is written in the same cycle as its read
+     - the request sees the training (as in the prediction rule above)
+   * - a cancel against data already on its way
+     - the answer decides: beats are dropped on arrival, and a cancelled answer ends the read
+   * - data before the results
+     - held in the buffer until the request retires, then forwarded or dropped
+   * - data after the results
+     - forwarded (clean miss) or dropped on arrival
+   * - data buffer full at beat 0
+     - the line is lost, beat 1 is dropped, a clean miss gets a no-data response
+   * - every tracker entry in use
+     - predicted misses are suppressed until one is freed
+   * - no command credit
+     - predicted misses are suppressed, cancels wait
+   * - no request credit held by the mesh stop
+     - a request sent anyway is dropped and counted as an error
+   * - two no-data responses due in one cycle
+     - the one for an already resolved read goes first, and retirement waits a cycle
+   * - two lines ready for the data port in one cycle
+     - one goes first, the order is free (round robin over buffer lines)
+   * - a clean result and a lost or cancelled answer for one read in the same cycle
+     - exactly one no-data response
+   * - an AHB write to a count in the cycle it increments
+     - the written value is kept, the increment is lost

@@ -1,0 +1,577 @@
+=======================
+pacarana_mp design plan
+=======================
+
+pacarana_mp sits beside a home agent and predicts, for every coherent request, whether the line will miss in both the cache slice and the snoop filter. Two tables of 8,192 four-bit saturating counters, one indexed by the page number and one by the requesting load's PC hash, are read and summed, and on a predicted miss a DRAM read leaves for the memory controller six cycles after the request, in parallel with the slice and snoop-filter lookups. A tracker holds each read until its lookup results are in. On a clean miss the returned line is forwarded to the home agent, and otherwise the read is cancelled or its data dropped. Every result trains both counters. One block serves one DDR5 sub-channel, and the die carries 24 copies. It is built in ASAP7 at 800 MHz as one flat level, pacarana_mp, of about 48,000 placed cells and 13 SRAM macros. A partition boundary would cut the training loop around the counter SRAMs, and a flat run of this size lays out in minutes, so there is no hierarchy.
+
+What is seen at the ports and registers is specified in *pacarana_mp port interface*. This document gives the micro-architecture, the budgets, the floorplan, the clock and power structure and the verification plan.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+   * - core_clk
+     - mesh PLL, port at the middle of the north edge
+     - 1.25 ns
+     - 40 / 10 ps
+   * - hclk
+     - configuration fabric, north-west, asynchronous to core_clk
+     - 5.0 ns
+     - 150 / 10 ps
+   * - scan_clk
+     - test controller, north edge
+     - 10.0 ns
+     - 300 / 10 ps
+
+There are two modes. In func, test_mode and scan_en are 0. In shift, both are 1, and a clock multiplexer at the root of each domain (u_core_clock_mux and u_hclk_mux, selected by test_mode) puts scan_clk on every flop. Every clock gate has its test enable on scan_en, so all gates are open in shift.
+
+core_rst_n and hresetn are asserted asynchronously at their ports. Each goes through a two-flop synchronizer into its own domain and is used from there as a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. Only control state is reset. Payload flops, SRAM contents and the counter tables are not.
+
+Core reset alone
+   While the synchronized core reset is asserted, every clock gate of the core domain is held open so that the synchronous resets take effect. The block returns no request or command credits, ignores req_valid, and discards lookup results and memory answers. Every request, read and buffered line is ended without a response. The bridge's hclk side sees the core domain in reset through a synchronizer and ends an access with an ERROR response. The core side of the bridge arms again only once it has seen the request signal low after its reset, so the first access after the reset completes normally. The far ends of both credit links reset with core_rst_n, as *pacarana_mp port interface*, section Core reset, requires.
+
+hresetn alone
+   Only the hclk side of the bridge is reset. The configuration registers and counts are kept, and the core keeps predicting and forwarding. An access in progress may or may not take effect and gets no response, and the handshake returns to idle from either side.
+
+Table initialization
+   When the synchronized core reset ends, the initialization sequencer writes row r of all eight counter SRAMs in its cycle r, every nibble 8, with the full write mask. The 128 rows take 128 cycles, all eight SRAMs in parallel. The gates stay open throughout. In the cycle after the last write, ready rises, and the first of the 32 request credits is returned. Requests, results and answers that arrive before then are discarded.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - contents
+   * - pmp_req_in
+     - request input register at the west edge, request credits
+   * - pmp_predict
+     - hashes, counter reads, forwarding, sum and threshold, address check, decision
+   * - pmp_counter_tables
+     - table P (page number) and table C (PC hash), four fakeregfile_128x64 each, initialization sequencer
+   * - pmp_train
+     - one training a cycle, broadcast of each write, the previous write held one cycle
+   * - pmp_order_queue
+     - every request in order from capture until both lookup results are in (32 slots), retirement
+   * - pmp_tracker
+     - TRACKER_ENTRIES speculative reads, line address and state in flops, payload in one fakeregfile_64x64
+   * - pmp_cmd_out
+     - read and cancel commands, command credits
+   * - pmp_data_buffer
+     - 32 lines in four fakeregfile_64x64, return capture at the east edge, send arbiter, read register
+   * - pmp_rsp_out
+     - data and no-data response registers at the west edge
+   * - pmp_ahb_bridge
+     - AHB-Lite slave on hclk, four-phase handshake into core_clk
+   * - pmp_regs
+     - configuration, counts, status
+   * - wrappers
+     - pmp_sram_128x64, pmp_sram_64x64, pmp_clock_gate, pmp_clock_mux, pmp_sync, pmp_reset_sync
+
+Each table is split into four banks. Bits 12:11 of the 13-bit index select the bank, bits 10:4 the row, and bits 3:0 the 4-bit counter within the 64-bit row. A lookup reads one bank of each table, and a training writes one nibble of one bank in each through the write mask. The index folds are given in *pacarana_mp port interface*, section Prediction and training.
+
+Request path
+============
+
+Cycle 0 is the request's cycle at the west port. A stage register sK holds the request during its cycle K.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+     - place
+   * - 0
+     - request at the port, captured into s1 (load-enable flops on the free-running clock)
+     - west edge
+   * - 1
+     - hashes, read enable and row to one bank of each table, order-queue slot allocated
+     - between the west edge and the cluster
+   * - 2
+     - counter read data, bank and nibble select, forwarding from trainings, line address compared with live tracker entries and with the requests in cycles 3 to 5
+     - cluster channels, tracker
+   * - 3
+     - sum P + C, forwarding into the held values
+     - cluster
+   * - 4
+     - threshold and resource checks, decision, command credit reserved, tracker entry chosen, order-queue write of indexes, values, issued and tag
+     - cluster
+   * - 5
+     - tracker allocation (entry flops and payload row), command register loaded, order-queue slot marked ready
+     - east of the cluster, east edge
+   * - 6
+     - mc_cmd at the port
+     - east edge
+
+A predicted miss is sent in cycle 6 or not at all. It is suppressed when prediction is disabled, no command credit is held, every tracker entry is in use, the line is already live, or the tables are initializing. A read that left after the slice lookup would save nothing. A match with an older request in cycles 3 to 5 counts only if that request is sent as a read. Reads take the command port ahead of cancels, which wait in the tracker.
+
+Data path
+=========
+
+Cycle 0 is the beat's cycle at the east port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+     - place
+   * - 0
+     - beat at the port, captured into load-enable flops on the free-running clock
+     - east edge
+   * - 1
+     - tag lookup and tracker decision, payload row read at beat 0, line allocated at beat 0, buffer write
+     - tracker, buffer
+   * - 2
+     - send arbiter, buffer read once the line is sendable and the output is free, payload row into the line's flops
+     - buffer
+   * - 3
+     - read register (data, last, txn, requester)
+     - beside the buffer
+   * - 4
+     - bus crosses the width to the output register
+     - south band, west edge
+   * - 5
+     - rsp_data at the port
+     - west edge
+
+Training loop and forwarding
+============================
+
+The order queue retires its head in cycle R. pmp_train writes both tables at the end of cycle R with a 4-bit write mask and, in the same cycle, broadcasts the indexes and new values. At the end of cycle R every held value of the same index takes the new value: the s3 and s4 value registers as they move on, the order queue's write port of cycle 4, and every order-queue slot whose values are filled. The s2 to s3 capture takes the current training if its index matches, otherwise the previous cycle's training if its index matches, otherwise the SRAM data. The previous training is needed because the request then in cycle 2 sampled its read address on the edge that wrote it, and the SRAM wrapper returns the old word when a read and a write of one row fall on the same edge.
+
+Each training therefore starts from the counter's current value. After any run, each table equals the in-order application of every result to its initial contents, whatever the spacing of requests on one index. The prediction sum uses the s3 values, which gives the visibility rule of *pacarana_mp port interface*, section Prediction and training.
+
+The loop runs from the head's held value through the saturating step to the write data and index compare, and back into the held value of the next head. It closes in one cycle and cannot be pipelined, because back-to-back results on one index must chain, each from the value the previous one wrote. The head's fields sit in a dedicated register so that no slot multiplexer lies in the loop. Its flops are placed in the channel between the two tables, beside the SRAM write pins.
+
+Order queue and retirement
+==========================
+
+The order queue has 32 slots, one for each request credit. A request takes a slot at the end of cycle 1. A lookup result is captured at the west edge and processed in the next cycle, so even a result one cycle after its request finds its slot. Each stream has its own pointer, since the two streams return in request order but independently of each other. The slot receives the prediction's indexes, values, issued bit and tag at the end of cycle 4 and is marked ready at the end of cycle 5.
+
+The head retires when it is ready and both results are in, one request a cycle. Retirement trains both counters (+1 on a clean miss, -1 otherwise, saturating at 0 and 15), resolves the tracker entry if a read was sent, and sends a no-data response for a clean miss that has no live read. The request's credit is returned in the next cycle.
+
+Retirement is held for one cycle whenever the tracker sends a no-data response for a read that was already resolved. That response takes the no-data port, and the hold makes sure the order queue has no response of its own for the port in the same cycle.
+
+Tracker
+=======
+
+The tracker holds TRACKER_ENTRIES reads. An entry's line address and state are in flops, and its payload (txn and requester) is in one row of a fakeregfile_64x64, at the row given by its tag. The entry is chosen in cycle 4 as the lowest one not in use, and allocated at the end of cycle 5. In cycle 2 every entry in use compares its line address with the request's.
+
+An entry stays in use until its read has been answered and its request has retired, and until any no-data response owed for it has been sent. It is released in the cycle after the later of these. The tag is therefore never reused while an answer, a result or a response for it is outstanding.
+
+The payload row is read at beat 0 and carried with the line in flops beside the buffer, so a response never depends on a payload row that may already be reused. The row is also read when a resolved clean read ends without data, to address the no-data response.
+
+When the result is a clean miss, the line is forwarded from the buffer once both beats are in. When the read was cancelled or its data lost, a no-data response is sent instead. On any other result the read is cancelled if no beat has arrived, and any data is dropped on arrival or freed from the buffer. A cancel is sent only in a cycle with no read and a credit left after that cycle's read decision.
+
+Data buffer
+===========
+
+The buffer holds 32 lines in four fakeregfile_64x64. Quarter q holds bits 64q+63 to 64q of every beat, and beat b of line L is in row 2L+b, so each beat is one write and one read of all four macros. A line is allocated at its beat 0 and freed after its beat 1 is read, or when the tracker drops it. With no free line at beat 0, both beats are dropped and the read ends as lost.
+
+A round-robin arbiter in cycle 2 chooses among lines whose next beat is in and sendable, beat 0 of a line before its beat 1. Lines wait in the buffer only when their data arrives before the lookup results or while the port sends other lines. Results come no later than cycle 24 of the request and the read leaves in cycle 6, so a line waits for its results for at most about 20 cycles. At 0.5 lines a cycle that is about 10 lines, and the port drains a line every two cycles, so 32 lines leave room for bursts.
+
+No-data responses
+=================
+
+Every clean miss gets exactly one response. A no-data response comes from one of two places:
+
+- the order queue, at retirement, for a clean miss with no read sent, or whose read was answered without data (cancelled or lost) before retirement;
+- the tracker, after retirement, for a resolved clean read whose answer is cancelled or whose data is lost. When the answer and the resolve fall in one cycle, the tracker sends it.
+
+The tracker's response is registered in the cycle after the answer and has priority at the no-data port. Retirement is held in that cycle, so two no-data responses never fall due together, and the entry stays in use until the response is sent.
+
+Counts
+======
+
+Each unit raises a one-cycle event, and pmp_regs registers the events once before they reach the counters so that the cfg gate can be opened a cycle ahead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - event
+     - raised by
+   * - COUNT_REQUESTS
+     - request accepted
+     - pmp_req_in
+   * - COUNT_PREDICTED
+     - predicted miss
+     - pmp_predict
+   * - COUNT_ISSUED
+     - read sent
+     - pmp_predict
+   * - COUNT_SUPPRESSED
+     - predicted miss not sent
+     - pmp_predict
+   * - COUNT_USEFUL
+     - line made sendable
+     - pmp_tracker
+   * - COUNT_WASTED
+     - resolved not clean (order queue), or no-data response for a sent read (tracker)
+     - pmp_order_queue, pmp_tracker
+   * - COUNT_ERRORS
+     - request without credit, result with no waiting request, answer for an idle tag or out of order, command credit beyond 63
+     - pmp_req_in, pmp_order_queue, pmp_tracker, pmp_cmd_out
+
+Every sent read raises exactly one useful or wasted event. Error events of one cycle add together.
+
+Budgets
+=======
+
+Core area
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+     - unit area
+     - area
+   * - scan flops (SDFHx1)
+     - 9,500
+     - 1.35 x 0.27 um
+     - 3,463 um2
+   * - other cells
+     - 38,000
+     - about 0.1 um2
+     - 3,800 um2
+   * - fakeregfile_128x64
+     - 8
+     - 8.36 x 33.6 um
+     - 2,247 um2
+   * - fakeregfile_64x64
+     - 5
+     - 8.36 x 28.0 um
+     - 1,170 um2
+   * - total
+     -
+     -
+     - 10,680 um2
+
+At 53% utilization the core is 10,680 / 0.53 = 20,150 um2. With the width 1.8 times the height, the height is sqrt(20,150 / 1.8) = 106 um and the width 190 um.
+
+Clock
+-----
+
+The core_clk insertion delay must stay at or under 350 ps, the skew over flops and SRAM clock pins at or under 80 ps, and the trunk arrivals at the regional gates within 30 ps of each other, at every corner. The path at SS, as planned:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - delay at SS
+   * - clock multiplexer
+     - 45 ps
+   * - trunk, three LVT buffer stages
+     - 90 ps
+   * - regional gate (ICGx1)
+     - 55 ps
+   * - leaf tree, two levels of 46 ps
+     - 92 ps
+   * - sum
+     - 282 ps
+   * - with the 5% derate
+     - 296 ps
+
+This leaves 54 ps against 350. Of the 80 ps of skew, the trunk spread takes 30 ps and the leaf trees the rest. These stage delays are estimates until the tree is built.
+
+Tracker sizing
+--------------
+
+The sub-channel's 25.6 GB/s is 0.5 lines of 64 bytes a cycle at 800 MHz. By Little's law the entries needed are 0.5 times an entry's occupancy, counted from allocation to reuse. That occupancy is the round trip from command to last beat at the ports plus about three of the block's own cycles (allocation before the command, and capture and release after the last beat). 64 entries give an occupancy of 128 cycles at the full rate, so they carry 25.6 GB/s up to about 125 cycles port to port. At 128 cycles port to port the occupancy is 131, and 64 entries carry 64 / 131 lines a cycle, which is 64 / 131 x 64 B x 0.8 GHz = 25.0 GB/s. The sustained workload runs at an occupancy of 128, and both figures are reported.
+
+TRACKER_ENTRIES (48 to 64, capped at 64 by the 6-bit tag) is set after the first trial synthesis to bring the placed cells nearest 48,000. With fewer than 64 entries, the full rate holds up to an occupancy of twice the entry count (93 cycles port to port for 48, which carry 19.2 GB/s at an occupancy of 128), and the throughput goal is then listed as open with that figure.
+
+Request credits
+---------------
+
+A request's last result comes by cycle 24 and its credit is returned 2 to 3 cycles later, in cycle 27 at the latest. The credit can carry a new request in cycle 28 at the earliest, so one request a cycle needs at least 28 credits. With 32, the full rate holds as long as the mesh stop sends on a credit within five cycles of seeing it.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - planned
+     - limit
+     - use of the spare cycle
+   * - request to command
+     - 6 cycles
+     - 7
+     - a register stage on the west-to-east crossing between the cluster and the east edge, if placement needs it
+   * - return to response
+     - 5 cycles
+     - 6
+     - a register at mid-width on the 256-bit bus, if placement needs it
+
+Static IR drop
+--------------
+
+The limit is 3% of 0.7 V, 21 mV on each rail. Sign-off charges each SRAM the clock-pin energy of its Liberty view, 1.345 pJ on every rising and falling edge of rclk and of wclk, and adds the 2.5 mW of the specification. A macro clocked on every cycle draws 4 x 1.345 pJ x 0.8 GHz = 4.3 mW from its view, 6.8 mW in all. The grid is sized for all 13 macros at that figure (88 mW). Each counter bank's clocks are gated by its own read and write, so with indexes spread evenly over the banks a bank is clocked about a quarter of the time (1.1 + 2.5 = 3.6 mW), while the four buffer macros run every cycle at 6.8 mW. These figures rest on a typical-only view and are estimates.
+
+In a hierarchy the drops of the levels add, so the limit is shared between them. pacarana_mp is the only level of this project, fed at its M7 straps, and takes the whole 21 mV from those points to the cell rails. The die's grid above them is not part of this figure, and its drop is budgeted by chip integration.
+
+Floorplan
+=========
+
+The request flow runs west to east through the middle, and the return data runs east to west along the south. Inputs and outputs are registered at their own edge. The eight counter SRAMs form a block of two rows of four in the middle, table P in the north row and table C in the south row. The macros' pins are on one long edge, so each row holds two mirrored pairs whose pin edges face a shared channel. The select, forwarding and training logic fills those channels and the strip between the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - contents
+   * - west edge
+     - request input register and credits, lookup result capture, response output registers
+   * - west of the cluster
+     - order queue, request cycle 1
+   * - middle
+     - counter cluster, training loop in its channels
+   * - east of the cluster
+     - tracker entries and their payload SRAM, command register at the east edge
+   * - south-east
+     - data buffer SRAMs with their pins facing west, return capture, read register
+   * - south band
+     - 256-bit return bus, east to west
+   * - north-west
+     - AHB bridge and registers, hclk tree
+   * - middle of the north edge
+     - core_clk port, clock multiplexers, trunk root
+   * - north-east
+     - scan ports
+
+The return bus and its controls are about 290 wires. At the M6 pitch of 64 nm they take about 19 um of the south band, so the bus runs on the horizontal layers M4 and M6, and on M6 where it passes over macros.
+
+.. list-table:: Pins by side
+   :header-rows: 1
+
+   * - side
+     - ports
+     - pins
+   * - west
+     - req_valid, req_data, req_credit, lkp_*, rsp_data*, rsp_nodata*
+     - 447
+   * - east
+     - mc_cmd_valid, mc_cmd, mc_cmd_credit, mc_ret_*
+     - 331
+   * - north, west part
+     - hclk, hresetn, AHB
+     - 88
+   * - north, middle
+     - core_clk, core_rst_n, scan_clk, test_mode
+     - 4
+   * - north, east part
+     - scan_en, scan_in, scan_out
+     - 33
+
+The west edge takes 447 pins on 106 um, one every 0.24 um, which is five M4 tracks.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - item
+     - planned
+     - measured, and the run that made it
+   * - core
+     - 190 x 106 um, 53% utilization
+     - to be filled in from the first placement
+   * - die
+     - core and its margin
+     - to be filled in from the first placement
+
+Clock structure
+===============
+
+The core_clk port, u_core_clock_mux and the trunk root sit at the middle of the north edge. A placed, balanced trunk of LVT buffers on M5 and M6, at double width and spacing, runs from there to the regional gates, each placed at the centre of its region. Each gate is a pmp_clock_gate on one ICG cell with its test enable on scan_en.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - opened by
+   * - u_gate_req
+     - request stages s2 to s5
+     - the west-edge valid register and the stage valid flops
+   * - u_gate_ctr
+     - training hold registers
+     - the west-edge valid register and a non-empty order queue
+   * - u_gate_oq
+     - order-queue slots
+     - the west-edge valid register and a non-empty order queue
+   * - u_gate_trk0 to u_gate_trk3
+     - tracker entries, 16 on each, one enable
+     - the unit's own valid and state flops
+   * - u_gate_cmd
+     - command payload register
+     - the unit's own valid and state flops
+   * - u_gate_buf
+     - buffer line state, line payload flops, read register
+     - the unit's own valid and state flops
+   * - u_gate_rsp
+     - west output payload registers
+     - the unit's own valid and state flops
+   * - u_gate_cfg
+     - configuration and counts
+     - the bridge's synchronized request and the registered events
+   * - two in each SRAM wrapper
+     - rclk and wclk of one macro
+     - that macro's own read or write
+   * - u_gate_free_west, _mid, _east, _north
+     - free-running flops
+     - always enabled
+
+Every core_clk path passes exactly one gate, so enables inside a region are load-enable flops, not further gates. A region with more sinks than two leaf levels can drive is split across several gates with one enable, as the tracker's 4,000 or so flops are. Valid flops, credit counters, pointers, reset synchronizers, the bridge's core-side synchronizers, the initialization sequencer and every flop that feeds a gate enable are free-running.
+
+A gate sits on the trunk, ahead of its region's leaf latency, so its enable is a registered signal decoded one cycle ahead of the edge it gates, from free-running flops. The req and ctr gates take the valid register at the west edge, which captured the request in cycle 0, so the first request after any idle gap gets its cycle-1 edge (*pacarana_mp design review*, R1). That path has a full cycle less the leaf latency for about 95 um of wire, and every gate's enable slack is reported with its arrival. While a domain's synchronized reset is asserted, and while the tables are initialized, every gate is held open (*pacarana_mp design review*, R4). With no requests and no reads in flight every regional gate is closed, which is what holds idle standard-cell power under 15% of full load.
+
+The SRAM wrappers take the ungated root and hold their own two gates beside the macro, one for rclk and one for wclk, so a counter bank is clocked only when it is read or written.
+
+The tree builder makes only the leaf trees below the gates, all to one target latency. The SRAM and free-running branches are padded with placed buffers to that latency. hclk has its own small tree from u_hclk_mux in the north-west.
+
+Scan
+====
+
+Flops are swapped for SDFH after the floorplan and stitched by location after the first global placement into 16 chains whose lengths are within 10% of each other (about 590 flops each by the area estimate). A chain that passes from hclk's tree to core_clk's has a lockup latch. No chain ends on a synchronizer's first stage. scan_en gets its own buffer tree. The scan flop has only an inverted output, so data inverts at every stage of a chain.
+
+Power grid and threshold voltages
+=================================
+
+The grid has rails on M1 and M2 and straps on M5, M6 and M7. The block's supply pins are its M7 straps, at the places where the die's M8 grid lands, and sign-off feeds them there. Each SRAM has a macro grid on M5 across its M4 supply pins. The counter cluster is the hot spot and gets the densest straps.
+
+RVT is the default. LVT and SLVT cells come only from timing repair, and SLVT stays at or under 35% of cells. The clock trunk is LVT.
+
+Timing
+======
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+   * - func
+     - 0
+     - 0
+     - core_clk and hclk
+   * - shift
+     - 1
+     - 1
+     - scan_clk on every flop
+
+The targets are setup and hold at SS (0.63 V, 100 C) and hold at FF (0.77 V, 0 C), with 5% OCV, in both modes. TT (0.7 V, 25 C) is the typical corner, for power and clock slew. The SRAM views are typical-only, so the macros carry a 10% derate, and every figure that rests on them (SRAM access paths, SRAM power, the drop) is an estimate. pacarana_mp is the only level, so its timing is flat already. The two clock domains cross only through the bridge's handshake, whose synchronized signals keep a bounded delay rather than a false path. Each reset enters its domain through its own synchronizer.
+
+Port budgets are for func and count from the mean clock arrival at the registers. Minimum delays are 0. Data inputs are driven by BUFx4_ASAP7_75t_R, clock ports by BUFx8_ASAP7_75t_R, and every output drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ports
+     - budget
+   * - west
+     - req_valid, req_data in
+     - 500 ps
+   * - west
+     - lkp_* in
+     - 625 ps
+   * - west
+     - req_credit, rsp_* out
+     - 560 ps
+   * - east
+     - mc_cmd_valid, mc_cmd out
+     - 600 ps
+   * - east
+     - mc_cmd_credit, mc_ret_* in
+     - 560 ps
+   * - north
+     - AHB in and out, on hclk
+     - 2.25 ns
+   * - north
+     - scan_in, scan_out in shift, on scan_clk
+     - 3.0 ns
+
+Verification
+============
+
+Protocol models
+---------------
+
+Two Murphi models are checked before the tracker and training RTL, at the smallest size at which requests collide. The message model holds a tracker entry, the memory controller, the cache slice and both lookup streams, with reads, cancels, answers, early and late data, lost data and collisions on one line. A message that a state does not expect is an error. It checks that each clean miss gets exactly one response, that a forwarded line is memory's current copy, that a tag belongs to one read at a time, and that no state deadlocks. The pipeline model holds both tables, the forwarding and the training loop cycle by cycle, with an SRAM that returns the old word on a same-edge read and write. It checks that each table equals the in-order application of every result. The message model leaves out the counters, and a read is sent or not by free choice. The pipeline model leaves out the tracker, memory and the responses. Both run with a few entries, lines and buffer lines, and the README of the model folder gives their sizes and everything else that they leave out. They run outside CI with make model, and each counterexample becomes a bench run.
+
+Reference model and testbench
+-----------------------------
+
+A SystemVerilog reference model predicts every command, response and count from the port traffic. The self-checking testbench is written from the specifications, independently of the RTL, and compares the block with the model in every run. Its link, slice and memory models follow the rules of *pacarana_mp integration notes*. The tables cannot be read at the ports, so they are checked through every decision and confidence field.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - workload
+     - one request a cycle at an occupancy of 128, then 128 cycles port to port, with a full-load and an idle window for power
+   * - random
+     - random traffic, results, answers, cancels and register accesses
+   * - idle_gaps
+     - single requests after gaps of 1 to 40 cycles, an AHB access after a long idle gap
+   * - same_index
+     - requests on one index at every spacing from 0 to 30 cycles
+   * - data_early
+     - data before results with the data port fully loaded, txn and requester of every response
+   * - lookup_latency
+     - each stream's latency swept from 1 to 24 cycles
+   * - core_reset
+     - core reset in mid-traffic with the link models reset alongside, the first command credit 8 cycles after release, a request and an access as soon as they are allowed
+   * - hreset
+     - hresetn alone in mid-transfer, an access in the first cycle after it ends
+   * - buffer_full
+     - beat 0 with the buffer full, two no-data responses due in one cycle
+   * - cancel
+     - cancels against data on its way, the controller's own cancels, cancels waiting for credits
+   * - errors
+     - each protocol error and COUNT_ERRORS
+
+The workload prints FIGURE requests_per_cycle, read_gbps, req_to_cmd_cycles, ret_to_rsp_cycles and read_gbps_at_128, and the times that bound its full-load and idle windows.
+
+Other checks
+------------
+
+Every bench run also passes on the synthesized and on the routed netlist, from random and all-ones starts. The equivalence checker proves both netlists equal to the RTL, with scan held off. The project's own checks cover what sign-off does not measure:
+
+- a four-state simulation after reset in which no control output is unknown;
+- a scan shift simulation through every chain;
+- the clock report: insertion and skew over flops and SRAM clock pins at every corner, the trunk arrival spread, and each gate's arrival and enable slack;
+- idle standard-cell power against full load, from the workload's two windows;
+- the floorplan and scan check in CI: utilization, keep-outs, pin sides, macro orientation, chains, routing layers and the SLVT share.
+
+Names
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - level
+     - pacarana_mp
+   * - clocks
+     - core_clk, hclk, scan_clk
+   * - modes
+     - func, shift
+   * - port prefixes
+     - req\_, lkp\_, rsp\_, mc_cmd, mc_ret\_, scan\_, AHB names in lower case
+   * - sizing parameter
+     - TRACKER_ENTRIES

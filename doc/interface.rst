@@ -51,9 +51,9 @@ While the synchronized core reset is asserted, and until the counter tables are 
 - returns no request credit and ignores req_valid;
 - ignores lookup results, memory answers and command credits (command credits are counted again from the first cycle after the synchronized reset ends);
 - drives req_credit, rsp_data_valid, rsp_nodata_valid and mc_cmd_valid low;
-- answers AHB accesses with an ERROR response.
+- answers AHB accesses with an ERROR response. The AHB slave sees the core domain's state through a two-flop synchronizer on hclk, so an access that starts up to three hclk cycles after the tables become ready can still get ERROR, and software polls STATUS until an access completes with OKAY.
 
-After the synchronized reset ends, the counter tables are initialized in 128 cycles, every counter to 8. In the next cycle the block returns 32 request credits, one a cycle. A core reset ends every request, read and line held by the block. No response is sent for any of them, and the home agent must treat each request that was accepted before the reset and not answered as if it had received a no-data response. Registers return to their reset values, and every count is cleared.
+After the synchronized reset ends, the counter tables are initialized in 128 cycles, every counter to 8. From the second cycle after the last initialization write the block returns 32 request credits, one a cycle. A core reset ends every request, read and line held by the block. No response is sent for any of them, and the home agent must treat each request that was accepted before the reset and not answered as if it had received a no-data response. Registers return to their reset values, and every count is cleared.
 
 core_rst_n is also the reset of the far end of both credit links. The mesh stop clears its request credit count, and the memory controller clears its command credit state for this block, so both links restart from zero. The memory controller must not assert mc_cmd_credit earlier than 8 core_clk cycles after core_rst_n is released at the block's port, because the block's own reset ends up to 3 cycles after the port's. A memory answer to a read issued before the reset must not arrive after the reset is released.
 
@@ -182,7 +182,7 @@ Memory command link (east)
      - the request's line address
      - the read's line address
 
-Every command, read or cancel, uses one credit. The block starts each core reset with no credits, counts each cycle of mc_cmd_credit as one credit, and holds at most 63. A credit beyond 63 is dropped and counted as a protocol error. A read leaves in the request's cycle 6 or not at all. A cancel is sent only in a cycle with no read and with a credit left over after the read decided in the same cycle. Tags are 0 to TRACKER_ENTRIES - 1. A tag is not reused until its read has been answered and the request's results are in.
+Every command, read or cancel, uses one credit. The block starts each core reset with no credits, counts each cycle of mc_cmd_credit as one credit, and holds at most 63. A credit beyond 63 is dropped and counted as a protocol error. A read leaves in the request's cycle 6 or not at all. A cancel is sent only in a cycle with no read and with a credit left over after the read decided in the same cycle. Tags are 0 to TRACKER_ENTRIES - 1. A tag is not reused until its read has been answered and the request's results are in. A cancel can reach the memory controller up to two cycles after the last answer to its read, and the controller must ignore a cancel for a tag that has no read outstanding. A later read that reuses the tag always follows that cancel on the link.
 
 Memory answers (east)
 =====================
@@ -247,7 +247,7 @@ Responses (west)
 
 The home agent gets exactly one response for every accepted request that is a clean miss: either its line, as beat 0 and then beat 1 on the data port, or one no-data response. It gets nothing for a request that is not a clean miss. A no-data response tells the home agent to read memory itself. Beats of different lines may interleave, and responses may come in any order. The ports have no back pressure.
 
-A clean miss gets its line when its read was sent, both beats arrived, and the line found room in the 32-line data buffer. It gets a no-data response when no read was sent, when the read was cancelled, or when beat 0 found the buffer full (the data is then lost and beat 1 is dropped as well).
+A clean miss gets its line when its read was sent, both beats arrived, and beat 0 found room in the 32-line data buffer. It gets a no-data response when no read was sent, when the read was cancelled, or when beat 0 found the buffer full (the data is then lost and beat 1 is dropped as well).
 
 Prediction and training
 =======================
@@ -273,7 +273,7 @@ Reads and data after the results
 
 When a request retires with a read in flight:
 
-- On a clean miss the line is forwarded once both beats are in the buffer. If the read was cancelled, or its data was lost, a no-data response is sent instead.
+- On a clean miss each beat is forwarded once it is in the buffer, beat 0 ahead of beat 1. If the read was cancelled, or its data was lost, a no-data response is sent instead.
 - On any other result the read is cancelled if no beat has arrived yet, and any data that arrives is dropped.
 
 The tracker entry of a read is in use from the read's cycle 6 until its answer is complete and its request has retired. A no-data response owed for a read is sent before its entry is freed. Counted as useful are reads whose line is forwarded; counted as wasted are the rest.
@@ -300,10 +300,52 @@ Latency
      - 3 to 4
      -
 
+AHB-Lite slave (north)
+======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - hsel
+     - in
+     - slave select
+   * - haddr[11:0]
+     - in
+     - byte address
+   * - htrans[1:0]
+     - in
+     - transfer type; NONSEQ and SEQ start an access, IDLE and BUSY are answered OKAY with no wait state
+   * - hwrite
+     - in
+     - 1 for a write
+   * - hsize[2:0]
+     - in
+     - transfer size; only 2 (word) is taken
+   * - hwdata[31:0]
+     - in
+     - write data, in the data phase
+   * - hready
+     - in
+     - the previous transfer on the bus has ended
+   * - hrdata[31:0]
+     - out
+     - read data, valid in the last cycle of a read's data phase
+   * - hreadyout
+     - out
+     - low while the access is carried out in the core domain, and while the hclk domain's synchronized reset is asserted
+   * - hresp
+     - out
+     - 1 for an ERROR response (two cycles, hreadyout low in the first)
+
+All AHB ports are timed on hclk with 2.25 ns of the 5 ns period outside the block in each direction. The slave has no burst or lock support beyond taking each beat as a single access.
+
 Registers
 =========
 
-Registers are 32-bit words on the AHB-Lite slave at haddr[11:0] on hclk. Only word accesses (hsize 2, haddr[1:0] 0) to the addresses below are taken. Any other access, and any access while the core domain is in reset, gets a two-cycle ERROR response, and a write is then ignored. An access takes several hclk cycles with hreadyout low, because it is carried out in the core_clk domain. Writes to read-only fields are ignored. A count wraps at 2^32 and takes the value written to it.
+Registers are 32-bit words on the AHB-Lite slave at haddr[11:0] on hclk. Only word accesses (hsize 2, haddr[1:0] 0) to the addresses below are taken. Any other access, and any access while the core domain is in reset or initializing its tables, gets a two-cycle ERROR response, and a write is then ignored. An access takes several hclk cycles with hreadyout low, because it is carried out in the core_clk domain. Writes to read-only fields are ignored. A count wraps at 2^32 and takes the value written to it.
 
 .. list-table::
    :header-rows: 1

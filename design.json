@@ -1,0 +1,98 @@
+{
+  "top": "pacarana_mp",
+  "files": [
+    "rtl/pmp_clock_mux.sv",
+    "rtl/pmp_clock_gate.sv",
+    "rtl/pmp_sync.sv",
+    "rtl/pmp_reset_sync.sv",
+    "rtl/pmp_sram_128x64.sv",
+    "rtl/pmp_sram_64x64.sv",
+    "rtl/pmp_req_in.sv",
+    "rtl/pmp_counter_tables.sv",
+    "rtl/pmp_train.sv",
+    "rtl/pmp_predict.sv",
+    "rtl/pmp_order_queue.sv",
+    "rtl/pmp_tracker.sv",
+    "rtl/pmp_cmd_out.sv",
+    "rtl/pmp_data_buffer.sv",
+    "rtl/pmp_rsp_out.sv",
+    "rtl/pmp_regs.sv",
+    "rtl/pmp_ahb_bridge.sv",
+    "rtl/pacarana_mp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "hclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pacarana_mp_tb",
+    "files": [
+      "tb/pmp_ref_model.sv",
+      "tb/pacarana_mp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=idle_gaps",
+      "+test=index_spacing",
+      "+test=data_first",
+      "+test=lookup_sweep",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=buffer_full",
+      "+test=cancels",
+      "+test=errors"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/pmp_ref_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

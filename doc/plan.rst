@@ -169,7 +169,7 @@ An entry stays in use until its read has been answered and its request has retir
 
 The payload row is read at beat 0 and carried with the line in flops beside the buffer, so a response never depends on a payload row that may already be reused. The row is also read when a resolved clean read ends without data, to address the no-data response.
 
-When the result is a clean miss, the line is forwarded from the buffer once both beats are in. When the read was cancelled or its data lost, a no-data response is sent instead. On any other result the read is cancelled if no beat has arrived, and any data is dropped on arrival or freed from the buffer. A cancel is sent only in a cycle with no read and a credit left after that cycle's read decision.
+When the result is a clean miss, each beat is forwarded from the buffer once it is in, beat 0 ahead of beat 1. When the read was cancelled or its data lost, a no-data response is sent instead. A cancel waiting for the command port is withdrawn when any answer for its tag arrives. An entry whose line was lost at beat 0 waits for beat 1 before it is freed, and the line compare of a new request treats an entry being freed in that cycle as still in use. On any other result the read is cancelled if no beat has arrived, and any data is dropped on arrival or freed from the buffer. A cancel is sent only in a cycle with no read and a credit left after that cycle's read decision.
 
 Data buffer
 ===========

@@ -20,9 +20,10 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
 model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	sh model/run.sh
 
 early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out build/signoff_early
 
-ci: bench synth flow-place eqcheck-placed early flow-check flow-check-bad
+ci: bench synth flow-place equivalence-placed early flow-check flow-check-bad

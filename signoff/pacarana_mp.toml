@@ -1,0 +1,52 @@
+include = "signoff/pacarana_mp.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/synth/pacarana_mp.v"
+def = "build/flow/results/asap7/pacarana_mp/base/6_final.def"
+gds = "build/flow/results/asap7/pacarana_mp/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "hresetn"]
+reason = "both resets are asserted asynchronously at their ports and reach only their two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "hresetn"]
+reason = "in shift every flop runs on scan_clk and the test controller holds both resets still"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.request", "u_ahb_bridge.host_view", "u_ahb_bridge.acknowledge", "u_ahb_bridge.core_active"]
+reason = "four-phase handshake between hclk and core_clk; each level crosses through pmp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.access_address", "u_ahb_bridge.access_write", "u_ahb_bridge.access_wdata", "u_regs.access_rdata"]
+reason = "held stable while the request or acknowledge is high and taken only after the synchronized handshake"

@@ -1,0 +1,82 @@
+TRACKER_ENTRIES ?= 64
+SYNTH_THREADS ?= 4
+SYNTH_VT ?= RVT
+SYNTH_DIR ?= build/synth
+EQCHECK_DIR ?= build/eqcheck
+EQCHECK_NETLIST ?= $(SYNTH_DIR)/pacarana_mp.v
+EQCHECK_STAGES ?= $(SYNTH_DIR)/stages
+EQCHECK_WALL_S ?= 3600
+
+SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# slow corner; RVT ahead of any other flavor so that flops and most logic stay RVT
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_LIBS = $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(1)_SS_nldm_2*.lib*)
+MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+SYNTH_LIBS = $(foreach vt,$(SYNTH_VT),$(call ASAP7_LIBS,$(vt))) $(MACRO_LIBS)
+
+COMMA := ,
+SPACE := $(subst x, ,x)
+
+# a layout may use every flavor
+EQCHECK_LIBS = $(foreach vt,RVT LVT SLVT,$(call ASAP7_LIBS,$(vt))) $(MACRO_LIBS)
+
+.PHONY: synth eqcheck eqcheck-placed eqcheck-fault synth-force
+synth-force:
+
+synth: $(SYNTH_DIR)/pacarana_mp.v
+
+# rebuild when the settings on the command line change
+SYNTH_SETTINGS = TRACKER_ENTRIES=$(TRACKER_ENTRIES) SYNTH_VT=$(SYNTH_VT)
+$(SYNTH_DIR)/settings: synth-force
+	@mkdir -p $(@D)
+	@echo '$(SYNTH_SETTINGS)' | cmp -s - $@ || echo '$(SYNTH_SETTINGS)' > $@
+
+$(SYNTH_DIR)/pacarana_mp.v: tools/synth.tcl tools/synth.mk constraints/func.sdc design.json $(SYNTH_SOURCES) $(SYNTH_DIR)/settings
+	rm -rf $@ $(SYNTH_DIR)/stages
+	sha256sum $(SYNTH_SOURCES) > $(SYNTH_DIR)/sources.sha256
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_SOURCES="$(SYNTH_SOURCES)" SYNTH_SDC=constraints/func.sdc TRACKER_ENTRIES=$(TRACKER_ENTRIES) \
+	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	sha256sum --quiet -c $(SYNTH_DIR)/sources.sha256 || { rm -f $@; echo "the RTL changed during synthesis"; exit 1; }
+	@grep FLOW-040 $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/threshold.txt
+
+# equivalence of a netlist (synthesized, or placed with scan chains) against the RTL
+eqcheck: $(EQCHECK_NETLIST) $(EQCHECK_STAGES)
+	rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/report.json $(EQCHECK_DIR)/eqcheck.log $(EQCHECK_DIR)/status
+	mkdir -p $(EQCHECK_DIR)/in
+	sha256sum --quiet -c $(SYNTH_DIR)/sources.sha256 || { echo "the RTL changed since synthesis"; exit 1; }
+	cp -r $(EQCHECK_STAGES) $(EQCHECK_DIR)/in/stages
+	python3 tools/eqcheck/netlist_copy.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v > $(EQCHECK_DIR)/in/removed_ports
+	gatesyn ref --top pacarana_mp -G TRACKER_ENTRIES=$(TRACKER_ENTRIES) \
+		$(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) \
+		$$(sed 's/^/--remove-port /' $(EQCHECK_DIR)/in/removed_ports) \
+		--findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(SYNTH_SOURCES) \
+		> $(EQCHECK_DIR)/ref.log 2>&1 || { tail -n 40 $(EQCHECK_DIR)/ref.log; exit 1; }
+	sed -e "s|@LIBS@|$(subst $(SPACE),$(COMMA)$(SPACE),$(foreach lib,$(EQCHECK_LIBS),'$(realpath $(lib))'))|" \
+		-e 's|@WALL_S@|$(EQCHECK_WALL_S)|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
+		tools/eqcheck/job.yaml.in > $(EQCHECK_DIR)/job.yaml
+	work=$$(realpath $(EQCHECK_DIR)) && cd $$work && { eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > status; }
+	@tail -n 20 $(EQCHECK_DIR)/eqcheck.out
+	@echo "eqcheck exit $$(cat $(EQCHECK_DIR)/status)"
+	@test "$$(cat $(EQCHECK_DIR)/status)" = 0
+
+# the netlist after global placement, with scan flops and stitched chains
+EQCHECK_PLACED_NETLIST ?= $(FLOW_DIR)/pacarana_mp_placed.v
+eqcheck-placed:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eqcheck EQCHECK_NETLIST=$(EQCHECK_PLACED_NETLIST) EQCHECK_DIR=$(EQCHECK_DIR)/placed
+
+# the check must refuse a netlist with one gate changed, by a proof of difference (exit 1)
+eqcheck-fault: $(SYNTH_DIR)/pacarana_mp.v $(EQCHECK_STAGES)
+	python3 tests/cases/changed_gate.py $(SYNTH_DIR)/pacarana_mp.v $(SYNTH_DIR)/changed_gate.v
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eqcheck EQCHECK_NETLIST=$(SYNTH_DIR)/changed_gate.v EQCHECK_DIR=$(EQCHECK_DIR)/fault
+	@test "$$(cat $(EQCHECK_DIR)/fault/status)" = 1 || { echo "the changed netlist was not refused"; exit 1; }
+	@echo "the changed netlist was refused"
+
+# tool-neutral names for the project's Makefile
+.PHONY: equivalence equivalence-placed equivalence-fault
+equivalence: eqcheck
+equivalence-placed: eqcheck-placed
+equivalence-fault: eqcheck-fault

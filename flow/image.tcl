@@ -1,0 +1,13 @@
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+foreach lef [glob $platform/asap7sc7p5t_28_*_1x_220121a.lef] {
+  read_lef $lef
+}
+read_lef $platform/fakeregfile_128x64.lef
+read_lef $platform/fakeregfile_64x64.lef
+read_def $::env(IMAGE_DEF)
+
+# cells and macros without the supply grid
+save_image -resolution 0.1 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Misc/Scale bar} true} $::env(IMAGE_FILE)

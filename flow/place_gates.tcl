@@ -1,0 +1,62 @@
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# centre of the loads of a cell's output, from the global placement
+proc load_center {inst output} {
+  set net [[$inst findITerm $output] getNet]
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 940 "[$inst getName] drives nothing"
+  }
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+}
+
+proc move_to {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# regional gates at the centres of their regions, the free-running ones at their
+# flops, and each SRAM gate beside its clock pin
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    move_to $inst {*}[load_center $inst GCLK]
+    lappend gates $inst
+  }
+}
+
+# clock muxes under their ports on the north edge
+foreach port {core_clk hclk} {
+  set net [[$block findBTerm $port] getNet]
+  set pin_box [[$block findBTerm $port] getBBox]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [lsearch -exact $gates $inst] < 0} {
+      move_to $inst [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {round([$pin_box yMin] - 4 * $dbu)}]
+      lappend gates $inst
+    }
+  }
+}
+
+# detailed placement legalizes them with the rest
+foreach inst $gates {
+  lassign [center $inst] x y
+  utl::info FLW 941 [format "%-40s %8.2f %8.2f" [$inst getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}

@@ -3,10 +3,11 @@ SHELL := /bin/bash
 
 include tools/synth.mk
 include tools/flow.mk
+include tools/checks.mk
 
 SIGNOFF_CONFIG = signoff/pacarana_mp.toml
 
-.PHONY: help ci bench model early signoff-bench
+.PHONY: help ci bench function model early signoff signoff-run
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -15,9 +16,15 @@ help:
 	@echo "make synth     synthesis"
 	@echo "make flow-place  floorplan and placement"
 	@echo "make early     constraints and taps on the placed layout"
+	@echo "make signoff   rebuild to GDS, then the whole sign-off in both modes and the project's own checks"
+	@echo "make checks    the project's own checks on the final layout (checks-bad: each refuses its bad input)"
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+# the testbench with the mutants drawn from the RTL
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
 
 model:
 	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
@@ -26,4 +33,14 @@ model:
 early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out build/signoff_early
 
-ci: bench synth flow-place equivalence-placed early flow-check flow-check-bad
+ci: function synth flow-place equivalence-placed early flow-check flow-check-bad
+
+# every stage from the sources, then the whole sign-off and the own checks; both
+# run to the end so that every miss is reported
+signoff:
+	rm -rf build/synth build/flow build/eqcheck build/checks
+	$(MAKE) synth flow-final
+	$(MAKE) signoff-run; status=$$?; $(MAKE) checks checks-bad || status=1; exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff

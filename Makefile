@@ -7,7 +7,7 @@ include tools/checks.mk
 
 SIGNOFF_CONFIG = signoff/pacarana_mp.toml
 
-.PHONY: help ci bench function model early signoff signoff-run
+.PHONY: help ci bench function model early signoff signoff-run doc-picture
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -44,3 +44,10 @@ signoff:
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+
+# the README's picture, from the final layout once it exists, else from placement
+README_PICTURE_DEF = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.def) $(FLOW_PLACED_DEF))
+doc-picture:
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(README_PICTURE_DEF)) IMAGE_FILE=$(CURDIR)/doc/images/pacarana_mp.png IMAGE_RESOLUTION=0.3 \
+		openroad -no_splash -exit flow/image.tcl > build/doc_picture.log 2>&1 || { tail -n 20 build/doc_picture.log; exit 1; }

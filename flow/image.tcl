@@ -8,6 +8,10 @@ read_lef $platform/fakeregfile_64x64.lef
 read_def $::env(IMAGE_DEF)
 
 # cells and macros without the supply grid
-save_image -resolution 0.1 \
+set resolution 0.1
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Misc/Scale bar} true} $::env(IMAGE_FILE)

@@ -385,10 +385,10 @@ The west edge takes 447 pins on 106 um, one every 0.24 um, which is five M4 trac
      - measured, and the run that made it
    * - core
      - 190 x 106 um, 53% utilization
-     - to be filled in from the first placement
+     - 187.4 x 104.2 um, 52.6% utilization after placement (place-01)
    * - die
      - core and its margin
-     - to be filled in from the first placement
+     - 191.7 x 108.5 um (place-01)
 
 Clock structure
 ===============

@@ -1,0 +1,49 @@
+====
+Runs
+====
+
+Each run is named by its stage and number, and the figures in the other documents name these runs. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties. Hold is the worst hold slack at SS and FF. A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - bench-01
+     - b04b90d
+     - testbench on the RTL, eleven runs, mutants and coverage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1 request a cycle, 25.6 GB/s, 6 cycles request to command, 5 cycles return to response
+     - `bench-01 <bench-01.rst>`_
+   * - synth-01
+     - 0a1af77
+     - synthesis, TRACKER_ENTRIES 48, 56 and 64
+     - +31, estimate
+     - 0
+     - \-
+     - \-
+     - \-
+     - 40,310 cells at 64, 5,756 um2 of cells and 3,348 um2 of macros
+     - `synth-01 <synth-01.rst>`_
+   * - place-01
+     - f06d681
+     - global and detailed placement, scan stitched
+     - +178.2, ideal clocks
+     - 0
+     - \-
+     - \-
+     - \-
+     - 44,174 cells, 52.6% utilization, core 187.4 x 104.2 um
+     - `place-01 <place-01.rst>`_

@@ -193,6 +193,22 @@ module pacarana_mp_tb;
     bit injected;
   } answer_t;
 
+  // fields the block must ignore draw from a second generator, so the main stream is the same with or without them
+  logic [63:0] noise_state = 64'h2545_f491_4f6c_dd1d;
+
+  function automatic logic [63:0] noise64();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 7;
+    noise_state ^= noise_state << 17;
+    return noise_state;
+  endfunction
+
+  // a cancelled answer carries a beat and data that the block ignores
+  function automatic void cancelled_fields(ref answer_t a);
+    a.beat = noise64()[0];
+    a.data = {noise64(), noise64(), noise64(), noise64()};
+  endfunction
+
   bit in_core_reset = 1'b0;
   bit judged = 1'b0;
 
@@ -411,8 +427,7 @@ module pacarana_mp_tb;
     if (mc_cancel_answer_at_result) begin
       mc_cancelled_alone++;
       a.cancelled = 1'b1;
-      a.beat = 1'b0;
-      a.data = '0;
+      cancelled_fields(a);
       a.due = n + mc_cancel_offset + rnd_range(-2, 2);
       if (a.due <= n) a.due = n + 1;
       answers.push_back(a);
@@ -421,8 +436,7 @@ module pacarana_mp_tb;
     if (chance(mc_spontaneous_pct)) begin
       mc_cancelled_alone++;
       a.cancelled = 1'b1;
-      a.beat = 1'b0;
-      a.data = '0;
+      cancelled_fields(a);
       a.due = n + rnd_range(mc_latency_min, mc_latency_max);
       answers.push_back(a);
       return;
@@ -451,9 +465,8 @@ module pacarana_mp_tb;
     mc_cancels_taken++;
     for (int i = answers.size() - 1; i >= 0; i--) if (answers[i].tag == tag && !answers[i].injected) answers.delete(i);
     a.tag = tag;
-    a.beat = 1'b0;
     a.cancelled = 1'b1;
-    a.data = '0;
+    cancelled_fields(a);
     a.injected = 1'b0;
     a.due = n + rnd_range(1, 4);
     answers.push_back(a);
@@ -484,7 +497,7 @@ module pacarana_mp_tb;
     if (!mc_hold && !in_core_reset) begin
       for (int i = 0; i < answers.size(); i++) begin
         if (answers[i].due > m) continue;
-        if (answers[i].beat && !mc_beat0_sent[answers[i].tag]) continue;
+        if (answers[i].beat && !answers[i].cancelled && !mc_beat0_sent[answers[i].tag]) continue;
         if (answers[i].due < best || (mc_shuffle && chance(40))) begin
           best = answers[i].due;
           pick = i;
@@ -1553,6 +1566,7 @@ module pacarana_mp_tb;
     int base;
     longint issued_before;
     longint start;
+    longint beats_before;
     int order[$];
     write_ctrl(1'b1, 5'd0);
     for (int round = 0; round < 2; round++) begin
@@ -1597,6 +1611,42 @@ module pacarana_mp_tb;
       end
       drain(3000);
     end
+
+    // every line holds a forwarded first beat while its second beat is held back
+    reads = 32;
+    mc_credit_stop = 1'b0;
+    mc_credit_target = reads;
+    while (mc_held < reads) cycles(1);
+    mc_credit_stop = 1'b1;
+    cycles(4);
+    mc_hold = 1'b1;
+    issued_before = pmp_ref_model::count_issued;
+    for (int k = 0; k < reads; k++)
+      push(make_stimulus(rnd64()[45:0], rnd64()[15:0], 1'b1, rnd_range(6, 12), rnd_range(6, 12), 0));
+    wait_sent(1000);
+    cycles(40);
+    if (pmp_ref_model::count_issued - issued_before != reads)
+      fail($sformatf("bench: %0d reads were issued, the case needs %0d", pmp_ref_model::count_issued - issued_before, reads));
+
+    // first beats three cycles apart, so no other answer follows one directly
+    start = cyc + 10;
+    base = 0;
+    for (int i = 0; i < answers.size(); i++) begin
+      if (answers[i].beat) continue;
+      answers[i].due = start + 3 * base;
+      for (int j = 0; j < answers.size(); j++)
+        if (answers[j].beat && answers[j].tag == answers[i].tag) answers[j].due = start + 3 * reads + 120 + base;
+      base++;
+    end
+    beats_before = pmp_ref_model::beats_forwarded;
+    mc_hold = 1'b0;
+    while (cyc < start + 3 * reads + 8) cycles(1);
+    ahb_read_expect(ADDR_STATUS, {2'b0, 6'd32, 2'b0, 6'd0, 1'b0, 7'(reads), 7'b0, 1'b1}, 32'h3f3f_7f01,
+                    "STATUS with every line waiting for its second beat");
+    if (pmp_ref_model::beats_forwarded - beats_before != reads)
+      fail($sformatf("bench: %0d first beats were forwarded ahead of the second beats, the case needs %0d",
+                     pmp_ref_model::beats_forwarded - beats_before, reads));
+    drain(3000);
     mc_credit_stop = 1'b0;
     mc_credit_target = 32;
   endtask

@@ -27,6 +27,16 @@ Each run is named by its stage and number, and the figures in the other document
      - \-
      - 1 request a cycle, 25.6 GB/s, 6 cycles request to command, 5 cycles return to response
      - `bench-01 <bench-01.rst>`_
+   * - bench-02
+     - b786b27
+     - testbench on the RTL, mutants and coverage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - figures as bench-01; mutants 27 of 30 and 19 of 20
+     - `bench-02 <bench-02.rst>`_
    * - synth-01
      - 0a1af77
      - synthesis, TRACKER_ENTRIES 48, 56 and 64

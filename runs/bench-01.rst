@@ -52,6 +52,6 @@ Coverage passed its bars of 90% of lines and branches. The mutants passed their 
    * - ``answer_cancelled`` stuck at 0 in the tracker's take_beat1
      - a cancelled answer with the beat flag set taken as data
 
-The last three get better tests. The two gate mutants can't be seen at the ports, and the idle power check measures what they change.
+The two gate mutants can't be seen at the ports, and the idle power check measures what they change. Run bench-02 answers the other three.
 
 The protocol models passed in the same session (``make model``): the message model at one and two tracker entries, the pipeline model, and each of the five cut-down variants failed with its own named property, as it must.

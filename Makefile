@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 SIGNOFF_CONFIG = signoff/pacarana_mp.toml
 
@@ -17,6 +18,7 @@ help:
 	@echo "make flow-place  floorplan and placement"
 	@echo "make early     constraints and taps on the placed layout"
 	@echo "make signoff   rebuild to GDS, then the whole sign-off in both modes and the project's own checks"
+	@echo "make handoff   GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the final layout in build/handoff"
 	@echo "make checks    the project's own checks on the final layout (checks-bad: each refuses its bad input)"
 
 bench:

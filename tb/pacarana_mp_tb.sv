@@ -221,6 +221,8 @@ module pacarana_mp_tb;
   logic [13:0] next_txn = 14'h0;
   longint rogue_requests[$];
   longint accepted_total = 0;
+  longint accepted_p_bank[4];
+  longint accepted_c_bank[4];
 
   // cache slice and snoop filter
   result_t slice_queue[$];
@@ -650,6 +652,8 @@ module pacarana_mp_tb;
       if (driven_request && id >= 0) begin
         schedule_results(cyc, driven_stimulus, pending);
         accepted_total++;
+        accepted_p_bank[pmp_ref_model::p_index_of(driven_stimulus.line)[12:11]]++;
+        accepted_c_bank[pmp_ref_model::c_index_of(driven_stimulus.pc_hash)[12:11]]++;
       end else if (driven_request && !driven_stimulus.no_credit && !in_core_reset) begin
         fail($sformatf("bench: a request sent with a credit was not accepted by the model (code %0d, model credits %0d, ready %0d)", id, pmp_ref_model::mesh_credits, pmp_ref_model::ready));
       end
@@ -1061,15 +1065,21 @@ module pacarana_mp_tb;
 
   // background generators
 
+  // a stride of 0x200 moves to the next row and, every fourth value, to the next bank (index bits 12:11), so the
+  // full-load window reads and writes all four banks of each table evenly, as the power estimates assume
+  function automatic logic [12:0] workload_index(logic [12:0] base);
+    return base + 13'(rnd_range(0, 15)) * 13'h0200;
+  endfunction
+
   task automatic workload_generator();
     stimulus_t s;
     while (workload_on) begin
       while (stimuli.size() < 4) begin
         if (chance(workload_hit_pct))
-          s = make_stimulus(line_for(13'(13'h0800 + rnd_range(0, 15))), pc_for(13'(13'h0a00 + rnd_range(0, 15))), 1'b0,
+          s = make_stimulus(line_for(workload_index(13'h0180)), pc_for(workload_index(13'h00c0)), 1'b0,
                             rnd_range(12, 20), rnd_range(8, 16), 0);
         else
-          s = make_stimulus(line_for(13'(13'h0100 + rnd_range(0, 15))), pc_for(13'(13'h0200 + rnd_range(0, 15))), 1'b1,
+          s = make_stimulus(line_for(workload_index(13'h0100)), pc_for(workload_index(13'h0040)), 1'b1,
                             rnd_range(12, 20), rnd_range(8, 16), 0);
         push(s);
       end
@@ -1137,6 +1147,11 @@ module pacarana_mp_tb;
     real gbps;
     real rate;
     int block_cycles;
+    longint p_bank_start[4];
+    longint c_bank_start[4];
+    real p_share;
+    real c_share;
+    string bank_shares;
     mc_fixed = 1'b1;
     mc_fixed_latency = 125;
     mc_credit_target = 48;
@@ -1158,12 +1173,25 @@ module pacarana_mp_tb;
     mc_reuse_count = 0;
     start_cycle = cyc;
     accepted_start = accepted_total;
+    p_bank_start = accepted_p_bank;
+    c_bank_start = accepted_c_bank;
     beats_start = data_beats_seen;
     start_ns = $realtime;
     cycles(2000);
     end_ns = $realtime;
     window = cyc - start_cycle;
     rate = real'(accepted_total - accepted_start) / real'(window);
+
+    // bank spread of the full-load window
+    bank_shares = "";
+    for (int bank = 0; bank < 4; bank++) begin
+      p_share = real'(accepted_p_bank[bank] - p_bank_start[bank]) / real'(accepted_total - accepted_start);
+      c_share = real'(accepted_c_bank[bank] - c_bank_start[bank]) / real'(accepted_total - accepted_start);
+      bank_shares = {bank_shares, $sformatf(" P%0d %.2f C%0d %.2f", bank, p_share, bank, c_share)};
+      if (p_share < 0.2 || c_share < 0.2)
+        fail($sformatf("bench: full-load window sends under a fifth of its requests to bank %0d of a table", bank));
+    end
+    $display("workload: share of full-load requests per bank:%s", bank_shares);
     gbps = real'(data_beats_seen - beats_start) * 32.0 / (real'(window) * period_ns);
     $display("workload: command to last beat %0d cycles, last beat to tag reuse at least %0d cycles, mean tag reuse %.1f cycles",
              mc_fixed_latency, block_cycles, (mc_reuse_count > 0) ? real'(mc_reuse_sum) / real'(mc_reuse_count) : 0.0);

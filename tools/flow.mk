@@ -13,32 +13,47 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
 	-o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
-# a stage whose hook changed is run again, and every stage after it
-STAGE_HOOKS = \
-	2_1_floorplan:flow/config.mk,flow/floorplan.tcl,flow/scan_swap.tcl \
-	2_2_floorplan_macro:flow/pins.tcl \
-	3_3_place_gp:flow/scan_stitch.tcl \
-	3_4_place_resized:flow/place_gates.tcl
+# each stage runs when the content of its inputs changed, and every stage after it;
+# entries are stage:output:targets:files:settings, with settings named as in flow/config.mk
+FLOW_STAGE = FLOW_ORFS='$(FLOW_ORFS)' FLOW_THREADS=$(FLOW_THREADS) tools/flow_stages.sh $(FLOW_RESULTS) flow/config.mk
+FLOW_STAGES = \
+	1_synth::do-1_synth:$(FLOW_NETLIST),constraints/flow.sdc,constraints/func.sdc:DESIGN_NAME,PLATFORM,ASAP7_USE_VT,CORNER,CORNERS,MACRO_LEFS,MACRO_LIBS,ADDITIONAL_LEFS,ADDITIONAL_LIBS,SLOW_LIB_FILES,FAST_LIB_FILES,LAYOUT_SDC_FILE,FUNC_SDC_FILE,SDC_FILE \
+	2_1_floorplan::do-2_1_floorplan,do-2_floorplan.sdc:flow/floorplan.tcl,flow/scan_swap.tcl:PRE_FLOORPLAN_TCL,PLACED_UTILIZATION,PLACEMENT_GROWTH,CORE_ASPECT_RATIO,CORE_MARGIN,POST_FLOORPLAN_TCL \
+	2_2_floorplan_macro::do-2_2_floorplan_macro:flow/macros.tcl,flow/pins.tcl:MACRO_PLACEMENT_TCL,POST_MACRO_PLACE_TCL,PIN_LAYER_HORIZONTAL,PIN_LAYER_VERTICAL,MACRO_ROWS_HALO_X,MACRO_ROWS_HALO_Y,PIN_CHANNEL_WIDTH,COUNTER_STRIP_HEIGHT \
+	2_3_floorplan_tapcell::do-2_3_floorplan_tapcell:: \
+	2_4_floorplan_pdn::do-2_4_floorplan_pdn,do-2_floorplan:flow/pdn.tcl:PDN_TCL \
+	3_1_place_gp_skip_io::do-3_1_place_gp_skip_io::PLACE_DENSITY,GPL_TIMING_DRIVEN,GPL_ROUTABILITY_DRIVEN,MIN_ROUTING_LAYER,MAX_ROUTING_LAYER \
+	3_2_place_iop::do-3_2_place_iop:: \
+	3_3_place_gp::do-3_3_place_gp:flow/scan_stitch.tcl:POST_GLOBAL_PLACE_TCL,SCAN_CHAINS \
+	3_4_place_resized::do-3_4_place_resized:flow/place_gates.tcl:PRE_RESIZE_TCL \
+	3_5_place_dp::do-3_5_place_dp,do-3_place,do-3_place.sdc:: \
+	4_1_cts::do-4_1_cts,do-4_cts:flow/clock_trunk.tcl,flow/clock_repair.tcl,flow/clock_report.tcl:PRE_CTS_TCL,POST_CTS_TCL,CLOCK_TRUNK_ROOT_CELL,CLOCK_TRUNK_BRANCH_CELL,CLOCK_TRUNK_TAP_CELL,CTS_ARGS,CLOCK_PADDING_CELL,CLOCK_PADDING_STEP,SKIP_CTS_REPAIR_TIMING,HOLD_SLACK_MARGIN,SETUP_SLACK_MARGIN \
+	5_1_grt::do-5_1_grt:flow/macro_pin_access.tcl,flow/global_route.tcl,flow/clock_report.tcl:PRE_GLOBAL_ROUTE_TCL,POST_GLOBAL_ROUTE_TCL,MIN_CLK_ROUTING_LAYER,ROUTING_LAYER_ADJUSTMENT,SKIP_INCREMENTAL_REPAIR,MAX_REPAIR_ANTENNAS_ITER_GRT \
+	5_2_route::do-5_2_route::DETAILED_ROUTE_END_ITERATION,MAX_REPAIR_ANTENNAS_ITER_DRT \
+	5_3_fillcell::do-5_3_fillcell,do-5_route,do-5_route.sdc:: \
+	6_1_fill::do-6_1_fill,do-6_1_fill.sdc,do-6_final.sdc:: \
+	6_report:6_final.def:do-6_report:: \
+	gds:6_final.gds:do-gds::GDS_ALLOW_EMPTY
 
-.PHONY: flow-place flow-place-def flow-image flow-check flow-check-bad flow-clean
+.PHONY: flow-place flow-route flow-final flow-place-def flow-image flow-image-routed flow-check flow-check-bad flow-clean
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
-	mkdir -p $(@D)
-	cp $< $@
+# the stock flow's own copies of the netlist and the constraints, refreshed by content
+FLOW_INPUTS = mkdir -p $(FLOW_RESULTS) && \
+	{ cmp -s $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v; } && \
+	{ cmp -s constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc || cp constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc; }
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: constraints/func.sdc
-	mkdir -p $(@D)
-	cp $< $@
-
-flow-place: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
-	@for entry in $(STAGE_HOOKS); do \
-		stage=$(FLOW_RESULTS)/$${entry%%:*}.odb; \
-		for hook in $$(echo $${entry#*:} | tr , ' '); do \
-			if [ -f $$stage ] && [ $$hook -nt $$stage ]; then echo "$$hook changed: $$stage again"; rm -f $$stage; fi; \
-		done; \
-	done
-	$(FLOW_ORFS) place
+flow-place:
+	$(FLOW_INPUTS)
+	$(FLOW_STAGE) 3_5_place_dp $(FLOW_STAGES)
 	$(FLOW_PLACE_REPORT)
+
+flow-route:
+	$(FLOW_INPUTS)
+	$(FLOW_STAGE) 5_2_route $(FLOW_STAGES)
+
+flow-final:
+	$(FLOW_INPUTS)
+	$(FLOW_STAGE) gds $(FLOW_STAGES)
 
 # placed DEF and timing at the slow corner
 FLOW_PLACE_REPORT = $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_report_place \
@@ -50,6 +65,10 @@ flow-place-def:
 flow-image: $(FLOW_PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(FLOW_PLACED_DEF)) IMAGE_FILE=$(abspath $(FLOW_DIR))/pacarana_mp_placed.png \
 		openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail -n 20 $(FLOW_DIR)/image.log; exit 1; }
+
+flow-image-routed: $(FLOW_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $(FLOW_DIR))/pacarana_mp_routed.png \
+		openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/image_routed.log 2>&1 || { tail -n 20 $(FLOW_DIR)/image_routed.log; exit 1; }
 
 flow-check:
 	python3 scripts/check_floorplan.py --def $(FLOW_PLACED_DEF) --config flow/config.mk

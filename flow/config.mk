@@ -4,7 +4,9 @@ export PROJECT_DIR := $(abspath $(LAYOUT_DIR)/..)
 # design
 export DESIGN_NAME = pacarana_mp
 export PLATFORM    = asap7
-export SDC_FILE    = $(PROJECT_DIR)/constraints/func.sdc
+export LAYOUT_SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export FUNC_SDC_FILE   = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE        = $(LAYOUT_SDC_FILE)
 export NUM_CORES  ?= 8
 
 # libraries and corners
@@ -53,3 +55,21 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # routing
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
+
+# clock tree: a placed trunk to the gates, then leaf trees below them
+export PRE_CTS_TCL             = $(LAYOUT_DIR)/clock_trunk.tcl
+export POST_CTS_TCL            = $(LAYOUT_DIR)/clock_repair.tcl
+export CLOCK_TRUNK_ROOT_CELL   = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_BRANCH_CELL = BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_TAP_CELL    = BUFx12f_ASAP7_75t_L
+export CTS_ARGS                = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+                                 -no_gate_clones -max_slew 70
+export CLOCK_PADDING_CELL      = BUFx2_ASAP7_75t_SL
+export CLOCK_PADDING_STEP      = 14
+export SKIP_CTS_REPAIR_TIMING  = 1
+export HOLD_SLACK_MARGIN       = 10
+export SETUP_SLACK_MARGIN      = 0
+
+# global route: antennas are repaired on the routes, then timing and the clock are reported
+export POST_GLOBAL_ROUTE_TCL   = $(LAYOUT_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(LAYOUT_DIR)/macro_pin_access.tcl

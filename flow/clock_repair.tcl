@@ -1,0 +1,86 @@
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC_FILE)
+estimate_parasitics -placement
+
+source $::env(LAYOUT_DIR)/clock_report.tcl
+
+# pad each leaf below its gate to the latency of the slowest; the SRAM gates and the
+# small free-running regions get a chain of buffers right after the gate
+proc gate_output_net {gate} {
+  return [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]
+}
+
+set padding_master $::env(CLOCK_PADDING_CELL)
+array set leaf_latency [clock_arrivals built]
+array set first_latency [array get leaf_latency]
+array set added {}
+set target 0.0
+foreach {gate latency} [array get leaf_latency] {
+  set target [expr {max($target, $latency)}]
+  set added($gate) 0
+}
+
+# each pass adds what the delay per buffer seen so far asks for, rounded down
+set padding 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set count_this_pass 0
+  foreach {gate latency} [array get leaf_latency] {
+    set step $::env(CLOCK_PADDING_STEP)
+    if {$added($gate) > 0} {
+      set step [expr {max(5.0, ($latency - $first_latency($gate)) / $added($gate))}]
+    }
+    set count [expr {int(floor(($target - $latency) / $step + 0.25))}]
+    if {$count <= 0} {
+      continue
+    }
+    set box [[[ord::get_db_block] findInst $gate] getBBox]
+    set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+    for {set k 0} {$k < $count} {incr k} {
+      set net [gate_output_net $gate]
+      set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $padding_master \
+        -buffer_name clock_pad_$padding -net_name clock_pad_$padding -location $location]
+      set_dont_touch $buffer
+      incr padding
+      incr count_this_pass
+      incr added($gate)
+    }
+  }
+  if {$count_this_pass == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  array set leaf_latency [clock_arrivals padded_$pass]
+}
+utl::info FLW 962 [format "clock leaves: target %.1f ps at slow, %d padding buffers" $target $padding]
+
+# no rule of wider spacing on the nets into the SRAM clock pins, whose neighbours on the
+# pin edge are the macros' supply strips
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
+# the tree stays as built through the repairs
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] || [string match clkbuf* [$inst getName]] || [string match clock_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# setup and hold at both corners
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+clock_arrivals repaired
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

@@ -1,0 +1,205 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set_wire_rc -clock -layer M5
+
+# the gates hang on one net, driven by the core clock mux
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set root_net [[[lindex $gates 0] findITerm CLK] getNet]
+foreach gate $gates {
+  if {[[$gate findITerm CLK] getNet] ne $root_net} {
+    utl::error FLW 950 "[$gate getName] is not clocked from [$root_net getName]"
+  }
+}
+set mux ""
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set mux [$iterm getInst]
+  }
+}
+if {$mux eq "" || [llength [$root_net getITerms]] != [llength $gates] + 1} {
+  utl::error FLW 951 "[$root_net getName] must join the clock mux and the gates alone"
+}
+
+# the mux is the first cell of the trunk, and takes its flavor
+set mux_master [$db findMaster [regsub {_R$} [[$mux getMaster] getName] _L]]
+if {$mux_master ne "NULL"} {
+  $mux swapMaster $mux_master
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# one buffer of the trunk, centred on x y, driving the given input pins
+proc trunk_buffer {name master x y input_net loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  $inst setSourceType TIMING
+  return $inst
+}
+
+# taps of an H-tree over the core: four columns and two rows, every one the same
+# wire length from the centre; each gate takes the nearest tap
+set core [$block getCoreArea]
+set width [expr {[$core xMax] - [$core xMin]}]
+set height [expr {[$core yMax] - [$core yMin]}]
+set center_x [expr {[$core xMin] + $width / 2}]
+set center_y [expr {[$core yMin] + $height / 2}]
+array set tap_gates {}
+foreach gate $gates {
+  lassign [center $gate] x y
+  set best ""
+  for {set column 0} {$column < 4} {incr column} {
+    for {set row 0} {$row < 2} {incr row} {
+      set tap_x [expr {[$core xMin] + (2 * $column + 1) * $width / 8}]
+      set tap_y [expr {[$core yMin] + (2 * $row + 1) * $height / 4}]
+      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest [list $column $row]
+      }
+    }
+  }
+  lappend tap_gates($nearest) $gate
+}
+
+# a tap stands at the centre of its gates, moved out of any group of macros, whose
+# pin channels are the most crowded parts of the core
+set reach [expr {round(($::env(PIN_CHANNEL_WIDTH) + 1) * $dbu)}]
+set ::macro_groups {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set others {}
+  foreach other $::macro_groups {
+    lassign $other x0 y0 x1 y1
+    lassign $group g0 h0 g1 h1
+    if {$x0 <= $g1 + $reach && $g0 <= $x1 + $reach && $y0 <= $h1 + $reach && $h0 <= $y1 + $reach} {
+      set group [list [expr {min($x0, $g0)}] [expr {min($y0, $h0)}] [expr {max($x1, $g1)}] [expr {max($y1, $h1)}]]
+    } else {
+      lappend others $other
+    }
+  }
+  set ::macro_groups [concat $others [list $group]]
+}
+
+proc tap_location {gates} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set x 0.0
+  set y 0.0
+  foreach gate $gates {
+    lassign [center $gate] gate_x gate_y
+    set x [expr {$x + $gate_x / [llength $gates]}]
+    set y [expr {$y + $gate_y / [llength $gates]}]
+  }
+  set clearance [expr {2 * [$block getDbUnitsPerMicron]}]
+  foreach group $::macro_groups {
+    lassign $group x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+      continue
+    }
+    set best ""
+    foreach side [list [list [expr {$x0 - $clearance}] $y] [list [expr {$x1 + $clearance}] $y] \
+                    [list $x [expr {$y0 - $clearance}]] [list $x [expr {$y1 + $clearance}]]] {
+      lassign $side side_x side_y
+      set inside [expr {$side_x > [$core xMin] && $side_x < [$core xMax] && $side_y > [$core yMin] && $side_y < [$core yMax]}]
+      set distance [expr {abs($side_x - $x) + abs($side_y - $y)}]
+      if {$inside && ($best eq "" || $distance < $best)} {
+        set best $distance
+        lassign $side new_x new_y
+      }
+    }
+    set x $new_x
+    set y $new_y
+  }
+  return [list $x $y]
+}
+
+set root_master [$db findMaster $::env(CLOCK_TRUNK_ROOT_CELL)]
+set branch_master [$db findMaster $::env(CLOCK_TRUNK_BRANCH_CELL)]
+set tap_master [$db findMaster $::env(CLOCK_TRUNK_TAP_CELL)]
+
+# root beside the mux, one branch buffer for each half, one buffer for each tap
+set gate_pins {}
+foreach gate $gates {
+  lappend gate_pins [$gate findITerm CLK]
+}
+lassign [center $mux] mux_x mux_y
+set root [trunk_buffer clock_trunk_root $root_master $mux_x $mux_y $root_net $gate_pins]
+set spine [[$root findITerm Y] getNet]
+set trunk [list $root]
+foreach half {west east} side {0 1} {
+  set branch_x [expr {[$core xMin] + (2 * $side + 1) * $width / 4}]
+  set branch [trunk_buffer clock_trunk_$half $branch_master $branch_x $center_y $spine {}]
+  lappend trunk $branch
+  set branch_net [[$branch findITerm Y] getNet]
+  for {set column [expr {2 * $side}]} {$column < 2 * $side + 2} {incr column} {
+    for {set row 0} {$row < 2} {incr row} {
+      if {![info exists tap_gates([list $column $row])]} {
+        continue
+      }
+      set loads {}
+      foreach gate $tap_gates([list $column $row]) {
+        lappend loads [$gate findITerm CLK]
+      }
+      lassign [tap_location $tap_gates([list $column $row])] tap_x tap_y
+      lappend trunk [trunk_buffer clock_trunk_tap_${column}_$row $tap_master $tap_x $tap_y $branch_net $loads]
+    }
+  }
+}
+
+# trunk wires at double spacing; the layers' width tables allow no width between the
+# least and five times it, so the rule keeps the least width
+create_ndr -name clock_trunk -spacing *2
+assign_ndr -ndr clock_trunk -net [$root_net getName]
+foreach inst $trunk {
+  assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
+}
+
+# the tree builder and the repairs leave the trunk as placed
+foreach inst $trunk {
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  lassign [center $inst] x y
+  utl::info FLW 952 [format "%-24s %-22s %8.2f %8.2f %3d loads" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {[llength [[[$inst findITerm Y] getNet] getITerms]] - 1}]]
+}
+
+# leaf trees below every gate and below the hclk mux, and nothing above them
+set leaf_nets {}
+foreach gate $gates {
+  lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend leaf_nets [[$output getNet] getName]
+    }
+  }
+}
+set leaf_nets [lsort -unique $leaf_nets]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $leaf_nets]]
+utl::info FLW 953 "clock trunk: [llength $trunk] buffers to [llength $gates] gates, [llength $leaf_nets] leaf nets"

@@ -6,7 +6,7 @@ package xcheck_state;
   int unknown_enables;
 endpackage
 
-// bound to every clock gate cell; the cell's own clock is the ungated root
+// bound to every clock gate cell by scripts/gate_binds.py; the cell's own clock is the ungated root
 module xcheck_gate_monitor (
   input logic CLK,
   input logic ENA
@@ -24,8 +24,6 @@ module xcheck_gate_monitor (
   end
 
 endmodule
-
-bind ICGx1_ASAP7_75t_R xcheck_gate_monitor u_xcheck_monitor (.CLK(CLK), .ENA(ENA));
 
 module xcheck_tb;
 

@@ -63,9 +63,11 @@ $(CHECKS_DIR)/workload/rtl.log: $(CHECKS_RTL) tb/pmp_ref_model.sv tb/pacarana_mp
 # four-state run after reset, on the RTL and on the netlist
 checks-xcheck: $(CHECKS_NETLIST) $(CHECKS_DIR)/cells/asap7_cells_LVT.v
 	mkdir -p $(CHECKS_DIR)/xcheck
-	$(SIMULATE) $(CHECKS_RTL) scripts/xcheck_tb.sv --top xcheck_tb > $(CHECKS_DIR)/xcheck/rtl.log 2>&1 $(call status,$(CHECKS_DIR)/xcheck/rtl.status)
+	$(JUDGE)/gate_binds.py $(CHECKS_DIR)/xcheck/rtl_binds.sv
+	$(SIMULATE) $(CHECKS_RTL) scripts/xcheck_tb.sv $(CHECKS_DIR)/xcheck/rtl_binds.sv --top xcheck_tb > $(CHECKS_DIR)/xcheck/rtl.log 2>&1 $(call status,$(CHECKS_DIR)/xcheck/rtl.status)
 	$(JUDGE)/xcheck.py --log $(CHECKS_DIR)/xcheck/rtl.log --status $(CHECKS_DIR)/xcheck/rtl.status --gates $(CHECKS_GATES)
-	$(SIMULATE_NETLIST) $(CHECKS_NETLIST) $(CHECKS_CELLS) scripts/xcheck_tb.sv --top xcheck_tb > $(CHECKS_DIR)/xcheck/netlist.log 2>&1 \
+	$(JUDGE)/gate_binds.py --netlist $(CHECKS_NETLIST) $(CHECKS_DIR)/xcheck/netlist_binds.sv
+	$(SIMULATE_NETLIST) $(CHECKS_NETLIST) $(CHECKS_CELLS) scripts/xcheck_tb.sv $(CHECKS_DIR)/xcheck/netlist_binds.sv --top xcheck_tb > $(CHECKS_DIR)/xcheck/netlist.log 2>&1 \
 		$(call status,$(CHECKS_DIR)/xcheck/netlist.status)
 	$(JUDGE)/xcheck.py --log $(CHECKS_DIR)/xcheck/netlist.log --status $(CHECKS_DIR)/xcheck/netlist.status \
 		--gates $(CHECKS_GATES) --netlist $(CHECKS_NETLIST)
@@ -131,7 +133,8 @@ refuse = if $(1); then echo "$(2) passed a bad input"; exit 1; else echo "$(2) r
 checks-bad: $(CHECKS_NETLIST) $(CHECKS_DIR)/cells/asap7_cells_LVT.v
 	mkdir -p $(CHECKS_DIR)/bad
 	python3 tests/cases/xcheck_no_table_init.py rtl/pmp_counter_tables.sv $(CHECKS_DIR)/bad/pmp_counter_tables.sv
-	$(SIMULATE) $(filter-out rtl/pmp_counter_tables.sv,$(CHECKS_RTL)) $(CHECKS_DIR)/bad/pmp_counter_tables.sv scripts/xcheck_tb.sv --top xcheck_tb \
+	$(JUDGE)/gate_binds.py $(CHECKS_DIR)/bad/rtl_binds.sv
+	$(SIMULATE) $(filter-out rtl/pmp_counter_tables.sv,$(CHECKS_RTL)) $(CHECKS_DIR)/bad/pmp_counter_tables.sv scripts/xcheck_tb.sv $(CHECKS_DIR)/bad/rtl_binds.sv --top xcheck_tb \
 		> $(CHECKS_DIR)/bad/xcheck.log 2>&1 $(call status,$(CHECKS_DIR)/bad/xcheck.status)
 	@$(call refuse,$(JUDGE)/xcheck.py --log $(CHECKS_DIR)/bad/xcheck.log --status $(CHECKS_DIR)/bad/xcheck.status --gates $(CHECKS_GATES),xcheck)
 	python3 tests/cases/scan_skipped_flops.py $(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_DIR)/bad/scan.v

@@ -2,7 +2,7 @@
 CHECKS_DIR ?= build/checks
 CHECKS_LAYOUT ?= $(FLOW_RESULTS)/6_final.def
 CHECKS_CLOCK_LAYOUT ?= $(CHECKS_LAYOUT)
-CHECKS_SPEF ?=
+CHECKS_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 CHECKS_NETLIST ?= $(CHECKS_DIR)/layout/pacarana_mp.v
 CHECKS_CHAINS ?= $(FLOW_REPORTS)/scan_chains.txt
 CHECKS_WORKLOAD_LOG ?= $(CHECKS_DIR)/workload/rtl.log

@@ -30,7 +30,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {$added($gate) > 0} {
       set step [expr {max(5.0, ($latency - $first_latency($gate)) / $added($gate))}]
     }
-    set count [expr {int(floor(($target - $latency) / $step + 0.25))}]
+    set count [expr {int(floor(($target - $latency) / $step))}]
     if {$count <= 0} {
       continue
     }
@@ -39,7 +39,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     for {set k 0} {$k < $count} {incr k} {
       set net [gate_output_net $gate]
       set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $padding_master \
-        -buffer_name clock_pad_$padding -net_name clock_pad_$padding -location $location]
+        -buffer_name clock_padding -net_name clock_padding_out -location $location]
       set_dont_touch $buffer
       incr padding
       incr count_this_pass

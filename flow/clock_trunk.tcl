@@ -4,6 +4,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 set_wire_rc -clock -layer M5
 
+source $::env(LAYOUT_DIR)/port_buffers.tcl
+
 # the gates hang on one net, driven by the core clock mux
 set gates {}
 foreach inst [$block getInsts] {
@@ -27,10 +29,15 @@ if {$mux eq "" || [llength [$root_net getITerms]] != [llength $gates] + 1} {
   utl::error FLW 951 "[$root_net getName] must join the clock mux and the gates alone"
 }
 
-# the mux is the first cell of the trunk, and takes its flavor
+# the mux and the gates are cells of the trunk, and take its flavor; the gates
+# are sized up too, since each drives a leaf tree of its own
 set mux_master [$db findMaster [regsub {_R$} [[$mux getMaster] getName] _L]]
 if {$mux_master ne "NULL"} {
   $mux swapMaster $mux_master
+}
+set gate_master [$db findMaster $::env(CLOCK_GATE_CELL)]
+foreach gate $gates {
+  $gate swapMaster $gate_master
 }
 
 proc center {inst} {
@@ -42,7 +49,7 @@ proc center {inst} {
 proc trunk_buffer {name master x y input_net loads} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -56,8 +63,8 @@ proc trunk_buffer {name master x y input_net loads} {
   return $inst
 }
 
-# taps of an H-tree over the core: four columns and two rows, every one the same
-# wire length from the centre; each gate takes the nearest tap
+# taps in four columns and two rows over the core, the columns in two halves with a
+# branch buffer each; each gate takes the nearest tap
 set core [$block getCoreArea]
 set width [expr {[$core xMax] - [$core xMin]}]
 set height [expr {[$core yMax] - [$core yMin]}]
@@ -104,17 +111,10 @@ foreach inst [$block getInsts] {
   set ::macro_groups [concat $others [list $group]]
 }
 
-proc tap_location {gates} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set x 0.0
-  set y 0.0
-  foreach gate $gates {
-    lassign [center $gate] gate_x gate_y
-    set x [expr {$x + $gate_x / [llength $gates]}]
-    set y [expr {$y + $gate_y / [llength $gates]}]
-  }
-  set clearance [expr {2 * [$block getDbUnitsPerMicron]}]
+# a point inside a group of macros moves to the nearest side of the group
+proc clear_of_macros {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set clearance [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   foreach group $::macro_groups {
     lassign $group x0 y0 x1 y1
     if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
@@ -137,6 +137,17 @@ proc tap_location {gates} {
   return [list $x $y]
 }
 
+proc tap_location {gates} {
+  set x 0.0
+  set y 0.0
+  foreach gate $gates {
+    lassign [center $gate] gate_x gate_y
+    set x [expr {$x + $gate_x / [llength $gates]}]
+    set y [expr {$y + $gate_y / [llength $gates]}]
+  }
+  return [clear_of_macros $x $y]
+}
+
 set root_master [$db findMaster $::env(CLOCK_TRUNK_ROOT_CELL)]
 set branch_master [$db findMaster $::env(CLOCK_TRUNK_BRANCH_CELL)]
 set tap_master [$db findMaster $::env(CLOCK_TRUNK_TAP_CELL)]
@@ -151,8 +162,8 @@ set root [trunk_buffer clock_trunk_root $root_master $mux_x $mux_y $root_net $ga
 set spine [[$root findITerm Y] getNet]
 set trunk [list $root]
 foreach half {west east} side {0 1} {
-  set branch_x [expr {[$core xMin] + (2 * $side + 1) * $width / 4}]
-  set branch [trunk_buffer clock_trunk_$half $branch_master $branch_x $center_y $spine {}]
+  lassign [clear_of_macros [expr {[$core xMin] + (2 * $side + 1) * $width / 4}] $center_y] branch_x branch_y
+  set branch [trunk_buffer clock_trunk_$half $branch_master $branch_x $branch_y $spine {}]
   lappend trunk $branch
   set branch_net [[$branch findITerm Y] getNet]
   for {set column [expr {2 * $side}]} {$column < 2 * $side + 2} {incr column} {
@@ -192,12 +203,17 @@ set leaf_nets {}
 foreach gate $gates {
   lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
 }
-foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
-  set inst [$iterm getInst]
-  foreach output [$inst getITerms] {
-    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-      lappend leaf_nets [[$output getNet] getName]
+set net [[$block findBTerm hclk] getNet]
+for {set depth 0} {$depth < 4} {incr depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
     }
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    lappend leaf_nets [$net getName]
+    break
   }
 }
 set leaf_nets [lsort -unique $leaf_nets]

@@ -59,11 +59,14 @@ export MAX_ROUTING_LAYER      = M7
 # clock tree: a placed trunk to the gates, then leaf trees below them
 export PRE_CTS_TCL             = $(LAYOUT_DIR)/clock_trunk.tcl
 export POST_CTS_TCL            = $(LAYOUT_DIR)/clock_repair.tcl
+export PORT_BUFFER_CELL        = BUFx2_ASAP7_75t_R
+export CLOCK_TRUNK_PORT_CELL   = BUFx4_ASAP7_75t_L
+export CLOCK_GATE_CELL         = ICGx2_ASAP7_75t_L
 export CLOCK_TRUNK_ROOT_CELL   = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_BRANCH_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_TAP_CELL    = BUFx12f_ASAP7_75t_L
 export CTS_ARGS                = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-                                 -no_gate_clones -max_slew 70
+                                 -no_gate_clones -max_slew 78
 export CLOCK_PADDING_CELL      = BUFx2_ASAP7_75t_SL
 export CLOCK_PADDING_STEP      = 14
 export SKIP_CTS_REPAIR_TIMING  = 1
@@ -73,3 +76,7 @@ export SETUP_SLACK_MARGIN      = 0
 # global route: antennas are repaired on the routes, then timing and the clock are reported
 export POST_GLOBAL_ROUTE_TCL   = $(LAYOUT_DIR)/global_route.tcl
 export PRE_GLOBAL_ROUTE_TCL    = $(LAYOUT_DIR)/macro_pin_access.tcl
+
+# routed database: hold that the routes took away is mended before the fill cells go in
+export PRE_FILLCELL_TCL        = $(LAYOUT_DIR)/eco.tcl
+export ECO_HOLD_MARGIN         = 2

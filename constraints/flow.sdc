@@ -25,3 +25,5 @@ set_output_delay {*}$test_outside -min 0 -add_delay $test_outputs
 unset_path_exceptions -hold -from [get_ports scan_in[*]]
 # shift mode has a hold relation at the scan ports, which the functional constraints release
 unset_path_exceptions -hold -to [get_ports scan_out[*]]
+# shift mode has a hold relation at the reset ports, which the functional constraints release
+unset_path_exceptions -hold -from [get_ports {core_rst_n hresetn}]

@@ -5,18 +5,19 @@ estimate_parasitics -placement
 
 source $::env(LAYOUT_DIR)/clock_report.tcl
 
-# pad each leaf below its gate to the latency of the slowest; the SRAM gates and the
-# small free-running regions get a chain of buffers right after the gate
+# pad the sinks of every gate to the arrival of the latest, counting the gate's own
+# arrival on the trunk; the SRAM gates and the small free-running regions get a chain
+# of buffers right after the gate
 proc gate_output_net {gate} {
   return [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]
 }
 
 set padding_master $::env(CLOCK_PADDING_CELL)
-array set leaf_latency [clock_arrivals built]
-array set first_latency [array get leaf_latency]
+array set arrival [clock_arrivals built]
+array set first_arrival [array get arrival]
 array set added {}
 set target 0.0
-foreach {gate latency} [array get leaf_latency] {
+foreach {gate latency} [array get arrival] {
   set target [expr {max($target, $latency)}]
   set added($gate) 0
 }
@@ -25,10 +26,10 @@ foreach {gate latency} [array get leaf_latency] {
 set padding 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set count_this_pass 0
-  foreach {gate latency} [array get leaf_latency] {
+  foreach {gate latency} [array get arrival] {
     set step $::env(CLOCK_PADDING_STEP)
     if {$added($gate) > 0} {
-      set step [expr {max(5.0, ($latency - $first_latency($gate)) / $added($gate))}]
+      set step [expr {max(5.0, ($latency - $first_arrival($gate)) / $added($gate))}]
     }
     set count [expr {int(floor(($target - $latency) / $step))}]
     if {$count <= 0} {
@@ -50,9 +51,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
     break
   }
   estimate_parasitics -placement
-  array set leaf_latency [clock_arrivals padded_$pass]
+  array set arrival [clock_arrivals padded_$pass]
 }
-utl::info FLW 962 [format "clock leaves: target %.1f ps at slow, %d padding buffers" $target $padding]
+utl::info FLW 962 [format "clock sinks: target arrival %.1f ps at slow, %d padding buffers" $target $padding]
 
 # no rule of wider spacing on the nets into the SRAM clock pins, whose neighbours on the
 # pin edge are the macros' supply strips

@@ -11,13 +11,14 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
 }
 
-# late arrivals at the gates and below them, at both corners; at most 64 sinks a gate
+# late arrivals at the gates and below them, at both corners, at most 64 sinks a gate;
+# returns the mean arrival at each gate's sinks at the slow corner
 proc clock_arrivals {label} {
   set block [ord::get_db_block]
   set out [open $::env(REPORTS_DIR)/4_clock_$label.txt w]
   puts $out [format "%-56s %6s %8s %8s %8s %8s %6s" gate corner gate leaf_min leaf_mean leaf_max sinks]
   array set gate_arrivals {slow {} fast {}}
-  array set leaf_latency {}
+  array set sink_arrival {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
@@ -34,7 +35,7 @@ proc clock_arrivals {label} {
         lappend leaf [expr {$arrival - $gate}]
       }
       if {$scene eq "slow"} {
-        set leaf_latency([$inst getName]) [mean $leaf]
+        set sink_arrival([$inst getName]) [expr {$gate + [mean $leaf]}]
       }
       puts $out [format "%-56s %6s %8.1f %8.1f %8.1f %8.1f %6d" [$inst getName] $scene $gate \
         [tcl::mathfunc::min {*}$leaf] [mean $leaf] [tcl::mathfunc::max {*}$leaf] [llength $sinks]]
@@ -48,7 +49,7 @@ proc clock_arrivals {label} {
   close $out
   report_clock_latency -clock core_clk -corner slow
   report_clock_latency -clock core_clk -corner fast
-  return [array get leaf_latency]
+  return [array get sink_arrival]
 }
 
 # register and macro clock pins below a net, through buffers

@@ -66,35 +66,33 @@ set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 # resets
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$ahb_outside 0 [get_ports hresetn]
+
 # core_rst_n is asynchronous and enters only the first stage of its two-flop synchronizer, so its wire is bounded to one core_clk period
 set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
-# no hold relation exists to an asynchronous reset
-set_false_path -hold -from [get_ports core_rst_n]
+
 # hresetn is asynchronous and enters only the first stage of its two-flop synchronizer, so its wire is bounded to one hclk period
 set_max_delay 5000 -ignore_clock_latency -from [get_ports hresetn]
-# no hold relation exists to an asynchronous reset
-set_false_path -hold -from [get_ports hresetn]
 
 # core_clk and hclk crossings
 # the bridge's request enters a two-flop synchronizer, and the address and write data it qualifies are held until the synchronized request is seen, so these paths are bounded to one core_clk period
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+
 # the bridge's acknowledge and armed flags enter two-flop synchronizers, and the read data they qualify is held until the synchronized acknowledge is seen, so these paths are bounded to one core_clk period
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
-# the clocks are asynchronous, so no hold relation exists between them
+
+# hclk is asynchronous to core_clk, so no hold relation exists from hclk flops to core_clk flops
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
-# the clocks are asynchronous, so no hold relation exists between them
+
+# core_clk is asynchronous to hclk, so no hold relation exists from core_clk flops to hclk flops
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # scan ports
 set_input_delay {*}$core_outside 0 [get_ports scan_in[*]]
 set_output_delay {*}$core_outside 0 [get_ports scan_out[*]]
 if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]]} {
-    # scan_en keeps the stitched chains out of every flop in functional mode, so the scan ports only need a bound
+    # scan_en holds every scan flop on its data input in this mode, as the equivalence check with scan_en at 0 proves, so scan_in only needs a bound
     set_max_delay 1250 -ignore_clock_latency -from [get_ports scan_in[*]]
-    # scan_en keeps the stitched chains out of every flop in functional mode, so the scan ports only need a bound
+
+    # scan_out shows the last flop of a chain, which the test controller reads in shift mode alone, so it only needs a bound here
     set_max_delay 1250 -ignore_clock_latency -to [get_ports scan_out[*]]
-    # the scan ports carry no functional data, so no hold relation exists
-    set_false_path -hold -from [get_ports scan_in[*]]
-    # the scan ports carry no functional data, so no hold relation exists
-    set_false_path -hold -to [get_ports scan_out[*]]
 }

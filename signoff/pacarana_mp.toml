@@ -29,17 +29,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow after the floorplan"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 0 passes from the hclk flops to the core_clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a transfer is NONSEQ or SEQ, both with htrans[1] set, and the slave treats them alike"
+
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "hresetn"]
 reason = "both resets are asserted asynchronously at their ports and reach only their two-flop synchronizers"
-
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["core_rst_n", "hresetn"]
-reason = "in shift every flop runs on scan_clk and the test controller holds both resets still"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -57,3 +57,13 @@ Each run is named by its stage and number, and the figures in the other document
      - \-
      - 44,174 cells, 52.6% utilization, core 187.4 x 104.2 um
      - `place-01 <place-01.rst>`_
+   * - route-01
+     - f28f266 and its working tree
+     - GDS, whole sign-off run
+     - +128 (func)
+     - 0
+     - -52.5 (shift, SS)
+     - 0
+     - 0
+     - 51,646 cells, 56.1% utilization
+     - `route-01 <route-01.rst>`_

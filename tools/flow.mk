@@ -6,6 +6,13 @@ FLOW_REPORTS = $(FLOW_DIR)/reports/asap7/pacarana_mp/base
 FLOW_PLACED_DEF = $(FLOW_DIR)/pacarana_mp_placed.def
 FLOW_PLACED_NETLIST = $(FLOW_DIR)/pacarana_mp_placed.v
 
+# laypnr's tree builder aims the leaf slew at 78 ps at SS, which gives about 58 ps at TT
+# against sign-off's 60, and copies no clock gates
+export CLOCK_TREE_TOOL_ARGS = -no_gate_clones -max_slew 78
+
+# the routed ECO pads only the ends that miss hold, and moves no other cell
+export ECO_REPAIR_TOOL_ARGS = -hold_missed_only -skip_cell_moves
+
 # the layout runs the stock flow's stages with laypnr in place of openroad
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR)) \
@@ -27,10 +34,10 @@ FLOW_STAGES = \
 	3_3_place_gp::do-3_3_place_gp:flow/scan_stitch.tcl:POST_GLOBAL_PLACE_TCL,SCAN_CHAINS \
 	3_4_place_resized::do-3_4_place_resized:flow/place_gates.tcl:PRE_RESIZE_TCL \
 	3_5_place_dp::do-3_5_place_dp,do-3_place,do-3_place.sdc:: \
-	4_1_cts::do-4_1_cts,do-4_cts:flow/port_buffers.tcl,flow/clock_trunk.tcl,flow/clock_repair.tcl,flow/clock_report.tcl:PRE_CTS_TCL,POST_CTS_TCL,PORT_BUFFER_CELL,CLOCK_TRUNK_PORT_CELL,CLOCK_GATE_CELL,CLOCK_TRUNK_ROOT_CELL,CLOCK_TRUNK_BRANCH_CELL,CLOCK_TRUNK_TAP_CELL,CTS_ARGS,CLOCK_PADDING_CELL,CLOCK_PADDING_STEP,SKIP_CTS_REPAIR_TIMING,HOLD_SLACK_MARGIN,SETUP_SLACK_MARGIN \
+	4_1_cts::do-4_1_cts,do-4_cts:flow/port_buffers.tcl,flow/clock_trunk.tcl,flow/clock_repair.tcl,flow/clock_report.tcl:PRE_CTS_TCL,POST_CTS_TCL,PORT_BUFFER_CELL,CLOCK_TRUNK_PORT_CELL,CLOCK_GATE_CELL,CLOCK_TRUNK_ROOT_CELL,CLOCK_TRUNK_BRANCH_CELL,CLOCK_TRUNK_TAP_CELL,CTS_ARGS,CLOCK_TREE_TOOL_ARGS,CLOCK_PADDING_CELL,CLOCK_PADDING_STEP,SKIP_CTS_REPAIR_TIMING,HOLD_SLACK_MARGIN,SETUP_SLACK_MARGIN \
 	5_1_grt::do-5_1_grt:flow/macro_pin_access.tcl,flow/global_route.tcl,flow/clock_report.tcl:PRE_GLOBAL_ROUTE_TCL,POST_GLOBAL_ROUTE_TCL,MIN_CLK_ROUTING_LAYER,ROUTING_LAYER_ADJUSTMENT,SKIP_INCREMENTAL_REPAIR,MAX_REPAIR_ANTENNAS_ITER_GRT \
 	5_2_route::do-5_2_route::DETAILED_ROUTE_END_ITERATION,MAX_REPAIR_ANTENNAS_ITER_DRT \
-	5_3_fillcell::do-5_3_fillcell,do-5_route,do-5_route.sdc:flow/eco.tcl,flow/clock_report.tcl:PRE_FILLCELL_TCL,ECO_HOLD_MARGIN \
+	5_3_fillcell::do-5_3_fillcell,do-5_route,do-5_route.sdc:flow/eco.tcl,flow/clock_report.tcl:PRE_FILLCELL_TCL,ECO_HOLD_MARGIN,ECO_REPAIR_TOOL_ARGS \
 	6_1_fill::do-6_1_fill,do-6_1_fill.sdc,do-6_final.sdc:: \
 	6_report:6_final.def:do-6_report:: \
 	gds:6_final.gds:do-gds::GDS_ALLOW_EMPTY

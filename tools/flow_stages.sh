@@ -2,10 +2,10 @@
 # Runs the layout stages in order, each only when the content of its inputs changed.
 # usage: flow_stages.sh RESULTS CONFIG LAST STAGE...
 # STAGE is name:output:targets:files:settings, lists separated by commas; the output
-# defaults to name.odb. A stage's key is the sha256 of the key before it, its files
-# and the lines of CONFIG that set its settings. RESULTS/name.sha256 keeps the key and
-# the sha256 of the output, so that an output written by other means is made again.
-# FLOW_ORFS is the make command that runs the stock flow's targets.
+# defaults to name.odb. A stage's key is the sha256 of the key before it, its files, and
+# its settings as CONFIG sets them and as the environment holds them. RESULTS/name.sha256
+# keeps the key and the sha256 of the output, so that an output written by other means
+# is made again. FLOW_ORFS is the make command that runs the stock flow's targets.
 set -euo pipefail
 
 results=$1
@@ -36,6 +36,7 @@ for entry in "$@"; do
       for name in ${settings//,/ }; do
         echo "setting $name"
         setting_lines "$name"
+        printenv "$name" || true
       done
     } | sha256sum | cut -d' ' -f1
   )

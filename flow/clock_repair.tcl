@@ -1,4 +1,3 @@
-set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC_FILE)
 estimate_parasitics -placement
@@ -17,8 +16,8 @@ array set arrival [clock_arrivals built]
 array set first_arrival [array get arrival]
 array set added {}
 set target 0.0
-foreach {gate latency} [array get arrival] {
-  set target [expr {max($target, $latency)}]
+foreach {gate sink_arrival} [array get arrival] {
+  set target [expr {max($target, $sink_arrival)}]
   set added($gate) 0
 }
 
@@ -26,12 +25,12 @@ foreach {gate latency} [array get arrival] {
 set padding 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set count_this_pass 0
-  foreach {gate latency} [array get arrival] {
+  foreach {gate sink_arrival} [array get arrival] {
     set step $::env(CLOCK_PADDING_STEP)
     if {$added($gate) > 0} {
-      set step [expr {max(5.0, ($latency - $first_arrival($gate)) / $added($gate))}]
+      set step [expr {max(5.0, ($sink_arrival - $first_arrival($gate)) / $added($gate))}]
     }
-    set count [expr {int(floor(($target - $latency) / $step))}]
+    set count [expr {int(floor(($target - $sink_arrival) / $step))}]
     if {$count <= 0} {
       continue
     }

@@ -217,5 +217,9 @@ for {set depth 0} {$depth < 4} {incr depth} {
   }
 }
 set leaf_nets [lsort -unique $leaf_nets]
+# the tree builder's own options, such as its slew aim, come with the tool's make rules
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $leaf_nets]]
+if {[info exists ::env(CLOCK_TREE_TOOL_ARGS)]} {
+  set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) $::env(CLOCK_TREE_TOOL_ARGS)]
+}
 utl::info FLW 953 "clock trunk: [llength $trunk] buffers to [llength $gates] gates, [llength $leaf_nets] leaf nets"

@@ -65,8 +65,7 @@ export CLOCK_GATE_CELL         = ICGx2_ASAP7_75t_L
 export CLOCK_TRUNK_ROOT_CELL   = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_BRANCH_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_TAP_CELL    = BUFx12f_ASAP7_75t_L
-export CTS_ARGS                = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-                                 -no_gate_clones -max_slew 78
+export CTS_ARGS                = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export CLOCK_PADDING_CELL      = BUFx2_ASAP7_75t_SL
 export CLOCK_PADDING_STEP      = 14
 export SKIP_CTS_REPAIR_TIMING  = 1

@@ -262,7 +262,7 @@ At 53% utilization the core is 10,680 / 0.53 = 20,150 um2. With the width 1.8 ti
 Clock
 -----
 
-The core_clk insertion delay must stay at or under 350 ps, the skew over flops and SRAM clock pins at or under 80 ps, and the trunk arrivals at the regional gates within 30 ps of each other, at every corner. The path at SS, as planned:
+The core_clk insertion delay must stay at or under 350 ps, the skew over flops and SRAM clock pins at or under 80 ps, and the trunk arrivals at the regional gates within 30 ps of each other, at every corner. The insertion delay is the latest arrival at a flop or SRAM clock pin from the core_clk port, as the tree gives it at the corner, because the mesh stop's insertion that it balances is given the same way. The 5% OCV derate of the timing checks would add about 18 ps at SS. Skew and the trunk spread are taken on the derated late arrivals. The path at SS, as planned:
 
 .. list-table::
    :header-rows: 1

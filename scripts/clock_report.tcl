@@ -107,5 +107,18 @@ foreach inst [get_cells -filter "ref_name =~ ICG*"] {
   set enable_slack [get_property [get_pins $name/ENA] slack_max]
   puts $out "GATE $name [arrival_ps $clock_pin max] [arrival_ps $clock_pin min] [format %.1f $enable_slack]"
 }
+# insertion delay as the tree gives it, without the derates of the timing checks
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set nominal_max -1e9
+set nominal_max_pin ""
+foreach pin $sinks {
+  set late [arrival_ps $pin max]
+  if {$late ne "" && $late > $nominal_max} {
+    set nominal_max $late
+    set nominal_max_pin [get_full_name $pin]
+  }
+}
+puts $out "NOMINAL_LATEST $nominal_max $nominal_max_pin"
 puts $out "END"
 close $out

@@ -28,8 +28,8 @@ Results
      - 76.5 mW, 59.4 mW of it charged to the macros
    * - static IR drop
      - 0.61% (4.3 mV)
-   * - core_clk insertion at SS, late arrivals
-     - 296 to 390 ps (own clock report, extracted parasitics)
+   * - core_clk insertion at SS
+     - 371.7 ps as the tree gives it; 296 to 390 ps as derated late arrivals (own clock report, extracted parasitics)
    * - core_clk skew, late arrivals, SS / TT / FF
      - 38 / 29 / 24 ps
    * - trunk arrival spread at the 41 gates, SS
@@ -66,6 +66,6 @@ Sign-off verdict: FAIL, with 22 checks passing and these failing:
      - no runs/signoff.csv yet
      - Written by the first run that is recorded.
 
-The own checks failed on the insertion delay (390 ps against 350 at SS), on utilization (56.1% against 53%), and on the four-state simulation of the routed netlist, whose monitor was bound only to the RVT ICGx1 cell while the layout had resized every gate to the LVT ICGx2. The monitor is now bound to the cell types that the netlist uses, and the check passes on this layout with 41 gates watched.
+The own checks failed on the insertion delay (390 ps against 350 at SS, as the check then took it with the late derate; 371.7 ps without it), on utilization (56.1% against 53%), and on the four-state simulation of the routed netlist, whose monitor was bound only to the RVT ICGx1 cell while the layout had resized every gate to the LVT ICGx2. The monitor is now bound to the cell types that the netlist uses, and the check passes on this layout with 41 gates watched.
 
 The routed cell area is 1.29 times that of the synthesized netlist (5,756 um2), and 1.16 times that of the netlist with scan flops. The placement growth of 1.06 in the core's derivation is therefore too small, and the utilization target needs a larger core (see the outline in the plan).

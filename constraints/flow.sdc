@@ -14,16 +14,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # the clock muxes pass scan_clk or the functional clocks, never both, so no path runs between them
 set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk hclk}]
 
-# test controller: scan_in and scan_out keep the bound of the functional constraints, which is tighter
+# test controller: scan_in and scan_out keep the bound of the functional constraints, which is tighter;
+# every other output gets the shift-mode budget as well, since shift counts from scan_clk's mean arrival
 set test_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$test_outside -max 3000 [get_ports scan_en]
 set_input_delay {*}$test_outside -min 0 [get_ports scan_en]
 set test_outputs [delete_from_list [all_outputs] [get_ports scan_out[*]]]
 set_output_delay {*}$test_outside -max 3000 -add_delay $test_outputs
 set_output_delay {*}$test_outside -min 0 -add_delay $test_outputs
-# shift mode has a hold relation at the scan ports, which the functional constraints release
-unset_path_exceptions -hold -from [get_ports scan_in[*]]
-# shift mode has a hold relation at the scan ports, which the functional constraints release
-unset_path_exceptions -hold -to [get_ports scan_out[*]]
-# shift mode has a hold relation at the reset ports, which the functional constraints release
-unset_path_exceptions -hold -from [get_ports {core_rst_n hresetn}]

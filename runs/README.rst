@@ -67,3 +67,13 @@ Each run is named by its stage and number, and the figures in the other document
      - 0
      - 51,646 cells, 56.1% utilization
      - `route-01 <route-01.rst>`_
+   * - route-02
+     - 2e2b5fa
+     - GDS; slack, clocks, electrical, sdc, constrained and exceptions of sign-off
+     - +97.4 (func)
+     - 0
+     - +12.1 (FF)
+     - 32 edges
+     - 6
+     - 50,244 cells, 55.5% utilization
+     - `route-02 <route-02.rst>`_

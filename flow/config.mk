@@ -24,7 +24,8 @@ export GDS_ALLOW_EMPTY = fake.*
 # floorplan: die and core from the netlist's area
 export PRE_FLOORPLAN_TCL      = $(LAYOUT_DIR)/floorplan.tcl
 export PLACED_UTILIZATION     = 53
-export PLACEMENT_GROWTH       = 1.06
+# growth from the netlist with scan flops to the routed cells: 6,429 to 7,308 um2 in route-02
+export PLACEMENT_GROWTH       = 1.14
 export CORE_ASPECT_RATIO      = 0.5556
 export CORE_MARGIN            = 2.16
 
@@ -40,6 +41,7 @@ export MACRO_ROWS_HALO_X      = 2
 export MACRO_ROWS_HALO_Y      = 2
 export PIN_CHANNEL_WIDTH      = 19
 export COUNTER_STRIP_HEIGHT   = 16
+export COUNTER_PAIR_GAP       = 1.08
 
 # power grid
 export PDN_TCL                = $(LAYOUT_DIR)/pdn.tcl

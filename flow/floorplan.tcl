@@ -1,5 +1,5 @@
 # core = (cells after the scan swap x placement growth + taps + macros) / utilization, 1.8 times as wide as tall;
-# first full netlist: ((5,756 + 672) x 1.06 + 107 + 3,418) / 0.53 = 19,530 um2, so 187.4 x 104.2 um
+# with the growth measured on route-02: ((5,756 + 672) x 1.14 + 110 + 3,418) / 0.53 = 20,484 um2, about 192 x 107 um
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]

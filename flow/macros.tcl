@@ -52,7 +52,9 @@ proc macro_size {inst} {
 set table_p [find_macros_by_role {u_counter_tables[./]u_table_p_bank(\d+)[./]u_macro$} 4]
 set table_c [find_macros_by_role {u_counter_tables[./]u_table_c_bank(\d+)[./]u_macro$} 4]
 lassign [macro_size [lindex $table_p 0]] counter_width counter_height
-set cluster_width [expr {4 * $counter_width + 2 * $channel}]
+# the two pairs stand back to back with a gap, since site rounding left 10 nm between them, which no spacing rule allows
+set pair_gap $::env(COUNTER_PAIR_GAP)
+set cluster_width [expr {4 * $counter_width + 2 * $channel + $pair_gap}]
 set cluster_llx [expr {$core_cx - $cluster_width / 2}]
 set cluster_urx [expr {$cluster_llx + $cluster_width}]
 set strip $::env(COUNTER_STRIP_HEIGHT)
@@ -61,7 +63,7 @@ set c_y [expr {$core_cy - $strip / 2 - $counter_height}]
 for {set bank 0} {$bank < 4} {incr bank} {
   set pair [expr {$bank / 2}]
   set east [expr {$bank % 2}]
-  set x [expr {$cluster_llx + $pair * (2 * $counter_width + $channel) + $east * ($counter_width + $channel)}]
+  set x [expr {$cluster_llx + $pair * (2 * $counter_width + $channel + $pair_gap) + $east * ($counter_width + $channel)}]
   place_on_grid [lindex $table_p $bank] $x $p_y [expr {$east ? "R0" : "MY"}]
   place_on_grid [lindex $table_c $bank] $x $c_y [expr {$east ? "MX" : "R180"}]
 }

@@ -51,5 +51,5 @@ signoff-run:
 README_PICTURE_DEF = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.def) $(FLOW_PLACED_DEF))
 doc-picture:
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(README_PICTURE_DEF)) IMAGE_FILE=$(CURDIR)/doc/images/pacarana_mp.png IMAGE_RESOLUTION=0.3 \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(README_PICTURE_DEF)) IMAGE_FILE=$(CURDIR)/doc/images/pacarana_mp.png IMAGE_RESOLUTION=0.3 IMAGE_SIGNAL_NETS=false \
 		openroad -no_splash -exit flow/image.tcl > build/doc_picture.log 2>&1 || { tail -n 20 build/doc_picture.log; exit 1; }

@@ -12,6 +12,11 @@ set resolution 0.1
 if {[info exists ::env(IMAGE_RESOLUTION)]} {
   set resolution $::env(IMAGE_RESOLUTION)
 }
+# signal wires can be left out, so that the cells, macros and clock wires show
+set signals true
+if {[info exists ::env(IMAGE_SIGNAL_NETS)]} {
+  set signals $::env(IMAGE_SIGNAL_NETS)
+}
 save_image -resolution $resolution \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option [list Nets/Signal $signals] \
   -display_option {{Misc/Scale bar} true} $::env(IMAGE_FILE)

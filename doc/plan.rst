@@ -259,6 +259,8 @@ Core area
 
 At 53% utilization the core is 10,680 / 0.53 = 20,150 um2. With the width 1.8 times the height, the height is sqrt(20,150 / 1.8) = 106 um and the width 190 um.
 
+The layout derives the core from the synthesized netlist instead: its cell area with the scan flops swapped in, times the growth from that netlist to the routed cells, plus taps and macros, over 0.53. The first layouts took a growth of 1.06 and ended at 55.5% after routing (route-02), where the growth was 1.137. With 1.14 the core is 192.0 x 106.7 um, and the routed layout is at 52.7% (route-03). Measured on route-03, 7,261 um2 of cells (growth 1.13), about 115 um2 of taps and 3,418 um2 of macros give a core of 20,370 um2 for exactly 53%, that is 191.5 x 106.4 um at 1.8:1.
+
 Clock
 -----
 
@@ -385,10 +387,10 @@ The west edge takes 447 pins on 106 um, one every 0.24 um, which is five M4 trac
      - measured, and the run that made it
    * - core
      - 190 x 106 um, 53% utilization
-     - 187.4 x 104.2 um, 52.6% utilization after placement (place-01)
+     - 187.4 x 104.2 um, 52.6% after placement (place-01) and 55.5% after routing (route-02); 192.0 x 106.7 um, 52.7% after routing (route-03)
    * - die
      - core and its margin
-     - 191.7 x 108.5 um (place-01)
+     - 196.3 x 111.0 um (route-03)
 
 Clock structure
 ===============

@@ -77,3 +77,18 @@ Each run is named by its stage and number, and the figures in the other document
      - 6
      - 50,244 cells, 55.5% utilization
      - `route-02 <route-02.rst>`_
+   * - route-03
+     - 87fcd81
+     - GDS, whole sign-off run (SIGNOFF PASS), own checks
+     - +108.8 (func)
+     - 0
+     - +11.1 (FF)
+     - 3 edges, free tracks
+     - 0
+     - 49,721 cells, 52.7% utilization
+     - `route-03 <route-03.rst>`_
+
+RTL freeze
+==========
+
+The RTL is frozen as it stands in commit 0a1af77 (``rtl/`` has not changed since), which route-03 and its sign-off run were built from. The layout and the sign-off called for no RTL change, and coverage is at 99.2% of lines and 98.4% of branches. An RTL change after the freeze needs a reason from a report, a review or a failing test, written in its commit.

@@ -1,0 +1,23 @@
+name,figure,value
+pacarana_mp,bench_full_end_ns,5400
+pacarana_mp,bench_full_start_ns,2900
+pacarana_mp,bench_idle_end_ns,6088.8
+pacarana_mp,bench_idle_start_ns,5588.8
+pacarana_mp,bench_read_gbps,25.6
+pacarana_mp,bench_read_gbps_at_128,24.85
+pacarana_mp,bench_req_to_cmd_cycles,6
+pacarana_mp,bench_requests_per_cycle,1
+pacarana_mp,bench_ret_to_rsp_cycles,5
+pacarana_mp,cell_area_um2,7261.32
+pacarana_mp,core_area_um2,20479.4
+pacarana_mp,die_area_um2,21788.3
+pacarana_mp,excepted_endpoints,698
+pacarana_mp,exceptions,13
+pacarana_mp,hold_slack_ns,0.011061
+pacarana_mp,max_delays_ns,6.25
+pacarana_mp,period_ns,1.25
+pacarana_mp,power_mw,75.9843
+pacarana_mp,setup_slack_ns,0.108791
+pacarana_mp,synth_cells,40297
+pacarana_mp,timed_endpoints,40820
+pacarana_mp,wire_length_um,381390

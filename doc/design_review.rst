@@ -17,7 +17,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - After an idle gap the gates are closed, so the first request gets no cycle-1 edge and is predicted and trained with the previous request's contents. An AHB access at idle hangs the same way.
      - high
      - The req and ctr gates open from the west-edge valid register of cycle 0. The bridge's core-side synchronizers are free-running and open the cfg gate.
-     - idle_gaps run of the testbench (bench-01). Open: each gate's enable slack in the clock report, after the clock tree.
+     - idle_gaps run of the testbench (bench-01); each gate's enable slack in the clock report, at least 118.9 ps at SS (route-03).
    * - R2
      - A training written on the edge where a same-index request samples its read address, or writes its order-queue slot, is missed. The later training then starts from a stale count.
      - high
@@ -32,12 +32,12 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Reset clears the valids, so every gate stays closed. The synchronous resets and the 128 initialization writes never act, and the first decision is unknown.
      - high
      - Every gate of a domain is held open during its reset and the initialization.
-     - four-state reset simulation on the RTL and the placed netlist (own check, place-01). Open: the sign-off's gate simulation from random and all-ones starts, at the first whole sign-off run.
+     - four-state reset simulation on the RTL and on the placed and routed netlists (own check, place-01 and route-03); the sign-off's gate simulation from three random starts and from all ones (route-03).
    * - R5
      - Free-running flops hang on the trunk about 230 ps ahead of gated flops, and a second gate level puts insertion near 380 ps at SS.
      - high
      - One gate on every clock path, with always-enabled gates for free-running flops and per-bank gates for SRAM clock pins. Leaf trees are built to one latency, with SRAM and free-running branches padded (296 ps at SS).
-     - open: clock report, after the clock tree.
+     - clock report (route-03): 341.4 ps of insertion at SS with skew 27.0 ps over flops and SRAM clock pins.
    * - R6
      - The sizing counts only the port round trip. At 128 cycles port to port an entry is held about 131 cycles, so 64 entries carry 25.0 GB/s, not 25.6, and 48 entries carry 19.2 GB/s.
      - high
@@ -57,7 +57,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Each clocked SRAM draws 4.3 mW from its Liberty view on top of the 2.5 mW of the specification, so the drop is budgeted low.
      - medium
      - The grid is sized to the sum, and each counter bank's clocks are gated by its own read and write.
-     - power charged to each SRAM from the workload's full-load window (own figures check, place-01: 6.8 mW for a macro clocked every cycle). Open: the sign-off drop check, at the first whole sign-off run.
+     - power charged to each SRAM from the workload's full-load window (own figures check, route-03: 3.5 to 3.6 mW for a counter SRAM, 6.8 mW for a buffer SRAM clocked every cycle); the sign-off drop check, 0.69% (route-03).
    * - R10
      - With a register at mid-width and one at the west edge, the data path takes six cycles and has no spare.
      - low

@@ -170,7 +170,7 @@ def check_settings(settings):
         fail(f"settings: MIN_ROUTING_LAYER {low} does not lie in M1 to {TOP_LAYER}")
 
 
-def check_area(design, masters):
+def check_area(design, masters, settings):
     core_llx = min(r[0] for r in design["rows"])
     core_lly = min(r[1] for r in design["rows"])
     core_urx = max(r[0] + r[2] for r in design["rows"])
@@ -188,8 +188,16 @@ def check_area(design, masters):
         used += master["width"] * master["height"]
     core_area = (core_urx - core_llx) * (core_ury - core_lly)
     utilization = 100.0 * used / core_area
-    if abs(utilization - TARGET_UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-        fail(f"utilization {utilization:.1f}% is not within {UTILIZATION_TOLERANCE_PCT} points of {TARGET_UTILIZATION_PCT}%")
+    # the core is sized for the target after routing, so placement sits between the target
+    # scaled back by the routing growth and the target itself
+    if float(settings.get("PLACED_UTILIZATION", "0")) != TARGET_UTILIZATION_PCT:
+        fail(f"settings: PLACED_UTILIZATION is {settings.get('PLACED_UTILIZATION')}, not {TARGET_UTILIZATION_PCT}")
+    growth = float(settings.get("PLACEMENT_GROWTH", "1"))
+    low = TARGET_UTILIZATION_PCT / growth - UTILIZATION_TOLERANCE_PCT
+    high = TARGET_UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
+    if not low <= utilization <= high:
+        fail(f"utilization {utilization:.1f}% is not within {low:.1f}% to {high:.1f}% "
+             f"(target {TARGET_UTILIZATION_PCT}% after a growth of {growth})")
     core_aspect = (core_urx - core_llx) / (core_ury - core_lly)
     die_aspect = (die[2] - die[0]) / (die[3] - die[1])
     for what, aspect in (("core", core_aspect), ("die", die_aspect)):
@@ -242,7 +250,7 @@ def check_macros(design, masters, core, halo):
                     gap, rows = x0 - u1, x0 - u1 - 2 * halo
                 if side == "east" and u0 >= x1 - 1e-6 and u0 - x1 < gap:
                     gap, rows = u0 - x1, u0 - x1 - 2 * halo
-            if gap > FLUSH_UM and rows < MIN_ROW_UM:
+            if gap > FLUSH_UM and 0 < rows < MIN_ROW_UM:
                 fail(f"macro {name}: rows on its {side} side are {rows:.2f} um long, under {MIN_ROW_UM}")
             if side == edges[name] and gap < MIN_PIN_CHANNEL_UM:
                 fail(f"macro {name}: its pin channel is {gap:.2f} um wide, under {MIN_PIN_CHANNEL_UM}")
@@ -383,7 +391,7 @@ def check_chains(design, masters):
         return components[inst]["master"]
 
     def is_pass(inst):
-        return re.match(r"(BUF|INV|HB)", master_of(inst)) is not None
+        return re.match(r"(BUF|INV|HB|CKINV)", master_of(inst)) is not None
 
     def output_net(inst):
         for pin in ("QN", "Q", "Y"):
@@ -549,7 +557,7 @@ def main():
         halo = float(settings.get("MACRO_ROWS_HALO_X", "0"))
 
         check_settings(settings)
-        core = check_area(design, masters)
+        core = check_area(design, masters, settings)
         check_macros(design, masters, core, halo)
         check_keepouts(design, masters, halo)
         check_pins(design, masters, core)

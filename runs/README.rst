@@ -87,6 +87,16 @@ Each run is named by its stage and number, and the figures in the other document
      - 0
      - 49,721 cells, 52.7% utilization
      - `route-03 <route-03.rst>`_
+   * - signoff-01
+     - 22a36f8
+     - make signoff from a clean clone: GDS, whole sign-off run (SIGNOFF PASS), own checks
+     - +108.8 (func)
+     - 0
+     - +11.1 (FF)
+     - 3 edges, free tracks
+     - 0
+     - 49,721 cells, 52.7% utilization
+     - `signoff-01 <signoff-01.rst>`_
 
 RTL freeze
 ==========

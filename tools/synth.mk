@@ -76,6 +76,7 @@ eqcheck-fault: $(SYNTH_DIR)/pacarana_mp.v $(EQCHECK_STAGES)
 	@echo "the changed netlist was refused"
 
 # tool-neutral names for the project's Makefile
+EQUIVALENCE_DIR = $(EQCHECK_DIR)
 .PHONY: equivalence equivalence-placed equivalence-fault
 equivalence: eqcheck
 equivalence-placed: eqcheck-placed

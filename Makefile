@@ -40,7 +40,7 @@ ci: function synth flow-place equivalence-placed early flow-check flow-check-bad
 # every stage from the sources, then the whole sign-off and the own checks; both
 # run to the end so that every miss is reported
 signoff:
-	rm -rf build/synth build/flow build/eqcheck build/checks
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(CHECKS_DIR)
 	$(MAKE) synth flow-final
 	$(MAKE) signoff-run; status=$$?; $(MAKE) checks checks-bad || status=1; exit $$status
 

@@ -114,3 +114,9 @@ max = 7
 [[goal]]
 figure = "bench_max_ret_to_rsp_cycles"
 max = 6
+
+# outline at RTL freeze: a core of 191.5 x 106.4 um (1.8:1) gives 53% utilization
+# to the frozen design's routed cells, taps and macros; the die adds the 2.16 um ring
+[[goal]]
+figure = "die_area_um2"
+max = 21700

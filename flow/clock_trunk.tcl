@@ -31,7 +31,7 @@ if {$mux eq "" || [llength [$root_net getITerms]] != [llength $gates] + 1} {
 
 # the mux and the gates are cells of the trunk, and take its flavor; the gates
 # are sized up too, since each drives a leaf tree of its own
-set mux_master [$db findMaster [regsub {_R$} [[$mux getMaster] getName] _L]]
+set mux_master [$db findMaster [regsub {_(R|L|SL)$} [[$mux getMaster] getName] _$::env(CLOCK_TRUNK_FLAVOR)]]
 if {$mux_master ne "NULL"} {
   $mux swapMaster $mux_master
 }

@@ -28,6 +28,8 @@ export PLACED_UTILIZATION     = 53
 export PLACEMENT_GROWTH       = 1.14
 export CORE_ASPECT_RATIO      = 0.5556
 export CORE_MARGIN            = 2.16
+# outline at RTL freeze: route-03's 7,261 um2 of cells, 115 um2 of taps and 3,418 um2 of macros at 53%
+export CORE_OUTLINE           = 191.5 106.4
 
 # scan flops replace the plain ones once the die exists
 export POST_FLOORPLAN_TCL     = $(LAYOUT_DIR)/scan_swap.tcl
@@ -62,14 +64,19 @@ export MAX_ROUTING_LAYER      = M7
 export PRE_CTS_TCL             = $(LAYOUT_DIR)/clock_trunk.tcl
 export POST_CTS_TCL            = $(LAYOUT_DIR)/clock_repair.tcl
 export PORT_BUFFER_CELL        = BUFx2_ASAP7_75t_R
-export CLOCK_TRUNK_PORT_CELL   = BUFx4_ASAP7_75t_L
-export CLOCK_GATE_CELL         = ICGx2_ASAP7_75t_L
-export CLOCK_TRUNK_ROOT_CELL   = BUFx16f_ASAP7_75t_L
-export CLOCK_TRUNK_BRANCH_CELL = BUFx24_ASAP7_75t_L
-export CLOCK_TRUNK_TAP_CELL    = BUFx12f_ASAP7_75t_L
+# the trunk, the core clock mux and the gates are SLVT, like the leaf buffers: in LVT their
+# cells took 193 ps of route-03's 341 ps of insertion at SS
+export CLOCK_TRUNK_FLAVOR      = SL
+export CLOCK_TRUNK_PORT_CELL   = BUFx4_ASAP7_75t_SL
+export CLOCK_GATE_CELL         = ICGx2_ASAP7_75t_SL
+export CLOCK_TRUNK_ROOT_CELL   = BUFx16f_ASAP7_75t_SL
+export CLOCK_TRUNK_BRANCH_CELL = BUFx24_ASAP7_75t_SL
+export CLOCK_TRUNK_TAP_CELL    = BUFx12f_ASAP7_75t_SL
 export CTS_ARGS                = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# a padding buffer with its wire takes about 15.5 ps at SS (route-04); the first pass
+# counts 16 so that it stays under the target, and the later passes measure
 export CLOCK_PADDING_CELL      = BUFx2_ASAP7_75t_SL
-export CLOCK_PADDING_STEP      = 14
+export CLOCK_PADDING_STEP      = 16
 export SKIP_CTS_REPAIR_TIMING  = 1
 export HOLD_SLACK_MARGIN       = 10
 export SETUP_SLACK_MARGIN      = 0

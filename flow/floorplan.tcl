@@ -1,5 +1,6 @@
 # core = (cells after the scan swap x placement growth + taps + macros) / utilization, 1.8 times as wide as tall;
-# with the growth measured on route-02: ((5,756 + 672) x 1.14 + 110 + 3,418) / 0.53 = 20,484 um2, about 192 x 107 um
+# with the growth measured on route-02: ((5,756 + 672) x 1.14 + 110 + 3,418) / 0.53 = 20,484 um2, about 192 x 107 um.
+# From RTL freeze the core is the fixed outline, rounded down to whole rows and sites
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -50,8 +51,14 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set width [expr {$core_area / $height}]
   set taps [expr {$height / $row_height * ($width / 25.0 + 2) * $tap_area}]
 }
-set height [expr {round($height / $row_height) * $row_height}]
-set width [expr {round($width / $site_width) * $site_width}]
+puts [format "floorplan: derived core %.3f x %.3f um (%.1f um2)" $width $height [expr {$width * $height}]]
+
+# the outline fixed at RTL freeze takes the place of the derived core
+if {[info exists ::env(CORE_OUTLINE)] && $::env(CORE_OUTLINE) ne ""} {
+  lassign $::env(CORE_OUTLINE) width height
+}
+set height [expr {floor($height / $row_height + 1e-6) * $row_height}]
+set width [expr {floor($width / $site_width + 1e-6) * $site_width}]
 
 set margin $::env(CORE_MARGIN)
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]

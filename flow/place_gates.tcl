@@ -6,24 +6,24 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# centre of the loads of a cell's output, from the global placement
+# middle of the box around the loads of a cell's output, from the global placement; it keeps
+# the farthest load nearest, where the mean let a few far flops set a region's leaf latency
 proc load_center {inst output} {
   set net [[$inst findITerm $output] getNet]
-  set x 0.0
-  set y 0.0
-  set count 0
+  set xs {}
+  set ys {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       set box [$iterm getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
-      incr count
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
   }
-  if {$count == 0} {
+  if {[llength $xs] == 0} {
     utl::error FLW 940 "[$inst getName] drives nothing"
   }
-  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+  return [list [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+    [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]]
 }
 
 proc move_to {inst x y} {

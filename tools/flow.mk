@@ -6,9 +6,9 @@ FLOW_REPORTS = $(FLOW_DIR)/reports/asap7/pacarana_mp/base
 FLOW_PLACED_DEF = $(FLOW_DIR)/pacarana_mp_placed.def
 FLOW_PLACED_NETLIST = $(FLOW_DIR)/pacarana_mp_placed.v
 
-# laypnr's tree builder aims the leaf slew at 78 ps at SS, which gives about 58 ps at TT
-# against sign-off's 60, and copies no clock gates
-export CLOCK_TREE_TOOL_ARGS = -no_gate_clones -max_slew 78
+# laypnr's tree builder aims the leaf slew at 70 ps at SS: 78 ps gave 54.2 ps at TT in route-03,
+# against sign-off's 60 and a margin of 10% at 54; it copies no clock gates
+export CLOCK_TREE_TOOL_ARGS = -no_gate_clones -max_slew 70
 
 # the routed ECO pads only the ends that miss hold, and moves no other cell
 export ECO_REPAIR_TOOL_ARGS = -hold_missed_only -skip_cell_moves
@@ -25,7 +25,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_STAGE = FLOW_ORFS='$(FLOW_ORFS)' FLOW_THREADS=$(FLOW_THREADS) tools/flow_stages.sh $(FLOW_RESULTS) flow/config.mk
 FLOW_STAGES = \
 	1_synth::do-1_synth:$(FLOW_NETLIST),constraints/flow.sdc,constraints/func.sdc:DESIGN_NAME,PLATFORM,ASAP7_USE_VT,CORNER,CORNERS,MACRO_LEFS,MACRO_LIBS,ADDITIONAL_LEFS,ADDITIONAL_LIBS,SLOW_LIB_FILES,FAST_LIB_FILES,LAYOUT_SDC_FILE,FUNC_SDC_FILE,SDC_FILE \
-	2_1_floorplan::do-2_1_floorplan,do-2_floorplan.sdc:flow/floorplan.tcl,flow/scan_swap.tcl:PRE_FLOORPLAN_TCL,PLACED_UTILIZATION,PLACEMENT_GROWTH,CORE_ASPECT_RATIO,CORE_MARGIN,POST_FLOORPLAN_TCL \
+	2_1_floorplan::do-2_1_floorplan,do-2_floorplan.sdc:flow/floorplan.tcl,flow/scan_swap.tcl:PRE_FLOORPLAN_TCL,PLACED_UTILIZATION,PLACEMENT_GROWTH,CORE_ASPECT_RATIO,CORE_MARGIN,CORE_OUTLINE,POST_FLOORPLAN_TCL \
 	2_2_floorplan_macro::do-2_2_floorplan_macro:flow/macros.tcl,flow/pins.tcl:MACRO_PLACEMENT_TCL,POST_MACRO_PLACE_TCL,PIN_LAYER_HORIZONTAL,PIN_LAYER_VERTICAL,MACRO_ROWS_HALO_X,MACRO_ROWS_HALO_Y,PIN_CHANNEL_WIDTH,COUNTER_STRIP_HEIGHT,COUNTER_PAIR_GAP \
 	2_3_floorplan_tapcell::do-2_3_floorplan_tapcell:: \
 	2_4_floorplan_pdn::do-2_4_floorplan_pdn,do-2_floorplan:flow/pdn.tcl:PDN_TCL \
@@ -34,7 +34,7 @@ FLOW_STAGES = \
 	3_3_place_gp::do-3_3_place_gp:flow/scan_stitch.tcl:POST_GLOBAL_PLACE_TCL,SCAN_CHAINS \
 	3_4_place_resized::do-3_4_place_resized:flow/place_gates.tcl:PRE_RESIZE_TCL \
 	3_5_place_dp::do-3_5_place_dp,do-3_place,do-3_place.sdc:: \
-	4_1_cts::do-4_1_cts,do-4_cts:flow/port_buffers.tcl,flow/clock_trunk.tcl,flow/clock_repair.tcl,flow/clock_report.tcl:PRE_CTS_TCL,POST_CTS_TCL,PORT_BUFFER_CELL,CLOCK_TRUNK_PORT_CELL,CLOCK_GATE_CELL,CLOCK_TRUNK_ROOT_CELL,CLOCK_TRUNK_BRANCH_CELL,CLOCK_TRUNK_TAP_CELL,CTS_ARGS,CLOCK_TREE_TOOL_ARGS,CLOCK_PADDING_CELL,CLOCK_PADDING_STEP,SKIP_CTS_REPAIR_TIMING,HOLD_SLACK_MARGIN,SETUP_SLACK_MARGIN \
+	4_1_cts::do-4_1_cts,do-4_cts:flow/port_buffers.tcl,flow/clock_trunk.tcl,flow/clock_repair.tcl,flow/clock_report.tcl:PRE_CTS_TCL,POST_CTS_TCL,PORT_BUFFER_CELL,CLOCK_TRUNK_FLAVOR,CLOCK_TRUNK_PORT_CELL,CLOCK_GATE_CELL,CLOCK_TRUNK_ROOT_CELL,CLOCK_TRUNK_BRANCH_CELL,CLOCK_TRUNK_TAP_CELL,CTS_ARGS,CLOCK_TREE_TOOL_ARGS,CLOCK_PADDING_CELL,CLOCK_PADDING_STEP,SKIP_CTS_REPAIR_TIMING,HOLD_SLACK_MARGIN,SETUP_SLACK_MARGIN \
 	5_1_grt::do-5_1_grt:flow/macro_pin_access.tcl,flow/global_route.tcl,flow/clock_report.tcl:PRE_GLOBAL_ROUTE_TCL,POST_GLOBAL_ROUTE_TCL,MIN_CLK_ROUTING_LAYER,ROUTING_LAYER_ADJUSTMENT,SKIP_INCREMENTAL_REPAIR,MAX_REPAIR_ANTENNAS_ITER_GRT \
 	5_2_route::do-5_2_route::DETAILED_ROUTE_END_ITERATION,MAX_REPAIR_ANTENNAS_ITER_DRT \
 	5_3_fillcell::do-5_3_fillcell,do-5_route,do-5_route.sdc:flow/eco.tcl,flow/clock_report.tcl:PRE_FILLCELL_TCL,ECO_HOLD_MARGIN,ECO_REPAIR_TOOL_ARGS \

@@ -1,7 +1,7 @@
 # one corner a session: with several loaded, the fast view gets the slow corner's clock-to-output
 set corner $::env(HANDOFF_CORNER)
 define_corners $corner
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
+foreach lib $::env(HANDOFF_LIBS) {
   read_liberty -corner $corner $lib
 }
 read_db $::env(HANDOFF_ODB)
@@ -20,11 +20,15 @@ close $sdc_out
 set ::clock_tree_built 1
 read_sdc $out/view_$corner.sdc
 
-# parasitics of the routed wires
+# parasitics of the routed wires, extracted once in the session that writes the other views;
+# the timer takes the extracted wires only from the file read back
 if {$::env(HANDOFF_ROUTED)} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $out/pacarana_mp.spef
+  if {$::env(HANDOFF_VIEWS)} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $out/pacarana_mp.spef
+  }
+  read_spef $out/pacarana_mp.spef
 } else {
   source $::env(SET_RC_TCL)
   estimate_parasitics -placement

@@ -1,0 +1,86 @@
+set corner $::env(PORTS_CORNER)
+set design $::env(PORTS_DESIGN)
+set out [open $::env(PORTS_REPORT) w]
+puts $out "CORNER $corner"
+puts $out "DESIGN $design"
+
+define_corners $corner
+foreach lib $::env(PORTS_LIBS) {
+  read_liberty -corner $corner $lib
+}
+
+# ports and arcs of the timing view as the timer read them
+if {$design eq "view"} {
+  set cell [lindex [get_lib_cells */pacarana_mp] 0]
+  set ports [$cell liberty_port_iterator]
+  while {[$ports has_next]} {
+    set port [$ports next]
+    if {[$port is_pwr_gnd]} {
+      continue
+    }
+    if {[$port is_bus]} {
+      set members [$port member_iterator]
+      while {[$members has_next]} {
+        puts $out "VIEW_PORT [get_name [$members next]]"
+      }
+      $members finish
+    } else {
+      puts $out "VIEW_PORT [get_name $port]"
+    }
+  }
+  $ports finish
+  foreach arcs [$cell timing_arc_sets] {
+    puts $out "VIEW_ARC [get_name [$arcs from]] [get_name [$arcs to]] [string map {{ } _} [$arcs role]]"
+  }
+  flush $out
+  read_verilog $::env(PORTS_WRAPPER)
+  link_design pacarana_mp_view
+} else {
+  read_db $::env(PORTS_ODB)
+  read_spef $::env(PORTS_SPEF)
+}
+
+# functional constraints without the port drivers, as the views were written; port delays count
+# from the clock edge at the block's port, which is all that the view knows of the clock
+set sdc_in [open $::env(PORTS_SDC)]
+set sdc_file [file rootname $::env(PORTS_REPORT)].sdc
+set sdc_out [open $sdc_file w]
+foreach line [split [read $sdc_in] \n] {
+  if {![regexp {^\s*set_driving_cell} $line]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_in
+close $sdc_out
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# worst path through each port, in ps
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  puts $out "PORT $name $direction"
+  foreach min_max {max min} {
+    if {$direction eq "input"} {
+      set ends [find_timing_paths -from $port -path_delay $min_max]
+    } else {
+      set ends [find_timing_paths -to $port -path_delay $min_max]
+    }
+    set found 0
+    foreach end $ends {
+      if {[$end is_unconstrained]} {
+        continue
+      }
+      set clock [$end target_clk]
+      puts $out [format "PATH %s %s %.2f %s %s %.2f %s" $name $min_max [expr {[$end slack] * 1e12}] \
+        [string map {{ } _} [$end check_role]] [expr {$clock eq "NULL" ? "none" : [get_name $clock]}] \
+        [expr {[$end data_arrival_time] * 1e12}] [get_full_name [$end pin]]]
+      incr found
+    }
+    if {!$found} {
+      puts $out "NO_PATH $name $min_max"
+    }
+  }
+}
+puts $out "END"
+close $out

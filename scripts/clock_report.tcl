@@ -49,6 +49,14 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     lappend sinks $pin
   }
 }
+# the register list names one clock pin of each SRAM; the other is a sink too
+foreach macro [get_cells -filter "ref_name =~ fakeregfile*"] {
+  foreach pin [get_pins -of_objects $macro -filter "is_clock == 1"] {
+    if {[lsearch -exact $sinks $pin] < 0} {
+      lappend sinks $pin
+    }
+  }
+}
 puts $out "SINKS [llength $sinks]"
 
 # a net that still drives many sinks means the tree builder has not run

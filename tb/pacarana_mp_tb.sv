@@ -697,6 +697,116 @@ module pacarana_mp_tb;
     cyc = cyc + 1;
   end
 
+`ifdef GATE_CHECK
+
+  // the gates are seen through instance names that only the RTL has, so this part
+  // is compiled only with GATE_CHECK defined and the bench that sign-off runs on
+  // the RTL and on the netlists stays at the ports
+  localparam int GATES = 37;
+
+  // a stray lookup result or answer, or a command credit beyond 63, reaches the
+  // error count three registers after the port, so the cfg gate may open up to the
+  // third cycle after the last port activity, later than any other trail
+  localparam int GATE_SETTLE_CYCLES = 3;
+
+  wire [GATES-1:0] gate_enable;
+  wire [GATES-1:0] gate_test_enable;
+  wire [GATES-1:0] gate_open = gate_enable | gate_test_enable;
+  string gate_name[GATES];
+
+  `define PMP_GATE(index, path) \
+    assign gate_enable[index] = dut.path.enable; \
+    assign gate_test_enable[index] = dut.path.test_enable; \
+    initial gate_name[index] = `"path`";
+
+  // regional gates
+  `PMP_GATE(0, u_gate_req)
+  `PMP_GATE(1, u_gate_ctr)
+  `PMP_GATE(2, u_gate_oq)
+  `PMP_GATE(3, u_gate_trk0)
+  `PMP_GATE(4, u_gate_trk1)
+  `PMP_GATE(5, u_gate_trk2)
+  `PMP_GATE(6, u_gate_trk3)
+  `PMP_GATE(7, u_gate_cmd)
+  `PMP_GATE(8, u_gate_buf)
+  `PMP_GATE(9, u_gate_rsp)
+  `PMP_GATE(10, u_gate_cfg)
+
+  // gates beside each SRAM
+  `PMP_GATE(11, u_counter_tables.u_table_p_bank0.u_read_gate)
+  `PMP_GATE(12, u_counter_tables.u_table_p_bank0.u_write_gate)
+  `PMP_GATE(13, u_counter_tables.u_table_p_bank1.u_read_gate)
+  `PMP_GATE(14, u_counter_tables.u_table_p_bank1.u_write_gate)
+  `PMP_GATE(15, u_counter_tables.u_table_p_bank2.u_read_gate)
+  `PMP_GATE(16, u_counter_tables.u_table_p_bank2.u_write_gate)
+  `PMP_GATE(17, u_counter_tables.u_table_p_bank3.u_read_gate)
+  `PMP_GATE(18, u_counter_tables.u_table_p_bank3.u_write_gate)
+  `PMP_GATE(19, u_counter_tables.u_table_c_bank0.u_read_gate)
+  `PMP_GATE(20, u_counter_tables.u_table_c_bank0.u_write_gate)
+  `PMP_GATE(21, u_counter_tables.u_table_c_bank1.u_read_gate)
+  `PMP_GATE(22, u_counter_tables.u_table_c_bank1.u_write_gate)
+  `PMP_GATE(23, u_counter_tables.u_table_c_bank2.u_read_gate)
+  `PMP_GATE(24, u_counter_tables.u_table_c_bank2.u_write_gate)
+  `PMP_GATE(25, u_counter_tables.u_table_c_bank3.u_read_gate)
+  `PMP_GATE(26, u_counter_tables.u_table_c_bank3.u_write_gate)
+  `PMP_GATE(27, u_tracker.u_payload.u_read_gate)
+  `PMP_GATE(28, u_tracker.u_payload.u_write_gate)
+  `PMP_GATE(29, u_data_buffer.quarter_sram[0].u_buffer.u_read_gate)
+  `PMP_GATE(30, u_data_buffer.quarter_sram[0].u_buffer.u_write_gate)
+  `PMP_GATE(31, u_data_buffer.quarter_sram[1].u_buffer.u_read_gate)
+  `PMP_GATE(32, u_data_buffer.quarter_sram[1].u_buffer.u_write_gate)
+  `PMP_GATE(33, u_data_buffer.quarter_sram[2].u_buffer.u_read_gate)
+  `PMP_GATE(34, u_data_buffer.quarter_sram[2].u_buffer.u_write_gate)
+  `PMP_GATE(35, u_data_buffer.quarter_sram[3].u_buffer.u_read_gate)
+  `PMP_GATE(36, u_data_buffer.quarter_sram[3].u_buffer.u_write_gate)
+
+  `undef PMP_GATE
+
+  longint gate_last_activity = 0;
+  longint gate_idle_cycles = 0;
+  int gate_idle_windows = 0;
+  int gate_trail_longest = 0;
+  bit gate_window = 1'b0;
+  bit [GATES-1:0] gate_reported = '0;
+
+  // any valid at the ports, a command credit, or an AHB access that the core side may still be serving
+  function automatic bit port_activity();
+    return req_valid || lkp_slice_valid || lkp_sf_valid || mc_ret_valid || mc_cmd_credit ||
+           req_credit !== 1'b0 || mc_cmd_valid !== 1'b0 || rsp_data_valid !== 1'b0 || rsp_nodata_valid !== 1'b0 ||
+           !hresetn || (hsel && htrans[1]) || hreadyout !== 1'b1;
+  endfunction
+
+  // sampled mid-cycle, when the enables that gate the coming edge have settled and cyc names this cycle
+  always @(negedge core_clk) begin
+    bit idle;
+    if (port_activity()) gate_last_activity = cyc;
+    idle = core_rst_n && !in_core_reset && pmp_ref_model::ready && pmp_ref_model::idle(cyc);
+    if (idle && gate_open != '0 && cyc - gate_last_activity > gate_trail_longest) gate_trail_longest = int'(cyc - gate_last_activity);
+    if (idle && cyc - gate_last_activity > GATE_SETTLE_CYCLES) begin
+      if (!gate_window) gate_idle_windows++;
+      gate_window = 1'b1;
+      gate_idle_cycles++;
+      for (int gate = 0; gate < GATES; gate++) begin
+        if (gate_open[gate] !== 1'b0 && !gate_reported[gate]) begin
+          fail($sformatf("clock gate %s is open in an idle cycle, %0d cycles after the last port activity (enable %b, test enable %b)",
+                         gate_name[gate], cyc - gate_last_activity, gate_enable[gate], gate_test_enable[gate]));
+          gate_reported[gate] = 1'b1;
+        end
+      end
+    end else begin
+      gate_window = 1'b0;
+      gate_reported = '0;
+    end
+  end
+
+  function automatic void gate_summary();
+    $display("gates: %0d idle cycles in %0d windows checked, a gate open at most %0d cycles after the last port activity (%0d allowed)",
+             gate_idle_cycles, gate_idle_windows, gate_trail_longest, GATE_SETTLE_CYCLES);
+    if (gate_idle_cycles == 0) fail("gates: no idle cycle was checked");
+  endfunction
+
+`endif
+
   // AHB-Lite master on hclk
 
   // the master drives a little after the rising edge and samples in the low half of hclk, so no edge races
@@ -1054,6 +1164,9 @@ module pacarana_mp_tb;
              pmp_ref_model::beats_forwarded, pmp_ref_model::nodata_sent, pmp_ref_model::nodata_unread,
              pmp_ref_model::nodata_resolved, pmp_ref_model::retirements_held, pmp_ref_model::entries_lo, pmp_ref_model::entries_hi);
     cycles(8);
+`ifdef GATE_CHECK
+    gate_summary();
+`endif
     if (pmp_ref_model::fail_count == 0) begin
       $display("BENCH PASS");
       $finish(0);

@@ -148,3 +148,42 @@ checks-bad: $(CHECKS_NETLIST) $(CHECKS_DIR)/cells/asap7_cells_LVT.v
 	@$(call refuse,$(JUDGE)/idle_power.py --full tests/cases/power_full.txt --idle tests/cases/power_idle_busy.txt \
 		--simulation tests/cases/power_window.log tests/cases/power_window.log --status tests/cases/zero_status tests/cases/zero_status,idle_power)
 	@$(call refuse,$(JUDGE)/figures.py --workload-log tests/cases/workload_cut.log --saif $(CHECKS_DIR)/power/full.saif --lib $(CHECKS_SRAM_LIBS),figures)
+
+# idle clock gates: the testbench with its gate check, which sees the gates through RTL
+# instance names, so it runs here on the RTL and never in sign-off's bench
+IDLE_GATES_DIR ?= build/idle_gates
+IDLE_GATES_TESTS = workload random idle_gaps index_spacing data_first lookup_sweep core_reset ahb_reset buffer_full cancels errors
+IDLE_GATES_BENCH = tb/pmp_ref_model.sv tb/pacarana_mp_tb.sv
+
+# random takes the seed that sign-off gives it
+idle_gates_plusargs = +test=$(1) $(if $(filter random,$(1)),+seed=1)
+idle_gates_rtl = $(patsubst rtl/%,$(1)/rtl/%,$(CHECKS_RTL))
+idle_gates_run = echo "idle gates: $(3) in $(1)"; \
+	$(SIMULATE) +define+GATE_CHECK $(2) $(IDLE_GATES_BENCH) --top pacarana_mp_tb $(call idle_gates_plusargs,$(3)) \
+	> $(1)/$(3).log 2>&1 $(call status,$(1)/$(3).status)
+
+.PHONY: idle-gates idle-gates-bad
+
+idle-gates:
+	rm -rf $(IDLE_GATES_DIR)/rtl
+	mkdir -p $(IDLE_GATES_DIR)/rtl
+	@$(foreach test,$(IDLE_GATES_TESTS),$(call idle_gates_run,$(IDLE_GATES_DIR)/rtl,$(CHECKS_RTL),$(test));)
+	$(JUDGE)/idle_gates.py --dir $(IDLE_GATES_DIR)/rtl --tests $(IDLE_GATES_TESTS) --testbench tb/pacarana_mp_tb.sv
+
+# each case is a mutant that sign-off's bench lets through, applied to a copy of the RTL; the
+# judge must refuse its workload run, and the log must name the gate that the case leaves open
+IDLE_GATES_BAD = request_enable:u_gate_req read_test_enable:u_counter_tables.u_table_p_bank3.u_read_gate
+idle_gates_case = $(firstword $(subst :, ,$(1)))
+idle_gates_gate = $(lastword $(subst :, ,$(1)))
+idle_gates_copy = $(IDLE_GATES_DIR)/bad/$(call idle_gates_case,$(1))
+idle_gates_patch = mkdir -p $(call idle_gates_copy,$(1)) && cp -r rtl $(call idle_gates_copy,$(1)) \
+	&& patch --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet -p1 -d $(call idle_gates_copy,$(1)) \
+	< tests/cases/idle_gates_$(call idle_gates_case,$(1)).patch
+idle_gates_named = grep -q "clock gate $(call idle_gates_gate,$(1)) is open" $(call idle_gates_copy,$(1))/workload.log \
+	|| { echo "idle_gates $(call idle_gates_case,$(1)) did not fail on $(call idle_gates_gate,$(1))"; exit 1; }
+idle-gates-bad:
+	rm -rf $(IDLE_GATES_DIR)/bad
+	@$(foreach entry,$(IDLE_GATES_BAD),$(call idle_gates_patch,$(entry)) || exit 1;)
+	@$(foreach entry,$(IDLE_GATES_BAD),$(call idle_gates_run,$(call idle_gates_copy,$(entry)),$(call idle_gates_rtl,$(call idle_gates_copy,$(entry))),workload);)
+	@$(foreach entry,$(IDLE_GATES_BAD),$(call refuse,$(JUDGE)/idle_gates.py --dir $(call idle_gates_copy,$(entry)) --tests workload,idle_gates $(call idle_gates_case,$(entry))); \
+		$(call idle_gates_named,$(entry));)

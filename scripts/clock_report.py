@@ -32,7 +32,7 @@ def parse(path):
             corner["gates"].append((fields[1], late, early, slack))
         elif key in ("CORNER", "PARASITICS"):
             corner[key] = " ".join(fields[1:])
-        elif key in ("SINKS", "UNTIMED_SINKS", "WIDEST_CLOCK_NET", "LATEST", "EARLIEST_LATE", "EARLIEST", "NOMINAL_LATEST"):
+        elif key in ("SINKS", "UNTIMED_SINKS", "WIDEST_CLOCK_NET", "LATEST", "EARLIEST_LATE", "EARLIEST", "NOMINAL_LATEST", "SLEW_MAX"):
             corner[key] = fields[1:]
         else:
             raise CheckError(f"unparsed line in {path}: {line[:80]}")
@@ -73,6 +73,9 @@ def check():
         figure(f"insertion_max_derated_ps_{name}", latest)
         figure(f"insertion_min_derated_ps_{name}", earliest)
         figure(f"skew_ps_{name}", skew)
+        if "SLEW_MAX" not in corner or float(corner["SLEW_MAX"][0]) <= 0:
+            raise CheckError(f"{path} has no clock slew at the sinks")
+        figure(f"clock_slew_max_ps_{name}", float(corner["SLEW_MAX"][0]))
         # the insertion delay is the tree's own, as the mesh stop's is given; skew keeps the late derate
         if insertion > args.insertion_ps:
             misses.append(f"{name}: insertion {insertion:.1f} ps at {corner['NOMINAL_LATEST'][1]}, limit {args.insertion_ps:.0f}")

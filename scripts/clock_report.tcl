@@ -104,6 +104,18 @@ foreach pin $sinks {
   }
 }
 puts $out "UNTIMED_SINKS $missing"
+
+# slew at the sinks, reported at every corner; sign-off bounds it at TT
+set slew_max -1.0
+set slew_pin ""
+foreach pin $sinks {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $slew_max} {
+    set slew_max $slew
+    set slew_pin [get_full_name $pin]
+  }
+}
+puts $out [format "SLEW_MAX %.1f %s" $slew_max $slew_pin]
 puts $out "LATEST $late_max $late_max_pin"
 puts $out "EARLIEST_LATE $late_min $late_min_pin"
 puts $out "EARLIEST $early_min"

@@ -2,7 +2,7 @@
 pacarana_mp design review
 =========================
 
-The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault is listed with its failing case, the fix made in the plan or the specification, and the test or run that covers it. Rows R1 to R10 came from the first review, and R11 to R14 from a second reading of the plan. Runs are those of the testbench listed in *pacarana_mp design plan*, section Verification, and the run names in parentheses are those of the run records. A cover marked open names the step that adds it.
+The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's hazards. Each fault is listed with its failing case, the fix made in the plan or the specification, and the test or run that covers it. Rows R1 to R10 came from the first review, and R11 to R14 from a second reading of the plan. Runs are those of the testbench listed in *pacarana_mp design plan*, section Verification, and the run names in parentheses are those of the run records. A cover marked open names the step that adds it.
 
 .. list-table::
    :header-rows: 1
@@ -14,55 +14,55 @@ The plan was reviewed before design work by working concrete cases through it: a
      - fix
      - covered by
    * - R1
-     - After an idle gap the gates are closed, so the first request gets no cycle-1 edge and is predicted and trained with the previous request's contents. An AHB access at idle hangs the same way.
+     - After an idle gap the gates are closed. The first request then gets no cycle-1 edge and is predicted and trained with the previous request's contents. An AHB access at idle hangs the same way.
      - high
      - The req and ctr gates open from the west-edge valid register of cycle 0. The bridge's core-side synchronizers are free-running and open the cfg gate.
-     - idle_gaps run of the testbench (bench-01); each gate's enable slack in the clock report, at least 118.9 ps at SS (route-03).
+     - idle_gaps run of the testbench (bench-01), and each gate's enable slack in the clock report, at least 118.9 ps at SS (route-03).
    * - R2
      - A training written on the edge where a same-index request samples its read address, or writes its order-queue slot, is missed. The later training then starts from a stale count.
      - high
-     - The SRAM wrapper returns the old word on a same-edge read and write. The forward reaches every held value from the read sample to the order-queue write, and the previous training is held one cycle for the request in cycle 2.
-     - pipeline model, with its variant without the held previous training failing as it must; index_spacing run of the testbench (bench-01).
+     - The SRAM wrapper returns the old word on a same-edge read and write. The forward reaches each held value from the read sample to the order-queue write, and the previous training is held one cycle for the request in cycle 2.
+     - pipeline model, with its variant without the held previous training failing as it must, and the index_spacing run of the testbench (bench-01).
    * - R3
      - Data waits for its result while the entry is released and reused, and the line then leaves with the new request's txn and requester.
      - high
      - The payload row is read at beat 0 and carried with the line. The entry is released after the later of answer and result.
-     - message model, with its variant that reads the payload at send failing as it must; data_first run of the testbench (bench-01).
+     - message model, with its variant that reads the payload at send failing as it must, and the data_first run of the testbench (bench-01).
    * - R4
-     - Reset clears the valids, so every gate stays closed. The synchronous resets and the 128 initialization writes never act, and the first decision is unknown.
+     - Reset clears the valids, and all gates stay closed. The synchronous resets and the 128 initialization writes then do not act, and the first decision is unknown.
      - high
-     - Every gate of a domain is held open during its reset and the initialization.
-     - four-state reset simulation on the RTL and on the placed and routed netlists (own check, place-01 and route-03); the sign-off's gate simulation from three random starts and from all ones (route-03).
+     - All gates of a domain are held open during its reset and the initialization.
+     - four-state reset simulation on the RTL and on the placed and routed netlists (project check, place-01 and route-03), and the sign-off's gate simulation from three random starts and from all ones (route-03).
    * - R5
      - Free-running flops hang on the trunk about 230 ps ahead of gated flops, and a second gate level puts insertion near 380 ps at SS.
      - high
-     - One gate on every clock path, with always-enabled gates for free-running flops and per-bank gates for SRAM clock pins. Leaf trees are built to one latency, with SRAM and free-running branches padded (296 ps at SS).
-     - clock report (route-03): 341.4 ps of insertion at SS with skew 27.0 ps over flops and SRAM clock pins.
+     - One gate on each clock path, with always-enabled gates for free-running flops and per-bank gates for SRAM clock pins. Leaf trees are built to one latency, with SRAM and free-running branches padded (296 ps at SS).
+     - clock report (route-03), with 341.4 ps of insertion at SS and a skew of 27.0 ps over flops and SRAM clock pins.
    * - R6
-     - The sizing counts only the port round trip. At 128 cycles port to port an entry is held about 131 cycles, so 64 entries carry 25.0 GB/s, not 25.6, and 48 entries carry 19.2 GB/s.
+     - The sizing counts only the port round trip. At 128 cycles port to port an entry is held about 131 cycles. At that occupancy 64 entries carry 25.0 GB/s, not 25.6, and 48 entries carry 19.2 GB/s.
      - high
      - Occupancy is counted from allocation to reuse, the workload runs at an occupancy of 128, and the figure at 128 cycles port to port is reported too. Below 64 entries the throughput goal is listed as open.
-     - workload run of the testbench (bench-01): 25.6 GB/s at an occupancy of 128 cycles, 24.85 GB/s at 128 cycles port to port, which is listed as open.
+     - workload run of the testbench (bench-01), with 25.6 GB/s at an occupancy of 128 cycles and 24.85 GB/s at 128 cycles port to port, which is listed as open.
    * - R7
-     - A result three cycles after its request arrives before its slot is written, and every later pairing slips by one.
+     - A result three cycles after its request arrives before its slot is written, and each later pairing slips by one.
      - medium
      - The slot is taken at the end of cycle 1, and retirement waits until the request has left cycle 5.
      - lookup_sweep run of the testbench (bench-01).
    * - R8
-     - A core reset alone leaves the mesh stop with a spent credit and then 32 fresh ones, and the controller never grants command credits again.
+     - A core reset alone leaves the mesh stop with a spent credit and then 32 fresh ones, and the controller grants no command credits again.
      - medium
      - core_rst_n also resets the far end of both credit links. Results and answers during reset and initialization are discarded.
      - core_reset and ahb_reset runs of the testbench (bench-01).
    * - R9
-     - Each clocked SRAM draws 4.3 mW from its Liberty view on top of the 2.5 mW of the specification, so the drop is budgeted low.
+     - Each clocked SRAM draws 4.3 mW from its Liberty view on top of the 2.5 mW of the specification. The drop is then budgeted low.
      - medium
-     - The grid is sized to the sum, and each counter bank's clocks are gated by its own read and write.
-     - power charged to each SRAM from the workload's full-load window (own figures check, route-03: 3.5 to 3.6 mW for a counter SRAM, 6.8 mW for a buffer SRAM clocked every cycle); the sign-off drop check, 0.69% (route-03).
+     - The grid is sized to the sum, and each counter bank's clocks are gated by its read and write.
+     - power charged to each SRAM from the workload's full-load window by the project's figures check, 3.5 to 3.6 mW for a counter SRAM and 6.8 mW for a buffer SRAM clocked every cycle (route-03), and the sign-off drop check, 0.69% (route-03).
    * - R10
      - With a register at mid-width and one at the west edge, the data path takes six cycles and has no spare.
      - low
      - The read register drives the west-edge output register across the width in one cycle, five cycles in all.
-     - workload run of the testbench (bench-01): 5 cycles.
+     - workload run of the testbench (bench-01), 5 cycles.
    * - R11
      - A writeback finishes between the speculative read and the lookup, and the stale line is forwarded if the slice reports pending only at the lookup.
      - high
@@ -72,14 +72,14 @@ The plan was reviewed before design work by working concrete cases through it: a
      - With the buffer full, a resolved read's no-data response falls due in the cycle of a no-data retirement, and one of the two is lost. Back-to-back no-data retirements leave no free cycle.
      - high
      - A lost or cancelled read's entry stays in use until its no-data response is sent, that response has priority at the port, and retirement waits a cycle.
-     - message model, with its variant without the retirement hold failing as it must; buffer_full run of the testbench (bench-01).
+     - message model, with its variant without the retirement hold failing as it must, and the buffer_full run of the testbench (bench-01).
    * - R13
-     - A memory controller that leaves reset before the block grants its first credits while the block still discards them, and no read is ever sent.
+     - A memory controller that leaves reset before the block grants its first credits while the block still discards them, and no read is sent at all.
      - medium
      - The controller sends its first credit no earlier than 8 cycles after core_rst_n is released at the block's port. The bench's controller grants credits from then.
      - core_reset run of the testbench (bench-01), whose controller grants its first credit 8 cycles after the reset is released.
    * - R14
-     - A core reset in mid-traffic ends clean misses that never get a response.
+     - A core reset in mid-traffic ends clean misses that get no response.
      - high
-     - The reset ends every unanswered request, and the home agent treats each as a no-data response.
-     - core_reset run of the testbench in mid-traffic (bench-01), whose home agent model ends every unanswered request at the reset.
+     - The reset ends all unanswered requests, and the home agent treats each as a no-data response.
+     - core_reset run of the testbench in mid-traffic (bench-01), whose home agent model ends all unanswered requests at the reset.

@@ -2,7 +2,7 @@
 pacarana_mp port interface
 ==========================
 
-pacarana_mp sits beside a home agent. It takes every coherent request from the mesh stop, predicts whether the line will miss in both the cache slice and the snoop filter, and on a predicted miss sends a speculative read to the DDR5 memory controller in the request's sixth cycle. When the two lookup results confirm a clean miss it forwards the returned line to the home agent. Otherwise it cancels the read or drops its data. This document gives what is seen at the ports and registers, fully enough to verify the block from. Cycle numbers count core_clk cycles at the ports: a signal "in cycle n" is sampled by the block at the rising edge that ends cycle n, and an output "in cycle n" is valid from shortly after the edge that starts cycle n.
+pacarana_mp sits beside a home agent. It takes each coherent request from the mesh stop, predicts whether the line will miss in both the cache slice and the snoop filter, and on a predicted miss sends a speculative read to the DDR5 memory controller in the request's sixth cycle. When the two lookup results confirm a clean miss it forwards the returned line to the home agent. Otherwise it cancels the read or drops its data. The ports and registers are specified here fully enough to verify the block from them. Cycle numbers count core_clk cycles at the ports. A signal "in cycle n" is sampled by the block at the rising edge that ends cycle n, and an output "in cycle n" is valid from shortly after the edge that starts cycle n.
 
 Clocks and resets
 =================
@@ -30,37 +30,16 @@ Clocks and resets
      - scan shift clock, 100 MHz, used only when test_mode is 1
    * - test_mode
      - in
-     - 1 selects scan_clk for every flop; 0 in functional mode
+     - 1 selects scan_clk for all flops (0 in functional mode)
    * - scan_en
      - in
-     - 1 shifts the scan chains and opens every clock gate; 0 in functional mode
+     - 1 shifts the scan chains and opens all clock gates (0 in functional mode)
    * - scan_in[15:0]
      - in
      - scan chain inputs
    * - scan_out[15:0]
      - out
      - scan chain outputs (driven low until the chains are stitched in the layout)
-
-Each reset is synchronized into its own domain by two flops, so its effect starts two to three cycles after the port changes. It must be held asserted for at least 8 cycles of its own clock. Reset acts on control state only. Payload registers, SRAM contents and the counter tables are not reset.
-
-Core reset
-----------
-
-While the synchronized core reset is asserted, and until the counter tables are initialized, the block:
-
-- returns no request credit and ignores req_valid;
-- ignores lookup results, memory answers and command credits (command credits are counted again from the first cycle after the synchronized reset ends);
-- drives req_credit, rsp_data_valid, rsp_nodata_valid and mc_cmd_valid low;
-- answers AHB accesses with an ERROR response. The AHB slave sees the core domain's state through a two-flop synchronizer on hclk, so an access that starts up to three hclk cycles after the tables become ready can still get ERROR, and software polls STATUS until an access completes with OKAY.
-
-After the synchronized reset ends, the counter tables are initialized in 128 cycles, every counter to 8. From the second cycle after the last initialization write the block returns 32 request credits, one a cycle. A core reset ends every request, read and line held by the block. No response is sent for any of them, and the home agent must treat each request that was accepted before the reset and not answered as if it had received a no-data response. Registers return to their reset values, and every count is cleared.
-
-core_rst_n is also the reset of the far end of both credit links. The mesh stop clears its request credit count, and the memory controller clears its command credit state for this block, so both links restart from zero. The memory controller must not assert mc_cmd_credit earlier than 8 core_clk cycles after core_rst_n is released at the block's port, because the block's own reset ends up to 3 cycles after the port's. A memory answer to a read issued before the reset must not arrive after the reset is released.
-
-AHB reset
----------
-
-hresetn resets only the AHB slave. The configuration registers and counts are kept. An access in progress when hresetn is asserted may or may not take effect, and its response is not given. The handshake between the two domains returns to idle from either side, so the first access after either reset completes normally.
 
 Request link (west)
 ===================
@@ -105,7 +84,7 @@ Request link (west)
 
 The mesh stop starts each core reset with no credits and sends a request only when it holds a credit. The block holds 32 credits, one for each order queue slot, and returns a credit in the cycle after the request that held its slot retires. A request that arrives while the mesh stop holds no credit is dropped and counted as a protocol error.
 
-Every request is predicted and, when both of its lookup results are in, trains the tables, whatever the prediction was.
+Each request is predicted and, when both of its lookup results are in, trains the tables, whatever the prediction was.
 
 Lookup results (west)
 =====================
@@ -129,7 +108,7 @@ Lookup results (west)
      - in
      - snoop filter status of the line
 
-Each stream returns exactly one result for every accepted request, in request order, from 1 to 24 cycles after the request's cycle at the port. The two streams are independent of each other. A result is clean when no bit that its mask register (SLICE_MASK or SF_MASK) selects is set. The request is a clean miss when both of its results are clean. The slice must set a masked bit (pending) for a line that had an earlier request or a memory write in progress at any time from the request's cycle at the west port to its lookup, and not only at the lookup, because the speculative read may have passed memory ahead of such a write. Only a clean miss lets memory's copy of the line be forwarded. A result that arrives when no accepted request is waiting for a result of that stream is dropped and counted as a protocol error.
+Each stream returns one result for each accepted request, in request order, from 1 to 24 cycles after the request's cycle at the port. The two streams are independent of each other. A result is clean when no bit that its mask register (SLICE_MASK or SF_MASK) selects is set. The request is a clean miss when both of its results are clean. The slice must set a masked bit (pending) for a line that had an earlier request or a memory write in progress at any time from the request's cycle at the west port to its lookup, and not only at the lookup, because the speculative read may have passed memory ahead of such a write. Only a clean miss lets memory's copy of the line be forwarded. A result that arrives when no accepted request is waiting for a result of that stream is dropped and counted as a protocol error.
 
 Memory command link (east)
 ==========================
@@ -182,7 +161,7 @@ Memory command link (east)
      - the request's line address
      - the read's line address
 
-Every command, read or cancel, uses one credit. The block starts each core reset with no credits, counts each cycle of mc_cmd_credit as one credit, and holds at most 63. A credit beyond 63 is dropped and counted as a protocol error. A read leaves in the request's cycle 6 or not at all. A cancel is sent only in a cycle with no read and with a credit left over after the read decided in the same cycle. Tags are 0 to TRACKER_ENTRIES - 1. A tag is not reused until its read has been answered and the request's results are in. A cancel can reach the memory controller up to two cycles after the last answer to its read, and the controller must ignore a cancel for a tag that has no read outstanding. A later read that reuses the tag always follows that cancel on the link.
+Each command, read or cancel, uses one credit. The block starts each core reset with no credits, counts each cycle of mc_cmd_credit as one credit, and holds at most 63. A credit beyond 63 is dropped and counted as a protocol error. A read leaves in the request's cycle 6 or not at all. A cancel is sent only in a cycle with no read and with a credit left over after the read decided in the same cycle. Tags are 0 to TRACKER_ENTRIES - 1. A tag is not reused until its read has been answered and the request's results are in. A cancel can reach the memory controller up to two cycles after the last answer to its read, and the controller must ignore a cancel for a tag that has no read outstanding. A later read that reuses the tag always follows that cancel on the link.
 
 Memory answers (east)
 =====================
@@ -209,7 +188,7 @@ Memory answers (east)
      - in
      - one beat of the line
 
-The memory controller answers every read exactly once: with beat 0 and then beat 1, not necessarily in consecutive cycles, or with one answer that has mc_ret_cancelled set (mc_ret_beat and mc_ret_data are then ignored). It may cancel a read on its own, whether or not a cancel command was sent, and a cancel command takes effect only if the read's answer says so. Answers to different tags may interleave in any order. An answer for a tag that has no read waiting, or a beat out of order, is dropped and counted as a protocol error.
+The memory controller answers each read exactly once, either with beat 0 and then beat 1, not necessarily in consecutive cycles, or with one answer that has mc_ret_cancelled set (mc_ret_beat and mc_ret_data are then ignored). It may cancel any read, whether or not a cancel command was sent, and a cancel command takes effect only if the read's answer says so. Answers to different tags may interleave in any order. An answer for a tag that has no read waiting, or a beat out of order, is dropped and counted as a protocol error.
 
 Responses (west)
 ================
@@ -245,7 +224,7 @@ Responses (west)
      - out
      - requester of the request
 
-The home agent gets exactly one response for every accepted request that is a clean miss: either its line, as beat 0 and then beat 1 on the data port, or one no-data response. It gets nothing for a request that is not a clean miss. A no-data response tells the home agent to read memory itself. Beats of different lines may interleave, and responses may come in any order. The ports have no back pressure.
+The home agent gets exactly one response for each accepted request that is a clean miss. The response is either the line, as beat 0 and then beat 1 on the data port, or one no-data response. The home agent gets nothing for a request that is not a clean miss. A no-data response tells the home agent to read memory itself. Beats of different lines may interleave, and responses may come in any order. The ports have no back pressure.
 
 A clean miss gets its line when its read was sent, both beats arrived, and beat 0 found room in the 32-line data buffer. It gets a no-data response when no read was sent, when the read was cancelled, or when beat 0 found the buffer full (the data is then lost and beat 1 is dropped as well).
 
@@ -254,19 +233,19 @@ Prediction and training
 
 Two tables of 8,192 four-bit counters are kept, table P indexed by a fold of the page number and table C by a fold of the PC hash:
 
-- P index = page[12:0] ^ page[25:13] ^ page[38:26] ^ {12'b0, page[39]}, where page = line_address[45:6];
-- C index = pc_hash[12:0] ^ {10'b0, pc_hash[15:13]}.
+- P index = page[12:0] ^ page[25:13] ^ page[38:26] ^ {12'b0, page[39]}, where page = line_address[45:6]
+- C index = pc_hash[12:0] ^ {10'b0, pc_hash[15:13]}
 
-The request is predicted to miss when P + C is at least CTRL.threshold. The prediction uses the tables as they stand after every training written at or before the end of the request's cycle 2. A training is written at the end of the cycle in which its request retires, and req_credit for it is high in the next cycle, so a training whose credit is seen in cycle n is visible to a request whose cycle 0 is n - 3 or later.
+The request is predicted to miss when P + C is at least CTRL.threshold. The prediction uses the tables as they stand after all trainings written at or before the end of the request's cycle 2. A training is written at the end of the cycle in which its request retires, and req_credit for it is high in the next cycle. A training whose credit is seen in cycle n is therefore visible to a request whose cycle 0 is n - 3 or later.
 
 A predicted miss leaves as a read in cycle 6 unless one of these holds, and it is then counted as suppressed:
 
-- CTRL.predict_enable is 0;
-- no command credit is held (a cancel never takes the last credit from a read);
-- every tracker entry is in use;
+- CTRL.predict_enable is 0
+- no command credit is held (a cancel never takes the last credit from a read)
+- all tracker entries are in use
 - the line address equals that of a tracker entry in use in the request's cycle 2, or that of an older request that was sent as a read.
 
-Retirement takes the oldest accepted request once both of its results are in and at least 6 cycles after its cycle 0, one request a cycle. It trains both counters of the request: +1 on a clean miss and -1 otherwise, each held between 0 and 15. The result is the same as applying every request's training to the tables in request order, however close together requests on one index come. Retirement is held for one cycle whenever a no-data response for a read that was already resolved takes the no-data port, so two no-data responses never fall due in one cycle.
+Retirement takes the oldest accepted request once both of its results are in and at least 6 cycles after its cycle 0, one request a cycle. It trains both counters of the request, +1 on a clean miss and -1 otherwise, each held between 0 and 15. The result is the same as applying each request's training to the tables in request order, however close together requests on one index come. Retirement is held for one cycle whenever a no-data response for a read that was already resolved takes the no-data port. This keeps two no-data responses from falling due in one cycle.
 
 Reads and data after the results
 ================================
@@ -276,7 +255,7 @@ When a request retires with a read in flight:
 - On a clean miss each beat is forwarded once it is in the buffer, beat 0 ahead of beat 1. If the read was cancelled, or its data was lost, a no-data response is sent instead.
 - On any other result the read is cancelled if no beat has arrived yet, and any data that arrives is dropped.
 
-The tracker entry of a read is in use from the read's cycle 6 until its answer is complete and its request has retired. A no-data response owed for a read is sent before its entry is freed. Counted as useful are reads whose line is forwarded; counted as wasted are the rest.
+The tracker entry of a read is in use from the read's cycle 6 until its answer is complete and its request has retired. A no-data response owed for a read is sent before its entry is freed. A read whose line is forwarded is counted as useful, and any other read as wasted.
 
 Latency
 =======
@@ -317,13 +296,13 @@ AHB-Lite slave (north)
      - byte address
    * - htrans[1:0]
      - in
-     - transfer type; NONSEQ and SEQ start an access, IDLE and BUSY are answered OKAY with no wait state
+     - transfer type. NONSEQ and SEQ start an access, and IDLE and BUSY are answered OKAY with no wait state.
    * - hwrite
      - in
      - 1 for a write
    * - hsize[2:0]
      - in
-     - transfer size; only 2 (word) is taken
+     - transfer size. Only 2 (word) is taken.
    * - hwdata[31:0]
      - in
      - write data, in the data phase
@@ -425,6 +404,32 @@ Registers are 32-bit words on the AHB-Lite slave at haddr[11:0] on hclk. Only wo
 
 A count and STATUS are read as they stand in the core domain during the access. A change to CTRL, SLICE_MASK or SF_MASK takes effect within a few cycles after the write's response, and requests in flight at the time may see either value.
 
+Resets
+======
+
+Each reset is synchronized into its domain by two flops, and its effect starts two to three cycles after the port changes. It must be held asserted for at least 8 cycles of its clock. Reset acts on control state only. Payload registers, SRAM contents and the counter tables are not reset.
+
+Core reset
+----------
+
+While the synchronized core reset is asserted, and until the counter tables are initialized, the block:
+
+- returns no request credit and ignores req_valid
+- ignores lookup results, memory answers and command credits (command credits are counted again from the first cycle after the synchronized reset ends)
+- drives req_credit, rsp_data_valid, rsp_nodata_valid and mc_cmd_valid low
+- answers AHB accesses with an ERROR response
+
+The AHB slave sees the core domain's state through a two-flop synchronizer on hclk. An access that starts up to three hclk cycles after the tables become ready can therefore still get ERROR, and software polls STATUS until an access completes with OKAY.
+
+After the synchronized reset ends, the counter tables are initialized in 128 cycles, with each counter set to 8. From the second cycle after the last initialization write the block returns 32 request credits, one a cycle. A core reset ends all requests, reads and lines held by the block. No response is sent for any of them, and the home agent must treat each request that was accepted before the reset and not answered as if it had received a no-data response. Registers return to their reset values, and all counts are cleared.
+
+core_rst_n is also the reset of the far end of both credit links. The mesh stop clears its request credit count and the memory controller clears its command credit state for this block. Both links then restart from zero. The memory controller must not assert mc_cmd_credit earlier than 8 core_clk cycles after core_rst_n is released at the block's port, because the block's synchronized reset ends up to 3 cycles after the port's. A memory answer to a read issued before the reset must not arrive after the reset is released.
+
+AHB reset
+---------
+
+hresetn resets only the AHB slave. The configuration registers and counts are kept. An access in progress when hresetn is asserted may or may not take effect, and its response is not given. The handshake between the two domains returns to idle from either side, and the first access after either reset therefore completes normally.
+
 Collisions and ordering
 =======================
 
@@ -434,20 +439,20 @@ Collisions and ordering
    * - case
      - outcome
    * - two requests on one line in flight
-     - the younger is not sent as a read while the older's read is in use; both train the tables
+     - the younger is not sent as a read while the older's read is in use, and both train the tables
    * - two requests on one counter index
      - trainings apply in request order, each from the value the previous one left
    * - a request on an index whose training is written in the same cycle as its read
      - the request sees the training (as in the prediction rule above)
    * - a cancel against data already on its way
-     - the answer decides: beats are dropped on arrival, and a cancelled answer ends the read
+     - the answer decides. Beats are dropped on arrival, and a cancelled answer ends the read.
    * - data before the results
      - held in the buffer until the request retires, then forwarded or dropped
    * - data after the results
      - forwarded (clean miss) or dropped on arrival
    * - data buffer full at beat 0
      - the line is lost, beat 1 is dropped, a clean miss gets a no-data response
-   * - every tracker entry in use
+   * - all tracker entries in use
      - predicted misses are suppressed until one is freed
    * - no command credit
      - predicted misses are suppressed, cancels wait
@@ -456,7 +461,7 @@ Collisions and ordering
    * - two no-data responses due in one cycle
      - the one for an already resolved read goes first, and retirement waits a cycle
    * - two lines ready for the data port in one cycle
-     - one goes first, the order is free (round robin over buffer lines)
+     - one goes first, and the order is free (round robin over buffer lines)
    * - a clean result and a lost or cancelled answer for one read in the same cycle
      - exactly one no-data response
    * - an AHB write to a count in the cycle it increments

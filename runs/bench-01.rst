@@ -32,7 +32,7 @@ The testbench of commit b04b90d ran on the RTL through the sign-off's lock, desi
      - 5,588.8 to 6,088.8 ns
      -
 
-The first run of this bench failed in core_reset, where the STATUS read in the first cycle after ready got an ERROR response. The AHB side sees the core domain's state through a two-flop synchronizer on hclk, so the specification allows ERROR on an access that starts up to three hclk cycles after the tables are ready, and software polls STATUS. The bench now polls STATUS after a core reset, fails any ERROR on an access that starts later, and prints how many ERROR responses came first (one in each of the two resets).
+The first run of this bench failed in core_reset, where the STATUS read in the first cycle after ready got an ERROR response. The AHB side sees the core domain's state through a two-flop synchronizer on hclk. The specification therefore allows ERROR on an access that starts up to three hclk cycles after the tables are ready, and software polls STATUS. The bench now polls STATUS after a core reset, fails any ERROR on an access that starts later, and prints how many ERROR responses came first (one in each of the two resets).
 
 Coverage passed its bars of 90% of lines and branches. The mutants passed their bars with five survivors:
 
@@ -52,6 +52,6 @@ Coverage passed its bars of 90% of lines and branches. The mutants passed their 
    * - ``answer_cancelled`` stuck at 0 in the tracker's take_beat1
      - a cancelled answer with the beat flag set taken as data
 
-The two gate mutants can't be seen at the ports, and the idle power check measures what they change. Run bench-02 answers the other three.
+The two gate mutants cannot be seen at the ports, and the idle power check measures what they change. Run bench-02 answers the other three.
 
-The protocol models passed in the same session (``make model``): the message model at one and two tracker entries, the pipeline model, and each of the five cut-down variants failed with its own named property, as it must.
+The protocol models passed in the same session (``make model``): the message model at one and two tracker entries, the pipeline model, and each of the five cut-down variants failed on its named property, as it must.

@@ -2,7 +2,7 @@
 place-01: floorplan and placement
 ======================================
 
-The netlist of synth-01 (TRACKER_ENTRIES 64) was placed on the planned floorplan at commit f06d681, with eight threads. The core was sized from the netlist's cell area: ((5,756 um2 of cells + 672 um2 for the scan flops) x 1.06 placement growth + 107 um2 of taps + 3,418 um2 of macros and their halos) / 0.53 = 19,530 um2, at 1.8:1.
+The netlist of synth-01 (TRACKER_ENTRIES 64) was placed on the planned floorplan at commit f06d681, with eight threads. The core was sized from the netlist's cell area as ((5,756 um2 of cells + 672 um2 for the scan flops) x 1.06 placement growth + 107 um2 of taps + 3,418 um2 of macros and their halos) / 0.53 = 19,530 um2, at 1.8:1.
 
 Results
 =======
@@ -52,7 +52,7 @@ Observations
 
 The picture shows the counter cluster in the middle with the mirrored pairs facing their channels, the tracker payload macro to the north-east and the buffer macros in the south-east corner. Two points are open for the next run:
 
-- The east pins use only the upper half of the east edge, so the return data bus fans out from there to the buffer macros in the south-east.
+- The east pins use only the upper half of the east edge, and the return data bus fans out from there to the buffer macros in the south-east.
 - The buffer's read register is pulled west, toward the west output registers, which lengthens the path from the buffer macros.
 
-Timing here uses ideal clocks. The slack will fall by the skew and the uncertainty already counted, and the first run with a clock tree decides whether these paths need work. In this run the functional constraints hold scan_en and test_mode at 0, so no shift path was timed or repaired. The layout needs constraints that leave them free.
+Timing here uses ideal clocks. The slack will fall by the skew and the uncertainty already counted, and the first run with a clock tree decides whether these paths need work. In this run the functional constraints hold scan_en and test_mode at 0, and no shift path was timed or repaired. The layout needs constraints that leave them free.

@@ -2,7 +2,7 @@
 route-02: clock trunk, SRAM pin access, holds
 =============================================
 
-A series of layouts from commit f28f266 to commit 2e2b5fa brought the first routed layout to timing closure in both modes. A whole layout from the netlist to GDS takes about four and a half minutes at eight threads, and two runs from the same inputs gave the same buffer counts, overflow and markers. The detailed notes, with the tools' own messages, are in ``tools/logs/layout-runs.txt``.
+A series of layouts from commit f28f266 to commit 2e2b5fa brought the first routed layout to timing closure in both modes. A whole layout from the netlist to GDS takes about four and a half minutes at eight threads, and two runs from the same inputs gave the same buffer counts, overflow and markers. The detailed notes, with the tools' messages, are in ``tools/logs/layout-runs.txt``.
 
 Decisions
 =========
@@ -14,17 +14,17 @@ Decisions
      - cause
      - fix and result
    * - global route over capacity by 36 tracks on M4 and M6
-     - the SRAM pin edges and the strip between the two counter rows, where M4 is cut by the macros and M6 by the cluster's straps; every such gcell still had free tracks
-     - lower layer adjustments only moved the overflow and hurt detailed routing, so the stock adjustment stays; 32 edges remain (open)
+     - the SRAM pin edges and the strip between the two counter rows, where M4 is cut by the macros and M6 by the cluster's straps, and each such gcell still had free tracks
+     - lower layer adjustments only moved the overflow and hurt detailed routing, and the stock adjustment stays with 32 edges remaining (open)
    * - detailed routing left 1,514 markers
-     - on M4 at the counter macros' pin edges, where vias dropped from M5 onto the 24 nm pins met the macros' own supply strips 48 nm inside the edge
-     - an M5 obstruction over each macro's pin column, so that the pins are entered on M4 from the side: 6 markers left, all at a 10 nm gap between the middle counter banks
+     - on M4 at the counter macros' pin edges, where vias dropped from M5 onto the 24 nm pins met the macros' supply strips 48 nm inside the edge
+     - an M5 obstruction over each macro's pin column, so that the pins are entered on M4 from the side, which left 6 markers, all at a 10 nm gap between the middle counter banks
    * - a double-width trunk was drawn tapered
      - the technology allows only the least width or five times it on M5 to M7
      - double spacing at the least width
    * - 17 ports met logic with no buffer
      - the clock ports and scan_in
-     - every input port that meets logic gets a buffer
+     - each input port that meets logic gets a buffer
    * - hold in shift mode at scan_in (-78.5 ps), hrdata (-18.1 ps) and the resets (-52 ps)
      - the layout's constraints released hold on these ports, while sign-off's shift mode times them
      - the layout's constraints time them for hold, and the functional constraints no longer release the resets
@@ -33,10 +33,10 @@ Decisions
      - the tree is built below u_hclk_mux
    * - insertion at SS up to 382 ps
      - the trunk takes about 190 ps to the gates (port buffer, mux, three LVT stages), and the leaves were padded to the slowest leaf rather than to the latest sink
-     - ICGx2 LVT gates, a leaf slew of 78 ps, and padding to the latest sink arrival: 347.8 ps
+     - ICGx2 LVT gates, a leaf slew of 78 ps, and padding to the latest sink arrival, for 347.8 ps
    * - one routed hold miss, u_order_queue.sf_result_q[7]/SI, -18.8 ps
      - a scan input under core_clk, after routing
-     - a scripted hold ECO on the routed database, before the fill cells: one buffer, clean routing
+     - a scripted hold ECO on the routed database, before the fill cells, which added one buffer and left the routing clean
 
 Results of the last layout (commit 2e2b5fa)
 ===========================================

@@ -2,9 +2,9 @@
 route-03: 53% core and whole sign-off run
 =========================================
 
-Commit 87fcd81 sized the core with the growth measured on route-02 (1.14 from the netlist with scan flops to the routed cells) and left a 1.08 um gap between the two middle counter banks, where site rounding had left 10 nm. The layout ran from the floorplan to GDS in 3 min 17 s at eight threads. The whole sign-off (``signoff run signoff/pacarana_mp.toml --record``, 21 min 42 s) and the project's own checks with their bad inputs then ran on it, with the RTL of commit 0a1af77 and the testbench of commit b8e5892.
+Commit 87fcd81 sized the core with the growth measured on route-02 (1.14 from the netlist with scan flops to the routed cells) and left a 1.08 um gap between the two middle counter banks, where site rounding had left 10 nm. The layout ran from the floorplan to GDS in 3 min 17 s at eight threads. The whole sign-off (``signoff run signoff/pacarana_mp.toml --record``, 21 min 42 s) and the project's checks with their bad inputs then ran on it, with the RTL of commit 0a1af77 and the testbench of commit b8e5892.
 
-Sign-off verdict: SIGNOFF PASS, 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record not applicable (ASAP7 has no antenna rules, nothing is frozen or rebuilt, there is one level, no fault is listed, and this run wrote runs/signoff.csv).
+The sign-off verdict was SIGNOFF PASS, with 28 checks passed. The checks frozen, antenna, rebuilt, levels, faults and record were not applicable, because ASAP7 has no antenna rules, nothing is frozen or rebuilt, there is one level, no fault is listed, and this run wrote runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +55,8 @@ Sign-off verdict: SIGNOFF PASS, 28 checks passed, and frozen, antenna, rebuilt, 
      - not run
      - 0, on 48 of 240 windows
 
-The own checks passed: the four-state run on the RTL and on the routed netlist with 41 gates watched and no unknown output or gate enable, the scan shift through all 16 chains (576 or 577 flops, 9,223 scan flops), the clock report at SS, TT and FF, utilization and aspect (52.7%, core 1.80:1, die 1.77:1), the SLVT share (1.1%), idle standard-cell power (6.6%, 1.25 of 18.9 mW) and the figures. With the workload's indexes spread over the banks, each counter SRAM is charged 3.5 to 3.6 mW and each buffer SRAM 6.8 mW, as the plan estimates. Each check refused its bad input.
+The project's checks passed: the four-state run on the RTL and on the routed netlist with 41 gates watched and no unknown output or gate enable, the scan shift through all 16 chains (576 or 577 flops, 9,223 scan flops), the clock report at SS, TT and FF, utilization and aspect (52.7%, core 1.80:1, die 1.77:1), the SLVT share (1.1%), idle standard-cell power (6.6%, 1.25 of 18.9 mW) and the figures. With the workload's indexes spread over the banks, each counter SRAM is charged 3.5 to 3.6 mW and each buffer SRAM 6.8 mW, as estimated in *pacarana_mp design plan*, section Static IR drop. Each check refused its bad input.
 
-The read throughput at 128 cycles port to port stays at 24.85 GB/s (listed in signoff/pending). The insertion delay clears its target by 8.6 ps at SS, and the clock slew at TT by 5.8 ps, so neither the trunk nor the leaf slew has room to grow.
+The read throughput at 128 cycles port to port stays at 24.85 GB/s (listed in signoff/pending). The insertion delay clears its target by 8.6 ps at SS, and the clock slew at TT by 5.8 ps. Neither the trunk nor the leaf slew has room to grow.
 
 The outline for exactly 53% at 1.8:1, from the measured 7,261 um2 of cells, 112 um2 of taps and 3,418 um2 of macros, is a core of 191.5 x 106.4 um (20,370 um2).

@@ -87,4 +87,4 @@ export PRE_GLOBAL_ROUTE_TCL    = $(LAYOUT_DIR)/macro_pin_access.tcl
 
 # routed database: hold that the routes took away is mended before the fill cells go in
 export PRE_FILLCELL_TCL        = $(LAYOUT_DIR)/eco.tcl
-export ECO_HOLD_MARGIN         = 2
+export ECO_HOLD_MARGIN         = 10

@@ -7,6 +7,14 @@ synth = "build/synth/pacarana_mp.v"
 def = "build/flow/results/asap7/pacarana_mp/base/6_final.def"
 gds = "build/flow/results/asap7/pacarana_mp/base/6_final.gds"
 
+[[rebuilt]]
+committed = "doc/clock_tables.rst"
+built = "build/clock_doc/clock_tables.rst"
+
+[[rebuilt]]
+committed = "doc/integration_pins.inc"
+built = "build/handoff_check/integration_pins.inc"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

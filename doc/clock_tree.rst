@@ -2,9 +2,9 @@
 pacarana_mp clock tree
 =======================
 
-core_clk enters pacarana_mp at the middle of the north edge. The port drives a port buffer, which drives the clock multiplexer u_core_clock_mux, where test_mode selects scan_clk in shift mode. Synthesis maps the multiplexer to one OA222 cell. Its output drives a placed trunk: a root buffer beside the multiplexer, a west and an east branch buffer at the middle of each half of the core, and eight tap buffers in four columns and two rows. Each tap drives the clock gates nearest to it. There are 41 gates, each a pmp_clock_gate on one ICG cell with its test enable on scan_en. Fifteen are regional gates, four of them free-running with the enable tied high, and two sit in each of the 13 SRAM wrappers, one for rclk and one for wclk. Below each gate the tree builder makes a leaf tree, all to one target latency. A gate whose sinks would still arrive early then gets a chain of padding buffers right after it, so that its sinks arrive with the latest of the others. Every core_clk path passes exactly one gate. hclk has its own small tree in the north-west and is not covered here.
+core_clk enters pacarana_mp at the middle of the north edge. The port drives a port buffer, which drives the clock multiplexer u_core_clock_mux, where test_mode selects scan_clk in shift mode. Synthesis maps the multiplexer to one OA222 cell. Its output drives a placed trunk: a root buffer beside the multiplexer, a west and an east branch buffer at the middle of each half of the core, and eight tap buffers in four columns and two rows. Each tap drives the clock gates nearest to it. There are 41 gates, each a pmp_clock_gate on one ICG cell with its test enable on scan_en. Fifteen are regional gates, four of them free-running with the enable tied high, and two sit in each of the 13 SRAM wrappers, one for rclk and one for wclk. Below each gate the tree builder makes a leaf tree, all to one target latency. A gate whose sinks would still arrive early then gets a chain of padding buffers right after it, so that its sinks arrive with the latest of the others. Each core_clk path passes exactly one gate. hclk has a separate small tree in the north-west and is not covered here.
 
-The flow builds the trunk in ``flow/clock_trunk.tcl`` and pads the gates in ``flow/clock_repair.tcl``. It finds every part by query, so the names below are those that it gives.
+The flow builds the trunk in ``flow/clock_trunk.tcl`` and pads the gates in ``flow/clock_repair.tcl``. It finds each part by query, and the names below are those that it gives.
 
 .. list-table::
    :header-rows: 1
@@ -36,26 +36,26 @@ The tables of figures below are generated. ``make clock-doc CLOCK_DOC_RUN=run`` 
 Trunk
 =====
 
-The trunk runs from the port to the gates' clock pins. The table gives each cell with its place, the routed wire of its output net by layer, the net's wiring rule and its total length, and the routed length from the driving pin to this cell's input pin. A branch's output net reaches four taps, so its total is longer than the route to any one of them.
+The trunk runs from the port to the gates' clock pins. The table gives each cell with its place, the routed wire of its output net by layer, the net's wiring rule and its total length, and the routed length from the driving pin to this cell's input pin. A branch's output net reaches four taps, and its total is therefore longer than the route to any one of them.
 
 .. include:: clock_tables.rst
    :start-after: .. trunk-table-start
    :end-before: .. trunk-table-end
 
-The trunk cells and nets are fixed before the tree builder runs and are not touched by the repairs, so an ECO that moves a gate must also check the route from its tap. The port buffer's net and the nets into the SRAM clock pins keep the default rule.
+The trunk cells and nets are fixed before the tree builder runs and are not touched by the repairs. An ECO that moves a gate must therefore also check the route from its tap. The port buffer's net and the nets into the SRAM clock pins keep the default rule.
 
-In shift mode the timer infers a clock gating check at each clock multiplexer, because the OA222 cell's third term joins scan_clk with core_clk (or hclk), which the shift constraints treat as a data input. With test_mode at 1 the cell's output follows scan_clk whatever that input does, so the check has no function. ``make closing-paths`` lists it apart from the hold checks at registers.
+In shift mode the timer infers a clock gating check at each clock multiplexer, because the OA222 cell's third term joins scan_clk with core_clk (or hclk), which the shift constraints treat as a data input. With test_mode at 1 the cell's output follows scan_clk whatever that input does, and the check has no function. ``make closing-paths`` lists it apart from the hold checks at registers.
 
 Clock gates
 ===========
 
-The table gives every gate with the module it clocks, the number of flop and SRAM clock pins below it and the number of padding buffers after it. Arrivals are late arrivals with the 5% derate of the timing checks, as the trunk spread is judged. The leaf latency runs from the gate's clock pin to its latest sink at SS, padding included. The enable registers are found by tracing back from the gate's ENA pin through the combinational logic to the registers that launch it. The enable slacks are those of the gate's own setup check at SS and hold check at FF.
+The table gives each gate with the module it clocks, the number of flop and SRAM clock pins below it and the number of padding buffers after it. Arrivals are late arrivals with the 5% derate of the timing checks, as the trunk spread is judged. The leaf latency runs from the gate's clock pin to its latest sink at SS, padding included. The enable registers are found by tracing back from the gate's ENA pin through the combinational logic to the registers that launch it. The enable slacks are those of the gate's setup check at SS and hold check at FF.
 
 .. include:: clock_tables.rst
    :start-after: .. gate-table-start
    :end-before: .. gate-table-end
 
-In route-03 the regional gates take their enables from free-running registers, as the plan requires (*pacarana_mp design plan*, section Clock structure). The SRAM gates take their macro's own read or write enable, which also comes from registers below gated clocks, such as the order queue's head index for the counter tables' write gates. These enables are still registered and timed. The data buffer's write gates, whose enables decode a tag through the order queue and the tracker entries, have the least setup slack of all gates.
+In route-03 the regional gates take their enables from free-running registers, as the plan requires (*pacarana_mp design plan*, section Clock structure). The SRAM gates take their macro's read or write enable, which also comes from registers below gated clocks, such as the order queue's head index for the counter tables' write gates. These enables are still registered and timed. The data buffer's write gates, whose enables decode a tag through the order queue and the tracker entries, have the least setup slack of all gates.
 
 Insertion delay by stage
 ========================
@@ -68,11 +68,11 @@ The insertion delay is the latest arrival at a flop or SRAM clock pin, counted f
 
 In route-03 the insertion delay is 342.6 ps at SS against 282 ps planned. Three stages account for it:
 
-- the port buffer (26.6 ps), which the budget does not list, since the flow buffers every input port, the clock ports included;
-- the trunk (127.3 ps against 90), where the three buffers take 98 ps themselves and their wires another 29 ps, most of it the 17 ps from the root across 100 um of M6 and M7 to each branch;
-- the leaf tree below each tracker gate, which has three levels instead of two and takes 115.6 ps against 92.
+- the port buffer (26.6 ps), which the budget does not list, because the flow buffers all input ports, the clock ports included
+- the trunk (127.3 ps against 90), where the three buffers take 98 ps themselves and their wires another 29 ps, most of it the 17 ps from the root across 100 um of M6 and M7 to each branch
+- the leaf tree below each tracker gate, which has three levels instead of two and takes 115.6 ps against 92
 
-The ICGx2 gate, at 20 to 24 ps, gives back 31 to 34 ps of its 55 ps estimate, and the multiplexer meets its 45 ps within 1 ps. The padding is not an overrun in itself, since it only holds the faster branches to the latest arrival. It was sized at the tree stage from placement estimates, however, and after routing the padded SRAM clock pins arrive 6.3 ps after the latest unpadded sink, so they set the insertion delay.
+The ICGx2 gate, at 20 to 24 ps, gives back 31 to 34 ps of its 55 ps estimate, and the multiplexer meets its 45 ps within 1 ps. The padding is not an overrun in itself, since it only holds the faster branches to the latest arrival. It was sized at the tree stage from placement estimates, however, and after routing the padded SRAM clock pins arrive 6.3 ps after the latest unpadded sink and set the insertion delay.
 
 Figures by corner
 =================
@@ -83,7 +83,7 @@ Insertion is counted as above. Skew is the latest late arrival less the earliest
    :start-after: .. corner-table-start
    :end-before: .. corner-table-end
 
-The sinks include the 13 SRAM write clock pins. The timer does not count a write clock pin as a register clock pin, because it launches nothing, so the project's own clock check (``make checks``) counts only the other 9,150. These figures also use sign-off's extraction where that check uses the flow's, and the two differ by about 1 ps.
+The sinks include the 13 SRAM write clock pins. The timer does not count a write clock pin as a register clock pin, because it launches nothing. The project's clock check (``make checks``) therefore counts only the other 9,150. These figures also use sign-off's extraction where that check uses the flow's, and the two differ by about 1 ps.
 
 Regenerating the tables
 =======================
@@ -98,7 +98,7 @@ The tables must be written again from every layout that is handed on, and always
      - meaning
    * - ``CLOCK_DOC_RUN``
      - none, it must be given
-     - run that made the layout, named in every table
+     - run that made the layout, named in each table
    * - ``REPORTS_LAYOUT``
      - the flow's ``6_final.odb``
      - routed database, or a DEF

@@ -2,14 +2,14 @@
 pacarana_mp integration notes
 =============================
 
-pacarana_mp connects to the mesh stop and the home agent's cache slice and snoop filter on its west edge, to the memory controller of its DDR5 sub-channel on its east edge, and to the configuration fabric, the clock and the test controller on its north edge. The die carries 24 copies, one for each sub-channel. The block is correct only if its neighbours keep the rules below. The signals are specified in *pacarana_mp port interface*, and the block's own budgets in *pacarana_mp design plan*, section Timing.
+pacarana_mp connects to the mesh stop and the home agent's cache slice and snoop filter on its west edge, to the memory controller of its DDR5 sub-channel on its east edge, and to the configuration fabric, the clock and the test controller on its north edge. The die carries 24 copies, one for each sub-channel. The block is correct only if its neighbours keep the rules below. The signals are specified in *pacarana_mp port interface*, and the block's budgets in *pacarana_mp design plan*, section Timing.
 
-Figures name the run that made them. route-03 is the routed layout with its whole sign-off run and the project's own checks, and its hand-off views were written and read back by the make rules of this repository.
+Figures name the run that made them. route-03 is the routed layout with its whole sign-off run and the project's checks. Its hand-off views were written and read back by the make rules of this repository.
 
 Placement and pins
 ==================
 
-The block is placed as a hard macro in orientation N (R0), so that its west, east and north edges face the neighbours that they were planned for. Its abstract obstructs M1 to M7 over its whole area, so the die routes over the block only on M8 and M9 and reaches each signal pin from outside the edge that the pin lies on. The signal pins sit on the platform's M4 and M5 tracks (0.012 um plus a multiple of 0.048 um from the block's origin), so the block's origin must lie on a multiple of 0.048 um in x and in y. Off that grid the pins lie between the die's tracks, and the router finds no access point on them.
+The block is placed as a hard macro in orientation N (R0), so that its west, east and north edges face the neighbours that they were planned for. Its abstract obstructs M1 to M7 over its whole area. The die routes over the block only on M8 and M9, and reaches each signal pin from outside the edge that the pin lies on. The signal pins sit on the platform's M4 and M5 tracks (0.012 um plus a multiple of 0.048 um from the block's origin), and the block's origin must therefore lie on a multiple of 0.048 um in x and in y. Off that grid the pins lie between the die's tracks, and the router finds no access point on them.
 
 The tables below give the pins of route-03, edge by edge. They are written from the abstract LEF by make handoff-pin-table, which writes them again from the final layout.
 
@@ -18,12 +18,12 @@ The tables below give the pins of route-03, edge by edge. They are written from 
 Mesh stop
 =========
 
-The request link has 32 credits. The mesh stop sends a request only when it holds a credit, and its credit count is reset by core_rst_n together with the block, so both ends restart from zero. The block returns its 32 credits one a cycle once its tables are initialized, 128 cycles after its own reset ends. To keep one request a cycle, the mesh stop must send on a returned credit within five cycles of seeing it (*pacarana_mp design plan*, section Request credits).
+The request link has 32 credits. The mesh stop sends a request only when it holds a credit. Its credit count is reset by core_rst_n together with the block, and both ends restart from zero. The block returns its 32 credits one a cycle once its tables are initialized, 128 cycles after the block's reset ends. To keep one request a cycle, the mesh stop must send on a returned credit within five cycles of seeing it (*pacarana_mp design plan*, section Request credits).
 
 Cache slice and snoop filter
 ============================
 
-Each stream returns exactly one result for every accepted request, in request order, from 1 to 24 cycles after the request's cycle at the west port. A result never comes before its request has been at the port. The two streams are independent.
+Each stream returns one result for each accepted request, in request order, from 1 to 24 cycles after the request's cycle at the west port. A result does not come before its request has been at the port. The two streams are independent.
 
 The slice must report a line as pending when an earlier request or a memory write for it was in progress at any time from the request's cycle at the west port to its lookup, and not only at the lookup. A writeback can finish between the speculative read and the lookup, and memory's copy read ahead of it is then stale. Only a clean miss lets the block forward memory's data.
 
@@ -32,27 +32,27 @@ Results for requests accepted before a core reset fall within the reset and the 
 Home agent
 ==========
 
-The home agent gets exactly one response for every accepted request that is a clean miss, and none for any other. A no-data response tells it to read memory itself. Responses come in any order and the ports have no back pressure.
+The home agent gets exactly one response for each accepted request that is a clean miss, and none for any other. A no-data response tells it to read memory itself. Responses come in any order and the ports have no back pressure.
 
-A core reset ends every request that the block has not answered, with no response. The home agent must treat every request that was accepted before the reset and is still waiting for a response from the block as if it had received a no-data response.
+A core reset ends all requests that the block has not answered, with no response. The home agent must treat each request that was accepted before the reset and is still waiting for a response from the block as if it had received a no-data response.
 
 Memory controller
 =================
 
 The controller must:
 
-- answer every read exactly once, with beat 0 and then beat 1, or with one cancelled answer;
-- treat a cancel command as a request only, and report in the answer whether it took effect;
-- ignore a cancel for a tag that has no read outstanding, because a cancel can arrive up to two cycles after the last answer to its read;
-- reset its command credit state for the block with core_rst_n, and send its first command credit no earlier than 8 core_clk cycles after core_rst_n is released at the block's port;
-- send no answer to a read issued before a core reset once that reset has been released.
+- answer each read exactly once, with beat 0 and then beat 1, or with one cancelled answer
+- treat a cancel command as a request only, and report in the answer whether it took effect
+- ignore a cancel for a tag that has no read outstanding, because a cancel can arrive up to two cycles after the last answer to its read
+- reset its command credit state for the block with core_rst_n, and send its first command credit no earlier than 8 core_clk cycles after core_rst_n is released at the block's port
+- send no answer to a read issued before a core reset once that reset has been released
 
-It may cancel a read on its own at any time before answering it, and answers to different tags may interleave. The block holds at most 63 command credits, and a credit beyond that is dropped and counted as a protocol error. With 64 tracker entries, the block carries the full rate for a loaded round trip of up to 125 cycles from command to last beat at the ports (*pacarana_mp design plan*, section Tracker sizing).
+It may cancel a read without a cancel command at any time before answering it, and answers to different tags may interleave. The block holds at most 63 command credits, and a credit beyond that is dropped and counted as a protocol error. With 64 tracker entries, the block carries the full rate for a loaded round trip of up to 125 cycles from command to last beat at the ports (*pacarana_mp design plan*, section Tracker sizing).
 
 Port timing
 ===========
 
-Each neighbour must keep its side of the budgets below, in functional mode. A budget is the time outside the block, counted from the mean core_clk or hclk arrival at the block's registers. For an input it is the latest arrival at the block's pin after that edge. For an output it is what the neighbour may spend from the block's pin to its own register, setup included. Minimum delays are 0, so an input must not take its next value before that edge. The clock uncertainties of the specification are charged to the block. The budgets assume that each data input is driven by a BUFx4_ASAP7_75t_R, each clock by a BUFx8_ASAP7_75t_R, and that each output drives 4 fF.
+Each neighbour must keep its side of the budgets below, in functional mode. A budget is the time outside the block, counted from the mean core_clk or hclk arrival at the block's registers. For an input it is the latest arrival at the block's pin after that edge. For an output it is what the neighbour may spend from the block's pin to its register, setup included. Minimum delays are 0, and an input must therefore not take its next value before that edge. The clock uncertainties of the specification are charged to the block. The budgets assume that each data input is driven by a BUFx4_ASAP7_75t_R, each clock by a BUFx8_ASAP7_75t_R, and that each output drives 4 fF.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ Each neighbour must keep its side of the budgets below, in functional mode. A bu
      - out
      - 2.25 ns of hclk
    * - test controller, in shift
-     - every input and output but scan_clk
+     - all inputs and outputs but scan_clk
      - in and out
      - 3.0 ns of scan_clk
 
@@ -121,7 +121,7 @@ core_rst_n and hresetn are asserted asynchronously and need no budget outside th
 Clocks and resets
 =================
 
-core_clk enters at the middle of the north edge. Its insertion delay in the block, which the mesh stop's is balanced against, is the latest arrival at a flop or SRAM clock pin as the tree gives it at the corner. It must stay at or under 350 ps at every corner. hclk is asynchronous to core_clk and enters beside it on the north edge. scan_clk is used only in shift, and the test controller holds it low in functional mode.
+core_clk enters at the middle of the north edge. Its insertion delay in the block, which the mesh stop's is balanced against, is the latest arrival at a flop or SRAM clock pin as the tree gives it at the corner. It must stay at or under 350 ps at all corners. hclk is asynchronous to core_clk and enters beside it on the north edge. scan_clk is used only in shift, and the test controller holds it low in functional mode.
 
 .. list-table:: core_clk arrival at the flops and SRAM clock pins (clock report of route-03)
    :header-rows: 1
@@ -145,18 +145,18 @@ core_clk enters at the middle of the north edge. Its insertion delay in the bloc
 
 The Liberty views carry the insertion of core_clk and hclk as their minimum and maximum clock tree paths, against the clock's slew at the port.
 
-Both resets are active low and asserted asynchronously. Each enters its domain through a two-flop synchronizer and is used there as a synchronous reset, so its clock must run while it is asserted, for at least 8 cycles of that clock. Either reset may be asserted alone, and the two need no order between them, because the bridge's handshake returns to idle from either side. On core_rst_n the die must reset the far ends of both credit links with the block, as the sections above require. The synchronized reset ends two to three cycles after the port's. The block then ignores requests, lookup results and memory answers while it initializes its tables for 128 cycles, and returns its 32 request credits one a cycle from the second cycle after the last initialization write. Until then every AHB access gets an ERROR response, and software polls STATUS until an access completes with OKAY. hresetn resets only the AHB side of the bridge, and the configuration and counts are kept.
+Both resets are active low and asserted asynchronously. Each enters its domain through a two-flop synchronizer and is used there as a synchronous reset. Its clock must therefore run while it is asserted, for at least 8 cycles of that clock. Either reset may be asserted alone, and the two need no order between them, because the bridge's handshake returns to idle from either side. On core_rst_n the die must reset the far ends of both credit links with the block, as the sections above require. The synchronized reset ends two to three cycles after the port's. The block then ignores requests, lookup results and memory answers while it initializes its tables for 128 cycles, and returns its 32 request credits one a cycle from the second cycle after the last initialization write. Until then each AHB access gets an ERROR response, and software polls STATUS until an access completes with OKAY. hresetn resets only the AHB side of the bridge, and the configuration and counts are kept.
 
 In functional mode test_mode and scan_en must be 0.
 
 Power
 =====
 
-The block's supply pins are its M7 straps, 18 for VDD and 18 for VSS, listed in the table of supply pins above. The die's M8 grid must land on every one of them, with vias to each strap. Sign-off feeds each strap along its whole height, so the block's drop figure holds for a die grid whose M8 straps cross all 36 straps at a close pitch. The drop along an M7 strap between two M8 crossings, and all of the die's grid above the straps, belong to the die's share.
+The block's supply pins are its M7 straps, 18 for VDD and 18 for VSS, listed in the table of supply pins above. The die's M8 grid must land on all of them, with vias to each strap. Sign-off feeds each strap along its whole height. The block's drop figure therefore holds for a die grid whose M8 straps cross all 36 straps at a close pitch. The drop along an M7 strap between two M8 crossings, and all of the die's grid above the straps, belong to the die's share.
 
 The specification's limit is 3% of 0.7 V (21 mV) on each rail. pacarana_mp is fed at its M7 straps and takes the whole 21 mV from there to the cell rails, and the die's grid down to the straps is budgeted by chip integration on top of it. route-03 used 4.8 mV on VDD (0.69%) and 4.7 mV on VSS (0.66%) in its sign-off run, with each SRAM charged 2.5 mW on top of its view (*pacarana_mp design plan*, section Static IR drop).
 
-Power at TT comes from the routed design of route-03, with the switching of the workload's full-load window (one request a cycle at an occupancy of 128) and of its idle window (no requests and no reads in flight), in the project's own power check. The SRAM views give only the energy of their clock pins and their leakage, and the specification charges each of the 13 SRAMs another 2.5 mW. That allowance is a fixed figure which no view models, so it is counted at idle too.
+Power at TT comes from the routed design of route-03, with the switching of the workload's full-load window (one request a cycle at an occupancy of 128) and of its idle window (no requests and no reads in flight), in the project's power check. The SRAM views give only the energy of their clock pins and their leakage, and the specification charges each of the 13 SRAMs another 2.5 mW. That allowance is a fixed figure which no view models. It is therefore counted at idle too.
 
 .. list-table:: Power of one copy at TT (route-03)
    :header-rows: 1
@@ -185,9 +185,9 @@ Without the allowance, idle is 2.9 mW a copy and 70 mW for 24 copies. Sign-off's
 Scan
 ====
 
-The block has full scan in 16 chains, from scan_in[n] to scan_out[n]. The test controller shifts them at 100 MHz on scan_clk with test_mode and scan_en at 1, which put scan_clk on every flop and open every clock gate. core_clk and hclk are not used in shift, and the shift simulation holds core_rst_n and hresetn high. scan_en reaches every scan flop and clock gate through its own buffer tree.
+The block has full scan in 16 chains, from scan_in[n] to scan_out[n]. The test controller shifts them at 100 MHz on scan_clk with test_mode and scan_en at 1, which put scan_clk on all flops and open all clock gates. core_clk and hclk are not used in shift, and the shift simulation holds core_rst_n and hresetn high. scan_en reaches all scan flops and clock gates through a dedicated buffer tree.
 
-The scan flop has only an inverted output, so a chain's data is inverted at each flop. A chain of an odd number of flops therefore shows its input inverted at scan_out, and an even one shows it true, after as many scan_clk cycles as the chain has flops.
+Because the scan flop has only an inverted output, a chain's data is inverted at each flop. A chain of an odd number of flops therefore shows its input inverted at scan_out, and an even one shows it true, after as many scan_clk cycles as the chain has flops.
 
 .. list-table:: Chains (route-03)
    :header-rows: 1
@@ -220,19 +220,19 @@ The Makefile builds these from the routed design, and writes their checksums int
    * - LEF
      - abstract for the die's floorplan and routing, with the size of the block's die, the signal pins on M4 and M5, the supply straps on M7, and M1 to M7 obstructed
    * - Liberty
-     - timing in functional mode at SS, TT and FF, each corner written on its own, for the die's timing with the block as one cell
+     - timing in functional mode at SS, TT and FF, each corner written in a separate session, for the die's timing with the block as one cell
    * - netlist
      - routed netlist with scan, without tap, fill and decap cells, for the die's flat timing and gate-level simulation
    * - SPEF
      - parasitics of the routed wires, one extraction with the platform's rules, for flat timing with the netlist at any of the three corners
    * - SDC
-     - constraints of each mode, func and shift, for the die's own constraints at the block's boundary
+     - constraints of each mode, func and shift, for the die's constraints at the block's boundary
 
-The constraint files take the mean clock arrival from the sign-off tool's helper, which they source, so they read only where that tool is installed.
+The constraint files take the mean clock arrival from a Tcl file of the sign-off tool (``/opt/signoff/sdc.tcl``), which they source. They therefore read only where that tool is installed.
 
-make handoff-check reads every view back. The timer reads each Liberty view and must find every port of the netlist, a setup and a hold check on every input against its clock, and a clock-to-output arc on every output. scan_clk, test_mode and scan_en are constants in functional mode and carry no arc, and htrans[0], which nothing reads, carries none either. scan_in[0] has no hold check, because its chain starts in the hclk domain while its delay is given on core_clk, and the two clocks have no hold relation. The LEF's size equals the die, and every pin lies on its planned edge, part of the edge and layer. The netlist and the SPEF load together with parasitics on every net that has a load. The 54 outputs that drive nothing (spare SRAM read bits and adder carries) have no wire and no parasitics.
+make handoff-check reads all views back. The timer reads each Liberty view and must find all ports of the netlist, a setup and a hold check on each input against its clock, and a clock-to-output arc on each output. scan_clk, test_mode and scan_en are constants in functional mode and carry no arc, and htrans[0], which nothing reads, carries none either. scan_in[0] has no hold check, because its chain starts in the hclk domain while its delay is given on core_clk, and the two clocks have no hold relation. The LEF's size equals the die, and each pin lies on its planned edge, part of the edge and layer. The netlist and the SPEF load together with parasitics on each net that has a load. The 54 outputs that drive nothing (spare SRAM read bits and adder carries) have no wire and no parasitics.
 
-The clock tree and clock-to-output arcs of the Liberty views are nominal delays, so the die's timing derate applies to them. The setup and hold arcs of the inputs already hold the block's 5% derate (10% on the SRAMs), and must not be derated again. No clock uncertainty is in the views. make handoff-compare times each view and the routed block at the same corner, with the same constraints and with port delays counted from the clock at the block's port. With the block's own derate and uncertainties applied to the views, their port timing matches the block's:
+The clock tree and clock-to-output arcs of the Liberty views are nominal delays, and the die's timing derate applies to them. The setup and hold arcs of the inputs already hold the block's 5% derate (10% on the SRAMs), and must not be derated again. No clock uncertainty is in the views. make handoff-compare times each view and the routed block at the same corner, with the same constraints and with port delays counted from the clock at the block's port. With the block's derate and uncertainties applied to the views, their port timing matches the block's:
 
 .. list-table:: Slack of the view less that of the block (route-03, 1,759 port checks a corner)
    :header-rows: 1
@@ -258,9 +258,9 @@ The clock tree and clock-to-output arcs of the Liberty views are nominal delays,
      - -0.47 to 0.30 ps
      - -0.35 to 0 ps
 
-The block bounds its reset and scan ports by a maximum delay without clock latency, which a timing view cannot carry, so their late checks differ. At SS the view gives core_rst_n 292 ps more slack than the block, hresetn 132 ps more and scan_in 134 to 250 ps more, and scan_out 371 to 385 ps less. At FF the figures are 185, 73 and 75 to 142 ps more, and 245 to 254 ps less. The die therefore times core_rst_n and hresetn as asynchronous inputs, and the scan ports in shift with the block's shift constraints.
+The block bounds its reset and scan ports by a maximum delay without clock latency, which a timing view cannot carry. Their late checks therefore differ. At SS the view gives core_rst_n 292 ps more slack than the block, hresetn 132 ps more and scan_in 134 to 250 ps more, and scan_out 371 to 385 ps less. At FF the figures are 185, 73 and 75 to 142 ps more, and 245 to 254 ps less. The die therefore times core_rst_n and hresetn as asynchronous inputs, and the scan ports in shift with the block's shift constraints.
 
 Estimates
 =========
 
-The SRAMs (fakeregfile_128x64 and fakeregfile_64x64) have a typical view only, which every corner uses with a 10% derate. Their access and setup times in the Liberty views at SS and FF, the SRAM power above and the static drop therefore rest on that view and are estimates.
+The SRAMs (fakeregfile_128x64 and fakeregfile_64x64) have a typical view only, which all corners use with a 10% derate. Their access and setup times in the Liberty views at SS and FF, the SRAM power above and the static drop therefore rest on that view and are estimates.

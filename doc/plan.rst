@@ -259,7 +259,7 @@ Core area
 
 At 53% utilization the core is 10,680 / 0.53 = 20,150 um2. With the width 1.8 times the height, the height is sqrt(20,150 / 1.8) = 106 um and the width 190 um.
 
-The layout derives the core from the synthesized netlist instead: its cell area with the scan flops swapped in, times the growth from that netlist to the routed cells, plus taps and macros, over 0.53. The first layouts took a growth of 1.06 and ended at 55.5% after routing (route-02), where the growth was 1.137. With 1.14 the core is 192.0 x 106.7 um, and the routed layout is at 52.7% (route-03). Measured on route-03, 7,261 um2 of cells (growth 1.13), about 115 um2 of taps and 3,418 um2 of macros give a core of 20,370 um2 for exactly 53%, that is 191.5 x 106.4 um at 1.8:1.
+The layout derives the core from the synthesized netlist instead: its cell area with the scan flops swapped in, times the growth from that netlist to the routed cells, plus taps and macros, over 0.53. The first layouts took a growth of 1.06 and ended at 55.5% after routing (route-02), where the growth was 1.137. With 1.14 the core is 192.0 x 106.7 um, and the routed layout is at 52.7% (route-03). Measured on route-03, 7,261 um2 of cells (growth 1.13), about 115 um2 of taps and 3,418 um2 of macros give a core of 20,370 um2 for exactly 53%, that is 191.5 x 106.4 um at 1.8:1. That outline was fixed at RTL freeze, and the layout now takes it in place of the derived core, rounded down to whole rows and sites (191.484 x 106.380 um).
 
 Clock
 -----
@@ -273,7 +273,7 @@ The core_clk insertion delay must stay at or under 350 ps, the skew over flops a
      - delay at SS
    * - clock multiplexer
      - 45 ps
-   * - trunk, three LVT buffer stages
+   * - trunk, three buffer stages
      - 90 ps
    * - regional gate (ICGx1)
      - 55 ps
@@ -285,6 +285,8 @@ The core_clk insertion delay must stay at or under 350 ps, the skew over flops a
      - 296 ps
 
 This leaves 54 ps against 350. Of the 80 ps of skew, the trunk spread takes 30 ps and the leaf trees the rest. These stage delays are estimates until the tree is built.
+
+As built, the path and every gate are given stage by stage in *pacarana_mp clock tree*. The budget left out the port buffer that sign-off requires on every switching input (about 23 ps at SS), and the trunk's wires of about 100 um from the root to each branch add some 15 ps to its cells. With LVT trunk cells and each gate at the mean of its sinks, route-03 reached 341.4 ps at SS (358.4 ps with the derate). SLVT trunk cells, multiplexer and gates took about 30 ps off the trunk, and a gate at the middle of the box around its sinks no longer lets a few far flops set the common latency (route-04 and route-05). The closing layout's insertion is 317.0 ps at SS, 332.8 ps with the derate, and its clock slew at TT is 45.1 ps against the limit of 60 ps (signoff-02).
 
 Tracker sizing
 --------------
@@ -368,14 +370,14 @@ The return bus and its controls are about 290 wires. At the M6 pitch of 64 nm th
      - mc_cmd_valid, mc_cmd, mc_cmd_credit, mc_ret_*
      - 331
    * - north, west part
-     - hclk, hresetn, AHB
-     - 88
+     - AHB
+     - 86
    * - north, middle
-     - core_clk, core_rst_n, scan_clk, test_mode
-     - 4
+     - core_clk, hclk, core_rst_n, hresetn, scan_clk, test_mode, scan_en
+     - 7
    * - north, east part
-     - scan_en, scan_in, scan_out
-     - 33
+     - scan_in, scan_out
+     - 32
 
 The west edge takes 447 pins on 106 um, one every 0.24 um, which is five M4 tracks.
 
@@ -387,15 +389,15 @@ The west edge takes 447 pins on 106 um, one every 0.24 um, which is five M4 trac
      - measured, and the run that made it
    * - core
      - 190 x 106 um, 53% utilization
-     - 187.4 x 104.2 um, 52.6% after placement (place-01) and 55.5% after routing (route-02); 192.0 x 106.7 um, 52.7% after routing (route-03)
+     - 187.4 x 104.2 um, 52.6% after placement (place-01) and 55.5% after routing (route-02); 192.0 x 106.7 um, 52.7% after routing (route-03); the outline fixed at RTL freeze, 191.5 x 106.4 um, 52.9% after routing (signoff-02)
    * - die
-     - core and its margin
-     - 196.3 x 111.0 um (route-03)
+     - core and a ring of 2.16 um, at most 21,700 um2 at RTL freeze
+     - 196.3 x 111.0 um (route-03); 195.8 x 110.7 um, 21,676 um2 (signoff-02)
 
 Clock structure
 ===============
 
-The core_clk port, u_core_clock_mux and the trunk root sit at the middle of the north edge. A placed, balanced trunk of LVT buffers on M5 and M6, at double width and spacing, runs from there to the regional gates, each placed at the centre of its region. Each gate is a pmp_clock_gate on one ICG cell with its test enable on scan_en.
+The core_clk port, u_core_clock_mux and the trunk root sit at the middle of the north edge. A placed, balanced trunk of SLVT buffers, routed at double spacing and mostly on M6 and M7, runs from there to the gates, each placed at the middle of the box around its sinks. Each gate is a pmp_clock_gate on one ICG cell with its test enable on scan_en. The trunk and every gate, as built, are given in *pacarana_mp clock tree*.
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +436,7 @@ The core_clk port, u_core_clock_mux and the trunk root sit at the middle of the 
      - free-running flops
      - always enabled
 
-Every core_clk path passes exactly one gate, so enables inside a region are load-enable flops, not further gates. A region with more sinks than two leaf levels can drive is split across several gates with one enable, as the tracker's 4,000 or so flops are. Valid flops, credit counters, pointers, reset synchronizers, the bridge's core-side synchronizers, the initialization sequencer and every flop that feeds a gate enable are free-running.
+Every core_clk path passes exactly one gate, so enables inside a region are load-enable flops, not further gates. A region with more sinks than two leaf levels can drive is split across several gates with one enable, as the tracker's 4,000 or so flops are. Valid flops, credit counters, pointers, reset synchronizers, the bridge's core-side synchronizers, the initialization sequencer and every flop that feeds a regional gate's enable are free-running. An SRAM gate's enable is its macro's read or write enable, which also decodes registers below gated clocks (the order queue's head index for the counter tables' write gates). It is registered and timed like the others, and its slack is reported.
 
 A gate sits on the trunk, ahead of its region's leaf latency, so its enable is a registered signal decoded one cycle ahead of the edge it gates, from free-running flops. The req and ctr gates take the valid register at the west edge, which captured the request in cycle 0, so the first request after any idle gap gets its cycle-1 edge (*pacarana_mp design review*, R1). That path has a full cycle less the leaf latency for about 95 um of wire, and every gate's enable slack is reported with its arrival. While a domain's synchronized reset is asserted, and while the tables are initialized, every gate is held open (*pacarana_mp design review*, R4). With no requests and no reads in flight every regional gate is closed, which is what holds idle standard-cell power under 15% of full load.
 
@@ -452,7 +454,7 @@ Power grid and threshold voltages
 
 The grid has rails on M1 and M2 and straps on M5, M6 and M7. The block's supply pins are its M7 straps, at the places where the die's M8 grid lands, and sign-off feeds them there. Each SRAM has a macro grid on M5 across its M4 supply pins. The counter cluster is the hot spot and gets the densest straps.
 
-RVT is the default. LVT and SLVT cells come only from timing repair, and SLVT stays at or under 35% of cells. The clock trunk is LVT.
+RVT is the default. LVT and SLVT cells come only from timing repair and the clock tree, and SLVT stays at or under 35% of cells. The clock trunk, the core clock multiplexer, the gates and the leaf buffers are SLVT.
 
 Timing
 ======
@@ -555,8 +557,10 @@ Every bench run also passes on the synthesized and on the routed netlist, from r
 
 - a four-state simulation after reset in which no control output is unknown;
 - a scan shift simulation through every chain;
-- the clock report: insertion and skew over flops and SRAM clock pins at every corner, the trunk arrival spread, and each gate's arrival and enable slack;
+- the clock report: insertion, skew and clock slew over flops and SRAM clock pins at every corner, the trunk arrival spread, and each gate's arrival and enable slack;
 - idle standard-cell power against full load, from the workload's two windows;
+- the idle clock-gate check, in which every bench run on the RTL requires each gate that is not free-running to be closed from the fourth cycle after the last port activity while the block is idle;
+- the read-back of the hand-off views and the comparison of their port timing with the routed block's;
 - the floorplan and scan check in CI: utilization, keep-outs, pin sides, macro orientation, chains, routing layers and the SLVT share.
 
 Names

@@ -97,6 +97,56 @@ Each run is named by its stage and number, and the figures in the other document
      - 0
      - 49,721 cells, 52.7% utilization
      - `signoff-01 <signoff-01.rst>`_
+   * - bench-03
+     - 8bdce19
+     - testbench on the RTL with the idle clock-gate check, coverage in CI
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants 27 of 30 and 19 of 20 in sign-off; both clock-gate survivors fail the idle check
+     - `bench-03 <bench-03.rst>`_
+   * - route-04
+     - the trunk and outline parts of 7159f32
+     - GDS, own clock check
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - core 191.5 x 106.4 um, insertion 331.1 ps at SS
+     - `route-04 <route-04.rst>`_
+   * - route-05
+     - 7159f32
+     - GDS, whole sign-off run (all passed but the record)
+     - +143.8 (func)
+     - 0
+     - +8.0 (FF)
+     - 9 edges, free tracks
+     - 0
+     - 49,260 cells, 52.9% utilization, insertion 317.0 ps at SS
+     - `route-05 <route-05.rst>`_
+   * - route-06
+     - bba8478
+     - GDS; slack, sdc, constrained and exceptions of sign-off
+     - +143.8 (func)
+     - 0
+     - +9.8 (FF)
+     - 9 edges, free tracks
+     - 0
+     - 49,270 cells, 52.9% utilization
+     - `route-06 <route-06.rst>`_
+   * - signoff-02
+     - 7d29ebe
+     - make signoff with --record: GDS, whole sign-off run (SIGNOFF PASS), own checks, views, closing paths
+     - +143.8 (func)
+     - 0
+     - +9.8 (FF)
+     - 9 edges, free tracks
+     - 0
+     - 49,270 cells, 52.9% utilization, die 21,676 um2
+     - `signoff-02 <signoff-02.rst>`_
 
 RTL freeze
 ==========

@@ -8,16 +8,16 @@ pacarana_mp,bench_read_gbps_at_128,24.85
 pacarana_mp,bench_req_to_cmd_cycles,6
 pacarana_mp,bench_requests_per_cycle,1
 pacarana_mp,bench_ret_to_rsp_cycles,5
-pacarana_mp,cell_area_um2,7261.32
-pacarana_mp,core_area_um2,20479.4
-pacarana_mp,die_area_um2,21788.3
+pacarana_mp,cell_area_um2,7245.02
+pacarana_mp,core_area_um2,20370.1
+pacarana_mp,die_area_um2,21675.5
 pacarana_mp,excepted_endpoints,698
 pacarana_mp,exceptions,13
-pacarana_mp,hold_slack_ns,0.011061
+pacarana_mp,hold_slack_ns,0.009783
 pacarana_mp,max_delays_ns,6.25
 pacarana_mp,period_ns,1.25
-pacarana_mp,power_mw,75.9843
-pacarana_mp,setup_slack_ns,0.108791
+pacarana_mp,power_mw,76.3083
+pacarana_mp,setup_slack_ns,0.143804
 pacarana_mp,synth_cells,40297
 pacarana_mp,timed_endpoints,40820
-pacarana_mp,wire_length_um,381390
+pacarana_mp,wire_length_um,388560

@@ -2,7 +2,7 @@
 pacarana_mp clock tree
 =======================
 
-core_clk enters pacarana_mp at the middle of the north edge. The port drives a port buffer, which drives the clock multiplexer u_core_clock_mux, where test_mode selects scan_clk in shift mode. Synthesis maps the multiplexer to one OA222 cell. Its output drives a placed trunk: a root buffer beside the multiplexer, a west and an east branch buffer at the middle of each half of the core, and eight tap buffers in four columns and two rows. Each tap drives the clock gates nearest to it. There are 41 gates, each a pmp_clock_gate on one ICG cell with its test enable on scan_en. Fifteen are regional gates, four of them free-running with the enable tied high, and two sit in each of the 13 SRAM wrappers, one for rclk and one for wclk. Below each gate the tree builder makes a leaf tree, all to one target latency. A gate whose sinks would still arrive early then gets a chain of padding buffers right after it, so that its sinks arrive with the latest of the others. Each core_clk path passes exactly one gate. hclk has a separate small tree in the north-west and is not covered here.
+core_clk enters pacarana_mp at the middle of the north edge. The port drives a port buffer, which drives the clock multiplexer u_core_clock_mux, where test_mode selects scan_clk in shift mode. Synthesis maps the multiplexer to one OA222 cell. Its output drives a placed trunk: a root buffer beside the multiplexer, a west and an east branch buffer at the middle of each half of the core, and eight tap buffers in four columns and two rows. Each tap drives the clock gates nearest to it. There are 41 gates, each a pmp_clock_gate on one ICG cell with its test enable on scan_en. Fifteen are regional gates, four of them free-running with the enable tied high, and two sit in each of the 13 SRAM wrappers, one for rclk and one for wclk. The port buffer, the multiplexer, the trunk buffers and the gates are SLVT cells, as are the buffers of the tree builder. Below each gate the tree builder makes a leaf tree, all to one target latency. A gate whose sinks would still arrive early then gets a chain of padding buffers right after it, so that its sinks arrive with the latest of the others. Each core_clk path passes exactly one gate. hclk has a separate small tree in the north-west and is not covered here.
 
 The flow builds the trunk in ``flow/clock_trunk.tcl`` and pads the gates in ``flow/clock_repair.tcl``. It finds each part by query, and the names below are those that it gives.
 
@@ -31,7 +31,7 @@ The flow builds the trunk in ``flow/clock_trunk.tcl`` and pads the gates in ``fl
      - ``clkbuf_*`` below each gate
      - yes
 
-The tables of figures below are generated. ``make clock-doc CLOCK_DOC_RUN=run`` times the final routed database with sign-off's extracted parasitics and the functional constraints, in one session of the layout tool for each of SS, TT and FF (``scripts/clock_doc.tcl``), and ``scripts/clock_doc.py`` joins the three sessions into ``build/clock_doc/clock_doc.txt`` and into the tables included here. Each table names the run whose database it was written from, as does the first line of the tables' source. The text around them reads the tables of route-03.
+The tables of figures below are generated. ``make clock-doc`` times the final routed database with the flow's extracted parasitics (``6_final.spef``, which the project's clock check also reads) and the functional constraints, in one session of the layout tool for each of SS, TT and FF (``scripts/clock_doc.tcl``). ``scripts/clock_doc.py`` joins the three sessions into ``build/clock_doc/clock_doc.txt`` and builds the tables into ``build/clock_doc/clock_tables.rst``. The tables included here are the committed copy, ``doc/clock_tables.rst``, which sign-off's rebuilt check holds equal to the tables that ``make signoff`` builds. Each table names the run whose database it was written from, as does the first line of the tables' source. The text around them reads the tables of signoff-02.
 
 Trunk
 =====
@@ -55,7 +55,7 @@ The table gives each gate with the module it clocks, the number of flop and SRAM
    :start-after: .. gate-table-start
    :end-before: .. gate-table-end
 
-In route-03 the regional gates take their enables from free-running registers, as the plan requires (*pacarana_mp design plan*, section Clock structure). The SRAM gates take their macro's read or write enable, which also comes from registers below gated clocks, such as the order queue's head index for the counter tables' write gates. These enables are still registered and timed. The data buffer's write gates, whose enables decode a tag through the order queue and the tracker entries, have the least setup slack of all gates.
+In signoff-02 the regional gates take their enables from free-running registers, as the plan requires (*pacarana_mp design plan*, section Clock structure). The SRAM gates take their macro's read or write enable, which also comes from registers below gated clocks, such as the order queue's head index for the counter tables' write gates. These enables are still registered and timed. The data buffer's write gates, whose enables decode a tag through the order queue and the tracker entries, have the least setup slack of all gates.
 
 Insertion delay by stage
 ========================
@@ -66,13 +66,15 @@ The insertion delay is the latest arrival at a flop or SRAM clock pin, counted f
    :start-after: .. stage-table-start
    :end-before: .. stage-table-end
 
-In route-03 the insertion delay is 342.6 ps at SS against 282 ps planned. Three stages account for it:
+In signoff-02 the insertion delay is 317.0 ps at SS against 282 ps planned, at the write clock pin of a data buffer SRAM. The first table marks three stages over the plan:
 
-- the port buffer (26.6 ps), which the budget does not list, because the flow buffers all input ports, the clock ports included
-- the trunk (127.3 ps against 90), where the three buffers take 98 ps themselves and their wires another 29 ps, most of it the 17 ps from the root across 100 um of M6 and M7 to each branch
-- the leaf tree below each tracker gate, which has three levels instead of two and takes 115.6 ps against 92
+- the port buffer (23.1 ps), which the budget does not list, because the flow buffers all input ports, the clock ports included
+- the trunk (102.3 ps against 90), where the three buffers take 76 ps themselves and their wires another 26 ps, 16 ps of it from the root across 103 um of M6 and M7 to the east branch
+- the seven padding buffers (112.4 ps), which the budget does not list either
 
-The ICGx2 gate, at 20 to 24 ps, gives back 31 to 34 ps of its 55 ps estimate, and the multiplexer meets its 45 ps within 1 ps. The padding is not an overrun in itself, since it only holds the faster branches to the latest arrival. It was sized at the tree stage from placement estimates, however, and after routing the padded SRAM clock pins arrive 6.3 ps after the latest unpadded sink and set the insertion delay.
+The padding is not an overrun in itself, since it only holds the faster branches to the latest unpadded arrival. That arrival is set by the leaf tree below each tracker gate, which has three levels instead of two and takes 117.6 ps against 92 (second table). The ICGx2 gate, at 14 to 25 ps, gives back 30 to 41 ps of its 55 ps estimate, and the multiplexer takes 38.5 ps of its 45. After routing, the padded SRAM clock pin arrives 3.0 ps after the latest unpadded sink and sets the insertion delay.
+
+Up to route-03 the port buffer, the multiplexer, the trunk and the gates were LVT cells, and the insertion delay was 341.4 ps at SS. The change to SLVT took 32 ps off the trunk arrivals at the gates. Each gate now stands at the middle of the box around its sinks, so that a few far flops no longer set the common latency (runs route-04 and route-05).
 
 Figures by corner
 =================
@@ -83,12 +85,12 @@ Insertion is counted as above. Skew is the latest late arrival less the earliest
    :start-after: .. corner-table-start
    :end-before: .. corner-table-end
 
-The sinks include the 13 SRAM write clock pins. The timer does not count a write clock pin as a register clock pin, because it launches nothing. The project's clock check (``make checks``) therefore counts only the other 9,150. These figures also use sign-off's extraction where that check uses the flow's, and the two differ by about 1 ps.
+The sinks include the 13 SRAM write clock pins, which the timer does not count as register clock pins because they launch nothing. The project's clock check (``make checks``) counts all 9,163 sinks on the same extraction, and in signoff-02 it gives the same insertion, skew and spread of the regional gates at each corner.
 
 Regenerating the tables
 =======================
 
-The tables must be written again from every layout that is handed on, and always with the run's name.
+The tables must be written again from every layout that is handed on, and always with the run's name. ``make signoff`` builds them under the run that the Makefile names in ``CLOCK_DOC_RUN`` before sign-off runs. A new layout therefore needs its run's name there and its tables copied into ``doc/clock_tables.rst``, or the rebuilt check fails.
 
 .. list-table::
    :header-rows: 1
@@ -97,19 +99,21 @@ The tables must be written again from every layout that is handed on, and always
      - default
      - meaning
    * - ``CLOCK_DOC_RUN``
-     - none, it must be given
+     - ``signoff-02``, set in the Makefile
      - run that made the layout, named in each table
    * - ``REPORTS_LAYOUT``
      - the flow's ``6_final.odb``
      - routed database, or a DEF
-   * - ``REPORTS_SPEF_DIR``
-     - ``build/signoff/parasitics``
-     - sign-off's extraction, one ``CORNER.spef`` for each of SS, TT and FF
+   * - ``CLOCK_DOC_SPEF``
+     - the flow's ``6_final.spef``, as in the project's clock check
+     - parasitics, one extraction for all three corners
    * - ``CLOCK_DOC_DIR``
      - ``build/clock_doc``
-     - the text report and each session's raw report and log
+     - the text report, the tables, and each session's raw report and log
    * - ``CLOCK_DOC_TABLES``
-     - ``doc/clock_tables.rst``
-     - the generated tables
+     - ``build/clock_doc/clock_tables.rst``
+     - the generated tables, which ``doc/clock_tables.rst`` must equal
 
-A missing input, a session that fails, a line of a session's report that cannot be read, or an empty table stops the rule with an error, and the tables are then left as they were. ``make clock-doc-bad`` shows this on a layout whose trunk buffers have been removed (``tests/cases/clock_trunk_removed.py``) and on a session's report that is cut short.
+A missing input, a session that fails, a line of a session's report that cannot be read, or an empty table stops the rule with an error, and the tables in ``build/clock_doc`` are then left as they were. ``make clock-doc-bad`` shows this on a layout whose trunk buffers have been removed (``tests/cases/clock_trunk_removed.py``) and on a session's report that is cut short.
+
+``make closing-paths`` times the same database with sign-off's parasitics instead, one ``CORNER.spef`` for each corner in ``build/signoff/parasitics`` (``REPORTS_SPEF_DIR``), and must therefore run after sign-off.

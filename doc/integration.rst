@@ -4,14 +4,14 @@ pacarana_mp integration notes
 
 pacarana_mp connects to the mesh stop and the home agent's cache slice and snoop filter on its west edge, to the memory controller of its DDR5 sub-channel on its east edge, and to the configuration fabric, the clock and the test controller on its north edge. The die carries 24 copies, one for each sub-channel. The block is correct only if its neighbours keep the rules below. The signals are specified in *pacarana_mp port interface*, and the block's budgets in *pacarana_mp design plan*, section Timing.
 
-Figures name the run that made them. route-03 is the routed layout with its whole sign-off run and the project's checks. Its hand-off views were written and read back by the make rules of this repository.
+Figures name the run that made them. signoff-02 is a run of make signoff, which rebuilt the routed layout from the sources and ran the whole sign-off on it, with the project's checks. Its hand-off views were written and read back by the make rules of this repository.
 
 Placement and pins
 ==================
 
 The block is placed as a hard macro in orientation N (R0), so that its west, east and north edges face the neighbours that they were planned for. Its abstract obstructs M1 to M7 over its whole area. The die routes over the block only on M8 and M9, and reaches each signal pin from outside the edge that the pin lies on. The signal pins sit on the platform's M4 and M5 tracks (0.012 um plus a multiple of 0.048 um from the block's origin), and the block's origin must therefore lie on a multiple of 0.048 um in x and in y. Off that grid the pins lie between the die's tracks, and the router finds no access point on them.
 
-The tables below give the pins of route-03, edge by edge. They are written from the abstract LEF by make handoff-pin-table, which writes them again from the final layout.
+The tables below give the pins of signoff-02, edge by edge. make handoff-pin-table writes them from the abstract LEF of the hand-off views into build/handoff_check/, and sign-off holds the committed include equal to that file.
 
 .. include:: integration_pins.inc
 
@@ -94,7 +94,7 @@ Each neighbour must keep its side of the budgets below, in functional mode. A bu
      - in and out
      - 3.0 ns of scan_clk
 
-The mean arrivals that the budgets count from are, in the sign-off run of route-03:
+The mean arrivals that the budgets count from are, as sign-off measured them in signoff-02:
 
 .. list-table::
    :header-rows: 1
@@ -104,17 +104,17 @@ The mean arrivals that the budgets count from are, in the sign-off run of route-
      - TT
      - FF
    * - core_clk, func
-     - 314.2 ps
-     - 238.5 ps
-     - 196.2 ps
+     - 291.6 ps
+     - 226.7 ps
+     - 192.3 ps
    * - hclk, func
-     - 147.7 ps
-     - 105.3 ps
-     - 81.8 ps
+     - 145.8 ps
+     - 104.1 ps
+     - 81.3 ps
    * - scan_clk, shift
-     - 317.4 ps
-     - 240.2 ps
-     - 197.1 ps
+     - 293.2 ps
+     - 227.3 ps
+     - 192.4 ps
 
 core_rst_n and hresetn are asserted asynchronously and need no budget outside the block. scan_in and scan_out carry data only in shift.
 
@@ -123,7 +123,7 @@ Clocks and resets
 
 core_clk enters at the middle of the north edge. Its insertion delay in the block, which the mesh stop's is balanced against, is the latest arrival at a flop or SRAM clock pin as the tree gives it at the corner. It must stay at or under 350 ps at all corners. hclk is asynchronous to core_clk and enters beside it on the north edge. scan_clk is used only in shift, and the test controller holds it low in functional mode.
 
-.. list-table:: core_clk arrival at the flops and SRAM clock pins (clock report of route-03)
+.. list-table:: core_clk arrival at the flops and SRAM clock pins (clock report of signoff-02)
    :header-rows: 1
 
    * - corner
@@ -131,17 +131,17 @@ core_clk enters at the middle of the north edge. Its insertion delay in the bloc
      - latest with the 5% derate
      - earliest with the 5% derate
    * - SS (0.63 V, 100 C)
-     - 341.4 ps
-     - 358.4 ps
-     - 276.8 ps
+     - 317.0 ps
+     - 332.8 ps
+     - 258.6 ps
    * - TT (0.7 V, 25 C)
-     - 257.4 ps
-     - 270.2 ps
-     - 209.0 ps
+     - 244.6 ps
+     - 256.8 ps
+     - 201.6 ps
    * - FF (0.77 V, 0 C)
-     - 210.0 ps
-     - 220.5 ps
-     - 170.8 ps
+     - 208.5 ps
+     - 218.9 ps
+     - 171.1 ps
 
 The Liberty views carry the insertion of core_clk and hclk as their minimum and maximum clock tree paths, against the clock's slew at the port.
 
@@ -154,19 +154,19 @@ Power
 
 The block's supply pins are its M7 straps, 18 for VDD and 18 for VSS, listed in the table of supply pins above. The die's M8 grid must land on all of them, with vias to each strap. Sign-off feeds each strap along its whole height. The block's drop figure therefore holds for a die grid whose M8 straps cross all 36 straps at a close pitch. The drop along an M7 strap between two M8 crossings, and all of the die's grid above the straps, belong to the die's share.
 
-The specification's limit is 3% of 0.7 V (21 mV) on each rail. pacarana_mp is fed at its M7 straps and takes the whole 21 mV from there to the cell rails, and the die's grid down to the straps is budgeted by chip integration on top of it. route-03 used 4.8 mV on VDD (0.69%) and 4.7 mV on VSS (0.66%) in its sign-off run, with each SRAM charged 2.5 mW on top of its view (*pacarana_mp design plan*, section Static IR drop).
+The specification's limit is 3% of 0.7 V (21 mV) on each rail. pacarana_mp is fed at its M7 straps and takes the whole 21 mV from there to the cell rails, and the die's grid down to the straps is budgeted by chip integration on top of it. signoff-02 used 5.0 mV on VDD (0.72%) and 4.8 mV on VSS (0.69%) in its sign-off run, with each SRAM charged 2.5 mW on top of its view (*pacarana_mp design plan*, section Static IR drop).
 
-Power at TT comes from the routed design of route-03, with the switching of the workload's full-load window (one request a cycle at an occupancy of 128) and of its idle window (no requests and no reads in flight), in the project's power check. The SRAM views give only the energy of their clock pins and their leakage, and the specification charges each of the 13 SRAMs another 2.5 mW. That allowance is a fixed figure which no view models. It is therefore counted at idle too.
+Power at TT comes from the routed design of signoff-02, with the switching of the workload's full-load window (one request a cycle at an occupancy of 128) and of its idle window (no requests and no reads in flight), in the project's power check. The SRAM views give only the energy of their clock pins and their leakage, and the specification charges each of the 13 SRAMs another 2.5 mW. That allowance is a fixed figure which no view models. It is therefore counted at idle too.
 
-.. list-table:: Power of one copy at TT (route-03)
+.. list-table:: Power of one copy at TT (signoff-02)
    :header-rows: 1
 
    * - item
      - full load
      - idle
    * - standard cells
-     - 18.9 mW
-     - 1.25 mW
+     - 19.3 mW
+     - 1.26 mW
    * - SRAMs, from their views
      - 30.3 mW
      - 1.68 mW
@@ -174,13 +174,13 @@ Power at TT comes from the routed design of route-03, with the switching of the 
      - 32.5 mW
      - 32.5 mW
    * - one copy
-     - 81.7 mW
+     - 82.1 mW
      - 35.4 mW
    * - 24 copies
-     - 1.96 W
+     - 1.97 W
      - 0.85 W
 
-Without the allowance, idle is 2.9 mW a copy and 70 mW for 24 copies. Sign-off's figure over the whole workload run of route-03, allowance included, is 76.0 mW a copy (1.82 W for 24).
+Without the allowance, idle is 2.9 mW a copy and 71 mW for 24 copies. Sign-off's figure over the whole workload run of signoff-02, allowance included, is 76.3 mW a copy (1.83 W for 24).
 
 Scan
 ====
@@ -189,7 +189,7 @@ The block has full scan in 16 chains, from scan_in[n] to scan_out[n]. The test c
 
 Because the scan flop has only an inverted output, a chain's data is inverted at each flop. A chain of an odd number of flops therefore shows its input inverted at scan_out, and an even one shows it true, after as many scan_clk cycles as the chain has flops.
 
-.. list-table:: Chains (route-03)
+.. list-table:: Chains (signoff-02)
    :header-rows: 1
 
    * - chains
@@ -234,7 +234,7 @@ make handoff-check reads all views back. The timer reads each Liberty view and m
 
 The clock tree and clock-to-output arcs of the Liberty views are nominal delays, and the die's timing derate applies to them. The setup and hold arcs of the inputs already hold the block's 5% derate (10% on the SRAMs), and must not be derated again. No clock uncertainty is in the views. make handoff-compare times each view and the routed block at the same corner, with the same constraints and with port delays counted from the clock at the block's port. With the block's derate and uncertainties applied to the views, their port timing matches the block's:
 
-.. list-table:: Slack of the view less that of the block (route-03, 1,759 port checks a corner)
+.. list-table:: Slack of the view less that of the block (signoff-02, 1,759 port checks a corner)
    :header-rows: 1
 
    * - corner
@@ -243,24 +243,24 @@ The clock tree and clock-to-output arcs of the Liberty views are nominal delays,
      - clock to output, late
      - clock to output, early
    * - SS
-     - -0.09 to 0.01 ps
-     - -0.01 to 0 ps
-     - -0.59 to 0.57 ps
-     - -0.84 to -0.14 ps
-   * - TT
-     - -0.07 to 0.01 ps
-     - 0 ps
-     - -0.85 to 0.42 ps
-     - -0.55 to 0 ps
-   * - FF
-     - -0.05 to 0 ps
+     - -0.10 to 0.01 ps
      - 0 to 0.01 ps
-     - -0.47 to 0.30 ps
-     - -0.35 to 0 ps
+     - -0.55 to 0.43 ps
+     - -0.79 to -0.16 ps
+   * - TT
+     - -0.08 to 0.01 ps
+     - 0 ps
+     - -0.61 to 0.40 ps
+     - -0.54 to -0.02 ps
+   * - FF
+     - -0.05 to 0.01 ps
+     - 0 ps
+     - -0.44 to 0.11 ps
+     - -0.33 to 0 ps
 
-The block bounds its reset and scan ports by a maximum delay without clock latency, which a timing view cannot carry. Their late checks therefore differ. At SS the view gives core_rst_n 292 ps more slack than the block, hresetn 132 ps more and scan_in 134 to 250 ps more, and scan_out 371 to 385 ps less. At FF the figures are 185, 73 and 75 to 142 ps more, and 245 to 254 ps less. The die therefore times core_rst_n and hresetn as asynchronous inputs, and the scan ports in shift with the block's shift constraints.
+The block bounds its reset and scan ports by a maximum delay without clock latency, which a timing view cannot carry. Their late checks therefore differ. In signoff-02, at SS, the view gives core_rst_n 270 ps more slack than the block, hresetn 130 ps more and scan_in 130 to 232 ps more, and scan_out 349 to 362 ps less. At TT the figures are 211, 93 and 94 to 173 ps more, and 280 to 290 ps less, and at FF 179, 73 and 73 to 142 ps more, and 244 to 251 ps less. The die therefore times core_rst_n and hresetn as asynchronous inputs, and the scan ports in shift with the block's shift constraints.
 
 Estimates
 =========
 
-The SRAMs (fakeregfile_128x64 and fakeregfile_64x64) have a typical view only, which all corners use with a 10% derate. Their access and setup times in the Liberty views at SS and FF, the SRAM power above and the static drop therefore rest on that view and are estimates.
+The SRAMs (fakeregfile_128x64 and fakeregfile_64x64) have a typical view only, which all corners use with a 10% derate. Their access and setup times in the Liberty views at SS, TT and FF, the SRAM power above and the static drop therefore rest on that view and are estimates.

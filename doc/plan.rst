@@ -389,10 +389,10 @@ The west edge takes 447 pins on 106 um, one every 0.24 um, which is five M4 trac
      - measured, and the run that made it
    * - core
      - 190 x 106 um, 53% utilization
-     - 187.4 x 104.2 um, 52.6% after placement (place-01) and 55.5% after routing (route-02); 192.0 x 106.7 um, 52.7% after routing (route-03); the outline fixed at RTL freeze, 191.5 x 106.4 um, 52.9% after routing (signoff-02)
+     - 187.4 x 104.2 um, 52.6% after placement (place-01) and 55.5% after routing (route-02); 192.0 x 106.7 um, 52.7% after routing (route-03), and the outline fixed at RTL freeze, 191.5 x 106.4 um, 52.9% after routing (signoff-02)
    * - die
      - core and a ring of 2.16 um, at most 21,700 um2 at RTL freeze
-     - 196.3 x 111.0 um (route-03); 195.8 x 110.7 um, 21,676 um2 (signoff-02)
+     - 196.3 x 111.0 um (route-03), then 195.8 x 110.7 um, 21,676 um2 (signoff-02)
 
 Clock structure
 ===============

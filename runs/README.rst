@@ -105,7 +105,7 @@ Each run is named by its stage and number, and the figures in the other document
      - \-
      - \-
      - \-
-     - mutants 27 of 30 and 19 of 20 in sign-off; both clock-gate survivors fail the idle check
+     - mutants 27 of 30 and 19 of 20 in sign-off, and both clock-gate survivors fail the idle check
      - `bench-03 <bench-03.rst>`_
    * - route-04
      - the trunk and outline parts of 7159f32
@@ -129,7 +129,7 @@ Each run is named by its stage and number, and the figures in the other document
      - `route-05 <route-05.rst>`_
    * - route-06
      - bba8478
-     - GDS; slack, sdc, constrained and exceptions of sign-off
+     - GDS, then the slack, sdc, constrained and exceptions checks of sign-off
      - +143.8 (func)
      - 0
      - +9.8 (FF)
@@ -147,6 +147,31 @@ Each run is named by its stage and number, and the figures in the other document
      - 0
      - 49,270 cells, 52.9% utilization, die 21,676 um2
      - `signoff-02 <signoff-02.rst>`_
+   * - signoff-03
+     - cebcbcb (release 1.0)
+     - make signoff from a clean clone: GDS, whole sign-off run (SIGNOFF PASS), own checks, views, closing paths
+     - +143.8 (func)
+     - 0
+     - +9.8 (FF)
+     - 9 edges, free tracks
+     - 0
+     - figures equal to signoff-02
+     - `signoff-03 <signoff-03.rst>`_
+   * - release-01
+     - cebcbcb (release 1.0)
+     - whole sign-off run with the release bars (SIGNOFF PASS) on signoff-03's layout
+     - +143.8 (func)
+     - 0
+     - +9.8 (FF)
+     - \-
+     - 0
+     - figures equal to signoff-02
+     - `release-01 <release-01.rst>`_
+
+Release 1.0
+===========
+
+Release 1.0 is commit cebcbcb. A clean clone of it rebuilt the layout of signoff-02 with equal figures and gave SIGNOFF PASS in ``make signoff`` (signoff-03) and in the sign-off run with the release bars (release-01). The read throughput at 128 cycles port to port stays open in signoff/pending.
 
 RTL freeze
 ==========

@@ -28,6 +28,32 @@ help:
 	@echo "make clock-doc  clock tree tables of the final layout, for doc/clock_tables.rst (clock-doc-bad: refuses its bad inputs)"
 	@echo "make closing-paths  worst setup, hold and training-loop paths for the run records (closing-paths-bad)"
 
+# release 1.1: the frozen 1.0 sources with the patches of eco/ applied, in a copy under build/eco
+ECO_DIR = build/eco
+ECO_SOURCE = $(ECO_DIR)/src
+ECO_PATCHES = $(wildcard eco/rtl.patch eco/bench.patch)
+ECO_CONFIG = signoff/pacarana_mp_eco.toml
+
+.PHONY: eco-source eco-bench eco-function
+
+# files whose content is unchanged keep their dates, so that later rules see no change
+eco-source:
+	rm -rf $(ECO_DIR)/src.new
+	mkdir -p $(ECO_DIR)/src.new
+	cp -r rtl tb $(ECO_DIR)/src.new
+	for patch in $(ECO_PATCHES); do \
+		patch --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet -p1 -d $(ECO_DIR)/src.new < $$patch || exit 1; \
+	done
+	mkdir -p $(ECO_SOURCE)
+	rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SOURCE)/
+	rm -rf $(ECO_DIR)/src.new
+
+eco-bench: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_eco_bench
+
+eco-function: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_eco_function
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 

@@ -324,7 +324,7 @@ All AHB ports are timed on hclk with 2.25 ns of the 5 ns period outside the bloc
 Registers
 =========
 
-Registers are 32-bit words on the AHB-Lite slave at haddr[11:0] on hclk. Only word accesses (hsize 2, haddr[1:0] 0) to the addresses below are taken. Any other access, and any access while the core domain is in reset or initializing its tables, gets a two-cycle ERROR response, and a write is then ignored. An access takes several hclk cycles with hreadyout low, because it is carried out in the core_clk domain. Writes to read-only fields are ignored. A count wraps at 2^32 and takes the value written to it.
+Registers are 32-bit words on the AHB-Lite slave at haddr[11:0] on hclk. Only word accesses (hsize 2, haddr[1:0] 0) to the addresses in the register table and the alias table below are taken. Any other access, at 0x02C or 0x04C for example, and any access while the core domain is in reset or initializing its tables, gets a two-cycle ERROR response, and a write is then ignored. An access takes several hclk cycles with hreadyout low, because it is carried out in the core_clk domain. Writes to read-only fields are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -404,6 +404,45 @@ Registers are 32-bit words on the AHB-Lite slave at haddr[11:0] on hclk. Only wo
 
 A count and STATUS are read as they stand in the core domain during the access. A change to CTRL, SLICE_MASK or SF_MASK takes effect within a few cycles after the write's response, and requests in flight at the time may see either value.
 
+Counts
+------
+
+A count adds the events that reach it in a core_clk cycle at the edge that ends the cycle. COUNT_WASTED and COUNT_ERRORS have several sources and can add more than one event on one edge. A count stops at 2^32 - 1 (0xFFFF_FFFF). An increment that would take it past 2^32 - 1, whether of one event or of several, leaves it at 2^32 - 1, and the events beyond are lost. A write sets the count to the value written, 0xFFFF_FFFF included, and it then counts on from there. A read at the count's own address leaves it unchanged.
+
+Each count can also be read at an alias 0x20 above its address:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - alias of
+     - access
+   * - 0x030
+     - COUNT_REQUESTS
+     - read restarts the count
+   * - 0x034
+     - COUNT_PREDICTED
+     - read restarts the count
+   * - 0x038
+     - COUNT_ISSUED
+     - read restarts the count
+   * - 0x03C
+     - COUNT_SUPPRESSED
+     - read restarts the count
+   * - 0x040
+     - COUNT_USEFUL
+     - read restarts the count
+   * - 0x044
+     - COUNT_WASTED
+     - read restarts the count
+   * - 0x048
+     - COUNT_ERRORS
+     - read restarts the count
+
+A read at an alias returns the count as it stands before the core_clk edge that carries out the access. At that same edge the count restarts from the increment of the cycle, so the events of that cycle are the first of the next sample. No event is lost or counted twice between samples, and the samples of a reader that reads a count only at its alias add up to every event since the last core reset. A sample of 0xFFFF_FFFF means that the count stopped and events were lost. At one request a cycle COUNT_REQUESTS reaches 2^32 - 1 after 2^32 cycles (5.4 s at 800 MHz), so a reader must sample at least that often to keep an exact total. A write to an alias gets OKAY and is ignored.
+
+On one edge a write to a count takes the place of the increment, which is lost, and a restart keeps only the increment. A write and a restart of one count never fall on the same edge, because the slave carries out one access at a time.
+
 Resets
 ======
 
@@ -466,3 +505,30 @@ Collisions and ordering
      - exactly one no-data response
    * - an AHB write to a count in the cycle it increments
      - the written value is kept, the increment is lost
+   * - a read at a count's alias in the cycle the count increments
+     - the read returns the count without the increment, and the count restarts at the increment
+   * - a read at a count's alias while the count is at 2^32 - 1
+     - the read returns 0xFFFF_FFFF, and the count restarts at the increment of that cycle
+   * - a write to a count's alias in the cycle the count increments
+     - the write is ignored, and the increment is counted
+   * - a count at 2^32 - 1 that increments
+     - the count stays at 2^32 - 1, and the events are lost
+   * - an increment of more than one that would take a count past 2^32 - 1
+     - the count stops at 2^32 - 1
+
+Changes since release 1.0
+=========================
+
+Release 1.1 changes the counts only. The ports, the other registers and all timing at the ports are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.0
+     - release 1.1
+   * - a count wraps at 2^32
+     - a count stops at 2^32 - 1
+   * - 0x030 to 0x048 get ERROR
+     - 0x030 to 0x048 are the aliases of the seven counts, where a read returns the count and restarts it, and a write is ignored
+   * - a reader takes the difference of two samples modulo 2^32
+     - a reader reads the aliases and adds the samples

@@ -11,6 +11,7 @@ parser.add_argument("--chains", required=True, help="the layout's chain report")
 parser.add_argument("--log", required=True, help="log of scripts/scan_shift_tb.sv on the netlist")
 parser.add_argument("--status", required=True)
 parser.add_argument("--count", type=int, default=16)
+parser.add_argument("--spare-prefix", default="", help="name prefix of the spare cells")
 args = parser.parse_args()
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
@@ -90,6 +91,31 @@ def trace(start, chain, masters, pins, loads, aliases):
     raise CheckError(f"chain {chain} does not end")
 
 
+def tied_nets(masters, pins, aliases):
+    """Nets held by a tie cell or a constant, followed through assigns."""
+    tied = {"1'b0", "1'b1"}
+    for name, master in masters.items():
+        if master.startswith(("TIELO", "TIEHI")):
+            tied.update(net for pin, net in pins[name].items() if pin in ("L", "H"))
+    frontier = list(tied)
+    while frontier:
+        for alias in aliases.get(frontier.pop(), []):
+            if alias not in tied:
+                tied.add(alias)
+                frontier.append(alias)
+    return tied
+
+
+def spare_flops(masters, pins, aliases):
+    """Spare scan flops: the prefix and a tied clock. A spare whose clock a change has
+    taken into use counts as an ordinary flop again."""
+    if not args.spare_prefix:
+        return set()
+    tied = tied_nets(masters, pins, aliases)
+    return {name for name, master in masters.items()
+            if master.startswith("SDF") and name.startswith(args.spare_prefix) and pins[name].get("CLK") in tied}
+
+
 def report_chains(text):
     chains = defaultdict(list)
     for line in text.splitlines():
@@ -129,8 +155,10 @@ def check():
     cycles = len(rows)
 
     lengths = []
+    chained = []
     for chain in range(args.count):
         members, parity, latches = trace(f"scan_in[{chain}]", chain, masters, pins, loads, aliases)
+        chained.extend(members)
         length = len(members)
         lengths.append(length)
         figure(f"scan_chain_{chain}_length", length)
@@ -158,10 +186,14 @@ def check():
     figure("scan_flops", sum(lengths))
     figure("scan_chain_min", min(lengths))
     figure("scan_chain_max", max(lengths))
-    flops = sum(1 for master in masters.values() if master.startswith("SDF"))
-    figure("scan_flops_in_netlist", flops)
-    if flops != sum(lengths):
-        misses.append(f"{flops - sum(lengths)} scan flops of the netlist are on no chain")
+    flops = {name for name, master in masters.items() if master.startswith("SDF")}
+    spares = spare_flops(masters, pins, aliases)
+    figure("scan_flops_in_netlist", len(flops))
+    figure("scan_spare_flops", len(spares))
+    off_chain = sorted(flops - spares - set(chained))
+    if off_chain:
+        misses.append(f"{len(off_chain)} ordinary scan flops of the netlist are on no chain "
+                      f"({', '.join(off_chain[:4])}{', ...' if len(off_chain) > 4 else ''})")
     return misses
 
 

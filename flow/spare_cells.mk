@@ -1,0 +1,9 @@
+# spare modules on a grid over the rows, one tie cell each
+export SPARE_PREFIX  ?= spare_
+export SPARE_PITCH_X ?= 24
+export SPARE_PITCH_Y ?= 21.6
+export SPARE_CELLS   ?= INVx2_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:1 BUFx4f_ASAP7_75t_R:1 NAND2x1_ASAP7_75t_R:2 \
+	NOR2x1_ASAP7_75t_R:2 AOI21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1 AOI22x1_ASAP7_75t_R:1 OAI22x1_ASAP7_75t_R:1 \
+	XOR2x1_ASAP7_75t_R:1 SDFHx1_ASAP7_75t_R:1
+export SPARE_TIE_CELL ?= TIELOx1_ASAP7_75t_R
+export SPARE_MAX_DISPLACEMENT ?= 5

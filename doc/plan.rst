@@ -456,6 +456,34 @@ The grid has rails on M1 and M2 and straps on M5, M6 and M7. The block's supply 
 
 RVT is the default. LVT and SLVT cells come only from timing repair and the clock tree, and SLVT stays at or under 35% of cells. The clock trunk, the core clock multiplexer, the gates and the leaf buffers are SLVT.
 
+Spare cells and metal-only changes
+==================================
+
+Release 1.1 adds spare cells to the 1.0 layout, so that later changes can be made in metal alone. A spare module holds the cells in the table below: inverters, buffers, two-input NAND and NOR, AOI, OAI and XOR gates, all RVT, and one SDFHx1, the scan flop that the scan swap uses. A TIELOx1 in each module holds every input low, the flop's D, SE, SI and clock pin included, and every output is left open. Every spare cell, tie cell and tie net is named with the prefix ``spare_`` followed by the module's column and row in the grid (``spare_3_2_nand2x1_4``, ``spare_3_2_low``). Each spare has dont_touch set once it is wired, so the repair steps neither size nor remove it.
+
+The modules lie on a grid over the core, one at the middle of each grid cell. With a pitch of at most 24 um across and 21.6 um up, the core of 191.5 x 106.4 um gives 8 columns and 5 rows of grid cells of 23.9 x 21.3 um. A register is then at most 16.0 um from its grid point, and the cells of a module are legalized within about 5 um of it, so every register lies within about 20 um of a spare flop. The 40 modules of 15 cells add 600 cells, 1.2% of the 49,270 cells of release 1.0. The pitch, the cell list, the tie cell and the prefix are settings of the ECO (``SPARE_PITCH_X``, ``SPARE_PITCH_Y``, ``SPARE_CELLS``, ``SPARE_TIE_CELL``, ``SPARE_PREFIX``).
+
+The modules are placed with the ECO, on the 1.0 routed database after its fill is removed and before any new cell or route. Each module is set in one row at its grid point and legalized into the free sites nearby while every other cell is held, and no cell of 1.0 moves. A grid point that falls on a macro or on the rows cut around one moves to the nearest row that can hold the widest spare cell, as long as it stays in its own grid cell. A point with no such row gets no module, and the ECO's log names it and the reason. The spares are then held in place, checked for legal placement, and the largest distance from any register to a spare flop is reported. The modules of the routed ECO are listed below.
+
+.. include:: spare_cells.inc
+
+Layers of a metal-only change
+-----------------------------
+
+A metal-only change keeps the base layers: every layer up to and including M1, with every cell in its place and orientation (spares, taps, decap and fill cells included). It may redraw V1 and M2 to M7 and the vias between them. The ASAP7 cells have their pins and supply rails on M1, and a V1 via lands inside the pin shape, so a new connection to a pin leaves M1 as it is. Flops, latches, clock gates, XOR2x1 and a few other cells also have shapes of their own on V1 and M2, and these stay, as do the power grid and the block's pins. No cell can be added, removed, moved, resized or changed to another threshold voltage, because each of these changes the base layers. The sign-off configuration of such a change keeps base_layers in its frozen table, with V1 and M2 to M7 as the layers that may change. All spares of release 1.1 stand under the except list of the release 1.1 ECO's frozen table, because they are cells added to the 1.0 layout (*pacarana_mp design review*, E2).
+
+Taking a spare gate
+-------------------
+
+A change takes a gate of the needed function from the module nearest the logic it joins. The inputs that it uses are moved from the module's tie net to the new nets, its output is connected, and dont_touch is cleared on that gate. Inputs that stay unused remain on the tie net. A spare buffer, or two spare inverters, can be added in a data path to mend hold, since no delay cell can be added.
+
+Taking a spare flop
+-------------------
+
+The flop's D and QN are joined to the new logic, and its clock pin is moved from the tie net to a leaf clock net below the same clock gate as the registers that it works with, so that its clock path still passes exactly one gate. A count or configuration register joins a leaf of u_gate_cfg, and a free-running register joins a leaf of u_gate_free_west, u_gate_free_mid, u_gate_free_east or u_gate_free_north, each time the leaf net of the nearest register of that gate. It is never joined to the trunk or to a gate output above the leaf buffers. The added pin and wire slow that leaf buffer's sinks slightly, so the change is judged by the project's clock report (insertion and skew over flops and SRAM clock pins at every corner, against 80 ps) and by sign-off's setup and hold at SS and FF on extracted parasitics. A hold miss into or out of the flop is mended with a spare buffer in its data path.
+
+The flop then joins the scan chain of the register whose leaf it shares. That register's scan output (QN, through any buffer) is moved to the spare's SI, the spare's QN drives the SI of the flop that followed the register, and the spare's SE is joined to the register's scan_en net. The chain grows by one flop and still inverts at every stage, and the chain report that the scan shift check reads is written again with the flop in its place. In shift, scan_clk reaches the flop through its clock gate like every other flop. A spare flop stays off the chains only while its clock pin is tied: the scan shift check counts such flops apart (``FIGURE scan_spare_flops``), and a spare flop whose clock pin is on a clock net counts as an ordinary flop, which the check refuses when it is on no chain.
+
 Timing
 ======
 
@@ -581,3 +609,5 @@ Names
      - req\_, lkp\_, rsp\_, mc_cmd, mc_ret\_, scan\_, AHB names in lower case
    * - sizing parameter
      - TRACKER_ENTRIES
+   * - spare cells, their tie cells and nets
+     - spare\_ and the module's column and row

@@ -1,4 +1,6 @@
 # the project's own checks on the RTL and the final layout; each prints FIGURE lines and PASS or FAIL
+include flow/spare_cells.mk
+
 CHECKS_DIR ?= build/checks
 CHECKS_LAYOUT ?= $(FLOW_RESULTS)/6_final.def
 CHECKS_CLOCK_LAYOUT ?= $(CHECKS_LAYOUT)
@@ -6,6 +8,7 @@ CHECKS_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 CHECKS_NETLIST ?= $(CHECKS_DIR)/layout/pacarana_mp.v
 CHECKS_CHAINS ?= $(FLOW_REPORTS)/scan_chains.txt
 CHECKS_WORKLOAD_LOG ?= $(CHECKS_DIR)/workload/rtl.log
+CHECKS_SPARE_PREFIX ?= $(SPARE_PREFIX)
 CHECKS_TIMEOUT ?= 1800
 CHECKS_THREADS ?= 4
 
@@ -34,7 +37,7 @@ JUDGE = python3 scripts
 # a tool's exit status lands beside its log, so that the judge also fails on a crash or a time-out
 status = ; echo $$? > $(1)
 
-.PHONY: checks checks-bad checks-xcheck checks-scan checks-clock checks-utilization checks-slvt checks-power checks-figures
+.PHONY: checks checks-bad checks-scan-bad checks-xcheck checks-scan checks-clock checks-utilization checks-slvt checks-power checks-figures
 
 CHECKS_ALL = checks-xcheck checks-scan checks-clock checks-utilization checks-slvt checks-power checks-figures
 checks:
@@ -77,7 +80,8 @@ checks-scan: $(CHECKS_NETLIST) $(CHECKS_DIR)/cells/asap7_cells_LVT.v
 	mkdir -p $(CHECKS_DIR)/scan
 	$(SIMULATE_NETLIST) $(CHECKS_NETLIST) $(CHECKS_CELLS) scripts/scan_shift_tb.sv --top scan_shift_tb > $(CHECKS_DIR)/scan/sim.log 2>&1 \
 		$(call status,$(CHECKS_DIR)/scan/sim.status)
-	$(JUDGE)/scan_shift.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) --log $(CHECKS_DIR)/scan/sim.log --status $(CHECKS_DIR)/scan/sim.status
+	$(JUDGE)/scan_shift.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) --log $(CHECKS_DIR)/scan/sim.log --status $(CHECKS_DIR)/scan/sim.status \
+		--spare-prefix $(CHECKS_SPARE_PREFIX)
 
 # clock tree at each corner, in a session of its own
 CHECKS_CORNERS = slow:SS fast:FF typical:TT
@@ -130,17 +134,36 @@ checks-figures: $(CHECKS_WORKLOAD_LOG)
 
 # each check must refuse its bad input from tests/cases
 refuse = if $(1); then echo "$(2) passed a bad input"; exit 1; else echo "$(2) refused its bad input, as it must"; fi
-checks-bad: $(CHECKS_NETLIST) $(CHECKS_DIR)/cells/asap7_cells_LVT.v
+scan_simulation = $(SIMULATE_NETLIST) $(CHECKS_DIR)/bad/$(1).v $(CHECKS_CELLS) scripts/scan_shift_tb.sv --top scan_shift_tb > $(CHECKS_DIR)/bad/$(1).log 2>&1 \
+	$(call status,$(CHECKS_DIR)/bad/$(1).status)
+scan_judge = $(JUDGE)/scan_shift.py --netlist $(CHECKS_DIR)/bad/$(1).v --chains $(CHECKS_CHAINS) --log $(CHECKS_DIR)/bad/$(1).log \
+	--status $(CHECKS_DIR)/bad/$(1).status --spare-prefix $(CHECKS_SPARE_PREFIX)
+# the scan cases with one ordinary flop off its chain must be refused for that flop
+scan_refused_off_chain = $(call scan_judge,$(1)) > $(CHECKS_DIR)/bad/$(1).judge; status=$$?; grep -v '^FIGURE' $(CHECKS_DIR)/bad/$(1).judge; \
+	if [ $$status -eq 0 ]; then echo "scan_shift passed $(1)"; exit 1; fi; \
+	grep -q "^scan_shift: 1 ordinary scan flops of the netlist are on no chain" $(CHECKS_DIR)/bad/$(1).judge \
+		|| { echo "scan_shift refused $(1) without naming the flop off its chain"; exit 1; }; \
+	echo "scan_shift refused $(1), as it must"
+
+checks-scan-bad: $(CHECKS_NETLIST) $(CHECKS_DIR)/cells/asap7_cells_LVT.v
+	mkdir -p $(CHECKS_DIR)/bad
+	python3 tests/cases/scan_skipped_flops.py $(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_DIR)/bad/scan.v
+	$(call scan_simulation,scan)
+	@$(call refuse,$(call scan_judge,scan),scan_shift)
+	python3 tests/cases/scan_flop_off_chain.py $(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_DIR)/bad/scan_off_chain.v
+	$(call scan_simulation,scan_off_chain)
+	@$(call scan_refused_off_chain,scan_off_chain)
+	python3 tests/cases/scan_spare_clocked.py $(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_SPARE_PREFIX) $(CHECKS_DIR)/bad/scan_spare_clocked.v
+	$(call scan_simulation,scan_spare_clocked)
+	@$(call scan_refused_off_chain,scan_spare_clocked)
+
+checks-bad: checks-scan-bad $(CHECKS_NETLIST) $(CHECKS_DIR)/cells/asap7_cells_LVT.v
 	mkdir -p $(CHECKS_DIR)/bad
 	python3 tests/cases/xcheck_no_table_init.py rtl/pmp_counter_tables.sv $(CHECKS_DIR)/bad/pmp_counter_tables.sv
 	$(JUDGE)/gate_binds.py $(CHECKS_DIR)/bad/rtl_binds.sv
 	$(SIMULATE) $(filter-out rtl/pmp_counter_tables.sv,$(CHECKS_RTL)) $(CHECKS_DIR)/bad/pmp_counter_tables.sv scripts/xcheck_tb.sv $(CHECKS_DIR)/bad/rtl_binds.sv --top xcheck_tb \
 		> $(CHECKS_DIR)/bad/xcheck.log 2>&1 $(call status,$(CHECKS_DIR)/bad/xcheck.status)
 	@$(call refuse,$(JUDGE)/xcheck.py --log $(CHECKS_DIR)/bad/xcheck.log --status $(CHECKS_DIR)/bad/xcheck.status --gates $(CHECKS_GATES),xcheck)
-	python3 tests/cases/scan_skipped_flops.py $(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_DIR)/bad/scan.v
-	$(SIMULATE_NETLIST) $(CHECKS_DIR)/bad/scan.v $(CHECKS_CELLS) scripts/scan_shift_tb.sv --top scan_shift_tb > $(CHECKS_DIR)/bad/scan.log 2>&1 \
-		$(call status,$(CHECKS_DIR)/bad/scan.status)
-	@$(call refuse,$(JUDGE)/scan_shift.py --netlist $(CHECKS_DIR)/bad/scan.v --chains $(CHECKS_CHAINS) --log $(CHECKS_DIR)/bad/scan.log --status $(CHECKS_DIR)/bad/scan.status,scan_shift)
 	python3 tests/cases/layout_cases.py $(CHECKS_LAYOUT) $(CHECKS_DIR)/bad
 	@$(call refuse,$(JUDGE)/utilization_aspect.py --def $(CHECKS_DIR)/bad/square_die.def --lef $(CHECKS_LEFS),utilization_aspect)
 	@$(call refuse,$(JUDGE)/slvt_share.py --def $(CHECKS_DIR)/bad/all_slvt.def --lef $(CHECKS_LEFS),slvt_share)
@@ -148,6 +171,17 @@ checks-bad: $(CHECKS_NETLIST) $(CHECKS_DIR)/cells/asap7_cells_LVT.v
 	@$(call refuse,$(JUDGE)/idle_power.py --full tests/cases/power_full.txt --idle tests/cases/power_idle_busy.txt \
 		--simulation tests/cases/power_window.log tests/cases/power_window.log --status tests/cases/zero_status tests/cases/zero_status,idle_power)
 	@$(call refuse,$(JUDGE)/figures.py --workload-log tests/cases/workload_cut.log --saif $(CHECKS_DIR)/power/full.saif --lib $(CHECKS_SRAM_LIBS),figures)
+
+# table of the spare modules, from the layout that holds them, for the plan
+SPARE_TABLE_DEF ?= build/eco/results/6_final.def
+SPARE_TABLE_DIR ?= build/spare_table
+
+.PHONY: spare-table
+
+spare-table:
+	mkdir -p $(SPARE_TABLE_DIR)
+	python3 scripts/spare_table.py --def $(SPARE_TABLE_DEF) --prefix $(SPARE_PREFIX) \
+		--command "make spare-table SPARE_TABLE_DEF=$(SPARE_TABLE_DEF)" --output $(SPARE_TABLE_DIR)/spare_cells.inc
 
 # idle clock gates: the testbench with its gate check, which sees the gates through RTL
 # instance names, so it runs here on the RTL and never in sign-off's bench

@@ -407,7 +407,7 @@ A count and STATUS are read as they stand in the core domain during the access. 
 Counts
 ------
 
-A count adds the events that reach it in a core_clk cycle at the edge that ends the cycle. COUNT_WASTED and COUNT_ERRORS have several sources and can add more than one event on one edge. A count stops at 2^32 - 1 (0xFFFF_FFFF). An increment that would take it past 2^32 - 1, whether of one event or of several, leaves it at 2^32 - 1, and the events beyond are lost. A write sets the count to the value written, 0xFFFF_FFFF included, and it then counts on from there. A read at the count's own address leaves it unchanged.
+A count adds the events that reach it in a core_clk cycle at the edge that ends the cycle. Several protocol errors can reach COUNT_ERRORS in one cycle, and they are added together. A count stops at 2^32 - 1 (0xFFFF_FFFF). An increment that would take it past 2^32 - 1, whether of one event or of several, leaves it at 2^32 - 1, and the events beyond are lost. A write sets the count to the value written, 0xFFFF_FFFF included, and it then counts on from there. A read at the count's own address leaves it unchanged.
 
 Each count can also be read at an alias 0x20 above its address:
 

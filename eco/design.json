@@ -62,15 +62,16 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=idle_gaps",
+      "+test=idle_gaps +then=lookup_sweep",
       "+test=index_spacing",
       "+test=data_first",
-      "+test=lookup_sweep",
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=buffer_full",
       "+test=cancels",
-      "+test=errors"
+      "+test=errors",
+      "+test=count_saturation",
+      "+test=count_aliases"
     ],
     "timescale": "1ns/1ps"
   },

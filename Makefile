@@ -6,6 +6,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/reports.mk
+include tools/eco_bench.mk
 
 SIGNOFF_CONFIG = signoff/pacarana_mp.toml
 # the run that the committed clock tables come from
@@ -68,7 +69,7 @@ model:
 early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out build/signoff_early
 
-ci: function idle-gates idle-gates-bad synth flow-place equivalence-placed early flow-check flow-check-bad
+ci: function idle-gates idle-gates-bad eco-function eco-bench-unpatched synth flow-place equivalence-placed early flow-check flow-check-bad
 
 # every stage from the sources with the views and tables that sign-off holds to the committed
 # copies, then the whole sign-off, the own checks, the read-back of the views and the closing

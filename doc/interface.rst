@@ -439,7 +439,7 @@ Each count can also be read at an alias 0x20 above its address:
      - COUNT_ERRORS
      - read restarts the count
 
-A read at an alias returns the count as it stands before the core_clk edge that carries out the access. At that same edge the count restarts from the increment of the cycle, so the events of that cycle are the first of the next sample. No event is lost or counted twice between samples, and the samples of a reader that reads a count only at its alias add up to every event since the last core reset. A sample of 0xFFFF_FFFF means that the count stopped and events were lost. At one request a cycle COUNT_REQUESTS reaches 2^32 - 1 after 2^32 cycles (5.4 s at 800 MHz), so a reader must sample at least that often to keep an exact total. A write to an alias gets OKAY and is ignored.
+A read at an alias returns the count as it stands before the core_clk edge that carries out the access. At that same edge the count restarts from the increment of the cycle, so the events of that cycle are the first of the next sample. No event is lost or counted twice between samples, and the samples of a reader that reads a count only at its alias add up to every event since the last core reset. A sample of 0xFFFF_FFFF means that the count reached the top, and events since the previous sample may have been lost. At one request a cycle COUNT_REQUESTS reaches 2^32 - 1 after about 2^32 cycles (5.4 s at 800 MHz), so a reader must sample at least that often to keep an exact total. A write to an alias gets OKAY and is ignored.
 
 On one edge a write to a count takes the place of the increment, which is lost, and a restart keeps only the increment. A write and a restart of one count never fall on the same edge, because the slave carries out one access at a time.
 

@@ -268,8 +268,10 @@ set held [hold_start_cells $start_place]
 detailed_placement
 
 # repair of the new cells and nets, with every start cell kept as it is
+set touchable {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_place [$inst getName]]} {
+  if {[dict exists $start_place [$inst getName]] && ![$inst isDoNotTouch]} {
+    lappend touchable $inst
     $inst setDoNotTouch 1
   }
 }
@@ -285,11 +287,18 @@ report_checks -path_delay max -group_path_count 3 -digits 1
 detailed_placement
 release_start_cells $held
 check_placement -verbose
-foreach inst [$block getInsts] {
-  if {[dict exists $start_place [$inst getName]]} {
-    $inst setDoNotTouch 0
+foreach inst $touchable {
+  $inst setDoNotTouch 0
+}
+
+# the start cells, which the routed repair after this session also leaves as they are
+set start_file [open $::env(RESULTS_DIR)/eco_start_cells.txt w]
+foreach name [lsort [dict keys $start_place]] {
+  if {[$block findInst $name] ne "NULL"} {
+    puts $start_file $name
   }
 }
+close $start_file
 
 # no start cell moved or resized
 set moved 0

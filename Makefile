@@ -7,6 +7,7 @@ include tools/checks.mk
 include tools/handoff.mk
 include tools/reports.mk
 include tools/eco_bench.mk
+include tools/eco.mk
 
 SIGNOFF_CONFIG = signoff/pacarana_mp.toml
 # the run that the committed clock tables come from

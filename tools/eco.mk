@@ -49,3 +49,9 @@ eco-edits: eco-synth
 # release 1.0's layout first, then the ECO on it
 eco-final: eco-edits
 	$(ECO_STAGE) gds $(ECO_STAGES)
+
+# the netlist of record of release 1.1 against the patched RTL
+.PHONY: eco-equivalence
+eco-equivalence: eco-synth
+	$(MAKE) --no-print-directory eqcheck SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_SOURCES="$(ECO_SOURCES)" \
+		EQCHECK_NETLIST=$(ECO_SYNTH_DIR)/pacarana_mp.v EQCHECK_STAGES=$(ECO_SYNTH_DIR)/stages EQCHECK_DIR=$(EQCHECK_DIR)/eco

@@ -226,11 +226,11 @@ The Makefile builds these from the routed design, and writes their checksums int
    * - SPEF
      - parasitics of the routed wires, one extraction with the platform's rules, for flat timing with the netlist at any of the three corners
    * - SDC
-     - constraints of each mode, func and shift, for the die's constraints at the block's boundary
+     - constraints of each mode, func and shift, at SS, TT and FF (``pacarana_mp_func_slow.sdc`` to ``pacarana_mp_shift_fast.sdc``), for timing the block with its netlist and SPEF and for the die's constraints at the block's boundary
 
-The constraint files take the mean clock arrival from a Tcl file of the sign-off tool (``/opt/signoff/sdc.tcl``), which they source. They therefore read only where that tool is installed.
+Each constraint file reads in a plain timer, such as OpenSTA, with nothing else present. The block's own constraints count the port budgets from the mean clock arrival at the registers, which they take from a Tcl file of the sign-off tool on the built clock tree. In the delivered files that reference is written out for each clock as two numbers, the early and late arrival of its rising edge at the register nearest the mean, at the file's corner and with the block's 5% derate. A late input counts from the late arrival and an early input from the early one. An output's setup counts from the early arrival and its hold from the late one. The files are written by script from the routed database and the delivered SPEF, one corner in each session, so they follow the layout that they are delivered with. All clocks are propagated, so a file serves only with the netlist and SPEF of the same hand-off. Note that the bound on scan_out in func, a maximum delay without clock latency, is reduced by the early arrival, because the output delay would otherwise keep a reference that the bound leaves out.
 
-make handoff-check reads all views back. The timer reads each Liberty view and must find all ports of the netlist, a setup and a hold check on each input against its clock, and a clock-to-output arc on each output. scan_clk, test_mode and scan_en are constants in functional mode and carry no arc, and htrans[0], which nothing reads, carries none either. scan_in[0] has no hold check, because its chain starts in the hclk domain while its delay is given on core_clk, and the two clocks have no hold relation. The LEF's size equals the die, and each pin lies on its planned edge, part of the edge and layer. The netlist and the SPEF load together with parasitics on each net that has a load. The 54 outputs that drive nothing (spare SRAM read bits and adder carries) have no wire and no parasitics.
+make handoff-check reads all views back. The timer reads each Liberty view and must find all ports of the netlist, a setup and a hold check on each input against its clock, and a clock-to-output arc on each output. scan_clk, test_mode and scan_en are constants in functional mode and carry no arc, and htrans[0], which nothing reads, carries none either. scan_in[0] has no hold check, because its chain starts in the hclk domain while its delay is given on core_clk, and the two clocks have no hold relation. The LEF's size equals the die, and each pin lies on its planned edge, part of the edge and layer. The centre of each signal pin lies on a track of its layer in the direction of that layer, as the layout laid the tracks out. These are the tracks of the routed DEF, made by the platform's track script (M4 and M5 at 0.012 um plus a multiple of 0.048 um). The technology LEF gives other offsets (0.003 um on M4 and 0 on M5), which the layout did not use. All 903 signal pins pass on the release 1.0 layout. The netlist and the SPEF load together with parasitics on each net that has a load. The 54 outputs that drive nothing (spare SRAM read bits and adder carries) have no wire and no parasitics.
 
 The clock tree and clock-to-output arcs of the Liberty views are nominal delays, and the die's timing derate applies to them. The setup and hold arcs of the inputs already hold the block's 5% derate (10% on the SRAMs), and must not be derated again. No clock uncertainty is in the views. make handoff-compare times each view and the routed block at the same corner, with the same constraints and with port delays counted from the clock at the block's port. With the block's derate and uncertainties applied to the views, their port timing matches the block's:
 
@@ -259,6 +259,51 @@ The clock tree and clock-to-output arcs of the Liberty views are nominal delays,
      - -0.33 to 0 ps
 
 The block bounds its reset and scan ports by a maximum delay without clock latency, which a timing view cannot carry. Their late checks therefore differ. In signoff-02, at SS, the view gives core_rst_n 270 ps more slack than the block, hresetn 130 ps more and scan_in 130 to 232 ps more, and scan_out 349 to 362 ps less. At TT the figures are 211, 93 and 94 to 173 ps more, and 280 to 290 ps less, and at FF 179, 73 and 73 to 142 ps more, and 244 to 251 ps less. The die therefore times core_rst_n and hresetn as asynchronous inputs, and the scan ports in shift with the block's shift constraints.
+
+make handoff-compare also times the routed block in each mode at each corner twice, with the delivered SPEF and the libraries of sign-off. The first session reads the block's own constraints as sign-off reads them, on the built tree and with the sign-off tool's Tcl file. The second reads the delivered file alone. The worst setup and hold slack at each port is then compared. The own constraints credit each output path with the clock reconvergence pessimism of the clock path that its launching register shares with the reference register. A delivered file cannot name that register, and at the die the neighbour's register is not on the block's tree, so the credit is taken off the own slack before the comparison. Each port check must then agree within 0.05 ps. The timer gives slack to 0.01 ps and the files give the arrivals to 0.001 ps, so equal constraints differ by 0.01 ps at most, while the reference of a neighbouring corner is at least 20.9 ps away (the early arrival of hclk at TT and at FF).
+
+.. list-table:: Delivered constraints against the block's own (release 1.0 layout)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - port checks
+     - slack of the delivered less the own
+     - reconvergence credit of the outputs
+   * - func
+     - SS
+     - 1,793
+     - -0.01 to 0.01 ps
+     - 16.5 to 45.0 ps
+   * - func
+     - TT
+     - 1,793
+     - -0.01 to 0.01 ps
+     - 12.3 to 29.9 ps
+   * - func
+     - FF
+     - 1,793
+     - -0.01 to 0.01 ps
+     - 10.1 to 24.3 ps
+   * - shift
+     - SS
+     - 1,798
+     - -0.01 to 0.01 ps
+     - 3.5 to 52.3 ps
+   * - shift
+     - TT
+     - 1,798
+     - -0.01 to 0.01 ps
+     - 2.5 to 39.1 ps
+   * - shift
+     - FF
+     - 1,798
+     - -0.01 to 0.01 ps
+     - 2.0 to 33.7 ps
+
+The die's timing of the block's outputs with the delivered files is therefore more pessimistic than sign-off's by the credit in the last column. make handoff-check-bad must refuse an FF file that carries the SS reference, whose budgets move by 59 to 110 ps, the block's own func constraints read alone, which leave the clocks ideal without the sign-off tool's file, and a LEF with one pin half a track pitch off its track.
+
+The delivered files and the references in them come from the layout tool's timer. In one trial on the release 1.0 layout, the FF func file was also read in OpenROAD and in OpenSTA, the latter with the delivered netlist and SPEF only. Both gave the same slacks. Against the block's own constraints in OpenROAD, whose sign-off helper picks another reference register, the inputs differed by up to 2.5 ps. This trial is not part of the make rules.
 
 Estimates
 =========

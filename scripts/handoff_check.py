@@ -84,7 +84,7 @@ def write_wrapper(args):
 
 
 def read_ports_report(path):
-    report = {"view_ports": [], "arcs": [], "ports": {}, "paths": {}}
+    report = {"view_ports": [], "arcs": [], "ports": {}, "paths": {}, "clocks": {}}
     ended = False
     for line in read_text(path).splitlines():
         fields = line.split()
@@ -93,18 +93,21 @@ def read_ports_report(path):
         key = fields[0]
         if key == "END":
             ended = True
-        elif key in ("CORNER", "DESIGN") and len(fields) == 2:
+        elif key in ("CORNER", "DESIGN", "HELPER") and len(fields) == 2:
             report[key] = fields[1]
+        elif key == "CLOCK" and len(fields) == 3:
+            report["clocks"][fields[1]] = fields[2]
         elif key == "VIEW_PORT" and len(fields) == 2:
             report["view_ports"].append(fields[1])
         elif key == "VIEW_ARC" and len(fields) == 4:
             report["arcs"].append(tuple(fields[1:]))
         elif key == "PORT" and len(fields) == 3:
             report["ports"][fields[1]] = fields[2]
-        elif key == "PATH" and len(fields) == 8:
-            name, min_max, slack, role, clock, arrival, pin = fields[1:]
+        elif key == "PATH" and len(fields) == 9:
+            name, min_max, slack, role, clock, arrival, pin, credit = fields[1:]
             report["paths"].setdefault((name, min_max), []).append(
-                {"slack": float(slack), "role": role, "clock": clock, "arrival": float(arrival), "pin": pin})
+                {"slack": float(slack), "role": role, "clock": clock, "arrival": float(arrival), "pin": pin,
+                 "credit": float(credit)})
         elif key == "NO_PATH" and len(fields) == 3:
             report["paths"].setdefault((fields[1], fields[2]), [])
         else:
@@ -377,6 +380,151 @@ def compare_timing(args):
     return misses
 
 
+def read_tracks(path):
+    """Preferred-direction tracks of the layout's DEF by layer, in database units from the die's origin."""
+    text = read_text(path)
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        raise CheckError(f"{path} has no UNITS or DIEAREA")
+    origin = {"X": int(die.group(1)), "Y": int(die.group(2))}
+    tracks = {}
+    for axis, start, count, step, layer in re.findall(
+            r"^\s*TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", text, re.M):
+        tracks.setdefault((layer, axis), set()).add((int(start) - origin[axis], int(count), int(step)))
+    if not tracks:
+        raise CheckError(f"{path} has no TRACKS")
+    return int(units.group(1)), tracks
+
+
+def read_directions(path):
+    directions, offsets = {}, {}
+    for layer, body in re.findall(r"^\s*LAYER\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", read_text(path), re.S | re.M):
+        direction = re.search(r"^\s*DIRECTION\s+(HORIZONTAL|VERTICAL)\s*;", body, re.M)
+        if direction:
+            directions[layer] = direction.group(1)
+        offset = re.search(r"^\s*OFFSET\s+([\d.]+)\s*;", body, re.M)
+        if offset:
+            offsets[layer] = float(offset.group(1))
+    if not directions:
+        raise CheckError(f"{path} gives no layer a DIRECTION")
+    return directions, offsets
+
+
+def check_tracks(args):
+    misses = []
+    _, _, pins = read_lef(args.lef)
+    units, tracks = read_tracks(args.tracks)
+    directions, offsets = read_directions(args.tech_lef)
+    used, checked = set(), 0
+    for name, pin in sorted(pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for layer, x0, y0, x1, y1 in pin["shapes"]:
+            if layer not in directions:
+                misses.append(f"pin {name} is on {layer}, which the technology LEF gives no direction")
+                continue
+            # a horizontal layer's wires run on its Y tracks, a vertical one's on its X tracks
+            axis, low, high = ("Y", y0, y1) if directions[layer] == "HORIZONTAL" else ("X", x0, x1)
+            grids = tracks.get((layer, axis))
+            if not grids:
+                misses.append(f"pin {name}: the layout has no {axis} tracks on {layer}")
+                continue
+            twice = (low + high) * units
+            if abs(twice - round(twice)) > 1e-6:
+                misses.append(f"pin {name} has its centre off the database grid")
+                continue
+            twice = round(twice)
+            on = [(start, step) for start, count, step in grids
+                  if (twice - 2 * start) % (2 * step) == 0 and 0 <= (twice - 2 * start) // (2 * step) < count]
+            if not on:
+                grid = ", ".join(f"{start / units:g} + n * {step / units:g}" for start, _, step in sorted(grids))
+                misses.append(f"pin {name} has its centre at {twice / 2 / units:.4f} um on {layer}, off its tracks ({grid} um)")
+                continue
+            used.update((layer, axis, start, step) for start, step in on)
+            checked += 1
+    if not checked:
+        misses.append("no signal pin was checked")
+    figure("pins_on_tracks", checked)
+    for layer, axis, start, step in sorted(used):
+        figure(f"track_offset_um_{layer}", start / units)
+        figure(f"track_pitch_um_{layer}", step / units)
+        if layer in offsets:
+            figure(f"technology_lef_offset_um_{layer}", offsets[layer])
+    return misses
+
+
+def worst(paths, credited):
+    """The worst path of a port check; credited takes the clock reconvergence credit off its slack."""
+    return min(({**path, "slack": path["slack"] - (path["credit"] if credited else 0.0)} for path in paths),
+               key=lambda path: path["slack"])
+
+
+def compare_constraints(args):
+    misses = []
+    for status in args.status:
+        if tool_status(status) != 0:
+            misses.append(f"{status}: the timing session failed")
+    own = read_ports_report(args.own)
+    delivered = read_ports_report(args.delivered)
+    corner = own.get("CORNER")
+    if delivered.get("CORNER") != corner:
+        raise CheckError(f"the own constraints are timed at {corner}, the delivered ones at {delivered.get('CORNER')}")
+    if (own.get("DESIGN"), delivered.get("DESIGN")) != ("own", "delivered"):
+        raise CheckError("the reports are not of the own and of the delivered constraints")
+    if own.get("HELPER") != "loaded":
+        raise CheckError(f"{args.own}: the own constraints did not load the sign-off helper")
+    if delivered.get("HELPER") != "absent":
+        misses.append(f"{args.name}: the delivered constraints need the sign-off helper")
+    for name, report in (("own", own), ("delivered", delivered)):
+        ideal = sorted(clock for clock, kind in report["clocks"].items() if kind != "propagated")
+        if not report["clocks"] or ideal:
+            misses.append(f"{args.name}: the {name} constraints leave {', '.join(ideal) or 'no clock'} unpropagated")
+    if set(own["clocks"]) != set(delivered["clocks"]):
+        misses.append(f"{args.name}: the delivered constraints create {', '.join(sorted(delivered['clocks']))}, "
+                      f"the own ones {', '.join(sorted(own['clocks']))}")
+    for port in sorted(set(own["ports"]) ^ set(delivered["ports"])):
+        misses.append(f"{args.name}: port {port} is timed in one session only")
+
+    # the own form credits an output with the clock path that its launching register shares with the
+    # reference register; a delivered file can't name that register, so the credit is taken off
+    rows = []
+    for key in sorted(own["paths"]):
+        own_paths, delivered_paths = own["paths"][key], delivered["paths"].get(key, [])
+        if bool(own_paths) != bool(delivered_paths):
+            misses.append(f"{args.name}: {key[0]} {key[1]} is timed only with the {'own' if own_paths else 'delivered'} constraints")
+            continue
+        if not own_paths:
+            continue
+        own_worst, delivered_worst = worst(own_paths, True), worst(delivered_paths, False)
+        if own_worst["role"] != delivered_worst["role"]:
+            misses.append(f"{args.name}: {key[0]} {key[1]} ends in {own_worst['role']} with the own constraints, "
+                          f"in {delivered_worst['role']} with the delivered ones")
+            continue
+        rows.append((delivered_worst["slack"] - own_worst["slack"], key[0], own_worst["role"], own_worst["slack"],
+                     delivered_worst["slack"], own_worst["credit"]))
+    if not rows:
+        raise CheckError(f"{args.name}: no port was timed with both")
+
+    print(f"{args.name}: {len(rows)} port checks, slack in ps, the own less its reconvergence credit")
+    print(f"{'check':20} {'count':>6} {'delivered - own':>22} {'credit':>16}")
+    for role in sorted({row[2] for row in rows}):
+        differences = [row[0] for row in rows if row[2] == role]
+        credits = [row[5] for row in rows if row[2] == role]
+        print(f"{role:20} {len(differences):6} {min(differences):10.3f} to {max(differences):.3f} "
+              f"{min(credits):7.2f} to {max(credits):.2f}")
+    figure(f"constraints_checks_{args.name}", len(rows))
+    figure(f"constraints_difference_max_ps_{args.name}", max(abs(row[0]) for row in rows))
+    figure(f"reconvergence_credit_max_ps_{args.name}", max(row[5] for row in rows))
+    wide = sorted((row for row in rows if abs(row[0]) > args.tolerance_ps), key=lambda row: -abs(row[0]))
+    for difference, port, role, own_slack, delivered_slack, _ in wide[:20]:
+        misses.append(f"{args.name}: {port} {role}: {delivered_slack:.2f} ps of slack with the delivered constraints, "
+                      f"{own_slack:.2f} ps with the own ones")
+    if len(wide) > 20:
+        misses.append(f"{args.name}: {len(wide) - 20} more port checks differ by over {args.tolerance_ps:g} ps")
+    return misses
+
+
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 wrapper = commands.add_parser("wrapper", help="a top that holds the block as one instance, for timing its view")
@@ -400,6 +548,16 @@ compare.add_argument("--block", required=True)
 compare.add_argument("--status", nargs="+", required=True)
 compare.add_argument("--top", type=int, default=12)
 compare.add_argument("--tolerance-ps", type=float, default=5.0)
+tracks = commands.add_parser("tracks", help="every signal pin's centre on a preferred-direction track of its layer")
+tracks.add_argument("--lef", required=True)
+tracks.add_argument("--tracks", required=True, help="the routed DEF, whose TRACKS the layout used")
+tracks.add_argument("--tech-lef", required=True, help="for the layers' directions")
+constraints = commands.add_parser("constraints", help="delivered constraints against the own ones on the routed block")
+constraints.add_argument("--own", required=True)
+constraints.add_argument("--delivered", required=True)
+constraints.add_argument("--status", nargs="+", required=True)
+constraints.add_argument("--name", required=True, help="mode and corner, for the messages and figures")
+constraints.add_argument("--tolerance-ps", type=float, default=0.05)
 args = parser.parse_args()
 
 if args.command == "wrapper":
@@ -415,5 +573,9 @@ elif args.command == "lef":
     run(lambda: check_lef(args), "handoff_lef")
 elif args.command == "spef":
     run(lambda: check_spef(args), "handoff_spef")
+elif args.command == "tracks":
+    run(lambda: check_tracks(args), "handoff_tracks")
+elif args.command == "constraints":
+    run(lambda: compare_constraints(args), "handoff_constraints")
 else:
     run(lambda: compare_timing(args), "handoff_compare")

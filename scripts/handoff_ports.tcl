@@ -40,20 +40,32 @@ if {$design eq "view"} {
   read_spef $::env(PORTS_SPEF)
 }
 
-# functional constraints without the port drivers, as the views were written; port delays count
-# from the clock edge at the block's port, which is all that the view knows of the clock
-set sdc_in [open $::env(PORTS_SDC)]
-set sdc_file [file rootname $::env(PORTS_REPORT)].sdc
-set sdc_out [open $sdc_file w]
-foreach line [split [read $sdc_in] \n] {
-  if {![regexp {^\s*set_driving_cell} $line]} {
-    puts $sdc_out $line
+if {$design in {own delivered}} {
+  # the project's own constraints as sign-off reads them, on the built tree, or a delivered file as it stands
+  if {$design eq "own"} {
+    set ::clock_tree_built 1
   }
+  read_sdc $::env(PORTS_SDC)
+  puts $out "HELPER [expr {[info commands at_mean_arrival] eq "" ? "absent" : "loaded"}]"
+  foreach clock [all_clocks] {
+    puts $out "CLOCK [get_name $clock] [expr {[get_property $clock is_propagated] ? "propagated" : "ideal"}]"
+  }
+} else {
+  # functional constraints without the port drivers, as the views were written; port delays count
+  # from the clock edge at the block's port, which is all that the view knows of the clock
+  set sdc_in [open $::env(PORTS_SDC)]
+  set sdc_file [file rootname $::env(PORTS_REPORT)].sdc
+  set sdc_out [open $sdc_file w]
+  foreach line [split [read $sdc_in] \n] {
+    if {![regexp {^\s*set_driving_cell} $line]} {
+      puts $sdc_out $line
+    }
+  }
+  close $sdc_in
+  close $sdc_out
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
 }
-close $sdc_in
-close $sdc_out
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 
 # worst path through each port, in ps
 foreach port [get_ports *] {
@@ -72,9 +84,9 @@ foreach port [get_ports *] {
         continue
       }
       set clock [$end target_clk]
-      puts $out [format "PATH %s %s %.2f %s %s %.2f %s" $name $min_max [expr {[$end slack] * 1e12}] \
+      puts $out [format "PATH %s %s %.2f %s %s %.2f %s %.3f" $name $min_max [expr {[$end slack] * 1e12}] \
         [string map {{ } _} [$end check_role]] [expr {$clock eq "NULL" ? "none" : [get_name $clock]}] \
-        [expr {[$end data_arrival_time] * 1e12}] [get_full_name [$end pin]]]
+        [expr {[$end data_arrival_time] * 1e12}] [get_full_name [$end pin]] [expr {abs([$end crpr]) * 1e12}]]
       incr found
     }
     if {!$found} {

@@ -5,3 +5,14 @@ include $(LAYOUT_DIR)/spare_cells.mk
 export ECO_START_ODB = ../base/6_final.odb
 export ECO_START_SDC = ../base/6_final.sdc
 export ECO_SPARE_CELLS = 1
+
+# a new load joins a buffer tree of the start layout only where the tree has this many sinks
+export ECO_TREE_SINKS = 32
+
+# the routed repair aims at setup with this margin, in ps, above the sign-off's own
+export ECO_SETUP_MARGIN = 20
+
+# hold buffers go only where they leave this much setup slack, in ps: the placement estimate
+# of the patch reads about 100 ps better than the routes in the crowded corner of the
+# registers, and the paths from the hclk flops need both hold in shift and their bound in func
+export ECO_HOLD_SETUP_MARGIN = 150

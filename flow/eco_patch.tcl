@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(LAYOUT_DIR)/eco_route.tcl
 load_design $::env(ECO_START_ODB) $::env(ECO_START_SDC)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -10,24 +11,7 @@ foreach inst [$block getInsts] {
   dict set start_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-set start_pins [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  dict set start_pins [$net getName] [net_pins $net]
-}
+set start_pins [pins_of_nets]
 
 remove_fillers
 global_route -start_incremental
@@ -186,14 +170,17 @@ foreach inst $new_insts {
   }
 }
 
-# a new load of a buffered signal takes the nearest buffer of that signal's tree, so that
-# the root's driver, a reset synchronizer among them, keeps its load
+# a new load of a signal with a large buffer tree (the synchronized reset) takes the nearest
+# start buffer of that tree, so that the root's driver keeps its load. Smaller trees are the
+# hold chains of the start layout, whose last buffer would add their delay to every new
+# path, so their new loads stay on the root. The new cells' own buffers stay out of the tree,
+# since a cell could otherwise take its own output.
 proc buffer_tree {net} {
   set tree [list $net]
   for {set index 0} {$index < [llength $tree]} {incr index} {
     foreach iterm [[lindex $tree $index] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && ![string match eco_* [$inst getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend tree [$output getNet]
@@ -222,9 +209,21 @@ foreach inst $new_insts {
     if {![$iterm isInputSignal] || $net eq "NULL" || [string match eco_* [$net getName]]} {
       continue
     }
+    set tree [buffer_tree $net]
+    set sinks 0
+    foreach tree_net $tree {
+      foreach load [$tree_net getITerms] {
+        if {[$load isInputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+          incr sinks
+        }
+      }
+    }
+    if {$sinks < $::env(ECO_TREE_SINKS)} {
+      continue
+    }
     set best $net
     set best_distance 1e18
-    foreach candidate [buffer_tree $net] {
+    foreach candidate $tree {
       set place [driver_place $candidate]
       if {![llength $place]} {
         continue
@@ -246,25 +245,7 @@ puts "patch: $tapped inputs of new cells moved onto a nearer buffer of their sig
 
 # the new cells are legalized and repaired with every start cell held where it is, since
 # the resizer otherwise moves neighbours aside to make room for a larger cell
-proc hold_start_cells {start_place} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $start_place [$inst getName]] && [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
-      lappend held [list $inst [$inst getPlacementStatus]]
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  return $held
-}
-
-proc release_start_cells {held} {
-  foreach entry $held {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
-  }
-}
-
-set held [hold_start_cells $start_place]
+set held [hold_start_cells [dict keys $start_place]]
 detailed_placement
 
 # repair of the new cells and nets, with every start cell kept as it is
@@ -279,9 +260,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design_helper
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves -skip_pin_swap -skip_gate_cloning \
-  -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(ECO_REPAIR_TOOL_ARGS)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal {*}$::env(ECO_SETUP_TOOL_ARGS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) {*}$::env(ECO_REPAIR_TOOL_ARGS)
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay max -group_path_count 3 -digits 1
 detailed_placement
@@ -300,8 +280,14 @@ foreach name [lsort [dict keys $start_place]] {
 }
 close $start_file
 
-# no start cell moved or resized
+# no start cell moved, resized or removed but those that the sweep removed
 set moved 0
+foreach name [dict keys $start_place] {
+  if {[$block findInst $name] eq "NULL" && $name ni $removed && ![string match FILLER* $name]} {
+    puts "removed: $name"
+    incr moved
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_place $name]} {
@@ -312,29 +298,12 @@ foreach inst [$block getInsts] {
   }
 }
 if {$moved} {
-  error "$moved start cells moved or resized"
+  error "$moved start cells moved, resized or removed"
 }
 
-# wires of every net whose pins changed are routed again
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "patch: $rerouted nets to route"
-
+puts "patch: [unroute_changed_nets $start_pins] nets to route"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_patch_drc.rpt -droute_end_iter 64 -verbose 1
+route_until_clean $::env(REPORTS_DIR)/5_eco_patch_drc.rpt
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_2_route.sdc

@@ -23,6 +23,7 @@ checks_libs = $(wildcard $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_$(1)
 	$(CHECKS_SRAM_LIBS)
 
 CHECKS_RTL = $(SYNTH_SOURCES) rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv
+CHECKS_BENCH ?= tb/pmp_ref_model.sv tb/pacarana_mp_tb.sv
 CHECKS_CELLS = $(wildcard $(CHECKS_MODELS)/asap7sc7p5t_*_RVT_*.v) $(CHECKS_MODELS)/empty.v \
 	$(CHECKS_DIR)/cells/asap7_cells_LVT.v $(CHECKS_DIR)/cells/asap7_cells_SLVT.v \
 	rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv
@@ -57,9 +58,9 @@ $(CHECKS_DIR)/layout/pacarana_mp.v: $(CHECKS_LAYOUT)
 		|| { tail -n 20 $(@D)/write.log; rm -f $@; exit 1; }
 
 # sustained workload on the RTL, for its windows and throughput figures
-$(CHECKS_DIR)/workload/rtl.log: $(CHECKS_RTL) tb/pmp_ref_model.sv tb/pacarana_mp_tb.sv
+$(CHECKS_DIR)/workload/rtl.log: $(CHECKS_RTL) $(CHECKS_BENCH)
 	mkdir -p $(@D)
-	$(SIMULATE) $(CHECKS_RTL) tb/pmp_ref_model.sv tb/pacarana_mp_tb.sv --top pacarana_mp_tb +test=workload > $@.tmp 2>&1 \
+	$(SIMULATE) $(CHECKS_RTL) $(CHECKS_BENCH) --top pacarana_mp_tb +test=workload > $@.tmp 2>&1 \
 		|| { tail -n 20 $@.tmp; exit 1; }
 	mv $@.tmp $@
 
@@ -113,7 +114,7 @@ checks-power: $(CHECKS_NETLIST) $(CHECKS_DIR)/cells/asap7_cells_LVT.v $(CHECKS_W
 		end=$$(awk -v key=$${window}_end_ns '$$1 == "FIGURE" && $$2 == key {print $$3}' $(CHECKS_WORKLOAD_LOG)); \
 		if [ -z "$$start" ] || [ -z "$$end" ]; then echo "no $$window window in $(CHECKS_WORKLOAD_LOG)"; echo 1 > $(CHECKS_DIR)/power/$$window.status; continue; fi; \
 		from=$$(awk -v ns=$$start 'BEGIN {printf "%d", ns * 1000}'); \
-		$(SIMULATE_NETLIST) $(CHECKS_NETLIST) $(CHECKS_CELLS) tb/pmp_ref_model.sv tb/pacarana_mp_tb.sv scripts/power_window.sv \
+		$(SIMULATE_NETLIST) $(CHECKS_NETLIST) $(CHECKS_CELLS) $(CHECKS_BENCH) scripts/power_window.sv \
 			--top pacarana_mp_tb --top power_window +test=workload +window_end_ns=$$end \
 			--activity $(CHECKS_DIR)/power/$$window.saif --activity-from $$from --activity-scope pacarana_mp_tb.dut \
 			> $(CHECKS_DIR)/power/$$window.sim.log 2>&1 \
@@ -186,8 +187,8 @@ spare-table:
 # idle clock gates: the testbench with its gate check, which sees the gates through RTL
 # instance names, so it runs here on the RTL and never in sign-off's bench
 IDLE_GATES_DIR ?= build/idle_gates
-IDLE_GATES_TESTS = workload random idle_gaps index_spacing data_first lookup_sweep core_reset ahb_reset buffer_full cancels errors
-IDLE_GATES_BENCH = tb/pmp_ref_model.sv tb/pacarana_mp_tb.sv
+IDLE_GATES_TESTS ?= workload random idle_gaps index_spacing data_first lookup_sweep core_reset ahb_reset buffer_full cancels errors
+IDLE_GATES_BENCH ?= $(CHECKS_BENCH)
 
 # random takes the seed that sign-off gives it
 idle_gates_plusargs = +test=$(1) $(if $(filter random,$(1)),+seed=1)
@@ -202,7 +203,7 @@ idle-gates:
 	rm -rf $(IDLE_GATES_DIR)/rtl
 	mkdir -p $(IDLE_GATES_DIR)/rtl
 	@$(foreach test,$(IDLE_GATES_TESTS),$(call idle_gates_run,$(IDLE_GATES_DIR)/rtl,$(CHECKS_RTL),$(test));)
-	$(JUDGE)/idle_gates.py --dir $(IDLE_GATES_DIR)/rtl --tests $(IDLE_GATES_TESTS) --testbench tb/pacarana_mp_tb.sv
+	$(JUDGE)/idle_gates.py --dir $(IDLE_GATES_DIR)/rtl --tests $(IDLE_GATES_TESTS) --testbench $(lastword $(IDLE_GATES_BENCH))
 
 # each case is a mutant that sign-off's bench lets through, applied to a copy of the RTL; the
 # judge must refuse its workload run, and the log must name the gate that the case leaves open

@@ -9,6 +9,9 @@ ECO_LEFS = $(foreach vt,R L SL,$(ECO_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_22012
 	$(ECO_PLATFORM)/lef/fakeregfile_128x64.lef $(ECO_PLATFORM)/lef/fakeregfile_64x64.lef
 ECO_FUNCTION_LIBS = $(call ASAP7_LIBS,RVT)
 
+# setup repair of the new cells leaves every start cell where it is
+export ECO_SETUP_TOOL_ARGS = -skip_cell_moves
+
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/eco_config.mk WORK_HOME=$(abspath $(FLOW_DIR)) FLOW_VARIANT=eco \
 	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(FLOW_THREADS) \
@@ -18,8 +21,8 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # final database and the patch, the last two are the stock flow's report and GDS
 ECO_STAGE = FLOW_ORFS='$(ECO_ORFS)' FLOW_THREADS=$(FLOW_THREADS) tools/flow_stages.sh $(ECO_RESULTS) flow/eco_config.mk
 ECO_STAGES = \
-	eco_patch:5_2_route.odb:run,RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl,RUN_LOG_NAME_STEM=5_eco_patch:$(FLOW_RESULTS)/6_final.odb,$(ECO_PATCH_DIR)/edits.tsv,flow/eco_patch.tcl,flow/spare_cells.tcl,flow/spare_cells.mk:ECO_START_ODB,ECO_START_SDC,ECO_SPARE_CELLS,ECO_REPAIR_TOOL_ARGS \
-	eco_fill:6_1_fill.odb:run,RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl,RUN_LOG_NAME_STEM=5_eco_fill:flow/eco_fill.tcl,flow/eco.tcl,flow/clock_report.tcl:ECO_HOLD_MARGIN,ECO_REPAIR_TOOL_ARGS \
+	eco_patch:5_2_route.odb:run,RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl,RUN_LOG_NAME_STEM=5_eco_patch:$(FLOW_RESULTS)/6_final.odb,$(ECO_PATCH_DIR)/edits.tsv,flow/eco_patch.tcl,flow/spare_cells.tcl,flow/spare_cells.mk:ECO_START_ODB,ECO_START_SDC,ECO_SPARE_CELLS,ECO_TREE_SINKS,ECO_HOLD_SETUP_MARGIN,ECO_REPAIR_TOOL_ARGS,ECO_SETUP_TOOL_ARGS \
+	eco_fill:6_1_fill.odb:run,RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl,RUN_LOG_NAME_STEM=5_eco_fill:flow/eco_fill.tcl,flow/eco_route.tcl,flow/clock_report.tcl:ECO_HOLD_MARGIN,ECO_SETUP_MARGIN,ECO_HOLD_SETUP_MARGIN,ECO_REPAIR_TOOL_ARGS,ECO_SETUP_TOOL_ARGS \
 	6_report:6_final.def:do-6_final.sdc,do-6_report:: \
 	gds:6_final.gds:do-gds::GDS_ALLOW_EMPTY
 

@@ -72,15 +72,56 @@ early: $(FLOW_PLACED_DEF)
 
 ci: function idle-gates idle-gates-bad eco-function eco-bench-unpatched synth flow-place equivalence-placed early flow-check flow-check-bad
 
-# every stage from the sources with the views and tables that sign-off holds to the committed
-# copies, then the whole sign-off, the own checks, the read-back of the views and the closing
-# paths; all run to the end so that every miss is reported
-SIGNOFF_BUILT = $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(CHECKS_DIR) $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR) $(CLOCK_DOC_DIR) $(CLOSING_PATHS_DIR)
-SIGNOFF_AFTER = checks checks-bad idle-gates idle-gates-bad handoff-check handoff-check-bad handoff-compare clock-doc-bad closing-paths closing-paths-bad
+# the views, tables and own checks of release 1.1 take the ECO's layout, and the patched copy
+# where they simulate the RTL; each writes into its own folder under build/eco
+ECO_LAYOUT = build/flow/results/asap7/pacarana_mp/eco
+ECO_BENCH_FILES = $(ECO_SOURCE)/tb/pmp_ref_model.sv $(ECO_SOURCE)/tb/pacarana_mp_tb.sv
+ECO_VARS = CHECKS_DIR=$(ECO_DIR)/checks CHECKS_LAYOUT=$(ECO_LAYOUT)/6_final.def CHECKS_SPEF=$(ECO_LAYOUT)/6_final.spef \
+	CHECKS_BENCH="$(ECO_BENCH_FILES)" \
+	IDLE_GATES_DIR=$(ECO_DIR)/idle_gates \
+	IDLE_GATES_TESTS="workload random idle_gaps index_spacing data_first lookup_sweep core_reset ahb_reset buffer_full cancels errors count_saturation count_aliases" \
+	HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff_check \
+	HANDOFF_ODB=$(ECO_LAYOUT)/6_final.odb HANDOFF_GDS=$(ECO_LAYOUT)/6_final.gds HANDOFF_DEF=$(ECO_LAYOUT)/6_final.def \
+	REPORTS_LAYOUT=$(ECO_LAYOUT)/6_final.odb REPORTS_DEF=$(ECO_LAYOUT)/6_final.def REPORTS_SPEF_DIR=build/signoff_eco/parasitics \
+	CLOCK_DOC_DIR=$(ECO_DIR)/clock_doc CLOSING_PATHS_DIR=$(ECO_DIR)/closing_paths CLOCK_DOC_RUN=$(ECO_RUN) \
+	SPARE_TABLE_DEF=$(ECO_LAYOUT)/6_final.def SPARE_TABLE_DIR=$(ECO_DIR)/spare_table
+# the run that the committed tables of release 1.1 come from
+ECO_RUN ?= eco-01
+# checks that simulate the RTL take the patched copy; their bad inputs stay on the frozen RTL
+ECO_RTL_VARS = SYNTH_SOURCES="$(ECO_SOURCES)"
+
+.PHONY: eco-frozen eco-tables eco-signoff-run
+
+# the frozen table of the ECO's sign-off, from the cells that the patch removed
+eco-frozen:
+	python3 scripts/frozen_except.py --removed $(ECO_DIR)/patch/removed.txt \
+		--start $(FLOW_RESULTS)/6_final.def --spare-prefix $(SPARE_PREFIX) --output $(ECO_DIR)/frozen.toml
+
+eco-tables: eco-frozen
+	$(MAKE) handoff handoff-pin-table spare-table $(ECO_VARS)
+
+eco-signoff-run:
+	signoff run $(ECO_CONFIG) --out build/signoff_eco $(SIGNOFF_ARGS)
+
+# the own checks and read-backs on the ECO's layout
+eco-checks eco-idle-gates:
+	$(MAKE) $(patsubst eco-%,%,$@) $(ECO_VARS) $(ECO_RTL_VARS)
+eco-checks-bad eco-handoff-check eco-handoff-check-bad eco-handoff-compare eco-closing-paths eco-closing-paths-bad eco-clock-doc:
+	$(MAKE) $(patsubst eco-%,%,$@) $(ECO_VARS)
+
+# release 1.0 from its frozen sources, judged by its own configuration, is the ECO's start;
+# the ECO then runs on it, with its views and tables, its whole sign-off and the own checks on
+# its layout; all run to the end so that every miss is reported
+SIGNOFF_BUILT = $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(CHECKS_DIR) $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR) $(CLOCK_DOC_DIR) $(CLOSING_PATHS_DIR) $(ECO_DIR)
+SIGNOFF_AFTER = eco-checks checks-bad eco-idle-gates idle-gates-bad eco-handoff-check eco-handoff-check-bad eco-handoff-compare \
+	clock-doc-bad eco-closing-paths closing-paths-bad
 signoff:
 	rm -rf $(SIGNOFF_BUILT)
 	$(MAKE) synth flow-final handoff handoff-pin-table clock-doc
-	$(MAKE) signoff-run; status=$$?; $(MAKE) -k $(SIGNOFF_AFTER) || status=1; exit $$status
+	$(MAKE) signoff-run; status=$$?; \
+	$(MAKE) eco-final eco-tables || status=1; \
+	$(MAKE) eco-signoff-run || status=1; \
+	$(MAKE) -k $(SIGNOFF_AFTER) || status=1; exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release applies the release bars
 signoff-run:

@@ -1,12 +1,40 @@
-include = "signoff/pacarana_mp.limits.toml"
+include = ["signoff/pacarana_mp.limits.toml", "signoff/pacarana_mp_eco.frozen.toml"]
 name = "pacarana_mp_eco"
 design = "eco/design.json"
 patience = 2
 
 [files]
 synth = "build/eco/synth/pacarana_mp.v"
-def = "build/eco/results/6_final.def"
-gds = "build/eco/results/6_final.gds"
+def = "build/flow/results/asap7/pacarana_mp/eco/6_final.def"
+gds = "build/flow/results/asap7/pacarana_mp/eco/6_final.gds"
+
+# the frozen table, the plan's spare table and the pin table follow this layout
+[[rebuilt]]
+committed = "signoff/pacarana_mp_eco.frozen.toml"
+built = "build/eco/frozen.toml"
+
+[[rebuilt]]
+committed = "doc/spare_cells.inc"
+built = "build/eco/spare_table/spare_cells.inc"
+
+[[rebuilt]]
+committed = "doc/integration_pins.inc"
+built = "build/eco/handoff_check/integration_pins.inc"
+
+# the ECO's own targets: no start cell moved, and the outline of release 1.0
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "die_area_um2"
+min = 21675
+max = 21676
+
+[[goal]]
+figure = "core_area_um2"
+min = 20370
+max = 20371
 
 [[mode]]
 name = "func"

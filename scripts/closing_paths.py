@@ -14,8 +14,8 @@ parser.add_argument("--text", required=True)
 parser.add_argument("--rst", required=True)
 args = parser.parse_args()
 
-FIELDS = {"MODE": 1, "CORNER": 1, "CHECK": 1, "LAYOUT": 1, "SPEF": 1, "UNANNOTATED_DRIVERS": 2, "REGISTERS": 2,
-          "LOOP_REGISTERS": 4, "GROUP": 2, "PATH": 7, "END": 0}
+FIELDS = {"MODE": 1, "CORNER": 1, "CHECK": 1, "LAYOUT": 1, "SPEF": 1, "UNANNOTATED_DRIVERS": 2, "OPEN_SPARE_OUTPUTS": 1, "REGISTERS": 2,
+          "LOOP_REGISTERS": 4, "COUNT_REGISTERS": 1, "GROUP": 2, "PATH": 7, "END": 0}
 
 SETUP_GROUPS = {
     "reg2reg": "register to register",
@@ -160,6 +160,20 @@ def main():
                       ["paths", "start", "end", "slack (ps)"], loop_rows)
     rst.append("Slacks marked as estimates end at or start from an SRAM pin, whose view is typical only.")
     rst.append("")
+
+    # the counts
+    if "COUNT_REGISTERS" not in setup:
+        raise CheckError(f"{args.setup} does not name the count registers")
+    counts = need(setup, "counts", args.setup)
+    text.append(f"count registers in {setup['MODE'][0]} at {corner}: {setup['COUNT_REGISTERS'][0]} registers, "
+                f"five worst endpoints (ps)")
+    for path in counts:
+        text.append(f"    {path['slack']:8.1f}  {path['start']} -> {path['end']}  ({path['clocks']})")
+    text.append("")
+    rst += list_table(f"Count registers, setup in {setup['MODE'][0]} at {corner} ({args.run})",
+                      ["start", "end", "clocks", "slack (ps)"],
+                      [[literal(path["start"]), literal(path["end"]), path["clocks"], f"{path['slack']:.1f}"]
+                       for path in counts])
 
     for path, content in ((args.text, text), (args.rst, rst)):
         path = pathlib.Path(path)

@@ -45,15 +45,26 @@ puts $out "CHECK $::env(CLOSING_CHECK)"
 puts $out "LAYOUT $layout"
 puts $out "SPEF $spef"
 
-# a SPEF of another layout leaves most drivers without parasitics
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# a SPEF of another layout leaves most drivers without parasitics; the outputs of spare
+# cells are left open and carry none
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set lines [split $annotation \n]
+if {![regexp {Found (\d+) unannotated drivers} [lindex $lines 0] -> unannotated]} {
   fail "unreadable parasitic annotation report"
+}
+set open_spares 0
+if {[info exists ::env(CLOSING_SPARE_PREFIX)] && $::env(CLOSING_SPARE_PREFIX) ne ""} {
+  foreach line [lrange $lines 1 end] {
+    if {[string match $::env(CLOSING_SPARE_PREFIX)* [string trim $line]]} {
+      incr open_spares
+    }
+  }
 }
 set nets [llength [get_nets *]]
 puts $out "UNANNOTATED_DRIVERS $unannotated $nets"
-if {$unannotated > 0.01 * $nets} {
-  fail "$unannotated of $nets drivers have no parasitics from $spef"
+puts $out "OPEN_SPARE_OUTPUTS $open_spares"
+if {$unannotated - $open_spares > 0.01 * $nets} {
+  fail "[expr {$unannotated - $open_spares}] of $nets drivers have no parasitics from $spef"
 }
 
 proc clock_name {clock} {
@@ -122,6 +133,14 @@ if {$::env(CLOSING_CHECK) eq "setup"} {
   report_group loop_tables max -from $head -to $tables
   report_group loop_previous max -from $head -to $previous
   report_group loop_all max -from $head
+
+  # the counts, whose input cones the release 1.1 ECO replaced
+  set counts [get_cells {u_regs.count*}]
+  puts $out "COUNT_REGISTERS [llength $counts]"
+  if {[llength $counts] == 0} {
+    fail "the count registers are not in the layout"
+  }
+  report_group counts max -to $counts
 } elseif {$::env(CLOSING_CHECK) eq "hold"} {
   report_group hold min
   # the worst at register and macro pins alone, apart from the checks that the

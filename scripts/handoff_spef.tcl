@@ -26,7 +26,12 @@ foreach line [split [read $file] \n] {
     if {$driver eq ""} {
       set driver [get_ports $name]
     }
-    set net [get_nets -of_objects $driver]
+    # an open output, a spare cell's among them, has no net and so no wire
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq "" || $net eq "NULL"} {
+      puts $out "DANGLING $name"
+      continue
+    }
     set loads [expr {[llength [get_pins -of_objects $net]] - 1 + [llength [get_ports -quiet -of_objects $net]]}]
     if {$section eq "WITHOUT_PARASITICS" && $loads == 0} {
       puts $out "DANGLING $name"

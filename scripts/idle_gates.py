@@ -17,7 +17,8 @@ GATES = re.compile(r"^gates: (\d+) idle cycles in (\d+) windows checked, "
 
 def bench_tests(path):
     text = read_text(path)
-    block = re.search(r"task automatic run_test\(\);.*?case \(test\)(.*?)endcase", text, re.S)
+    block = re.search(r"task automatic run_test\(\);.*?case \(test\)(.*?)endcase", text, re.S) or \
+        re.search(r"task automatic run_named\(input string name\);.*?case \(name\)(.*?)endcase", text, re.S)
     if not block:
         raise CheckError(f"no case over the tests in {path}")
     names = re.findall(r'^\s*"(\w+)"\s*:', block.group(1), re.M)

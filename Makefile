@@ -86,7 +86,7 @@ ECO_VARS = CHECKS_DIR=$(ECO_DIR)/checks CHECKS_LAYOUT=$(ECO_LAYOUT)/6_final.def 
 	CLOCK_DOC_DIR=$(ECO_DIR)/clock_doc CLOSING_PATHS_DIR=$(ECO_DIR)/closing_paths CLOCK_DOC_RUN=$(ECO_RUN) \
 	SPARE_TABLE_DEF=$(ECO_LAYOUT)/6_final.def SPARE_TABLE_DIR=$(ECO_DIR)/spare_table
 # the run that the committed tables of release 1.1 come from
-ECO_RUN ?= eco-01
+ECO_RUN ?= signoff-04
 # checks that simulate the RTL take the patched copy; their bad inputs stay on the frozen RTL
 ECO_RTL_VARS = SYNTH_SOURCES="$(ECO_SOURCES)"
 
@@ -118,8 +118,10 @@ SIGNOFF_AFTER = eco-checks checks-bad eco-idle-gates idle-gates-bad eco-handoff-
 signoff:
 	rm -rf $(SIGNOFF_BUILT)
 	$(MAKE) synth flow-final handoff handoff-pin-table clock-doc
-	$(MAKE) signoff-run; status=$$?; \
-	$(MAKE) eco-final eco-tables || status=1; \
+	mkdir -p $(ECO_DIR)
+	{ $(MAKE) signoff-run; echo $$? > $(ECO_DIR)/start_signoff.status; } & \
+	$(MAKE) eco-final eco-tables; eco=$$?; wait; \
+	status=$$(cat $(ECO_DIR)/start_signoff.status); [ $$eco = 0 ] || status=1; \
 	$(MAKE) eco-signoff-run || status=1; \
 	$(MAKE) -k $(SIGNOFF_AFTER) || status=1; exit $$status
 

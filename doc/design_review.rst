@@ -2,7 +2,7 @@
 pacarana_mp design review
 =========================
 
-The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's hazards. Each fault is listed with its failing case, the fix made in the plan or the specification, and the test or run that covers it. Rows R1 to R10 came from the first review, and R11 to R14 from a second reading of the plan. Runs are those of the testbench listed in *pacarana_mp design plan*, section Verification, and the run names in parentheses are those of the run records. A cover marked open names the step that adds it.
+The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's hazards. Each fault is listed with its failing case, the fix made in the plan or the specification, and the test or run that covers it. Rows R1 to R10 came from the first review, and R11 to R14 from a second reading of the plan. Rows E1 to E5 came from the review of the release 1.1 plan (counts that stop at 2^32 - 1, made as an ECO on the release 1.0 layout, with spare cells and hand-off constraints that stand alone). Runs are those of the testbench listed in *pacarana_mp design plan*, section Verification, and the run names in parentheses are those of the run records. A cover marked open names the step that adds it.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +83,28 @@ The plan was reviewed before design work by working concrete cases through it: a
      - high
      - The reset ends all unanswered requests, and the home agent treats each as a no-data response.
      - core_reset run of the testbench in mid-traffic (bench-01), whose home agent model ends all unanswered requests at the reset.
+   * - E1
+     - Software reads COUNT_REQUESTS every second and takes differences. With a count that stops at 2^32 - 1 it stops after 5.4 s, and a read followed by a write to restart it loses every event between the two.
+     - high
+     - Each count also reads at an alias 0x20 above its address, where a read returns the count and restarts it on the same core_clk edge from that cycle's increment.
+     - count_aliases run of the release 1.1 testbench, which samples every alias under full traffic and checks the sum of the samples against the events counted at the ports, and count_saturation for a reader that samples too late (bench-04). Both fail on the release 1.0 RTL.
+   * - E2
+     - The spare flops are on no scan chain, so the scan shift check fails on the ECO layout, and the frozen clock tree counts each spare flop as an added cell.
+     - high
+     - All spares carry the prefix spare\_ and stand under the frozen table's except. The scan check counts a spare flop apart while its clock pin is tied.
+     - scan shift check on the ECO layout, with 40 spare flops counted apart, and its bad inputs with an ordinary flop off its chain and with a spare flop on a clock (eco-01).
+   * - E3
+     - The count registers take the synchronized reset in their D logic. The copied cones would hang about 300 new reset pins on the synchronizer with no repair, failing capacitance, slew and setup, and hold at FF.
+     - high
+     - The ECO repairs the new cells and nets for slew, capacitance, setup at SS and hold at FF with every start cell held, first on placement estimates and again on the extracted routes.
+     - electrical and slack checks of the ECO's sign-off, and the counter paths before and after in the run record (eco-01).
+   * - E4
+     - The signal pins lie on the M4 and M5 tracks at 0.012 um plus a multiple of 0.048 um. A check against a plain 0.048 um grid would refuse every pin.
+     - medium
+     - Each pin's centre is checked against the offset and pitch of the tracks of its layer in the layout.
+     - make handoff-check, with a bad input that moves one pin by half a pitch (eco-01).
+   * - E5
+     - A delivered constraints file that carries the SS clock reference at FF passes a comparison run in func alone and without the built tree, with every FF budget about 100 ps off.
+     - medium
+     - For each mode and corner the routed block is timed with the project's own constraints and with the delivered file, and each port's slack is compared within 0.05 ps.
+     - make handoff-compare, with a bad input whose fast file carries the slow corner's references (eco-01).

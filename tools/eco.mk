@@ -1,3 +1,5 @@
+ECO_DIR ?= build/eco
+
 # release 1.1: the ECO on release 1.0's routed layout, run by the same tools as the layout
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_PATCH_DIR = $(ECO_DIR)/patch

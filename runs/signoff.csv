@@ -21,3 +21,25 @@ pacarana_mp,setup_slack_ns,0.143804
 pacarana_mp,synth_cells,40297
 pacarana_mp,timed_endpoints,40820
 pacarana_mp,wire_length_um,388560
+pacarana_mp_eco,bench_full_end_ns,5400
+pacarana_mp_eco,bench_full_start_ns,2900
+pacarana_mp_eco,bench_idle_end_ns,6088.8
+pacarana_mp_eco,bench_idle_start_ns,5588.8
+pacarana_mp_eco,bench_read_gbps,25.6
+pacarana_mp_eco,bench_read_gbps_at_128,24.85
+pacarana_mp_eco,bench_req_to_cmd_cycles,6
+pacarana_mp_eco,bench_requests_per_cycle,1
+pacarana_mp_eco,bench_ret_to_rsp_cycles,5
+pacarana_mp_eco,cell_area_um2,7412.49
+pacarana_mp_eco,core_area_um2,20370.1
+pacarana_mp_eco,die_area_um2,21675.5
+pacarana_mp_eco,excepted_endpoints,698
+pacarana_mp_eco,exceptions,13
+pacarana_mp_eco,hold_slack_ns,0.009994
+pacarana_mp_eco,max_delays_ns,6.25
+pacarana_mp_eco,period_ns,1.25
+pacarana_mp_eco,power_mw,76.3913
+pacarana_mp_eco,setup_slack_ns,0.138592
+pacarana_mp_eco,synth_cells,41162
+pacarana_mp_eco,timed_endpoints,40820
+pacarana_mp_eco,wire_length_um,408831

@@ -4,7 +4,7 @@ pacarana_mp integration notes
 
 pacarana_mp connects to the mesh stop and the home agent's cache slice and snoop filter on its west edge, to the memory controller of its DDR5 sub-channel on its east edge, and to the configuration fabric, the clock and the test controller on its north edge. The die carries 24 copies, one for each sub-channel. The block is correct only if its neighbours keep the rules below. The signals are specified in *pacarana_mp port interface*, and the block's budgets in *pacarana_mp design plan*, section Timing.
 
-Figures name the run that made them. signoff-02 is a run of make signoff, which rebuilt the routed layout from the sources and ran the whole sign-off on it, with the project's checks. Its hand-off views were written and read back by the make rules of this repository.
+Figures name the run that made them. signoff-02 is a run of make signoff, which rebuilt the routed layout from the sources and ran the whole sign-off on it, with the project's checks. Its hand-off views were written and read back by the make rules of this repository. Release 1.1 (signoff-04) is an ECO on that layout that keeps its pins, pin order, outline, clock cells and the place of every cell, which sign-off's frozen check holds, so the pin tables, the supply straps and the rules below hold for both releases. Where a figure moved, both are given.
 
 Placement and pins
 ==================
@@ -94,7 +94,7 @@ Each neighbour must keep its side of the budgets below, in functional mode. A bu
      - in and out
      - 3.0 ns of scan_clk
 
-The mean arrivals that the budgets count from are, as sign-off measured them in signoff-02:
+The mean arrivals that the budgets count from are, as sign-off measured them in signoff-02 (release 1.0) and signoff-04 (release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -104,17 +104,19 @@ The mean arrivals that the budgets count from are, as sign-off measured them in 
      - TT
      - FF
    * - core_clk, func
-     - 291.6 ps
-     - 226.7 ps
-     - 192.3 ps
+     - 291.6 ps, 292.0 ps
+     - 226.7 ps, 227.0 ps
+     - 192.3 ps, 192.5 ps
    * - hclk, func
-     - 145.8 ps
-     - 104.1 ps
-     - 81.3 ps
+     - 145.8 ps, 148.0 ps
+     - 104.1 ps, 105.6 ps
+     - 81.3 ps, 82.4 ps
    * - scan_clk, shift
-     - 293.2 ps
-     - 227.3 ps
-     - 192.4 ps
+     - 293.2 ps, 293.6 ps
+     - 227.3 ps, 227.6 ps
+     - 192.4 ps, 192.7 ps
+
+The ECO of release 1.1 kept every clock cell in its place, but the router moved some clock wires beside the new cells, so the arrivals moved by up to 2.2 ps. The delivered constraints of each release carry its own arrivals.
 
 core_rst_n and hresetn are asserted asynchronously and need no budget outside the block. scan_in and scan_out carry data only in shift.
 
@@ -180,7 +182,7 @@ Power at TT comes from the routed design of signoff-02, with the switching of th
      - 1.97 W
      - 0.85 W
 
-Without the allowance, idle is 2.9 mW a copy and 71 mW for 24 copies. Sign-off's figure over the whole workload run of signoff-02, allowance included, is 76.3 mW a copy (1.83 W for 24).
+Without the allowance, idle is 2.9 mW a copy and 71 mW for 24 copies. Sign-off's figure over the whole workload run of signoff-02, allowance included, is 76.3 mW a copy (1.83 W for 24), and 76.4 mW in signoff-04.
 
 Scan
 ====

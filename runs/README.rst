@@ -167,13 +167,58 @@ Each run is named by its stage and number, and the figures in the other document
      - 0
      - figures equal to signoff-02
      - `release-01 <release-01.rst>`_
+   * - bench-04
+     - a6a869a to e6e2940
+     - release 1.1's testbench on the patched RTL, twelve runs, coverage and mutants; the two count runs fail on the 1.0 RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 99.2% of lines, 98.4% of branches, mutants 27 of 30 and 19 of 20
+     - `bench-04 <bench-04.rst>`_
+   * - eco-01
+     - f43e8a3 to e611a19
+     - ECO on release 1.0's layout, five runs to GDS; whole sign-off of the last (SIGNOFF FAIL on record alone, before its rows existed)
+     - +138.6 (func)
+     - 0
+     - +10.0 (FF)
+     - 243 edges, free tracks
+     - 0
+     - 51,062 cells, 53.7% utilization, die 21,676 um2; 2,803 cells added, 1,011 removed, 0 moved
+     - `eco-01 <eco-01.rst>`_
+   * - signoff-04
+     - 0ad9e58, clean clone
+     - make signoff with --record: release 1.0 and its sign-off (SIGNOFF PASS), the ECO and release 1.1's sign-off (SIGNOFF PASS), own checks, views, closing paths
+     - +138.6 (func)
+     - 0
+     - +10.0 (FF)
+     - 243 edges, free tracks
+     - 0
+     - figures equal to eco-01
+     - `signoff-04 <signoff-04.rst>`_
+   * - release-02
+     - 0ad9e58, clean clone
+     - release 1.1's whole sign-off run with the release bars (SIGNOFF PASS) on signoff-04's layout
+     - +138.6 (func)
+     - 0
+     - +10.0 (FF)
+     - \-
+     - 0
+     - figures equal to signoff-04
+     - `release-02 <release-02.rst>`_
 
 Release 1.0
 ===========
 
 Release 1.0 is commit cebcbcb. A clean clone of it rebuilt the layout of signoff-02 with equal figures and gave SIGNOFF PASS in ``make signoff`` (signoff-03) and in the sign-off run with the release bars (release-01). The read throughput at 128 cycles port to port stays open in signoff/pending.
 
+Release 1.1
+===========
+
+Release 1.1 is an ECO on release 1.0's routed layout: counts that stop at 2^32 - 1 with aliases that restart them, spare cells, and hand-off constraints that stand alone. bench-04 records its testbench and eco-01 the ECO's runs. A clean clone of commit 0ad9e58 rebuilt release 1.0 and the ECO and gave SIGNOFF PASS for both configurations in ``make signoff`` (signoff-04), and release 1.1's sign-off with the release bars gave SIGNOFF PASS (release-02). Release 1.1 is tagged v1.1.
+
 RTL freeze
 ==========
 
-The RTL is frozen as it stands in commit 0a1af77 (``rtl/`` has not changed since), which route-03 and its sign-off run were built from. The layout and the sign-off called for no RTL change, and coverage is at 99.2% of lines and 98.4% of branches. An RTL change after the freeze needs a reason from a report, a review or a failing test, written in its commit.
+The RTL of release 1.0 is frozen as it stands in commit 0a1af77 (``rtl/`` has not changed since), which route-03 and its sign-off run were built from. The layout and the sign-off called for no RTL change, and coverage is at 99.2% of lines and 98.4% of branches. An RTL change after the freeze needs a reason from a report, a review or a failing test, written in its commit.

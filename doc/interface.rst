@@ -245,7 +245,7 @@ A predicted miss leaves as a read in cycle 6 unless one of these holds, and it i
 - all tracker entries are in use
 - the line address equals that of a tracker entry in use in the request's cycle 2, or that of an older request that was sent as a read.
 
-Retirement takes the oldest accepted request once both of its results are in and at least 6 cycles after its cycle 0, one request a cycle. It trains both counters of the request, +1 on a clean miss and -1 otherwise, each held between 0 and 15. The result is the same as applying each request's training to the tables in request order, however close together requests on one index come. Retirement is held for one cycle whenever a no-data response for a read that was already resolved takes the no-data port. This keeps two no-data responses from falling due in one cycle.
+Retirement takes the oldest accepted request once both of its results are in and at least 6 cycles after its cycle 0, one request a cycle. It trains both counters of the request, +1 on a clean miss and -1 otherwise, each held between 0 and 15. The result is the same as applying each request's training to the tables in request order, however close together requests on one index come. A request that retires while CTRL.train_hold is 1 has no training: it is left out of that order, and writes nothing to either table. A request that retires after the bit is cleared trains from the value that the trainings before it left, none of the held ones included. The bit takes its new value at one core_clk edge (see Registers): every request that retires before that edge is trained or held under the old value, and every request after it under the new one. Retirement is held for one cycle whenever a no-data response for a read that was already resolved takes the no-data port. This keeps two no-data responses from falling due in one cycle.
 
 Reads and data after the results
 ================================
@@ -337,10 +337,10 @@ Registers are 32-bit words on the AHB-Lite slave at haddr[11:0] on hclk. Only wo
      - description
    * - 0x000
      - CTRL
-     - 0 predict_enable, 12:8 threshold
+     - 0 predict_enable, 1 train_hold, 12:8 threshold
      - RW
      - 0x0000_1001
-     - predictor on, threshold 16
+     - predictor on, training on, threshold 16
    * - 0x004
      - SLICE_MASK
      - 15:0
@@ -402,7 +402,9 @@ Registers are 32-bit words on the AHB-Lite slave at haddr[11:0] on hclk. Only wo
      - 0
      - protocol errors
 
-A count and STATUS are read as they stand in the core domain during the access. A change to CTRL, SLICE_MASK or SF_MASK takes effect within a few cycles after the write's response, and requests in flight at the time may see either value.
+A count and STATUS are read as they stand in the core domain during the access. A change to CTRL, SLICE_MASK or SF_MASK takes effect within a few cycles after the write's response, and requests in flight at the time may see either value. Each field takes its new value at one core_clk edge in that window, the same edge for every field of the write.
+
+CTRL.train_hold (release 1.2) holds the tables. While it is 1, requests retire as before (order, credits, responses and counts are unchanged), but no retiring request trains either table, so prediction reads the tables as they stand. Software sets it to keep the learned tables while it measures prediction with COUNT_USEFUL and COUNT_WASTED, or to stop training that harms a workload. Its reset value is 0, so a write of CTRL that leaves bit 1 at 0 keeps the behavior of release 1.1.
 
 Counts
 ------
@@ -515,6 +517,14 @@ Collisions and ordering
      - the count stays at 2^32 - 1, and the events are lost
    * - an increment of more than one that would take a count past 2^32 - 1
      - the count stops at 2^32 - 1
+   * - a write that changes CTRL.train_hold while requests retire
+     - one core_clk edge splits them: each request before it follows the old value, each after it the new one
+   * - requests on one index that retire back to back while CTRL.train_hold is cleared
+     - each trained request trains from the value that the trained requests before it left; the held ones count for nothing
+   * - a request on an index whose training is held in the cycle of its read
+     - the request reads the table as it stands, since no training is written
+   * - a core reset
+     - CTRL.train_hold returns to 0, and training resumes once the tables are initialized
 
 Changes since release 1.0
 =========================
@@ -532,3 +542,18 @@ Release 1.1 changes the counts only. The ports, the other registers and all timi
      - 0x030 to 0x048 are the aliases of the seven counts, where a read returns the count and restarts it, and a write is ignored
    * - a reader takes the difference of two samples modulo 2^32
      - a reader reads the aliases and adds the samples
+
+Changes since release 1.1
+=========================
+
+Release 1.2 adds one control bit. The ports, the other registers, the counts and all timing at the ports are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.1
+     - release 1.2
+   * - CTRL bit 1 reads 0 and a write to it is ignored
+     - CTRL bit 1 is train_hold (RW, reset 0): while it is 1, requests retire but train neither table
+   * - every retiring request trains both tables
+     - a request that retires while train_hold is 1 trains nothing, and later requests train from what the trained ones left

@@ -56,6 +56,31 @@ eco-bench: eco-source
 eco-function: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_eco_function
 
+# release 1.2: release 1.1's copy with the patches of metal/ applied on top, under build/metal
+METAL_DIR = build/metal
+METAL_SOURCE = $(METAL_DIR)/src
+METAL_PATCHES = $(wildcard metal/rtl.patch metal/bench.patch metal/model.patch)
+METAL_CONFIG = signoff/pacarana_mp_metal.toml
+
+.PHONY: metal-source metal-bench metal-function
+
+metal-source:
+	rm -rf $(METAL_DIR)/src.new
+	mkdir -p $(METAL_DIR)/src.new
+	cp -r rtl tb model $(METAL_DIR)/src.new
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES); do \
+		patch --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet -p1 -d $(METAL_DIR)/src.new < $$patch || exit 1; \
+	done
+	mkdir -p $(METAL_SOURCE)
+	rsync -rc --delete $(METAL_DIR)/src.new/ $(METAL_SOURCE)/
+	rm -rf $(METAL_DIR)/src.new
+
+metal-bench: metal-source
+	signoff run $(METAL_CONFIG) --only lock,design,bench --out build/signoff_metal_bench
+
+metal-function: metal-source
+	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_metal_function
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 

@@ -1,0 +1,89 @@
+include = ["signoff/pacarana_mp.limits.toml", "signoff/pacarana_mp_metal.frozen.toml"]
+name = "pacarana_mp_metal"
+design = "metal/design.json"
+patience = 2
+
+[files]
+synth = "build/metal/synth/pacarana_mp.v"
+def = "build/flow/results/asap7/pacarana_mp/metal/6_final.def"
+gds = "build/flow/results/asap7/pacarana_mp/metal/6_final.gds"
+
+# the frozen table, the clock tables, the plan's spare table and the pin table follow this layout
+[[rebuilt]]
+committed = "signoff/pacarana_mp_metal.frozen.toml"
+built = "build/metal/frozen.toml"
+
+# a metal-only change: no cell added, removed, resized or moved, and the outline of release 1.1
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "die_area_um2"
+min = 21675
+max = 21676
+
+[[goal]]
+figure = "core_area_um2"
+min = 20370
+max = 20371
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 0 passes from the hclk flops to the core_clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a transfer is NONSEQ or SEQ, both with htrans[1] set, and the slave treats them alike"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "hresetn"]
+reason = "both resets are asserted asynchronously at their ports and reach only their two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.request", "u_ahb_bridge.host_view", "u_ahb_bridge.acknowledge", "u_ahb_bridge.core_active"]
+reason = "four-phase handshake between hclk and core_clk; each level crosses through pmp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.access_address", "u_ahb_bridge.access_write", "u_ahb_bridge.access_wdata", "u_regs.access_rdata"]
+reason = "held stable while the request or acknowledge is high and taken only after the synchronized handshake"

@@ -67,7 +67,7 @@
       "+test=data_first",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=buffer_full",
+      "+test=buffer_full +then=train_hold",
       "+test=cancels",
       "+test=errors",
       "+test=count_saturation",

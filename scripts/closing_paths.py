@@ -15,7 +15,7 @@ parser.add_argument("--rst", required=True)
 args = parser.parse_args()
 
 FIELDS = {"MODE": 1, "CORNER": 1, "CHECK": 1, "LAYOUT": 1, "SPEF": 1, "UNANNOTATED_DRIVERS": 2, "OPEN_SPARE_OUTPUTS": 1, "REGISTERS": 2,
-          "LOOP_REGISTERS": 4, "COUNT_REGISTERS": 1, "GROUP": 2, "PATH": 7, "END": 0}
+          "LOOP_REGISTERS": 4, "COUNT_REGISTERS": 1, "THROUGH_PINS": 1, "GROUP": 2, "PATH": 7, "END": 0}
 
 SETUP_GROUPS = {
     "reg2reg": "register to register",

@@ -67,6 +67,19 @@ if {$unannotated - $open_spares > 0.01 * $nets} {
   fail "[expr {$unannotated - $open_spares}] of $nets drivers have no parasitics from $spef"
 }
 
+# outputs of the cells that a change took, whose paths are reported apart
+set through {}
+if {[info exists ::env(CLOSING_THROUGH_FILE)] && $::env(CLOSING_THROUGH_FILE) ne ""} {
+  set file [open $::env(CLOSING_THROUGH_FILE)]
+  set names [split [string trim [read $file]]]
+  close $file
+  set through [get_pins $names]
+  if {[llength $names] == 0 || [llength $through] != [llength $names]} {
+    fail "[llength $names] pins listed in $::env(CLOSING_THROUGH_FILE), [llength $through] found"
+  }
+  puts $out "THROUGH_PINS [llength $through]"
+}
+
 proc clock_name {clock} {
   if {$clock eq "" || $clock eq "NULL"} {
     return "-"
@@ -141,11 +154,17 @@ if {$::env(CLOSING_CHECK) eq "setup"} {
     fail "the count registers are not in the layout"
   }
   report_group counts max -to $counts
+  if {[llength $through]} {
+    report_group patch max -through $through
+  }
 } elseif {$::env(CLOSING_CHECK) eq "hold"} {
   report_group hold min
   # the worst at register and macro pins alone, apart from the checks that the
   # timer infers on clock cells
   report_group hold_registers min -to [concat $flops $macros]
+  if {[llength $through]} {
+    report_group patch min -through $through
+  }
 } else {
   fail "CLOSING_CHECK must be setup or hold"
 }

@@ -8,6 +8,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="layout", required=True, help="layout with the spare modules")
 parser.add_argument("--prefix", required=True, help="name prefix of the spare cells")
 parser.add_argument("--command", required=True, help="the command that writes the table, for its first line")
+parser.add_argument("--taken", action="store_true", help="count the spares whose output drives a net")
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
 
@@ -35,6 +36,20 @@ for name, master, rest in re.findall(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", components.
 if not cells:
     sys.exit(f"no cells named {args.prefix}* in {args.layout}")
 
+# a spare is taken once its output drives a net
+taken = defaultdict(Counter)
+taken_names = set()
+if args.taken:
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not nets:
+        sys.exit(f"{args.layout} has no nets")
+    for name, pin in re.findall(r"\(\s*(" + re.escape(args.prefix) + r"\S+)\s+(Y|QN)\s*\)", nets.group(1)):
+        taken_names.add(name)
+    for name, master, rest in re.findall(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", components.group(1), re.M | re.S):
+        match = module_name.match(name)
+        if match and name in taken_names:
+            taken[(int(match.group(1)), int(match.group(2)))][master] += 1
+
 order = sorted(cells, key=lambda grid: (grid[1], grid[0]))
 masters = sorted({master for counts in cells.values() for master in counts})
 total = sum(sum(counts.values()) for counts in cells.values())
@@ -49,7 +64,7 @@ lines = [
     "     - grid point (column, row)",
     "     - origin (um)",
     "     - cells",
-]
+] + (["     - taken"] if args.taken else [])
 for grid in order:
     x, y = origins[grid]
     lines += [
@@ -57,7 +72,7 @@ for grid in order:
         f"     - {grid[0]}, {grid[1]}",
         f"     - {x / scale:.3f}, {y / scale:.3f}",
         f"     - {sum(cells[grid].values())}",
-    ]
+    ] + ([f"     - {sum(taken[grid].values())}"] if args.taken else [])
 
 lines += [
     "",
@@ -67,14 +82,19 @@ lines += [
     "   * - cell",
     "     - in each module",
     "     - in all",
-]
+] + (["     - taken", "     - left"] if args.taken else [])
 for master in masters:
     counts = [cells[grid][master] for grid in order]
     each = str(counts[0]) if min(counts) == max(counts) else f"{min(counts)} to {max(counts)}"
     lines += [f"   * - {master}", f"     - {each}", f"     - {sum(counts)}"]
+    if args.taken:
+        used = sum(taken[grid][master] for grid in order)
+        lines += [f"     - {used}", f"     - {sum(counts) - used}"]
 module_sizes = [sum(cells[grid].values()) for grid in order]
 each = str(module_sizes[0]) if min(module_sizes) == max(module_sizes) else f"{min(module_sizes)} to {max(module_sizes)}"
 lines += ["   * - all", f"     - {each}", f"     - {total}"]
+if args.taken:
+    lines += [f"     - {len(taken_names)}", f"     - {total - len(taken_names)}"]
 
 with open(args.output, "w") as output:
     output.write("\n".join(lines) + "\n")

@@ -176,13 +176,14 @@ checks-bad: checks-scan-bad $(CHECKS_NETLIST) $(CHECKS_DIR)/cells/asap7_cells_LV
 # table of the spare modules, from the layout that holds them, for the plan
 SPARE_TABLE_DEF ?= build/eco/results/6_final.def
 SPARE_TABLE_DIR ?= build/spare_table
+SPARE_TABLE_ARGS ?=
 
 .PHONY: spare-table
 
 spare-table:
 	mkdir -p $(SPARE_TABLE_DIR)
-	python3 scripts/spare_table.py --def $(SPARE_TABLE_DEF) --prefix $(SPARE_PREFIX) \
-		--command "make spare-table SPARE_TABLE_DEF=$(SPARE_TABLE_DEF)" --output $(SPARE_TABLE_DIR)/spare_cells.inc
+	python3 scripts/spare_table.py --def $(SPARE_TABLE_DEF) --prefix $(SPARE_PREFIX) $(SPARE_TABLE_ARGS) \
+		--command "make spare-table SPARE_TABLE_DEF=$(SPARE_TABLE_DEF)$(if $(SPARE_TABLE_ARGS), SPARE_TABLE_ARGS=$(SPARE_TABLE_ARGS))" --output $(SPARE_TABLE_DIR)/spare_cells.inc
 
 # idle clock gates: the testbench with its gate check, which sees the gates through RTL
 # instance names, so it runs here on the RTL and never in sign-off's bench

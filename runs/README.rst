@@ -207,6 +207,16 @@ Each run is named by its stage and number, and the figures in the other document
      - 0
      - figures equal to signoff-04
      - `release-02 <release-02.rst>`_
+   * - bench-05
+     - 97bbd3c to 1c4d7bd
+     - release 1.2's testbench on the 1.2 RTL, twelve runs with train_hold after buffer_full, coverage and mutants; train_hold fails on release 1.1's RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 99.2% of lines, 98.4% of branches, mutants 27 of 30 and 19 of 20
+     - `bench-05 <bench-05.rst>`_
 
 Release 1.0
 ===========

@@ -7,7 +7,9 @@ include tools/checks.mk
 include tools/handoff.mk
 include tools/reports.mk
 include tools/eco_bench.mk
+include tools/metal_bench.mk
 include tools/eco.mk
+include tools/metal.mk
 
 SIGNOFF_CONFIG = signoff/pacarana_mp.toml
 # the run that the committed clock tables come from
@@ -19,7 +21,8 @@ help:
 	@echo "make ci        checks run on every landing"
 	@echo "make bench     testbench on the RTL through sign-off (lock, design, bench)"
 	@echo "make idle-gates  testbench runs on the RTL with its idle clock gate check (idle-gates-bad: refuses two mutants)"
-	@echo "make model     protocol models (outside CI)"
+	@echo "make model     protocol models (outside CI), of release 1.0 and of the 1.2 copy"
+	@echo "make metal-bench-unpatched  train_hold on the 1.2 and the 1.1 RTL (metal-bench-unpatched-bad: refuses the 1.2 RTL as 1.1's)"
 	@echo "make synth     synthesis"
 	@echo "make flow-place  floorplan and placement"
 	@echo "make early     constraints and taps on the placed layout"
@@ -88,14 +91,16 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
-model:
+model: metal-source
 	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	sh model/run.sh
+	MODEL_BUILD_DIR=$(METAL_DIR)/model sh $(METAL_SOURCE)/model/run.sh
 
 early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out build/signoff_early
 
-ci: function idle-gates idle-gates-bad eco-function eco-bench-unpatched synth flow-place equivalence-placed early flow-check flow-check-bad
+ci: function idle-gates idle-gates-bad eco-function eco-bench-unpatched metal-function metal-bench-unpatched metal-bench-unpatched-bad \
+	synth flow-place equivalence-placed early flow-check flow-check-bad
 
 # the views, tables and own checks of release 1.1 take the ECO's layout, and the patched copy
 # where they simulate the RTL; each writes into its own folder under build/eco
@@ -104,12 +109,13 @@ ECO_BENCH_FILES = $(ECO_SOURCE)/tb/pmp_ref_model.sv $(ECO_SOURCE)/tb/pacarana_mp
 ECO_VARS = CHECKS_DIR=$(ECO_DIR)/checks CHECKS_LAYOUT=$(ECO_LAYOUT)/6_final.def CHECKS_SPEF=$(ECO_LAYOUT)/6_final.spef \
 	CHECKS_BENCH="$(ECO_BENCH_FILES)" \
 	IDLE_GATES_DIR=$(ECO_DIR)/idle_gates \
-	IDLE_GATES_TESTS="workload random idle_gaps index_spacing data_first lookup_sweep core_reset ahb_reset buffer_full cancels errors count_saturation count_aliases" \
+	IDLE_GATES_TESTS="$(IDLE_GATES_TESTS_ECO)" \
 	HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff_check \
 	HANDOFF_ODB=$(ECO_LAYOUT)/6_final.odb HANDOFF_GDS=$(ECO_LAYOUT)/6_final.gds HANDOFF_DEF=$(ECO_LAYOUT)/6_final.def \
 	REPORTS_LAYOUT=$(ECO_LAYOUT)/6_final.odb REPORTS_DEF=$(ECO_LAYOUT)/6_final.def REPORTS_SPEF_DIR=build/signoff_eco/parasitics \
 	CLOCK_DOC_DIR=$(ECO_DIR)/clock_doc CLOSING_PATHS_DIR=$(ECO_DIR)/closing_paths CLOCK_DOC_RUN=$(ECO_RUN) \
 	SPARE_TABLE_DEF=$(ECO_LAYOUT)/6_final.def SPARE_TABLE_DIR=$(ECO_DIR)/spare_table
+IDLE_GATES_TESTS_ECO = workload random idle_gaps index_spacing data_first lookup_sweep core_reset ahb_reset buffer_full cancels errors count_saturation count_aliases
 # the run that the committed tables of release 1.1 come from
 ECO_RUN ?= signoff-04
 # checks that simulate the RTL take the patched copy; their bad inputs stay on the frozen RTL
@@ -134,20 +140,56 @@ eco-checks eco-idle-gates:
 eco-checks-bad eco-handoff-check eco-handoff-check-bad eco-handoff-compare eco-closing-paths eco-closing-paths-bad eco-clock-doc:
 	$(MAKE) $(patsubst eco-%,%,$@) $(ECO_VARS)
 
+# the views, tables and own checks of release 1.2 take the metal-only change's layout and chain report
+METAL_LAYOUT = build/flow/results/asap7/pacarana_mp/metal
+METAL_BENCH_FILES = $(METAL_SOURCE)/tb/pmp_ref_model.sv $(METAL_SOURCE)/tb/pacarana_mp_tb.sv
+METAL_IDLE_GATES_TESTS ?= $(IDLE_GATES_TESTS_ECO) train_hold
+METAL_VARS = CHECKS_DIR=$(METAL_DIR)/checks CHECKS_LAYOUT=$(METAL_LAYOUT)/6_final.def CHECKS_SPEF=$(METAL_LAYOUT)/6_final.spef \
+	CHECKS_BENCH="$(METAL_BENCH_FILES)" CHECKS_CHAINS=$(METAL_CHAINS) \
+	IDLE_GATES_DIR=$(METAL_DIR)/idle_gates IDLE_GATES_TESTS="$(METAL_IDLE_GATES_TESTS)" \
+	HANDOFF_DIR=$(METAL_DIR)/handoff HANDOFF_CHECK_DIR=$(METAL_DIR)/handoff_check \
+	HANDOFF_ODB=$(METAL_LAYOUT)/6_final.odb HANDOFF_GDS=$(METAL_LAYOUT)/6_final.gds HANDOFF_DEF=$(METAL_LAYOUT)/6_final.def \
+	REPORTS_LAYOUT=$(METAL_LAYOUT)/6_final.odb REPORTS_DEF=$(METAL_LAYOUT)/6_final.def REPORTS_SPEF_DIR=build/signoff_metal/parasitics \
+	CLOCK_DOC_DIR=$(METAL_DIR)/clock_doc CLOSING_PATHS_DIR=$(METAL_DIR)/closing_paths CLOCK_DOC_RUN=$(METAL_RUN) \
+	CLOSING_THROUGH_FILE=$(abspath $(METAL_PATCH_DIR))/through.txt CLOSING_PATHS_SESSIONS="func:SS:setup shift:SS:setup func:FF:hold shift:FF:hold" \
+	SPARE_TABLE_DEF=$(METAL_LAYOUT)/6_final.def SPARE_TABLE_DIR=$(METAL_DIR)/spare_table SPARE_TABLE_ARGS=--taken
+# the run that the committed tables of release 1.2 come from
+METAL_RUN ?= signoff-05
+METAL_RTL_VARS = SYNTH_SOURCES="$(METAL_SOURCES)"
+
+.PHONY: metal-tables metal-signoff-run
+
+metal-tables:
+	$(MAKE) handoff handoff-pin-table spare-table clock-doc $(METAL_VARS)
+
+metal-signoff-run:
+	signoff run $(METAL_CONFIG) --out build/signoff_metal $(SIGNOFF_ARGS)
+
+metal-checks metal-idle-gates:
+	$(MAKE) $(patsubst metal-%,%,$@) $(METAL_VARS) $(METAL_RTL_VARS)
+metal-handoff-check metal-handoff-compare metal-closing-paths metal-clock-doc:
+	$(MAKE) $(patsubst metal-%,%,$@) $(METAL_VARS)
+
 # release 1.0 from its frozen sources, judged by its own configuration, is the ECO's start;
-# the ECO then runs on it, with its views and tables, its whole sign-off and the own checks on
-# its layout; all run to the end so that every miss is reported
-SIGNOFF_BUILT = $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(CHECKS_DIR) $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR) $(CLOCK_DOC_DIR) $(CLOSING_PATHS_DIR) $(ECO_DIR)
+# release 1.1 is the ECO on it, and release 1.2 the metal-only change on release 1.1, each with
+# its views and tables, its whole sign-off and the own checks on its layout; all run to the
+# end so that every miss is reported
+SIGNOFF_BUILT = $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(CHECKS_DIR) $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR) $(CLOCK_DOC_DIR) $(CLOSING_PATHS_DIR) \
+	$(ECO_DIR) $(METAL_DIR)
 SIGNOFF_AFTER = eco-checks checks-bad eco-idle-gates idle-gates-bad eco-handoff-check eco-handoff-check-bad eco-handoff-compare \
-	clock-doc-bad eco-closing-paths closing-paths-bad
+	clock-doc-bad eco-closing-paths closing-paths-bad \
+	metal-checks metal-idle-gates metal-handoff-check metal-handoff-compare metal-closing-paths
 signoff:
 	rm -rf $(SIGNOFF_BUILT)
 	$(MAKE) synth flow-final handoff handoff-pin-table clock-doc
-	mkdir -p $(ECO_DIR)
+	mkdir -p $(ECO_DIR) $(METAL_DIR)
 	{ $(MAKE) signoff-run; echo $$? > $(ECO_DIR)/start_signoff.status; } & \
-	$(MAKE) eco-final eco-tables; eco=$$?; wait; \
-	status=$$(cat $(ECO_DIR)/start_signoff.status); [ $$eco = 0 ] || status=1; \
-	$(MAKE) eco-signoff-run || status=1; \
+	$(MAKE) eco-final eco-tables; built=$$?; wait; \
+	status=$$(cat $(ECO_DIR)/start_signoff.status); [ $$built = 0 ] || status=1; \
+	{ $(MAKE) eco-signoff-run; echo $$? > $(ECO_DIR)/signoff.status; } & \
+	$(MAKE) metal-final metal-tables || status=1; wait; \
+	[ "$$(cat $(ECO_DIR)/signoff.status)" = 0 ] || status=1; \
+	$(MAKE) metal-signoff-run || status=1; \
 	$(MAKE) -k $(SIGNOFF_AFTER) || status=1; exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release applies the release bars

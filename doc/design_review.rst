@@ -2,7 +2,7 @@
 pacarana_mp design review
 =========================
 
-The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's hazards. Each fault is listed with its failing case, the fix made in the plan or the specification, and the test or run that covers it. Rows R1 to R10 came from the first review, and R11 to R14 from a second reading of the plan. Rows E1 to E5 came from the review of the release 1.1 plan (counts that stop at 2^32 - 1, made as an ECO on the release 1.0 layout, with spare cells and hand-off constraints that stand alone). Runs are those of the testbench listed in *pacarana_mp design plan*, section Verification, and the run names in parentheses are those of the run records. A cover marked open names the step that adds it.
+The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's hazards. Each fault is listed with its failing case, the fix made in the plan or the specification, and the test or run that covers it. Rows R1 to R10 came from the first review, and R11 to R14 from a second reading of the plan. Rows E1 to E5 came from the review of the release 1.1 plan (counts that stop at 2^32 - 1, made as an ECO on the release 1.0 layout, with spare cells and hand-off constraints that stand alone). Rows M1 to M3 came from the review of the release 1.2 plan (CTRL bit train_hold, made in metal alone on the spare cells of release 1.1). Runs are those of the testbench listed in *pacarana_mp design plan*, section Verification, and the run names in parentheses are those of the run records. A cover marked open names the step that adds it.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +108,18 @@ The plan was reviewed before design work by working concrete cases through it: a
      - medium
      - For each mode and corner the routed block is timed with the project's own constraints and with the delivered file, and each port's slack is compared within 0.05 ps.
      - make handoff-compare, with a bad input whose fast file carries the slow corner's references (eco-01).
+   * - M1
+     - The tables hold P = C = 8 and train_hold is set. A run of same-index requests retires back to back. The training unit writes nothing, but the order queue's head copy loads the training value under its own ungated retire and climbs to 15. Once the bit is cleared the next result writes 15 where 9 is right, and a later request is predicted from 30 against a threshold of 20.
+     - high
+     - Every consumer of a training takes the gated retire, the head copy included: it takes the training value only while training is valid. The pipeline model gets the head copy and the bit.
+     - train_hold run of the release 1.2 testbench, which clears the bit in the middle of a same-index run and checks every later decision, and the pipeline model with the invariant that the head copy follows the tables, which fails with the head copy on the ungated retire (bench-05).
+   * - M2
+     - Release 1.0's sign-off holds the committed clock tables to those built from release 1.0's layout. Release 1.2's tables differ (one more sink on u_gate_cfg, moved enable slacks), so one file can match only one of the two.
+     - medium
+     - Release 1.0's tables stay in their file. Release 1.2's go into a file of their own, held by a rebuilt item of release 1.2's configuration, and the clock tree document includes both.
+     - rebuilt checks of both configurations in the closing make signoff (signoff-05).
+   * - M3
+     - If each result in the window of a CTRL write could train or be held on its own, a counter hit seven times in that window could end anywhere within 7 of the model's value, and no later decision on that index could be predicted.
+     - medium
+     - The bit changes at one core_clk edge in the window. Every result before that edge follows the old value and every result after it the new one. The reference model follows each possible edge and drops those that the ports contradict.
+     - train_hold run of the release 1.2 testbench, which sets and clears the bit under traffic and checks every decision after the window (bench-05).

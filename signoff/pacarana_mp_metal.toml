@@ -13,6 +13,19 @@ gds = "build/flow/results/asap7/pacarana_mp/metal/6_final.gds"
 committed = "signoff/pacarana_mp_metal.frozen.toml"
 built = "build/metal/frozen.toml"
 
+[[rebuilt]]
+committed = "doc/clock_tables_metal.rst"
+built = "build/metal/clock_doc/clock_tables.rst"
+
+[[rebuilt]]
+committed = "doc/spare_cells_metal.inc"
+built = "build/metal/spare_table/spare_cells.inc"
+
+# the pins and the abstract of release 1.1, unchanged
+[[rebuilt]]
+committed = "doc/integration_pins.inc"
+built = "build/metal/handoff_check/integration_pins.inc"
+
 # a metal-only change: no cell added, removed, resized or moved, and the outline of release 1.1
 [[goal]]
 figure = "cells_added"

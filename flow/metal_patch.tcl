@@ -9,9 +9,9 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
-# the spares and their tie nets are kept from the tools' own repairs, not from this change
+# the spares and their tie nets are kept from the tools' own repairs, not from this change;
+# a spare that is taken loses its dont_touch, as an ordinary cell
 proc connect_pin {inst pin net} {
-  set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   set iterm [$inst findITerm $pin]
   set old_net [$iterm getNet]
@@ -22,7 +22,6 @@ proc connect_pin {inst pin net} {
     $old_net setDoNotTouch $net_kept
   }
   $iterm connect $net
-  $inst setDoNotTouch $kept
 }
 
 set start_pins [pins_of_nets]

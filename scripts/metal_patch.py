@@ -440,8 +440,12 @@ def derive(args):
     vectors = Vectors(args.seed + 20, args.width)
     layout_values = all_values(layout, [net for net, _ in ends.values()], functions, vectors)
     by_value = {}
+    all_by_value = defaultdict(list)
     for net, value in sorted(layout_values.items(), key=lambda item: (item[0].startswith("net"), item[0])):
         by_value.setdefault(value, net)
+        if not net.startswith("metal_"):
+            all_by_value[value].append(net)
+    alternatives = {}
     new_values = {}
     cone_cells = []
     inputs = {}
@@ -471,6 +475,10 @@ def derive(args):
             return ("metal_state", False)
         for candidate, inverted in ((value, False), (value ^ vectors.mask, True)):
             if candidate in by_value and proved_equal(net, by_value[candidate], inverted):
+                # other layout nets with the same signal, from which the layout may tap it
+                others = [other for other in all_by_value[candidate] if other != by_value[candidate]]
+                alternatives[by_value[candidate]] = [other for other in others[:args.alternatives]
+                                                     if proved_equal(net, other, inverted)]
                 return (by_value[candidate], inverted)
             if candidate in by_value:
                 rejected.append(net)
@@ -531,6 +539,7 @@ def derive(args):
         "register": added[0],
         "register_new_name": register,
         "inputs": {port: net for net, port in inputs.items()},
+        "alternatives": {port: alternatives.get(net, []) for net, port in inputs.items()},
         "gated": {f"gated_{index}": {"net": net, "kind": family[net][0], "loads": moves[net]} for index, net in enumerate(sorted(gated))},
         "ends": {f"end_{index}": list(end) for index, end in enumerate(sorted(outputs))},
         "reached": sorted(list(end) for end in reached),
@@ -562,6 +571,7 @@ def main():
     step.add_argument("--width", type=int, default=3072)
     step.add_argument("--seed", type=int, default=1)
     step.add_argument("--solver", default="z3")
+    step.add_argument("--alternatives", type=int, default=8, help="other layout nets with a rebuilt cone's input, at most")
     step.add_argument("--cut-depth", type=int, default=8, help="logic levels above an end where a cut is looked for")
     step.add_argument("--cut-fanout", type=int, default=400, help="nets in the fanout of a cut, at most")
     step.add_argument("--work", required=True)

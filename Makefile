@@ -157,13 +157,25 @@ METAL_VARS = CHECKS_DIR=$(METAL_DIR)/checks CHECKS_LAYOUT=$(METAL_LAYOUT)/6_fina
 METAL_RUN ?= signoff-05
 METAL_RTL_VARS = SYNTH_SOURCES="$(METAL_SOURCES)"
 
-.PHONY: metal-tables metal-signoff-run
+.PHONY: metal-tables metal-signoff-run metal-lef-compare
 
 metal-tables:
 	$(MAKE) handoff handoff-pin-table spare-table clock-doc $(METAL_VARS)
 
 metal-signoff-run:
 	signoff run $(METAL_CONFIG) --out build/signoff_metal $(SIGNOFF_ARGS)
+
+# the abstract of release 1.2 must be release 1.1's; a copy with one pin moved must be refused
+metal-lef-compare:
+	python3 scripts/lef_compare.py $(ECO_DIR)/handoff/pacarana_mp.lef $(METAL_DIR)/handoff/pacarana_mp.lef
+	mkdir -p $(METAL_DIR)/lef_bad
+	awk '/^ *PIN / && !moved { pin = 1 } pin && /^ *RECT / && !moved { $$2 = $$2 + 0.048; $$4 = $$4 + 0.048; moved = 1 } { print }' \
+		$(METAL_DIR)/handoff/pacarana_mp.lef > $(METAL_DIR)/lef_bad/pin_moved.lef
+	@if python3 scripts/lef_compare.py $(ECO_DIR)/handoff/pacarana_mp.lef $(METAL_DIR)/lef_bad/pin_moved.lef; then \
+		echo "lef_compare passed a moved pin"; exit 1; \
+	else \
+		echo "lef_compare refused a moved pin, as it must"; \
+	fi
 
 metal-checks metal-idle-gates:
 	$(MAKE) $(patsubst metal-%,%,$@) $(METAL_VARS) $(METAL_RTL_VARS)
@@ -178,7 +190,7 @@ SIGNOFF_BUILT = $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(CHECKS_DIR) $(HAND
 	$(ECO_DIR) $(METAL_DIR)
 SIGNOFF_AFTER = eco-checks checks-bad eco-idle-gates idle-gates-bad eco-handoff-check eco-handoff-check-bad eco-handoff-compare \
 	clock-doc-bad eco-closing-paths closing-paths-bad \
-	metal-checks metal-idle-gates metal-handoff-check metal-handoff-compare metal-closing-paths
+	metal-checks metal-idle-gates metal-handoff-check metal-handoff-compare metal-lef-compare metal-closing-paths
 signoff:
 	rm -rf $(SIGNOFF_BUILT)
 	$(MAKE) synth flow-final handoff handoff-pin-table clock-doc

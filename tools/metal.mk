@@ -3,8 +3,9 @@ METAL_DIR ?= build/metal
 # release 1.2: the metal-only change on release 1.1's routed layout, run by the same tools
 METAL_SYNTH_DIR = $(METAL_DIR)/synth
 METAL_PATCH_DIR = $(METAL_DIR)/patch
-METAL_RESULTS = $(FLOW_DIR)/results/asap7/pacarana_mp/metal
-METAL_REPORTS = $(FLOW_DIR)/reports/asap7/pacarana_mp/metal
+METAL_VARIANT ?= metal
+METAL_RESULTS = $(FLOW_DIR)/results/asap7/pacarana_mp/$(METAL_VARIANT)
+METAL_REPORTS = $(FLOW_DIR)/reports/asap7/pacarana_mp/$(METAL_VARIANT)
 METAL_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("metal/design.json"))["files"]))')
 METAL_SPARE_TYPES = INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
 	AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R
@@ -15,7 +16,7 @@ METAL_PATCH_SCRIPT = python3 scripts/metal_patch.py
 METAL_ASSIGN_SCRIPT = python3 scripts/metal_assign.py
 
 METAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/metal_config.mk WORK_HOME=$(abspath $(FLOW_DIR)) FLOW_VARIANT=metal \
+	DESIGN_CONFIG=$(CURDIR)/flow/metal_config.mk WORK_HOME=$(abspath $(FLOW_DIR)) FLOW_VARIANT=$(METAL_VARIANT) \
 	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(FLOW_THREADS) METAL_EDITS=$(abspath $(METAL_PATCH_DIR))/edits.tsv METAL_THROUGH=$(abspath $(METAL_PATCH_DIR))/through.txt
 
 # the change on release 1.1's final database, then the stock flow's report and GDS

@@ -87,6 +87,19 @@ Insertion is counted as above. Skew is the latest late arrival less the earliest
 
 The sinks include the 13 SRAM write clock pins, which the timer does not count as register clock pins because they launch nothing. The project's clock check (``make checks``) counts all 9,163 sinks on the same extraction, and in signoff-02 it gives the same insertion, skew and spread of the regional gates at each corner.
 
+Release 1.2
+===========
+
+Release 1.2 is a change in metal alone on release 1.1's layout. It adds one sink to the tree: the spare flop that holds CTRL.train_hold takes a leaf net of u_gate_cfg, with no new buffer and no other clock wire changed. Its tables are built from release 1.2's layout by ``make metal-tables`` (``make clock-doc`` on that layout, into ``build/metal/clock_doc``), and the committed copy is ``doc/clock_tables_metal.rst``, which release 1.2's sign-off holds with a rebuilt check of its own. The tables of release 1.0 above stay as they are, because release 1.0's sign-off holds them in the same way. The trunk and stage tables of release 1.2 are in that file too. The gates and the figures by corner of release 1.2 follow.
+
+.. include:: clock_tables_metal.rst
+   :start-after: .. gate-table-start
+   :end-before: .. gate-table-end
+
+.. include:: clock_tables_metal.rst
+   :start-after: .. corner-table-start
+   :end-before: .. corner-table-end
+
 Regenerating the tables
 =======================
 

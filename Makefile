@@ -179,7 +179,7 @@ metal-lef-compare:
 
 metal-checks metal-idle-gates:
 	$(MAKE) $(patsubst metal-%,%,$@) $(METAL_VARS) $(METAL_RTL_VARS)
-metal-handoff-check metal-handoff-compare metal-closing-paths metal-clock-doc:
+metal-checks-bad metal-handoff-check metal-handoff-check-bad metal-handoff-compare metal-closing-paths metal-clock-doc:
 	$(MAKE) $(patsubst metal-%,%,$@) $(METAL_VARS)
 
 # release 1.0 from its frozen sources, judged by its own configuration, is the ECO's start;
@@ -190,7 +190,8 @@ SIGNOFF_BUILT = $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(CHECKS_DIR) $(HAND
 	$(ECO_DIR) $(METAL_DIR)
 SIGNOFF_AFTER = eco-checks checks-bad eco-idle-gates idle-gates-bad eco-handoff-check eco-handoff-check-bad eco-handoff-compare \
 	clock-doc-bad eco-closing-paths closing-paths-bad \
-	metal-checks metal-idle-gates metal-handoff-check metal-handoff-compare metal-lef-compare metal-closing-paths
+	metal-checks metal-checks-bad metal-idle-gates metal-handoff-check metal-handoff-check-bad metal-handoff-compare metal-lef-compare \
+	metal-closing-paths
 signoff:
 	rm -rf $(SIGNOFF_BUILT)
 	$(MAKE) synth flow-final handoff handoff-pin-table clock-doc

@@ -79,3 +79,13 @@ metal-layout:
 metal-equivalence: metal-synth
 	$(MAKE) --no-print-directory eqcheck SYNTH_DIR=$(METAL_SYNTH_DIR) SYNTH_SOURCES="$(METAL_SOURCES)" \
 		EQCHECK_NETLIST=$(METAL_SYNTH_DIR)/pacarana_mp.v EQCHECK_STAGES=$(METAL_SYNTH_DIR)/stages EQCHECK_DIR=$(EQCHECK_DIR)/metal
+
+# the wire length of each net that the change made or rerouted, for the run record
+.PHONY: metal-nets
+metal-nets:
+	START_PINS_LAYOUT=$(abspath $(ECO_RESULTS)/6_final.odb) START_PINS_OUT=$(abspath $(METAL_PATCH_DIR))/start_pins.tsv \
+		laypnr -threads 4 -exit scripts/start_pins.tcl > $(METAL_PATCH_DIR)/start_pins.log 2>&1 || { tail -n 20 $(METAL_PATCH_DIR)/start_pins.log; exit 1; }
+	METAL_NETS_LAYOUT=$(abspath $(METAL_RESULTS)/6_final.odb) METAL_NETS_START=$(abspath $(METAL_PATCH_DIR))/start_pins.tsv \
+		METAL_NETS_OUT=$(abspath $(METAL_PATCH_DIR))/nets.tsv laypnr -threads 4 -exit scripts/metal_nets.tcl > $(METAL_PATCH_DIR)/nets.log 2>&1 \
+		|| { tail -n 20 $(METAL_PATCH_DIR)/nets.log; exit 1; }
+	tail -n 1 $(METAL_PATCH_DIR)/nets.log

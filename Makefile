@@ -161,6 +161,7 @@ METAL_RTL_VARS = SYNTH_SOURCES="$(METAL_SOURCES)"
 
 metal-tables:
 	$(MAKE) handoff handoff-pin-table spare-table clock-doc $(METAL_VARS)
+	$(MAKE) metal-nets
 
 metal-signoff-run:
 	signoff run $(METAL_CONFIG) --out build/signoff_metal $(SIGNOFF_ARGS)

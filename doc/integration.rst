@@ -4,7 +4,7 @@ pacarana_mp integration notes
 
 pacarana_mp connects to the mesh stop and the home agent's cache slice and snoop filter on its west edge, to the memory controller of its DDR5 sub-channel on its east edge, and to the configuration fabric, the clock and the test controller on its north edge. The die carries 24 copies, one for each sub-channel. The block is correct only if its neighbours keep the rules below. The signals are specified in *pacarana_mp port interface*, and the block's budgets in *pacarana_mp design plan*, section Timing.
 
-Figures name the run that made them. signoff-02 is a run of make signoff, which rebuilt the routed layout from the sources and ran the whole sign-off on it, with the project's checks. Its hand-off views were written and read back by the make rules of this repository. Release 1.1 (signoff-04) is an ECO on that layout that keeps its pins, pin order, outline, clock cells and the place of every cell, which sign-off's frozen check holds, so the pin tables, the supply straps and the rules below hold for both releases. Where a figure moved, both are given.
+Figures name the run that made them. signoff-02 is a run of make signoff, which rebuilt the routed layout from the sources and ran the whole sign-off on it, with the project's checks. Its hand-off views were written and read back by the make rules of this repository. Release 1.1 (signoff-04) is an ECO on that layout that keeps its pins, pin order, outline, clock cells and the place of every cell, which sign-off's frozen check holds, so the pin tables, the supply straps and the rules below hold for both releases. Release 1.2 (signoff-05) is a change in metal alone on release 1.1's layout. Its abstract equals release 1.1's statement by statement (``make metal-lef-compare``), so all of this holds for it too. Where a figure moved, the releases' figures are given.
 
 Placement and pins
 ==================
@@ -116,7 +116,7 @@ The mean arrivals that the budgets count from are, as sign-off measured them in 
      - 227.3 ps, 227.6 ps
      - 192.4 ps, 192.7 ps
 
-The ECO of release 1.1 kept every clock cell in its place, but the router moved some clock wires beside the new cells, so the arrivals moved by up to 2.2 ps. The delivered constraints of each release carry its own arrivals.
+The ECO of release 1.1 kept every clock cell in its place, but the router moved some clock wires beside the new cells, so the arrivals moved by up to 2.2 ps. In release 1.2 (signoff-05) the mean arrivals are release 1.1's to 0.1 ps, and the arrivals in its delivered constraints lie within 0.6 ps of release 1.1's, at another reference register where the nearest one to the mean changed. The delivered constraints of each release carry its own arrivals.
 
 core_rst_n and hresetn are asserted asynchronously and need no budget outside the block. scan_in and scan_out carry data only in shift.
 

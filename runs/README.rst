@@ -217,6 +217,26 @@ Each run is named by its stage and number, and the figures in the other document
      - \-
      - 99.2% of lines, 98.4% of branches, mutants 27 of 30 and 19 of 20
      - `bench-05 <bench-05.rst>`_
+   * - metal-01
+     - 40ed0e9 to 0d3f08e
+     - metal-only change on release 1.1's layout, six runs to GDS; whole sign-off of the last (SIGNOFF FAIL on record alone, before its row existed)
+     - +114.0 (func)
+     - 0
+     - +10.0 (FF)
+     - none new (incremental route)
+     - 0
+     - 51,062 cells, 0 added, removed, resized or moved; 53 spares taken
+     - `metal-01 <metal-01.rst>`_
+   * - signoff-05
+     - bffa3a5, clean clone
+     - make signoff with --record: releases 1.0, 1.1 and 1.2 rebuilt and judged, own checks on the layouts of 1.1 and 1.2, views, closing paths
+     - +114.0 (func)
+     - 0
+     - +10.0 (FF)
+     - none new (incremental route)
+     - 0
+     - figures equal to metal-01
+     - `signoff-05 <signoff-05.rst>`_
 
 Release 1.0
 ===========
@@ -227,6 +247,11 @@ Release 1.1
 ===========
 
 Release 1.1 is an ECO on release 1.0's routed layout: counts that stop at 2^32 - 1 with aliases that restart them, spare cells, and hand-off constraints that stand alone. bench-04 records its testbench and eco-01 the ECO's runs. A clean clone of commit 0ad9e58 rebuilt release 1.0 and the ECO and gave SIGNOFF PASS for both configurations in ``make signoff`` (signoff-04), and release 1.1's sign-off with the release bars gave SIGNOFF PASS (release-02). Release 1.1 is tagged v1.1.
+
+Release 1.2
+===========
+
+Release 1.2 is a change in metal alone on release 1.1's routed layout: CTRL bit 1, train_hold, which holds the tables while results retire. bench-05 records its testbench and metal-01 the change's runs. A clean clone of commit bffa3a5 rebuilt releases 1.0 and 1.1 and made the change, and ``make signoff`` judged all three configurations (signoff-05). The sign-off run with the release bars and the tag are to follow.
 
 RTL freeze
 ==========

@@ -31,7 +31,7 @@ Release 1.1's RTL and the head copy
 
    train_hold fails on the 1.1 RTL, as it must: BENCH FAIL cycle 722 test train_hold: read for txn ba has confidence 15, P + C in {27,28}
 
-Release 1.1 ignores bit 1, so its tables go on training, and the first reads after the write carry sums that the held tables can't give. ``make metal-bench-unpatched-bad`` gives the rule the 1.2 RTL in place of release 1.1's, and passes only when the rule then fails because the run showed no mismatch. These rules run from a make include that the Makefile does not read yet (``tools/metal_bench.mk``), so both were run with ``make -f Makefile -f tools/metal_bench.mk`` and from a copy of the tree whose Makefile includes it.
+Release 1.1 ignores bit 1, so its tables go on training, and the first reads after the write carry sums that the held tables can't give. ``make metal-bench-unpatched-bad`` gives the rule the 1.2 RTL in place of release 1.1's, and passes only when the rule then fails because the run showed no mismatch. The rules stand in ``tools/metal_bench.mk``. Before the Makefile included it, both were run with ``make -f Makefile -f tools/metal_bench.mk`` and from a copy of the tree whose Makefile includes it, and ``make ci`` now runs both.
 
 The run was also given eight copies of the 1.2 RTL, each with one piece of the new logic undone. Each copy fails (the first failure line is shown). The copies were made for this record and are not kept.
 
@@ -147,4 +147,4 @@ Limits
 - A probe gives no information when a suppression may apply. The probes run with the block idle, where none can.
 - The window's end at 16 cycles after the response is the testbench's reading of "a few cycles" in the specification.
 - The pipeline model leaves out the AHB write and the other CTRL fields.
-- Gate-level simulation of the release 1.2 netlist and the idle clock-gate check of train_hold were not run here.
+- Gate-level simulation of the release 1.2 netlist and the idle clock-gate check with train_hold were not run for this record. Both run in ``make signoff`` (sign-off's gatesim check and ``make metal-idle-gates``), see signoff-05.

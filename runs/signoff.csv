@@ -43,3 +43,25 @@ pacarana_mp_eco,setup_slack_ns,0.138592
 pacarana_mp_eco,synth_cells,41162
 pacarana_mp_eco,timed_endpoints,40820
 pacarana_mp_eco,wire_length_um,408831
+pacarana_mp_metal,bench_full_end_ns,5400
+pacarana_mp_metal,bench_full_start_ns,2900
+pacarana_mp_metal,bench_idle_end_ns,6088.8
+pacarana_mp_metal,bench_idle_start_ns,5588.8
+pacarana_mp_metal,bench_read_gbps,25.6
+pacarana_mp_metal,bench_read_gbps_at_128,24.85
+pacarana_mp_metal,bench_req_to_cmd_cycles,6
+pacarana_mp_metal,bench_requests_per_cycle,1
+pacarana_mp_metal,bench_ret_to_rsp_cycles,5
+pacarana_mp_metal,cell_area_um2,7412.49
+pacarana_mp_metal,core_area_um2,20370.1
+pacarana_mp_metal,die_area_um2,21675.5
+pacarana_mp_metal,excepted_endpoints,700
+pacarana_mp_metal,exceptions,13
+pacarana_mp_metal,hold_slack_ns,0.009994
+pacarana_mp_metal,max_delays_ns,6.25
+pacarana_mp_metal,period_ns,1.25
+pacarana_mp_metal,power_mw,76.3956
+pacarana_mp_metal,setup_slack_ns,0.11402
+pacarana_mp_metal,synth_cells,41083
+pacarana_mp_metal,timed_endpoints,40824
+pacarana_mp_metal,wire_length_um,410578

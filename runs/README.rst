@@ -237,6 +237,26 @@ Each run is named by its stage and number, and the figures in the other document
      - 0
      - figures equal to metal-01
      - `signoff-05 <signoff-05.rst>`_
+   * - signoff-06
+     - 269a9f4, clean clone, new machine
+     - make signoff again: releases 1.0, 1.1 and 1.2 rebuilt and judged, record checks against signoff-05, own checks, views, closing paths
+     - +114.0 (func)
+     - 0
+     - +10.0 (FF)
+     - none new (incremental route)
+     - 0
+     - figures equal to signoff-05
+     - `signoff-06 <signoff-06.rst>`_
+   * - release-03
+     - 269a9f4, clean clone, new machine
+     - release 1.2's whole sign-off run with the release bars on signoff-06's layout
+     - +114.0 (func)
+     - 0
+     - +10.0 (FF)
+     - \-
+     - 0
+     - figures equal to signoff-05
+     - `release-03 <release-03.rst>`_
 
 Release 1.0
 ===========
@@ -251,7 +271,7 @@ Release 1.1 is an ECO on release 1.0's routed layout: counts that stop at 2^32 -
 Release 1.2
 ===========
 
-Release 1.2 is a change in metal alone on release 1.1's routed layout: CTRL bit 1, train_hold, which holds the tables while results retire. bench-05 records its testbench and metal-01 the change's runs. A clean clone of commit bffa3a5 rebuilt releases 1.0 and 1.1 and made the change, and ``make signoff`` judged all three configurations (signoff-05). The sign-off run with the release bars and the tag are to follow.
+Release 1.2 is a change in metal alone on release 1.1's routed layout: CTRL bit 1, train_hold, which holds the tables while results retire. bench-05 records its testbench and metal-01 the change's runs. A clean clone of commit bffa3a5 rebuilt releases 1.0 and 1.1 and made the change, and ``make signoff`` judged all three configurations (signoff-05). The machine was replaced before the release run's record was kept, so a clean clone of 269a9f4 (signoff-05's records on bffa3a5) ran ``make signoff`` again on the new machine with figures equal to signoff-05's (signoff-06), and release 1.2's sign-off with the release bars gave SIGNOFF PASS there (release-03). Release 1.2 is tagged v1.2.
 
 RTL freeze
 ==========

@@ -11,6 +11,10 @@ CHECKS_WORKLOAD_LOG ?= $(CHECKS_DIR)/workload/rtl.log
 CHECKS_SPARE_PREFIX ?= $(SPARE_PREFIX)
 CHECKS_TIMEOUT ?= 1800
 CHECKS_THREADS ?= 4
+# the functional constraints, the core_clk period and the bench's plusargs of the release checked
+CHECKS_SDC ?= constraints/func.sdc
+CHECKS_PERIOD_PS ?= 1250
+CHECKS_PLUSARGS ?=
 
 CHECKS_PLATFORM = $(FLOW_HOME)/platforms/asap7
 CHECKS_MODELS = $(CHECKS_PLATFORM)/verilog/stdcell
@@ -60,7 +64,7 @@ $(CHECKS_DIR)/layout/pacarana_mp.v: $(CHECKS_LAYOUT)
 # sustained workload on the RTL, for its windows and throughput figures
 $(CHECKS_DIR)/workload/rtl.log: $(CHECKS_RTL) $(CHECKS_BENCH)
 	mkdir -p $(@D)
-	$(SIMULATE) $(CHECKS_RTL) $(CHECKS_BENCH) --top pacarana_mp_tb +test=workload > $@.tmp 2>&1 \
+	$(SIMULATE) $(CHECKS_RTL) $(CHECKS_BENCH) --top pacarana_mp_tb +test=workload $(CHECKS_PLUSARGS) > $@.tmp 2>&1 \
 		|| { tail -n 20 $@.tmp; exit 1; }
 	mv $@.tmp $@
 
@@ -89,7 +93,7 @@ CHECKS_CORNERS = slow:SS fast:FF typical:TT
 corner_name = $(firstword $(subst :, ,$(1)))
 clock_session = CLOCK_LAYOUT=$(abspath $(CHECKS_CLOCK_LAYOUT)) CLOCK_CORNER=$(call corner_name,$(1)) \
 	CLOCK_REPORT=$(abspath $(CHECKS_DIR))/clock/$(call corner_name,$(1)).txt CLOCK_LIBS="$(call checks_libs,$(lastword $(subst :, ,$(1))))" \
-	CLOCK_LEFS="$(CHECKS_LEFS)" CLOCK_SDC=constraints/func.sdc CLOCK_RC=$(CHECKS_PLATFORM)/setRC.tcl CLOCK_SPEF=$(CHECKS_SPEF) \
+	CLOCK_LEFS="$(CHECKS_LEFS)" CLOCK_SDC=$(CHECKS_SDC) CLOCK_RC=$(CHECKS_PLATFORM)/setRC.tcl CLOCK_SPEF=$(CHECKS_SPEF) \
 	$(LAYOUT_SESSION) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/$(call corner_name,$(1)).log 2>&1 \
 	$(call status,$(CHECKS_DIR)/clock/$(call corner_name,$(1)).status)
 checks-clock:
@@ -115,12 +119,12 @@ checks-power: $(CHECKS_NETLIST) $(CHECKS_DIR)/cells/asap7_cells_LVT.v $(CHECKS_W
 		if [ -z "$$start" ] || [ -z "$$end" ]; then echo "no $$window window in $(CHECKS_WORKLOAD_LOG)"; echo 1 > $(CHECKS_DIR)/power/$$window.status; continue; fi; \
 		from=$$(awk -v ns=$$start 'BEGIN {printf "%d", ns * 1000}'); \
 		$(SIMULATE_NETLIST) $(CHECKS_NETLIST) $(CHECKS_CELLS) $(CHECKS_BENCH) scripts/power_window.sv \
-			--top pacarana_mp_tb --top power_window +test=workload +window_end_ns=$$end \
+			--top pacarana_mp_tb --top power_window +test=workload $(CHECKS_PLUSARGS) +window_end_ns=$$end \
 			--activity $(CHECKS_DIR)/power/$$window.saif --activity-from $$from --activity-scope pacarana_mp_tb.dut \
 			> $(CHECKS_DIR)/power/$$window.sim.log 2>&1 \
-		&& python3 scripts/saif_activity.py $(CHECKS_DIR)/power/$$window.saif pacarana_mp_tb/dut core_clk 1250 $(CHECKS_DIR)/power/$$window.activity.tcl \
+		&& python3 scripts/saif_activity.py $(CHECKS_DIR)/power/$$window.saif pacarana_mp_tb/dut core_clk $(CHECKS_PERIOD_PS) $(CHECKS_DIR)/power/$$window.activity.tcl \
 		&& POWER_LAYOUT=$(abspath $(CHECKS_LAYOUT)) POWER_LIBS="$(call checks_libs,TT)" POWER_LEFS="$(CHECKS_LEFS)" \
-			POWER_SDC=constraints/func.sdc POWER_RC=$(CHECKS_PLATFORM)/setRC.tcl POWER_SPEF=$(CHECKS_SPEF) \
+			POWER_SDC=$(CHECKS_SDC) POWER_RC=$(CHECKS_PLATFORM)/setRC.tcl POWER_SPEF=$(CHECKS_SPEF) \
 			POWER_ACTIVITY=$(abspath $(CHECKS_DIR))/power/$$window.activity.tcl \
 			$(LAYOUT_SESSION) scripts/power_window.tcl > $(CHECKS_DIR)/power/$$window.power 2>&1; \
 		echo $$? > $(CHECKS_DIR)/power/$$window.status; \
@@ -192,7 +196,7 @@ IDLE_GATES_TESTS ?= workload random idle_gaps index_spacing data_first lookup_sw
 IDLE_GATES_BENCH ?= $(CHECKS_BENCH)
 
 # random takes the seed that sign-off gives it
-idle_gates_plusargs = +test=$(1) $(if $(filter random,$(1)),+seed=1)
+idle_gates_plusargs = +test=$(1) $(if $(filter random,$(1)),+seed=1) $(CHECKS_PLUSARGS)
 idle_gates_rtl = $(patsubst rtl/%,$(1)/rtl/%,$(CHECKS_RTL))
 idle_gates_run = echo "idle gates: $(3) in $(1)"; \
 	$(SIMULATE) +define+GATE_CHECK $(2) $(IDLE_GATES_BENCH) --top pacarana_mp_tb $(call idle_gates_plusargs,$(3)) \

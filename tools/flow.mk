@@ -1,5 +1,9 @@
 FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= build/synth/pacarana_mp.v
+# the layout's settings and its constraints: release 1.0's unless a grade names its own
+FLOW_CONFIG ?= flow/config.mk
+FLOW_SDC ?= constraints/flow.sdc
+FLOW_FUNC_SDC ?= constraints/func.sdc
 FLOW_THREADS ?= 8
 FLOW_RESULTS = $(FLOW_DIR)/results/asap7/pacarana_mp/base
 FLOW_REPORTS = $(FLOW_DIR)/reports/asap7/pacarana_mp/base
@@ -15,16 +19,16 @@ export ECO_REPAIR_TOOL_ARGS = -hold_missed_only -skip_cell_moves
 
 # the layout runs the stock flow's stages with laypnr in place of openroad
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR)) \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(FLOW_DIR)) \
 	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
 	-o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
 # each stage runs when the content of its inputs changed, and every stage after it;
 # entries are stage:output:targets:files:settings, with settings named as in flow/config.mk
-FLOW_STAGE = FLOW_ORFS='$(FLOW_ORFS)' FLOW_THREADS=$(FLOW_THREADS) tools/flow_stages.sh $(FLOW_RESULTS) flow/config.mk
+FLOW_STAGE = FLOW_ORFS='$(FLOW_ORFS)' FLOW_THREADS=$(FLOW_THREADS) tools/flow_stages.sh $(FLOW_RESULTS) $(FLOW_CONFIG)
 FLOW_STAGES = \
-	1_synth::do-1_synth:$(FLOW_NETLIST),constraints/flow.sdc,constraints/func.sdc:DESIGN_NAME,PLATFORM,ASAP7_USE_VT,CORNER,CORNERS,MACRO_LEFS,MACRO_LIBS,ADDITIONAL_LEFS,ADDITIONAL_LIBS,SLOW_LIB_FILES,FAST_LIB_FILES,LAYOUT_SDC_FILE,FUNC_SDC_FILE,SDC_FILE \
+	1_synth::do-1_synth:$(FLOW_NETLIST),$(FLOW_SDC),$(FLOW_FUNC_SDC):DESIGN_NAME,PLATFORM,ASAP7_USE_VT,CORNER,CORNERS,MACRO_LEFS,MACRO_LIBS,ADDITIONAL_LEFS,ADDITIONAL_LIBS,SLOW_LIB_FILES,FAST_LIB_FILES,LAYOUT_SDC_FILE,FUNC_SDC_FILE,SDC_FILE \
 	2_1_floorplan::do-2_1_floorplan,do-2_floorplan.sdc:flow/floorplan.tcl,flow/scan_swap.tcl:PRE_FLOORPLAN_TCL,PLACED_UTILIZATION,PLACEMENT_GROWTH,CORE_ASPECT_RATIO,CORE_MARGIN,CORE_OUTLINE,POST_FLOORPLAN_TCL \
 	2_2_floorplan_macro::do-2_2_floorplan_macro:flow/macros.tcl,flow/pins.tcl:MACRO_PLACEMENT_TCL,POST_MACRO_PLACE_TCL,PIN_LAYER_HORIZONTAL,PIN_LAYER_VERTICAL,MACRO_ROWS_HALO_X,MACRO_ROWS_HALO_Y,PIN_CHANNEL_WIDTH,COUNTER_STRIP_HEIGHT,COUNTER_PAIR_GAP \
 	2_3_floorplan_tapcell::do-2_3_floorplan_tapcell:: \
@@ -33,7 +37,7 @@ FLOW_STAGES = \
 	3_2_place_iop::do-3_2_place_iop:: \
 	3_3_place_gp::do-3_3_place_gp:flow/scan_stitch.tcl:POST_GLOBAL_PLACE_TCL,SCAN_CHAINS \
 	3_4_place_resized::do-3_4_place_resized:flow/place_gates.tcl:PRE_RESIZE_TCL \
-	3_5_place_dp::do-3_5_place_dp,do-3_place,do-3_place.sdc:: \
+	3_5_place_dp::do-3_5_place_dp,do-3_place,do-3_place.sdc:flow/spare_cells.tcl:POST_DETAIL_PLACE_TCL,SPARE_PREFIX,SPARE_PITCH_X,SPARE_PITCH_Y,SPARE_CELLS,SPARE_TIE_CELL,SPARE_MAX_DISPLACEMENT \
 	4_1_cts::do-4_1_cts,do-4_cts:flow/port_buffers.tcl,flow/clock_trunk.tcl,flow/clock_repair.tcl,flow/clock_report.tcl:PRE_CTS_TCL,POST_CTS_TCL,PORT_BUFFER_CELL,CLOCK_TRUNK_FLAVOR,CLOCK_TRUNK_PORT_CELL,CLOCK_GATE_CELL,CLOCK_TRUNK_ROOT_CELL,CLOCK_TRUNK_BRANCH_CELL,CLOCK_TRUNK_TAP_CELL,CTS_ARGS,CLOCK_TREE_TOOL_ARGS,CLOCK_PADDING_CELL,CLOCK_PADDING_STEP,SKIP_CTS_REPAIR_TIMING,HOLD_SLACK_MARGIN,SETUP_SLACK_MARGIN \
 	5_1_grt::do-5_1_grt:flow/macro_pin_access.tcl,flow/global_route.tcl,flow/clock_report.tcl:PRE_GLOBAL_ROUTE_TCL,POST_GLOBAL_ROUTE_TCL,MIN_CLK_ROUTING_LAYER,ROUTING_LAYER_ADJUSTMENT,SKIP_INCREMENTAL_REPAIR,MAX_REPAIR_ANTENNAS_ITER_GRT \
 	5_2_route::do-5_2_route::DETAILED_ROUTE_END_ITERATION,MAX_REPAIR_ANTENNAS_ITER_DRT \
@@ -47,7 +51,7 @@ FLOW_STAGES = \
 # the stock flow's own copies of the netlist and the constraints, refreshed by content
 FLOW_INPUTS = mkdir -p $(FLOW_RESULTS) && \
 	{ cmp -s $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v; } && \
-	{ cmp -s constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc || cp constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc; }
+	{ cmp -s $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc || cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; }
 
 flow-place:
 	$(FLOW_INPUTS)
@@ -82,12 +86,12 @@ flow-image-routed: $(FLOW_RESULTS)/6_final.def
 		openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/image_routed.log 2>&1 || { tail -n 20 $(FLOW_DIR)/image_routed.log; exit 1; }
 
 flow-check:
-	python3 scripts/check_floorplan.py --def $(FLOW_PLACED_DEF) --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(FLOW_PLACED_DEF) --config $(FLOW_CONFIG) $(FLOW_CHECK_ARGS)
 
 # the check must refuse a placement with one counter table macro flipped
 flow-check-bad:
 	python3 tests/cases/flipped_macro.py $(FLOW_PLACED_DEF) $(FLOW_DIR)/flipped_macro.def
-	@if python3 scripts/check_floorplan.py --def $(FLOW_DIR)/flipped_macro.def --config flow/config.mk; then \
+	@if python3 scripts/check_floorplan.py --def $(FLOW_DIR)/flipped_macro.def --config $(FLOW_CONFIG) $(FLOW_CHECK_ARGS); then \
 		echo "the check passed a flipped macro"; exit 1; \
 	else echo "the check refused the flipped macro, as it must"; fi
 

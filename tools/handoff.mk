@@ -9,7 +9,7 @@ HANDOFF_ROUTED ?= 1
 # the first session also extracts the SPEF and writes the LEF and the netlist
 handoff_session = $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$(1) \
 	HANDOFF_CORNER=$(1) HANDOFF_LIBS='$(2)' HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
-	HANDOFF_SDC=$(CURDIR)/constraints/func.sdc HANDOFF_ROUTED=$(HANDOFF_ROUTED) HANDOFF_VIEWS=$(3)
+	HANDOFF_SDC=$(CURDIR)/$(CHECKS_SDC) HANDOFF_ROUTED=$(HANDOFF_ROUTED) HANDOFF_VIEWS=$(3)
 
 .PHONY: handoff
 handoff:
@@ -51,7 +51,7 @@ HANDOFF_WRAPPER = $(HANDOFF_CHECK_DIR)/pacarana_mp_view.v
 # with its libraries (3), into a report (4)
 ports_session = PORTS_CORNER=$(call corner_name,$(1)) PORTS_DESIGN=$(2) PORTS_LIBS="$(3)" \
 	PORTS_WRAPPER=$(abspath $(HANDOFF_WRAPPER)) PORTS_ODB=$(abspath $(HANDOFF_ODB)) PORTS_SPEF=$(abspath $(HANDOFF_DIR))/pacarana_mp.spef \
-	PORTS_SDC=$(abspath $(or $(5),constraints/func.sdc)) PORTS_REPORT=$(abspath $(4)) \
+	PORTS_SDC=$(abspath $(or $(5),$(CHECKS_SDC))) PORTS_REPORT=$(abspath $(4)) \
 	$(HANDOFF_SESSION) scripts/handoff_ports.tcl > $(basename $(4)).log 2>&1 $(call status,$(basename $(4)).status)
 view_report = $(HANDOFF_CHECK_DIR)/view_$(call corner_name,$(1)).txt
 block_report = $(HANDOFF_CHECK_DIR)/block_$(call corner_name,$(1)).txt
@@ -81,7 +81,7 @@ handoff-check-liberty: $(HANDOFF_WRAPPER)
 # every pin on its planned edge, part of the edge and layer, the supplies on M7, and the size of the die
 handoff-check-lef:
 	$(JUDGE)/handoff_check.py lef --lef $(HANDOFF_DIR)/pacarana_mp.lef --die $(HANDOFF_DEF) \
-		--netlist $(HANDOFF_DIR)/pacarana_mp.v --config flow/config.mk
+		--netlist $(HANDOFF_DIR)/pacarana_mp.v --config $(FLOW_CONFIG)
 
 # every signal pin's centre on a track of its layer, as the layout laid the tracks (its DEF), which
 # differ from the offsets of the technology LEF
@@ -107,7 +107,7 @@ handoff-check-bad: $(HANDOFF_WRAPPER)
 		--report $(HANDOFF_BAD)/view_slow.txt --status $(HANDOFF_BAD)/view_slow.status,handoff_liberty)
 	python3 tests/cases/handoff_lef_moved_pin.py $(HANDOFF_DIR)/pacarana_mp.lef $(HANDOFF_BAD)/pacarana_mp.lef
 	@$(call refuse,$(JUDGE)/handoff_check.py lef --lef $(HANDOFF_BAD)/pacarana_mp.lef --die $(HANDOFF_DEF) \
-		--netlist $(HANDOFF_DIR)/pacarana_mp.v --config flow/config.mk,handoff_lef)
+		--netlist $(HANDOFF_DIR)/pacarana_mp.v --config $(FLOW_CONFIG),handoff_lef)
 	python3 tests/cases/handoff_spef_dropped_net.py $(HANDOFF_DIR)/pacarana_mp.spef $(HANDOFF_BAD)/pacarana_mp.spef
 	@$(call spef_session,$(HANDOFF_DIR)/pacarana_mp.v,$(HANDOFF_BAD)/pacarana_mp.spef,$(HANDOFF_BAD)/spef.txt)
 	@$(call refuse,$(JUDGE)/handoff_check.py spef --report $(HANDOFF_BAD)/spef.txt --status $(HANDOFF_BAD)/spef.status,handoff_spef)
@@ -119,11 +119,11 @@ handoff-check-bad: $(HANDOFF_WRAPPER)
 	python3 tests/cases/handoff_lef_off_track.py $(HANDOFF_DIR)/pacarana_mp.lef $(HANDOFF_BAD)/off_track.lef
 	@$(call refuse,$(JUDGE)/handoff_check.py tracks --lef $(HANDOFF_BAD)/off_track.lef --tracks $(HANDOFF_DEF) --tech-lef $(HANDOFF_TECH_LEF),handoff_tracks)
 	python3 tests/cases/handoff_sdc_other_corner.py $(call handoff_sdc,func,fast:FF) $(call handoff_sdc,func,slow:SS) $(HANDOFF_BAD)/pacarana_mp_func_fast.sdc
-	@$(call ports_session,fast:FF,own,$(call checks_libs,FF),$(HANDOFF_BAD)/own_func_fast.txt,constraints/func.sdc)
+	@$(call ports_session,fast:FF,own,$(call checks_libs,FF),$(HANDOFF_BAD)/own_func_fast.txt,$(CHECKS_SDC))
 	@$(call ports_session,fast:FF,delivered,$(call checks_libs,FF),$(HANDOFF_BAD)/other_corner_func_fast.txt,$(HANDOFF_BAD)/pacarana_mp_func_fast.sdc)
 	@$(call refuse,$(JUDGE)/handoff_check.py constraints --own $(HANDOFF_BAD)/own_func_fast.txt --delivered $(HANDOFF_BAD)/other_corner_func_fast.txt \
 		--status $(HANDOFF_BAD)/own_func_fast.status $(HANDOFF_BAD)/other_corner_func_fast.status --name func_fast,handoff_constraints)
-	@$(call ports_session,fast:FF,delivered,$(call checks_libs,FF),$(HANDOFF_BAD)/helper_func_fast.txt,constraints/func.sdc)
+	@$(call ports_session,fast:FF,delivered,$(call checks_libs,FF),$(HANDOFF_BAD)/helper_func_fast.txt,$(CHECKS_SDC))
 	@$(call refuse,$(JUDGE)/handoff_check.py constraints --own $(HANDOFF_BAD)/own_func_fast.txt --delivered $(HANDOFF_BAD)/helper_func_fast.txt \
 		--status $(HANDOFF_BAD)/own_func_fast.status $(HANDOFF_BAD)/helper_func_fast.status --name func_fast,handoff_constraints)
 

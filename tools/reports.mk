@@ -18,7 +18,7 @@ CLOSING_PATHS_RUN ?= $(CLOCK_DOC_RUN)
 need_run = @test -n "$(1)" || { echo "$(2) must name the run that made the layout, such as $(2)=route-03"; exit 1; }
 
 clock_doc_session = CLOCK_DOC_LAYOUT=$(abspath $(1)) CLOCK_DOC_LEFS="$(CHECKS_LEFS)" CLOCK_DOC_LIBS="$(call checks_libs,$(2))" \
-	CLOCK_DOC_SDC=constraints/func.sdc CLOCK_DOC_SPEF=$(abspath $(3)) CLOCK_DOC_CORNER=$(2) CLOCK_DOC_OUT=$(abspath $(4)).txt \
+	CLOCK_DOC_SDC=$(CHECKS_SDC) CLOCK_DOC_SPEF=$(abspath $(3)) CLOCK_DOC_CORNER=$(2) CLOCK_DOC_OUT=$(abspath $(4)).txt \
 	$(LAYOUT_SESSION) scripts/clock_doc.tcl > $(4).log 2>&1
 clock-doc:
 	$(call need_run,$(CLOCK_DOC_RUN),CLOCK_DOC_RUN)

@@ -6,6 +6,8 @@ EQCHECK_DIR ?= build/eqcheck
 EQCHECK_NETLIST ?= $(SYNTH_DIR)/pacarana_mp.v
 EQCHECK_STAGES ?= $(SYNTH_DIR)/stages
 EQCHECK_WALL_S ?= 3600
+# functional constraints that synthesis aims at
+SYNTH_SDC ?= constraints/func.sdc
 
 SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -32,11 +34,11 @@ $(SYNTH_DIR)/settings: synth-force
 	@mkdir -p $(@D)
 	@echo '$(SYNTH_SETTINGS)' | cmp -s - $@ || echo '$(SYNTH_SETTINGS)' > $@
 
-$(SYNTH_DIR)/pacarana_mp.v: tools/synth.tcl tools/synth.mk constraints/func.sdc design.json $(SYNTH_SOURCES) $(SYNTH_DIR)/settings
+$(SYNTH_DIR)/pacarana_mp.v: tools/synth.tcl tools/synth.mk $(SYNTH_SDC) design.json $(SYNTH_SOURCES) $(SYNTH_DIR)/settings
 	rm -rf $@ $(SYNTH_DIR)/stages
 	sha256sum $(SYNTH_SOURCES) > $(SYNTH_DIR)/sources.sha256
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" \
-	SYNTH_SOURCES="$(SYNTH_SOURCES)" SYNTH_SDC=constraints/func.sdc TRACKER_ENTRIES=$(TRACKER_ENTRIES) \
+	SYNTH_SOURCES="$(SYNTH_SOURCES)" SYNTH_SDC=$(SYNTH_SDC) TRACKER_ENTRIES=$(TRACKER_ENTRIES) \
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	sha256sum --quiet -c $(SYNTH_DIR)/sources.sha256 || { rm -f $@; echo "the RTL changed during synthesis"; exit 1; }

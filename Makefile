@@ -84,6 +84,61 @@ metal-bench: metal-source
 metal-function: metal-source
 	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_metal_function
 
+# release 1.3: the 1 GHz grade, release 1.2's copy with the grade's patch of ghz/ on top under
+# build/ghz, synthesized and laid out on its own with its constraints and layout settings
+GHZ_DIR = build/ghz
+GHZ_SOURCE = $(GHZ_DIR)/src
+GHZ_PATCHES = $(wildcard ghz/rtl.patch)
+GHZ_CONFIG = signoff/pacarana_mp_1ghz.toml
+GHZ_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("ghz/design.json"))["files"]))')
+GHZ_SDC = constraints/func_1ghz.sdc
+GHZ_SYNTH_DIR = $(GHZ_DIR)/synth
+GHZ_FLOW_DIR = $(GHZ_DIR)/flow
+GHZ_FLOW_VARS = FLOW_DIR=$(GHZ_FLOW_DIR) FLOW_NETLIST=$(GHZ_SYNTH_DIR)/pacarana_mp.v FLOW_CONFIG=flow/ghz_config.mk \
+	FLOW_FUNC_SDC=$(GHZ_SDC) FLOW_CHECK_ARGS="--spare-prefix $(SPARE_PREFIX)"
+GHZ_RESULTS = $(GHZ_FLOW_DIR)/results/asap7/pacarana_mp/base
+GHZ_PLACED_DEF = $(GHZ_FLOW_DIR)/pacarana_mp_placed.def
+
+.PHONY: ghz-source ghz-bench ghz-function ghz-synth ghz-place ghz-route ghz-final ghz-early ghz-flow-check ghz-flow-check-bad \
+	ghz-equivalence ghz-equivalence-placed ghz-signoff-run
+
+ghz-source:
+	rm -rf $(GHZ_DIR)/src.new
+	mkdir -p $(GHZ_DIR)/src.new
+	cp -r rtl tb model $(GHZ_DIR)/src.new
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES) $(GHZ_PATCHES); do \
+		patch --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet -p1 -d $(GHZ_DIR)/src.new < $$patch || exit 1; \
+	done
+	mkdir -p $(GHZ_SOURCE)
+	rsync -rc --delete $(GHZ_DIR)/src.new/ $(GHZ_SOURCE)/
+	rm -rf $(GHZ_DIR)/src.new
+
+ghz-bench: ghz-source
+	signoff run $(GHZ_CONFIG) --only lock,design,bench --out build/signoff_ghz_bench
+
+ghz-function: ghz-source
+	signoff run $(GHZ_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ghz_function
+
+ghz-synth: ghz-source
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(GHZ_SYNTH_DIR) SYNTH_SOURCES="$(GHZ_SOURCES)" SYNTH_SDC=$(GHZ_SDC)
+
+ghz-place ghz-route ghz-final: ghz-synth
+	$(MAKE) --no-print-directory $(patsubst ghz-%,flow-%,$@) $(GHZ_FLOW_VARS)
+
+ghz-flow-check ghz-flow-check-bad:
+	$(MAKE) --no-print-directory $(patsubst ghz-%,%,$@) $(GHZ_FLOW_VARS)
+
+ghz-equivalence ghz-equivalence-placed: ghz-synth
+	$(MAKE) --no-print-directory $(patsubst ghz-%,%,$@) SYNTH_DIR=$(GHZ_SYNTH_DIR) SYNTH_SOURCES="$(GHZ_SOURCES)" \
+		EQCHECK_DIR=$(EQCHECK_DIR)/ghz EQCHECK_NETLIST=$(GHZ_SYNTH_DIR)/pacarana_mp.v EQCHECK_STAGES=$(GHZ_SYNTH_DIR)/stages \
+		EQCHECK_PLACED_NETLIST=$(GHZ_FLOW_DIR)/pacarana_mp_placed.v
+
+ghz-early: ghz-place
+	signoff run $(GHZ_CONFIG) --early $(GHZ_PLACED_DEF) --out build/signoff_ghz_early
+
+ghz-signoff-run:
+	signoff run $(GHZ_CONFIG) --out build/signoff_ghz $(SIGNOFF_ARGS)
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 

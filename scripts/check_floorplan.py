@@ -147,9 +147,16 @@ def layer_number(name):
 
 
 def read_config(path):
+    """Settings of a make file; an include of a file beside it is read in its place, and a
+    later assignment wins, as in make."""
     settings = {}
     with open(path) as handle:
         for line in handle:
+            included = re.match(r"\s*include\s+(.+?)\s*$", line)
+            if included:
+                name = re.sub(r"^.*[)/]", "", included.group(1))
+                settings.update(read_config(os.path.join(os.path.dirname(path), name)))
+                continue
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -365,7 +372,7 @@ def check_pins(design, masters, core):
             fail(f"supply wires on {layer}, above {TOP_LAYER}")
 
 
-def check_chains(design, masters):
+def check_chains(design, masters, spare_prefix=None):
     components = design["components"]
     loads = {}
     drivers = {}
@@ -425,6 +432,15 @@ def check_chains(design, masters):
         return None
 
     flops = [n for n, c in components.items() if re.match(r"SDF[HL]x", c["master"])]
+    # spare flops wait unclocked and off the chains until a metal-only change takes one
+    spares = [n for n in flops if spare_prefix and n.startswith(spare_prefix)]
+    for spare in spares:
+        clock_net = net_of.get((spare, "CLK"))
+        if clock_net is None or clock_port(clock_net):
+            fail(f"spare flop {spare} has a clock")
+        if any((spare, pin) not in net_of for pin in ("D", "SE", "SI")):
+            fail(f"spare flop {spare} has an open input")
+    flops = [n for n in flops if n not in spares]
     plain = [n for n, c in components.items() if re.match(r"DFF", c["master"])]
     if plain:
         fail(f"{len(plain)} flops have no scan replacement, such as {plain[0]}")
@@ -529,7 +545,7 @@ def check_chains(design, masters):
     else:
         fail("a scan chain is empty")
     print(f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
-          f"{len(flops)} scan flops")
+          f"{len(flops)} scan flops" + (f", {len(spares)} spare flops apart" if spares else ""))
 
 
 def main():
@@ -537,6 +553,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="*", default=None)
+    parser.add_argument("--spare-prefix", default=None, help="name prefix of spare cells, whose flops are counted apart")
     args = parser.parse_args()
 
     try:
@@ -561,7 +578,7 @@ def main():
         check_macros(design, masters, core, halo)
         check_keepouts(design, masters, halo)
         check_pins(design, masters, core)
-        check_chains(design, masters)
+        check_chains(design, masters, args.spare_prefix)
     except (OSError, Cannot, KeyError, ValueError, IndexError) as error:
         print(f"check_floorplan: cannot check: {error}", file=sys.stderr)
         return 2

@@ -43,7 +43,7 @@ CLOSING_PATHS_SESSIONS ?= func:SS:setup func:FF:hold shift:FF:hold
 part = $(word $(1),$(subst :, ,$(2)))
 closing_session = CLOSING_LAYOUT=$(abspath $(REPORTS_LAYOUT)) CLOSING_LEFS="$(CHECKS_LEFS)" CLOSING_SPARE_PREFIX=$(SPARE_PREFIX) \
 	CLOSING_THROUGH_FILE=$(CLOSING_THROUGH_FILE) \
-	CLOSING_LIBS="$(call checks_libs,$(call part,2,$(1)))" CLOSING_SDC=constraints/$(call part,1,$(1)).sdc CLOSING_SPEF=$(abspath $(2)) \
+	CLOSING_LIBS="$(call checks_libs,$(call part,2,$(1)))" CLOSING_SDC=$(if $(filter func,$(call part,1,$(1))),$(CHECKS_SDC),constraints/$(call part,1,$(1)).sdc) CLOSING_SPEF=$(abspath $(2)) \
 	CLOSING_MODE=$(call part,1,$(1)) CLOSING_CORNER=$(call part,2,$(1)) CLOSING_CHECK=$(call part,3,$(1)) CLOSING_OUT=$(abspath $(3)).txt \
 	$(LAYOUT_SESSION) scripts/closing_paths.tcl > $(3).log 2>&1
 closing-paths:

@@ -95,7 +95,7 @@ GHZ_SDC = constraints/func_1ghz.sdc
 GHZ_SYNTH_DIR = $(GHZ_DIR)/synth
 GHZ_FLOW_DIR = $(GHZ_DIR)/flow
 GHZ_FLOW_VARS = FLOW_DIR=$(GHZ_FLOW_DIR) FLOW_NETLIST=$(GHZ_SYNTH_DIR)/pacarana_mp.v FLOW_CONFIG=flow/ghz_config.mk \
-	FLOW_FUNC_SDC=$(GHZ_SDC) FLOW_CHECK_ARGS="--spare-prefix $(SPARE_PREFIX)"
+	FLOW_FUNC_SDC=$(GHZ_SDC) FLOW_CHECK_ARGS="--spare-prefix $(SPARE_PREFIX) --pin-order flow/pin_places.tsv"
 GHZ_RESULTS = $(GHZ_FLOW_DIR)/results/asap7/pacarana_mp/base
 GHZ_PLACED_DEF = $(GHZ_FLOW_DIR)/pacarana_mp_placed.def
 
@@ -125,8 +125,23 @@ ghz-synth: ghz-source
 ghz-place ghz-route ghz-final: ghz-synth
 	$(MAKE) --no-print-directory $(patsubst ghz-%,flow-%,$@) $(GHZ_FLOW_VARS)
 
-ghz-flow-check ghz-flow-check-bad:
-	$(MAKE) --no-print-directory $(patsubst ghz-%,%,$@) $(GHZ_FLOW_VARS)
+ghz-flow-check:
+	$(MAKE) --no-print-directory flow-check $(GHZ_FLOW_VARS)
+
+# besides the flipped macro, the check must refuse two pins that trade places
+ghz-flow-check-bad:
+	$(MAKE) --no-print-directory flow-check-bad $(GHZ_FLOW_VARS)
+	python3 tests/cases/swapped_pins.py $(GHZ_PLACED_DEF) flow/pin_places.tsv $(GHZ_FLOW_DIR)/swapped_pins.def
+	@if python3 scripts/check_floorplan.py --def $(GHZ_FLOW_DIR)/swapped_pins.def --config flow/ghz_config.mk \
+		--spare-prefix $(SPARE_PREFIX) --pin-order flow/pin_places.tsv; then \
+		echo "the check passed two pins out of order"; exit 1; \
+	else echo "the check refused two pins out of order, as it must"; fi
+
+# release 1.2's pin places, which the grade keeps, from its abstract
+.PHONY: pin-places
+pin-places:
+	python3 scripts/pin_places.py --lef $(METAL_DIR)/handoff/pacarana_mp.lef \
+		--source "release 1.2's abstract LEF (make metal-tables)" --output $(METAL_DIR)/pin_places.tsv
 
 ghz-equivalence ghz-equivalence-placed: ghz-synth
 	$(MAKE) --no-print-directory $(patsubst ghz-%,%,$@) SYNTH_DIR=$(GHZ_SYNTH_DIR) SYNTH_SOURCES="$(GHZ_SOURCES)" \
@@ -154,8 +169,35 @@ model: metal-source
 early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out build/signoff_early
 
-ci: function idle-gates idle-gates-bad eco-function eco-bench-unpatched metal-function metal-bench-unpatched metal-bench-unpatched-bad \
-	synth flow-place equivalence-placed early flow-check flow-check-bad
+# four lanes side by side, each in order and with its own build folders and log; every lane
+# runs to its end, and the log of each is printed after all have ended
+CI_LANES = ci-function ci-updates ci-layout ci-grade
+CI_FUNCTION = function idle-gates idle-gates-bad
+CI_UPDATES = eco-function eco-bench-unpatched metal-function metal-bench-unpatched metal-bench-unpatched-bad
+CI_LAYOUT = synth flow-place equivalence-placed early flow-check flow-check-bad
+CI_GRADE = ghz-function ghz-place ghz-equivalence-placed ghz-early ghz-flow-check ghz-flow-check-bad
+.PHONY: $(CI_LANES)
+
+ci:
+	rm -rf build/ci
+	mkdir -p build/ci
+	status=0; $(MAKE) --no-print-directory -k -j4 $(CI_LANES) || status=1; \
+	for lane in $(CI_LANES); do echo "==== $$lane"; cat build/ci/$$lane.log; echo "==== $$lane: $$(cat build/ci/$$lane.status)"; done; \
+	for lane in $(CI_LANES); do [ "$$(cat build/ci/$$lane.status)" = 0 ] || status=1; done; exit $$status
+
+ci_lane = started=$$(date +%s); failed=""; for target in $(1); do \
+		$(MAKE) --no-print-directory -j1 $$target || failed="$$failed $$target"; \
+	done > build/ci/$@.log 2>&1; \
+	echo "lane $@: $$(( $$(date +%s) - started )) s, failed:$${failed:- none}" >> build/ci/$@.log; \
+	if [ -n "$$failed" ]; then echo 1 > build/ci/$@.status; else echo 0 > build/ci/$@.status; fi; [ -z "$$failed" ]
+ci-function:
+	@$(call ci_lane,$(CI_FUNCTION))
+ci-updates:
+	@$(call ci_lane,$(CI_UPDATES))
+ci-layout:
+	@$(call ci_lane,$(CI_LAYOUT))
+ci-grade:
+	@$(call ci_lane,$(CI_GRADE))
 
 # the views, tables and own checks of release 1.1 take the ECO's layout, and the patched copy
 # where they simulate the RTL; each writes into its own folder under build/eco
@@ -238,28 +280,61 @@ metal-checks metal-idle-gates:
 metal-checks-bad metal-handoff-check metal-handoff-check-bad metal-handoff-compare metal-closing-paths metal-clock-doc:
 	$(MAKE) $(patsubst metal-%,%,$@) $(METAL_VARS)
 
+# the views, tables and own checks of release 1.3 take the grade's layout, constraints and period,
+# and the grade's copy where they simulate the RTL; each writes into its own folder under build/ghz
+GHZ_BENCH_FILES = $(GHZ_SOURCE)/tb/pmp_ref_model.sv $(GHZ_SOURCE)/tb/pacarana_mp_tb.sv
+GHZ_REPORTS = $(GHZ_FLOW_DIR)/reports/asap7/pacarana_mp/base
+GHZ_VARS = $(GHZ_FLOW_VARS) CHECKS_DIR=$(GHZ_DIR)/checks CHECKS_LAYOUT=$(GHZ_RESULTS)/6_final.def CHECKS_SPEF=$(GHZ_RESULTS)/6_final.spef \
+	CHECKS_BENCH="$(GHZ_BENCH_FILES)" CHECKS_CHAINS=$(GHZ_REPORTS)/scan_chains.txt \
+	CHECKS_SDC=$(GHZ_SDC) CHECKS_PERIOD_PS=1000 CHECKS_PLUSARGS=+period_ns=1.0 \
+	IDLE_GATES_DIR=$(GHZ_DIR)/idle_gates IDLE_GATES_TESTS="$(METAL_IDLE_GATES_TESTS)" \
+	HANDOFF_DIR=$(GHZ_DIR)/handoff HANDOFF_CHECK_DIR=$(GHZ_DIR)/handoff_check \
+	HANDOFF_ODB=$(GHZ_RESULTS)/6_final.odb HANDOFF_GDS=$(GHZ_RESULTS)/6_final.gds HANDOFF_DEF=$(GHZ_RESULTS)/6_final.def \
+	REPORTS_LAYOUT=$(GHZ_RESULTS)/6_final.odb REPORTS_DEF=$(GHZ_RESULTS)/6_final.def REPORTS_SPEF_DIR=build/signoff_ghz/parasitics \
+	CLOCK_DOC_DIR=$(GHZ_DIR)/clock_doc CLOSING_PATHS_DIR=$(GHZ_DIR)/closing_paths CLOCK_DOC_RUN=$(GHZ_RUN) \
+	SPARE_TABLE_DEF=$(GHZ_RESULTS)/6_final.def SPARE_TABLE_DIR=$(GHZ_DIR)/spare_table
+# the run that the committed tables of release 1.3 come from
+GHZ_RUN ?= signoff-07
+GHZ_RTL_VARS = SYNTH_SOURCES="$(GHZ_SOURCES)"
+
+.PHONY: ghz-tables
+ghz-tables:
+	$(MAKE) handoff handoff-pin-table spare-table clock-doc $(GHZ_VARS)
+
+ghz-checks ghz-idle-gates:
+	$(MAKE) $(patsubst ghz-%,%,$@) $(GHZ_VARS) $(GHZ_RTL_VARS)
+ghz-checks-bad ghz-handoff ghz-handoff-check ghz-handoff-check-bad ghz-handoff-compare ghz-closing-paths ghz-clock-doc:
+	$(MAKE) $(patsubst ghz-%,%,$@) $(GHZ_VARS)
+
 # release 1.0 from its frozen sources, judged by its own configuration, is the ECO's start;
 # release 1.1 is the ECO on it, and release 1.2 the metal-only change on release 1.1, each with
-# its views and tables, its whole sign-off and the own checks on its layout; all run to the
-# end so that every miss is reported
+# its views and tables, its whole sign-off and the own checks on its layout; the 1 GHz grade is
+# built from synthesis beside them. Sign-off runs take turns, since each renews its rows of
+# runs/signoff.csv under --record, and all run to the end so that every miss is reported
 SIGNOFF_BUILT = $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(CHECKS_DIR) $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR) $(CLOCK_DOC_DIR) $(CLOSING_PATHS_DIR) \
-	$(ECO_DIR) $(METAL_DIR)
+	$(ECO_DIR) $(METAL_DIR) $(GHZ_DIR)
 SIGNOFF_AFTER = eco-checks checks-bad eco-idle-gates idle-gates-bad eco-handoff-check eco-handoff-check-bad eco-handoff-compare \
 	clock-doc-bad eco-closing-paths closing-paths-bad \
 	metal-checks metal-checks-bad metal-idle-gates metal-handoff-check metal-handoff-check-bad metal-handoff-compare metal-lef-compare \
-	metal-closing-paths
+	metal-closing-paths \
+	ghz-checks ghz-checks-bad ghz-idle-gates ghz-handoff-check ghz-handoff-check-bad ghz-handoff-compare ghz-flow-check ghz-flow-check-bad
 signoff:
 	rm -rf $(SIGNOFF_BUILT)
-	$(MAKE) synth flow-final handoff handoff-pin-table clock-doc
-	mkdir -p $(ECO_DIR) $(METAL_DIR)
-	{ $(MAKE) signoff-run; echo $$? > $(ECO_DIR)/start_signoff.status; } & \
-	$(MAKE) eco-final eco-tables; built=$$?; wait; \
-	status=$$(cat $(ECO_DIR)/start_signoff.status); [ $$built = 0 ] || status=1; \
-	{ $(MAKE) eco-signoff-run; echo $$? > $(ECO_DIR)/signoff.status; } & \
-	$(MAKE) metal-final metal-tables || status=1; wait; \
+	mkdir -p $(ECO_DIR) $(METAL_DIR) $(GHZ_DIR)
+	{ $(MAKE) ghz-final ghz-tables; echo $$? > $(GHZ_DIR)/built.status; } & grade=$$!; \
+	status=0; $(MAKE) synth flow-final handoff handoff-pin-table clock-doc || status=1; \
+	{ $(MAKE) signoff-run; echo $$? > $(ECO_DIR)/start_signoff.status; } & start=$$!; \
+	$(MAKE) eco-final eco-tables || status=1; wait $$start; \
+	[ "$$(cat $(ECO_DIR)/start_signoff.status)" = 0 ] || status=1; \
+	{ $(MAKE) eco-signoff-run; echo $$? > $(ECO_DIR)/signoff.status; } & eco=$$!; \
+	$(MAKE) metal-final metal-tables pin-places || status=1; wait $$eco; \
 	[ "$$(cat $(ECO_DIR)/signoff.status)" = 0 ] || status=1; \
 	$(MAKE) metal-signoff-run || status=1; \
-	$(MAKE) -k $(SIGNOFF_AFTER) || status=1; exit $$status
+	wait $$grade; [ "$$(cat $(GHZ_DIR)/built.status)" = 0 ] || status=1; \
+	{ $(MAKE) ghz-signoff-run; echo $$? > $(GHZ_DIR)/signoff.status; } & grade=$$!; \
+	$(MAKE) -k $(SIGNOFF_AFTER) || status=1; wait $$grade; \
+	[ "$$(cat $(GHZ_DIR)/signoff.status)" = 0 ] || status=1; \
+	$(MAKE) ghz-closing-paths || status=1; exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release applies the release bars
 signoff-run:
@@ -267,7 +342,13 @@ signoff-run:
 
 # the README's picture, from the final layout once it exists, else from placement
 README_PICTURE_DEF = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.def) $(FLOW_PLACED_DEF))
+README_PICTURE ?= doc/images/pacarana_mp.png
 doc-picture:
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(README_PICTURE_DEF)) IMAGE_FILE=$(CURDIR)/doc/images/pacarana_mp.png IMAGE_RESOLUTION=0.3 IMAGE_SIGNAL_NETS=false \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(README_PICTURE_DEF)) IMAGE_FILE=$(CURDIR)/$(README_PICTURE) IMAGE_RESOLUTION=0.3 IMAGE_SIGNAL_NETS=false \
 		openroad -no_splash -exit flow/image.tcl > build/doc_picture.log 2>&1 || { tail -n 20 build/doc_picture.log; exit 1; }
+
+# the grade's picture beside release 1.2's
+.PHONY: ghz-picture
+ghz-picture:
+	$(MAKE) doc-picture README_PICTURE_DEF=$(GHZ_RESULTS)/6_final.def README_PICTURE=doc/images/pacarana_mp_1ghz.png

@@ -100,6 +100,23 @@ Release 1.2 is a change in metal alone on release 1.1's layout. It adds one sink
    :start-after: .. corner-table-start
    :end-before: .. corner-table-end
 
+Release 1.3
+===========
+
+Release 1.3, the 1 GHz grade, is a layout of its own from synthesis, with the trunk, the gates and the leaf trees built by the same scripts and settings as release 1.0's. Its tables are built from the grade's layout by ``make ghz-tables`` (``make clock-doc`` on that layout, into ``build/ghz/clock_doc``), and the committed copy is ``doc/clock_tables_1ghz.rst``, which the grade's sign-off holds with a rebuilt check of its own. The clock targets do not scale with the period, so the grade is held to the same insertion, skew and spread as the 800 MHz part.
+
+.. include:: clock_tables_1ghz.rst
+   :start-after: .. trunk-table-start
+   :end-before: .. trunk-table-end
+
+.. include:: clock_tables_1ghz.rst
+   :start-after: .. gate-table-start
+   :end-before: .. gate-table-end
+
+.. include:: clock_tables_1ghz.rst
+   :start-after: .. corner-table-start
+   :end-before: .. corner-table-end
+
 Regenerating the tables
 =======================
 

@@ -2,7 +2,7 @@
 pacarana_mp design review
 =========================
 
-The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's hazards. Each fault is listed with its failing case, the fix made in the plan or the specification, and the test or run that covers it. Rows R1 to R10 came from the first review, and R11 to R14 from a second reading of the plan. Rows E1 to E5 came from the review of the release 1.1 plan (counts that stop at 2^32 - 1, made as an ECO on the release 1.0 layout, with spare cells and hand-off constraints that stand alone). Rows M1 to M3 came from the review of the release 1.2 plan (CTRL bit train_hold, made in metal alone on the spare cells of release 1.1). Runs are those of the testbench listed in *pacarana_mp design plan*, section Verification, and the run names in parentheses are those of the run records. A cover marked open names the step that adds it.
+The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's hazards. Each fault is listed with its failing case, the fix made in the plan or the specification, and the test or run that covers it. Rows R1 to R10 came from the first review, and R11 to R14 from a second reading of the plan. Rows E1 to E5 came from the review of the release 1.1 plan (counts that stop at 2^32 - 1, made as an ECO on the release 1.0 layout, with spare cells and hand-off constraints that stand alone). Rows M1 to M3 came from the review of the release 1.2 plan (CTRL bit train_hold, made in metal alone on the spare cells of release 1.1). Rows G1 to G4 came from the review of the release 1.3 plan (a 1 GHz grade of release 1.2, laid out from synthesis). Runs are those of the testbench listed in *pacarana_mp design plan*, section Verification, and the run names in parentheses are those of the run records. A cover marked open names the step that adds it.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +123,23 @@ The plan was reviewed before design work by working concrete cases through it: a
      - medium
      - The bit changes at one core_clk edge in the window. Every result before that edge follows the old value and every result after it the new one. The reference model follows each possible edge and drops those that the ports contradict.
      - train_hold run of the release 1.2 testbench, which sets and clears the bit under traffic and checks every decision after the window (bench-05).
+   * - G1
+     - Carried from the 800 MHz slacks to 1.0 ns, the count increments inside core_clk fall to about -102 ps, the data buffer's write gate enables to about -52 ps, its read address from the line pointer to about -50 ps and its write address from the capture tag to about -20 ps. The plan's work list named none of them, and named the inputs from req_valid and mc_ret_valid, which keep about 20 ps.
+     - high
+     - The work list is ranked by slack on the grade's first placed layout at 1.0 ns, and RTL work starts from that ranking, with the paths above reported by name.
+     - the ranked placed timing report with the named paths, and the same paths on the routed layout with sign-off's parasitics (ghz-01).
+   * - G2
+     - The bench's memory answers in 128 cycles, which is 128 ns at 1 GHz, and shows about 31 GB/s at 128 cycles port to port. A DRAM round trip of 160 ns is 160 cycles at 1 GHz, an entry is held about 163, and 64 entries carry about 25.1 GB/s against 25.6.
+     - medium
+     - The grade keeps an open row at a 160 ns round trip with the derived figure, and the bench's figures are labelled as those of a 128 ns memory.
+     - the grade's row in signoff/pending, and the targets table of the README.
+   * - G3
+     - The specification gives the lookups 125 ps more than the requests for the slice's distance. Scaling every budget by 0.8 would leave that distance 100 ps, so the block would be judged against a nearer slice.
+     - medium
+     - The 125 ps stays, so the lookups get 525 ps at 1 GHz. The other budgets keep their share of the period, since the neighbours' ports are registered at their edges.
+     - the grade's locked limits, its constraints and the port timing of its sign-off (ghz-01).
+   * - G4
+     - The specification tells a reader of the plain count addresses to sample at least every 5.4 s. At 1 GHz and one event a cycle a count reaches 2^32 - 1 after 4.29 s.
+     - low
+     - The rule is given in cycles (2^32 cycles of core_clk, 5.37 s at 800 MHz and 4.29 s at 1 GHz), and the list of changes gains release 1.3.
+     - the specification's section Registers and its changes since release 1.2.

@@ -15,7 +15,7 @@ Clocks and resets
      - description
    * - core_clk
      - in
-     - main clock, 800 MHz (1.25 ns)
+     - main clock, 800 MHz (1.25 ns), or 1 GHz (1.0 ns) in the 1 GHz grade
    * - core_rst_n
      - in
      - core domain reset, active low, asynchronous assertion
@@ -441,7 +441,7 @@ Each count can also be read at an alias 0x20 above its address:
      - COUNT_ERRORS
      - read restarts the count
 
-A read at an alias returns the count as it stands before the core_clk edge that carries out the access. At that same edge the count restarts from the increment of the cycle, so the events of that cycle are the first of the next sample. No event is lost or counted twice between samples, and the samples of a reader that reads a count only at its alias add up to every event since the last core reset. A sample of 0xFFFF_FFFF means that the count reached the top, and events since the previous sample may have been lost. At one request a cycle COUNT_REQUESTS reaches 2^32 - 1 after about 2^32 cycles (5.4 s at 800 MHz), so a reader must sample at least that often to keep an exact total. A write to an alias gets OKAY and is ignored.
+A read at an alias returns the count as it stands before the core_clk edge that carries out the access. At that same edge the count restarts from the increment of the cycle, so the events of that cycle are the first of the next sample. No event is lost or counted twice between samples, and the samples of a reader that reads a count only at its alias add up to every event since the last core reset. A sample of 0xFFFF_FFFF means that the count reached the top, and events since the previous sample may have been lost. At one event a cycle a count reaches 2^32 - 1 after 2^32 cycles of core_clk (5.37 s at 800 MHz, 4.29 s at 1 GHz), so a reader must sample each count within 2^32 cycles to keep an exact total. A write to an alias gets OKAY and is ignored.
 
 On one edge a write to a count takes the place of the increment, which is lost, and a restart keeps only the increment. A write and a restart of one count never fall on the same edge, because the slave carries out one access at a time.
 
@@ -557,3 +557,18 @@ Release 1.2 adds one control bit. The ports, the other registers, the counts and
      - CTRL bit 1 is train_hold (RW, reset 0): while it is 1, requests retire but train neither table
    * - every retiring request trains both tables
      - a request that retires while train_hold is 1 trains nothing, and later requests train from what the trained ones left
+
+Changes since release 1.2
+=========================
+
+Release 1.3 is a second speed grade of release 1.2, with core_clk at 1 GHz (1.0 ns). hclk and scan_clk are unchanged. The ports, the registers, the counts and every rule in cycles are those of release 1.2, so the block behaves cycle for cycle as release 1.2 at either speed. Rules that were given in time are now given in cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.2
+     - release 1.3
+   * - core_clk at 800 MHz
+     - core_clk at 800 MHz, or at 1 GHz in the 1 GHz grade
+   * - a reader samples a count at least every 5.4 s
+     - a reader samples a count within 2^32 cycles of core_clk (5.37 s at 800 MHz, 4.29 s at 1 GHz)

@@ -372,6 +372,35 @@ def check_pins(design, masters, core):
             fail(f"supply wires on {layer}, above {TOP_LAYER}")
 
 
+def check_pin_order(design, path):
+    """Each edge holds the pins of the table, in the table's order."""
+    wanted = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            name, side = line.split("\t")[:2]
+            wanted.setdefault(side, []).append(name)
+    die = design["die"]
+    found = {}
+    for name, shapes in design["pins"].items():
+        shape = shapes[0]
+        if shape["use"] in ("POWER", "GROUND") or shape["x"] is None:
+            continue
+        side = pin_side(shape, die)
+        along = shape["y"] if side in ("west", "east") else shape["x"]
+        found.setdefault(side, []).append((along, name))
+    for side in sorted(set(wanted) | set(found)):
+        names = [name for _, name in sorted(found.get(side, []))]
+        if sorted(names) != sorted(wanted.get(side, [])):
+            fail(f"the {side} edge holds {len(names)} pins, the order table {len(wanted.get(side, []))} other or more")
+            continue
+        moved = [f"{a} for {b}" for a, b in zip(names, wanted[side]) if a != b]
+        if moved:
+            fail(f"the {side} edge leaves the table's order at {len(moved)} places, first {moved[0]}")
+    print(f"pin order: {sum(len(v) for v in wanted.values())} pins in the order of {path}")
+
+
 def check_chains(design, masters, spare_prefix=None):
     components = design["components"]
     loads = {}
@@ -553,6 +582,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="*", default=None)
+    parser.add_argument("--pin-order", default=None, help="table of pins by edge in the order to keep")
     parser.add_argument("--spare-prefix", default=None, help="name prefix of spare cells, whose flops are counted apart")
     args = parser.parse_args()
 
@@ -579,6 +609,8 @@ def main():
         check_keepouts(design, masters, halo)
         check_pins(design, masters, core)
         check_chains(design, masters, args.spare_prefix)
+        if args.pin_order:
+            check_pin_order(design, args.pin_order)
     except (OSError, Cannot, KeyError, ValueError, IndexError) as error:
         print(f"check_floorplan: cannot check: {error}", file=sys.stderr)
         return 2

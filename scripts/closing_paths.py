@@ -15,13 +15,21 @@ parser.add_argument("--rst", required=True)
 args = parser.parse_args()
 
 FIELDS = {"MODE": 1, "CORNER": 1, "CHECK": 1, "LAYOUT": 1, "SPEF": 1, "UNANNOTATED_DRIVERS": 2, "OPEN_SPARE_OUTPUTS": 1, "REGISTERS": 2,
-          "LOOP_REGISTERS": 4, "COUNT_REGISTERS": 1, "THROUGH_PINS": 1, "GROUP": 2, "PATH": 7, "END": 0}
+          "LOOP_REGISTERS": 4, "COUNT_REGISTERS": 1, "BUFFER_PINS": 3, "THROUGH_PINS": 1, "GROUP": 2, "PATH": 7, "END": 0}
 
 SETUP_GROUPS = {
     "reg2reg": "register to register",
     "in2reg": "input to register",
     "reg2out": "register to output",
     "sram": "to or from an SRAM macro",
+}
+WATCH_GROUPS = {
+    "counts_core": "count increments inside core_clk",
+    "counts_hclk": "count writes from hclk, on the crossing bound",
+    "head_copy": "into the order queue's head copy",
+    "buffer_write_gates": "data buffer write gate enables",
+    "buffer_read_rows": "data buffer read address",
+    "buffer_write_rows": "data buffer write address",
 }
 LOOP_GROUPS = {
     "loop_closure": "head back into the head values",
@@ -174,6 +182,18 @@ def main():
                       ["start", "end", "clocks", "slack (ps)"],
                       [[literal(path["start"]), literal(path["end"]), path["clocks"], f"{path['slack']:.1f}"]
                        for path in counts])
+
+    # the paths that a shorter core_clk period takes first, worst of each
+    watch_rows = []
+    text.append(f"paths that a shorter period takes first, in {setup['MODE'][0]} at {corner} (ps)")
+    for group, title in WATCH_GROUPS.items():
+        first = need(setup, group, args.setup)[0]
+        text.append(f"    {first['slack']:8.1f}  {title}: {first['start']} -> {first['end']}")
+        watch_rows.append([title, literal(first["start"]), literal(first["end"]), f"{first['slack']:.1f}"])
+    text.append("")
+    rst += list_table(f"Paths that a shorter period takes first, setup in {setup['MODE'][0]} at {corner} ({args.run})",
+                      ["paths", "start", "end", "slack (ps)"], watch_rows)
+    rst.append("")
 
     for path, content in ((args.text, text), (args.rst, rst)):
         path = pathlib.Path(path)

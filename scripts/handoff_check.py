@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
@@ -215,8 +216,14 @@ def read_die(path):
 
 
 def read_config(path):
+    """Settings of a make file; an include of a file beside it is read in its place."""
     settings = {}
     for line in read_text(path).splitlines():
+        included = re.match(r"\s*include\s+(.+?)\s*$", line)
+        if included:
+            name = re.sub(r"^.*[)/]", "", included.group(1))
+            settings.update(read_config(os.path.join(os.path.dirname(path), name)))
+            continue
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)

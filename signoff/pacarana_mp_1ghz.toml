@@ -9,6 +9,24 @@ synth = "build/ghz/synth/pacarana_mp.v"
 def = "build/ghz/flow/results/asap7/pacarana_mp/base/6_final.def"
 gds = "build/ghz/flow/results/asap7/pacarana_mp/base/6_final.gds"
 
+# the pin places that the grade's flow keeps are release 1.2's, as its abstract gives them
+[[rebuilt]]
+committed = "flow/pin_places.tsv"
+built = "build/metal/pin_places.tsv"
+
+# the grade's clock tables, pin table and spare table follow its layout
+[[rebuilt]]
+committed = "doc/clock_tables_1ghz.rst"
+built = "build/ghz/clock_doc/clock_tables.rst"
+
+[[rebuilt]]
+committed = "doc/integration_pins_1ghz.inc"
+built = "build/ghz/handoff_check/integration_pins.inc"
+
+[[rebuilt]]
+committed = "doc/spare_cells_1ghz.inc"
+built = "build/ghz/spare_table/spare_cells.inc"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func_1ghz.sdc"]

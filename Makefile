@@ -321,7 +321,7 @@ SIGNOFF_AFTER = eco-checks checks-bad eco-idle-gates idle-gates-bad eco-handoff-
 signoff:
 	rm -rf $(SIGNOFF_BUILT)
 	mkdir -p $(ECO_DIR) $(METAL_DIR) $(GHZ_DIR)
-	{ $(MAKE) ghz-final ghz-tables; echo $$? > $(GHZ_DIR)/built.status; } & grade=$$!; \
+	{ $(MAKE) ghz-place ghz-final ghz-tables; echo $$? > $(GHZ_DIR)/built.status; } & grade=$$!; \
 	status=0; $(MAKE) synth flow-final handoff handoff-pin-table clock-doc || status=1; \
 	{ $(MAKE) signoff-run; echo $$? > $(ECO_DIR)/start_signoff.status; } & start=$$!; \
 	$(MAKE) eco-final eco-tables || status=1; wait $$start; \

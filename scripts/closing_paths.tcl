@@ -155,20 +155,22 @@ if {$::env(CLOSING_CHECK) eq "setup"} {
   }
   report_group counts max -to $counts
 
-  # the paths that a shorter core_clk period takes first
-  report_group counts_core max -from [get_clocks core_clk] -to $counts
-  report_group counts_hclk max -from [get_clocks hclk] -to $counts
-  report_group head_copy max -to $head
-  set gate_enables [get_pins -quiet {u_data_buffer.*u_write_gate.u_icg/ENA}]
-  set read_rows [get_pins -quiet {u_data_buffer.*u_macro/raddr_in*}]
-  set write_rows [get_pins -quiet {u_data_buffer.*u_macro/waddr_in*}]
-  puts $out "BUFFER_PINS [llength $gate_enables] [llength $read_rows] [llength $write_rows]"
-  if {[llength $gate_enables] == 0 || [llength $read_rows] == 0 || [llength $write_rows] == 0} {
-    fail "the data buffer's gate enables or address pins are not in the layout"
+  # the paths that a shorter core_clk period takes first, in func, where core_clk and hclk exist
+  if {$::env(CLOSING_MODE) eq "func"} {
+    report_group counts_core max -from [get_clocks core_clk] -to $counts
+    report_group counts_hclk max -from [get_clocks hclk] -to $counts
+    report_group head_copy max -to $head
+    set gate_enables [get_pins -quiet {u_data_buffer.*u_write_gate.u_icg/ENA}]
+    set read_rows [get_pins -quiet {u_data_buffer.*u_macro/raddr_in*}]
+    set write_rows [get_pins -quiet {u_data_buffer.*u_macro/waddr_in*}]
+    puts $out "BUFFER_PINS [llength $gate_enables] [llength $read_rows] [llength $write_rows]"
+    if {[llength $gate_enables] == 0 || [llength $read_rows] == 0 || [llength $write_rows] == 0} {
+      fail "the data buffer's gate enables or address pins are not in the layout"
+    }
+    report_group buffer_write_gates max -to $gate_enables
+    report_group buffer_read_rows max -to $read_rows
+    report_group buffer_write_rows max -to $write_rows
   }
-  report_group buffer_write_gates max -to $gate_enables
-  report_group buffer_read_rows max -to $read_rows
-  report_group buffer_write_rows max -to $write_rows
   if {[llength $through]} {
     report_group patch max -through $through
   }

@@ -21,6 +21,28 @@ pacarana_mp,setup_slack_ns,0.143804
 pacarana_mp,synth_cells,40297
 pacarana_mp,timed_endpoints,40820
 pacarana_mp,wire_length_um,388560
+pacarana_mp_1ghz,bench_full_end_ns,4320
+pacarana_mp_1ghz,bench_full_start_ns,2320
+pacarana_mp_1ghz,bench_idle_end_ns,4871
+pacarana_mp_1ghz,bench_idle_start_ns,4471
+pacarana_mp_1ghz,bench_read_gbps,32
+pacarana_mp_1ghz,bench_read_gbps_at_128,31.06
+pacarana_mp_1ghz,bench_req_to_cmd_cycles,6
+pacarana_mp_1ghz,bench_requests_per_cycle,1
+pacarana_mp_1ghz,bench_ret_to_rsp_cycles,5
+pacarana_mp_1ghz,cell_area_um2,7440.16
+pacarana_mp_1ghz,core_area_um2,20698.8
+pacarana_mp_1ghz,die_area_um2,22014.8
+pacarana_mp_1ghz,excepted_endpoints,700
+pacarana_mp_1ghz,exceptions,13
+pacarana_mp_1ghz,hold_slack_ns,0.010325
+pacarana_mp_1ghz,max_delays_ns,6
+pacarana_mp_1ghz,period_ns,1
+pacarana_mp_1ghz,power_mw,94.464
+pacarana_mp_1ghz,setup_slack_ns,0.030444
+pacarana_mp_1ghz,synth_cells,41173
+pacarana_mp_1ghz,timed_endpoints,40824
+pacarana_mp_1ghz,wire_length_um,402437
 pacarana_mp_eco,bench_full_end_ns,5400
 pacarana_mp_eco,bench_full_start_ns,2900
 pacarana_mp_eco,bench_idle_end_ns,6088.8

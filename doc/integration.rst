@@ -307,6 +307,77 @@ The die's timing of the block's outputs with the delivered files is therefore mo
 
 The delivered files and the references in them come from the layout tool's timer. In one trial on the release 1.0 layout, the FF func file was also read in OpenROAD and in OpenSTA, the latter with the delivered netlist and SPEF only. Both gave the same slacks. Against the block's own constraints in OpenROAD, whose sign-off helper picks another reference register, the inputs differed by up to 2.5 ps. This trial is not part of the make rules.
 
+The 1 GHz grade
+===============
+
+Release 1.3 (configuration ``pacarana_mp_1ghz``) runs core_clk at 1.0 ns and is a block of its own, with its own views. It has release 1.2's ports, and its pins lie on the same edges and in the same order, each at release 1.2's place along its edge scaled to the grade's edge and moved to the nearest track, on the same layers and track grid. The die is 197.424 x 111.510 um (22,015 um2), 1.620 um wider and 0.810 um taller than release 1.2's, so a pin lies up to 1.6 um farther along its edge than in release 1.2. The supply straps follow the same plan on the wider die. The rules for the neighbours above hold unchanged in cycles. The figures of this section are those of signoff-07, the grade's closing run, and its pins are listed below (written by ``make ghz-tables`` and held by the grade's sign-off).
+
+.. include:: integration_pins_1ghz.inc
+
+The budgets keep their share of the period, but the lookups keep the 125 ps of flight that the slice's distance adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbour
+     - ports
+     - direction
+     - budget at 1 GHz
+   * - mesh stop
+     - req_valid, req_data
+     - in
+     - 400 ps
+   * - cache slice and snoop filter
+     - lkp_slice_valid, lkp_slice_result, lkp_sf_valid, lkp_sf_result
+     - in
+     - 525 ps
+   * - mesh stop and home agent
+     - req_credit and the responses
+     - out
+     - 448 ps
+   * - memory controller
+     - mc_cmd_valid, mc_cmd
+     - out
+     - 480 ps
+   * - memory controller
+     - mc_cmd_credit and the memory returns
+     - in
+     - 448 ps
+   * - configuration fabric
+     - AHB inputs and outputs
+     - in and out
+     - 2.25 ns of hclk
+   * - test controller, in shift
+     - all inputs and outputs but scan_clk
+     - in and out
+     - 3.0 ns of scan_clk
+
+The mean arrivals that these budgets count from are, at SS, TT and FF: core_clk in func 280.7, 218.3 and 185.3 ps, hclk in func 146.4, 105.5 and 83.1 ps, and scan_clk in shift 280.2, 217.5 and 184.4 ps. The grade's delivered constraints carry its own arrivals. The insertion delay of core_clk stays at or under 350 ps at every corner, as in the 800 MHz part (305.2 ps at SS). The grade's hand-off views are built and read back by ``make ghz-tables``, ``make ghz-handoff-check`` and ``make ghz-handoff-compare`` into ``build/ghz``, with the same rules as release 1.0's.
+
+Each SRAM is charged 3.125 mW for the drop at 1 GHz, the specification's 2.5 mW scaled with the clock. The drop in signoff-07 is 7.1 mV (1.02%) on the worse rail, with each SRAM charged that figure on top of its view. Power at TT, from the grade's routed design and its workload run at 1.0 ns, is:
+
+.. list-table:: Power of one copy of the grade at TT (ghz-01, run 3)
+   :header-rows: 1
+
+   * - item
+     - full load
+     - idle
+   * - standard cells
+     - 24.0 mW
+     - 1.58 mW
+   * - SRAMs, from their views
+     - 37.4 mW
+     - 1.68 mW
+   * - SRAM allowance, 13 x 3.125 mW
+     - 40.6 mW
+     - 40.6 mW
+   * - one copy
+     - 102.0 mW
+     - 43.9 mW
+   * - 24 copies
+     - 2.45 W
+     - 1.05 W
+
 Estimates
 =========
 

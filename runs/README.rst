@@ -257,6 +257,36 @@ Each run is named by its stage and number, and the figures in the other document
      - 0
      - figures equal to signoff-05
      - `release-03 <release-03.rst>`_
+   * - ghz-01
+     - 99a312e to fc18473, working checkout
+     - the 1 GHz grade: synthesis at 1.0 ns, placement with the work list of review G1, three layouts to GDS, judged by sign-off (whole for runs 1 and 3), run 3 kept
+     - +30.4 (func)
+     - 0
+     - +10.3 (FF)
+     - 173 tracks at global route, 0 markers after detailed routing
+     - 0
+     - 51,550 placed cells, die 22,015 um2, utilization 53.0%
+     - `ghz-01 <ghz-01.rst>`_
+   * - signoff-07
+     - a50bab2, clean clone
+     - make signoff: releases 1.0, 1.1 and 1.2 rebuilt and judged, the 1 GHz grade built and judged, own checks, views, closing paths; status 2 from two rules after the sign-offs, mended in 4b38379 and run again
+     - +30.4 (func, grade)
+     - 0
+     - +10.3 (FF, grade)
+     - 173 tracks at global route, 0 markers after detailed routing
+     - 0
+     - the grade's figures equal ghz-01, run 3; releases 1.0 to 1.2 equal signoff-05
+     - `signoff-07 <signoff-07.rst>`_
+   * - release-04
+     - 8a9113e, signoff-07's clone
+     - the grade's whole sign-off run with the release bars on signoff-07's layout
+     - +30.4 (func)
+     - 0
+     - +10.3 (FF)
+     - \-
+     - 0
+     - figures equal to signoff-07
+     - `release-04 <release-04.rst>`_
 
 Release 1.0
 ===========
@@ -273,7 +303,12 @@ Release 1.2
 
 Release 1.2 is a change in metal alone on release 1.1's routed layout: CTRL bit 1, train_hold, which holds the tables while results retire. bench-05 records its testbench and metal-01 the change's runs. A clean clone of commit bffa3a5 rebuilt releases 1.0 and 1.1 and made the change, and ``make signoff`` judged all three configurations (signoff-05). The machine was replaced before the release run's record was kept, so a clean clone of 269a9f4 (signoff-05's records on bffa3a5) ran ``make signoff`` again on the new machine with figures equal to signoff-05's (signoff-06), and release 1.2's sign-off with the release bars gave SIGNOFF PASS there (release-03). Release 1.2 is tagged v1.2.
 
+Release 1.3
+===========
+
+Release 1.3 is the 1 GHz grade of release 1.2, a layout of its own from synthesis with core_clk at 1.0 ns. ghz-01 records its synthesis, the placed work list, three layout runs and their sign-off runs. A clean clone of commit a50bab2 rebuilt releases 1.0, 1.1 and 1.2 and built the grade, and ``make signoff`` gave SIGNOFF PASS for all four configurations (signoff-07). Two rules that follow the sign-offs failed on their make plumbing and passed in that clone once mended (4b38379). The grade's sign-off with the release bars gave SIGNOFF PASS with the release bars, 30 passed, the record check 24 of 24 against signoff-07 there (release-04). Release 1.3 is tagged v1.3.
+
 RTL freeze
 ==========
 
-The RTL of release 1.0 is frozen as it stands in commit 0a1af77 (``rtl/`` has not changed since), which route-03 and its sign-off run were built from. The layout and the sign-off called for no RTL change, and coverage is at 99.2% of lines and 98.4% of branches. An RTL change after the freeze needs a reason from a report, a review or a failing test, written in its commit.
+The RTL of release 1.0 is frozen as it stands in commit 0a1af77 (``rtl/`` has not changed since), which route-03 and its sign-off run were built from. The layout and the sign-off called for no RTL change, and coverage is at 99.2% of lines and 98.4% of branches. The 1 GHz grade takes release 1.2's RTL with no patch of its own, frozen at commit a50bab2 (ghz-01). An RTL change after the freeze needs a reason from a report, a review or a failing test, written in its commit.

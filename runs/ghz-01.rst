@@ -147,4 +147,4 @@ The project's own checks on run 3's layout (``make ghz-checks``) gave:
    * - throughput at 1.0 ns, the bench's 128-cycle memory
      - 1 request a cycle, 32 GB/s at an occupancy of 128 cycles, 31.06 GB/s at 128 cycles port to port
 
-Hold stays thin at +10.3 ps at FF, the same margin as release 1.2, and flat timing at a top may read it a few ps worse. The SRAM timing, power and drop rest on their typical views and are estimates. The closing run of the grade, from a clean clone, is signoff-07.
+Hold stays thin at +10.3 ps at FF, the same margin as release 1.2, and flat timing at a top may read it a few ps worse. The SRAM timing, power and drop rest on their typical views and are estimates. Run 3's whole sign-off passed 28 checks. Its rebuilt check failed, because the run started before the grade's tables were committed and before release 1.2's pin places had been built in that build folder, and its record check had no row for the grade yet. The closing run of the grade, from a clean clone, is signoff-07, which passed both and equalled run 3's figures.

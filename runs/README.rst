@@ -277,6 +277,16 @@ Each run is named by its stage and number, and the figures in the other document
      - 0
      - the grade's figures equal ghz-01, run 3; releases 1.0 to 1.2 equal signoff-05
      - `signoff-07 <signoff-07.rst>`_
+   * - signoff-08
+     - 8a9113e, clean clone
+     - make signoff again with the mended rules: four configurations rebuilt and judged, record checks against signoff-07, every own check and rule passed, status 0
+     - +30.4 (func, grade)
+     - 0
+     - +10.3 (FF, grade)
+     - 173 tracks at global route, 0 markers after detailed routing
+     - 0
+     - figures equal to signoff-07
+     - `signoff-08 <signoff-08.rst>`_
    * - release-04
      - 8a9113e, signoff-07's clone
      - the grade's whole sign-off run with the release bars on signoff-07's layout
@@ -306,7 +316,7 @@ Release 1.2 is a change in metal alone on release 1.1's routed layout: CTRL bit 
 Release 1.3
 ===========
 
-Release 1.3 is the 1 GHz grade of release 1.2, a layout of its own from synthesis with core_clk at 1.0 ns. ghz-01 records its synthesis, the placed work list, three layout runs and their sign-off runs. A clean clone of commit a50bab2 rebuilt releases 1.0, 1.1 and 1.2 and built the grade, and ``make signoff`` gave SIGNOFF PASS for all four configurations (signoff-07). Two rules that follow the sign-offs failed on their make plumbing and passed in that clone once mended (4b38379). The grade's sign-off with the release bars gave SIGNOFF PASS with the release bars, 30 passed, the record check 24 of 24 against signoff-07 there (release-04). Release 1.3 is tagged v1.3.
+Release 1.3 is the 1 GHz grade of release 1.2, a layout of its own from synthesis with core_clk at 1.0 ns. ghz-01 records its synthesis, the placed work list, three layout runs and their sign-off runs. A clean clone of commit a50bab2 rebuilt releases 1.0, 1.1 and 1.2 and built the grade, and ``make signoff`` gave SIGNOFF PASS for all four configurations (signoff-07). Two rules that follow the sign-offs failed on their make plumbing and passed in that clone once mended (4b38379). A clean clone of the mended commit 8a9113e ran ``make signoff`` again with status 0 and figures equal to signoff-07 (signoff-08). The grade's sign-off with the release bars gave SIGNOFF PASS with the release bars, 30 passed, the record check 24 of 24 against signoff-07 there (release-04). Release 1.3 is tagged v1.3.
 
 RTL freeze
 ==========

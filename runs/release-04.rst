@@ -2,7 +2,7 @@
 release-04: the 1 GHz grade's sign-off with the release bars
 ==============================================================
 
-After signoff-07, in the same clone updated to commit 8a9113e (the two mended rules of 4b38379 and signoff-07's recorded figures) and on the grade's layout that signoff-07 had built, ``signoff run signoff/pacarana_mp_1ghz.toml --release --out build/signoff_release_ghz`` ran once, in 37 min 38 s (17:14 to 17:52 UTC). A clean clone of 8a9113e was running ``make signoff`` beside it on the same machine.
+After signoff-07, in the same clone updated to commit 8a9113e (the two mended rules of 4b38379 and signoff-07's recorded figures) and on the grade's layout that signoff-07 had built, ``signoff run signoff/pacarana_mp_1ghz.toml --release --out build/signoff_release_ghz`` ran once, in 37 min 38 s (17:14 to 17:52 UTC). A clean clone of 8a9113e was running ``make signoff`` beside it on the same machine (signoff-08).
 
 Sign-off verdict::
 

@@ -208,7 +208,7 @@ idle-gates:
 	rm -rf $(IDLE_GATES_DIR)/rtl
 	mkdir -p $(IDLE_GATES_DIR)/rtl
 	@$(foreach test,$(IDLE_GATES_TESTS),$(call idle_gates_run,$(IDLE_GATES_DIR)/rtl,$(CHECKS_RTL),$(test));)
-	$(JUDGE)/idle_gates.py --dir $(IDLE_GATES_DIR)/rtl --tests $(IDLE_GATES_TESTS) --testbench $(lastword $(IDLE_GATES_BENCH))
+	$(JUDGE)/idle_gates.py --dir $(IDLE_GATES_DIR)/rtl --tests $(IDLE_GATES_TESTS) --testbench $(lastword $(IDLE_GATES_BENCH)) $(IDLE_GATES_JUDGE_ARGS)
 
 # each case is a mutant that sign-off's bench lets through, applied to a copy of the RTL; the
 # judge must refuse its workload run, and the log must name the gate that the case leaves open

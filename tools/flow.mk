@@ -38,15 +38,15 @@ FLOW_STAGES = \
 	3_3_place_gp::do-3_3_place_gp:flow/scan_stitch.tcl:POST_GLOBAL_PLACE_TCL,SCAN_CHAINS \
 	3_4_place_resized::do-3_4_place_resized:flow/place_gates.tcl:PRE_RESIZE_TCL \
 	3_5_place_dp::do-3_5_place_dp,do-3_place,do-3_place.sdc:flow/spare_cells.tcl:POST_DETAIL_PLACE_TCL,SPARE_PREFIX,SPARE_PITCH_X,SPARE_PITCH_Y,SPARE_CELLS,SPARE_TIE_CELL,SPARE_MAX_DISPLACEMENT \
-	4_1_cts::do-4_1_cts,do-4_cts:flow/port_buffers.tcl,flow/clock_trunk.tcl,flow/clock_repair.tcl,flow/clock_report.tcl:PRE_CTS_TCL,POST_CTS_TCL,PORT_BUFFER_CELL,CLOCK_TRUNK_FLAVOR,CLOCK_TRUNK_PORT_CELL,CLOCK_GATE_CELL,CLOCK_TRUNK_ROOT_CELL,CLOCK_TRUNK_BRANCH_CELL,CLOCK_TRUNK_TAP_CELL,CTS_ARGS,CLOCK_TREE_TOOL_ARGS,CLOCK_PADDING_CELL,CLOCK_PADDING_STEP,SKIP_CTS_REPAIR_TIMING,HOLD_SLACK_MARGIN,SETUP_SLACK_MARGIN \
-	5_1_grt::do-5_1_grt:flow/macro_pin_access.tcl,flow/global_route.tcl,flow/clock_report.tcl:PRE_GLOBAL_ROUTE_TCL,POST_GLOBAL_ROUTE_TCL,MIN_CLK_ROUTING_LAYER,ROUTING_LAYER_ADJUSTMENT,SKIP_INCREMENTAL_REPAIR,MAX_REPAIR_ANTENNAS_ITER_GRT \
+	4_1_cts::do-4_1_cts,do-4_cts:flow/port_buffers.tcl,flow/clock_trunk.tcl,flow/clock_repair.tcl,flow/clock_report.tcl:PRE_CTS_TCL,POST_CTS_TCL,PORT_BUFFER_CELL,CLOCK_TRUNK_FLAVOR,CLOCK_TRUNK_PORT_CELL,CLOCK_GATE_CELL,CLOCK_TRUNK_ROOT_CELL,CLOCK_TRUNK_BRANCH_CELL,CLOCK_TRUNK_TAP_CELL,CLOCK_TRUNK_GATES,CLOCK_REGION_GATE_CELL,CLOCK_ENTRY_GATE_CELL,CLOCK_ENTRY_BUFFER_CELL,CLOCK_ENTRY_FANOUT,CLOCK_ENTRY_DIRECT,CTS_ARGS,CLOCK_TREE_TOOL_ARGS,CLOCK_PADDING_CELL,CLOCK_PADDING_STEP,SKIP_CTS_REPAIR_TIMING,HOLD_SLACK_MARGIN,SETUP_SLACK_MARGIN \
+	5_1_grt::do-5_1_grt:flow/macro_pin_access.tcl,flow/global_route.tcl,flow/clock_report.tcl:CLOCK_TRUNK_GATES,PRE_GLOBAL_ROUTE_TCL,POST_GLOBAL_ROUTE_TCL,MIN_CLK_ROUTING_LAYER,ROUTING_LAYER_ADJUSTMENT,SKIP_INCREMENTAL_REPAIR,MAX_REPAIR_ANTENNAS_ITER_GRT \
 	5_2_route::do-5_2_route::DETAILED_ROUTE_END_ITERATION,MAX_REPAIR_ANTENNAS_ITER_DRT \
-	5_3_fillcell::do-5_3_fillcell,do-5_route,do-5_route.sdc:flow/eco.tcl,flow/clock_report.tcl:PRE_FILLCELL_TCL,ECO_HOLD_MARGIN,ECO_REPAIR_TOOL_ARGS \
+	5_3_fillcell::do-5_3_fillcell,do-5_route,do-5_route.sdc:flow/eco.tcl,flow/clock_report.tcl:CLOCK_TRUNK_GATES,PRE_FILLCELL_TCL,ECO_HOLD_MARGIN,ECO_REPAIR_TOOL_ARGS \
 	6_1_fill::do-6_1_fill,do-6_1_fill.sdc,do-6_final.sdc:: \
 	6_report:6_final.def:do-6_report:: \
 	gds:6_final.gds:do-gds::GDS_ALLOW_EMPTY
 
-.PHONY: flow-place flow-route flow-eco flow-final flow-place-def flow-image flow-image-routed flow-check flow-check-bad flow-clean
+.PHONY: flow-place flow-cts flow-route flow-eco flow-final flow-place-def flow-image flow-image-routed flow-check flow-check-bad flow-clean
 
 # the stock flow's own copies of the netlist and the constraints, refreshed by content
 FLOW_INPUTS = mkdir -p $(FLOW_RESULTS) && \
@@ -57,6 +57,10 @@ flow-place:
 	$(FLOW_INPUTS)
 	$(FLOW_STAGE) 3_5_place_dp $(FLOW_STAGES)
 	$(FLOW_PLACE_REPORT)
+
+flow-cts:
+	$(FLOW_INPUTS)
+	$(FLOW_STAGE) 4_1_cts $(FLOW_STAGES)
 
 flow-route:
 	$(FLOW_INPUTS)

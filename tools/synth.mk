@@ -60,6 +60,7 @@ eqcheck: $(EQCHECK_NETLIST) $(EQCHECK_STAGES)
 	sed -e "s|@LIBS@|$(subst $(SPACE),$(COMMA)$(SPACE),$(foreach lib,$(EQCHECK_LIBS),'$(realpath $(lib))'))|" \
 		-e 's|@WALL_S@|$(EQCHECK_WALL_S)|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
 		tools/eqcheck/job.yaml.in > $(EQCHECK_DIR)/job.yaml
+	$(if $(EQCHECK_JOB_OPTIONS),echo "$(EQCHECK_JOB_OPTIONS)" >> $(EQCHECK_DIR)/job.yaml)
 	work=$$(realpath $(EQCHECK_DIR)) && cd $$work && { eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > status; }
 	@tail -n 20 $(EQCHECK_DIR)/eqcheck.out
 	@echo "eqcheck exit $$(cat $(EQCHECK_DIR)/status)"

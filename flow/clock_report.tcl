@@ -11,8 +11,9 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
 }
 
-# late arrivals at the gates and below them, at both corners, at most 64 sinks a gate;
-# returns the mean arrival at each gate's sinks at the slow corner
+# late arrivals at the gates and below them, at both corners, at most 64 sinks a gate; the
+# spread is over the trunk's gates, and the mean arrival at the sinks at the slow corner is
+# returned for each gate that drives flops or an SRAM
 proc clock_arrivals {label} {
   set block [ord::get_db_block]
   set out [open $::env(REPORTS_DIR)/4_clock_$label.txt w]
@@ -25,16 +26,26 @@ proc clock_arrivals {label} {
     }
     set sinks [leaf_sinks [[$inst findITerm GCLK] getNet]]
     set step [expr {max(1, [llength $sinks] / 64)}]
+    set feeds_gates [string match ICG* [[[[lindex $sinks 0] getInst] getMaster] getName]]
+    set on_trunk 0
+    foreach pattern $::env(CLOCK_TRUNK_GATES) {
+      if {[string match $pattern [$inst getName]]} {
+        set on_trunk 1
+      }
+    }
     foreach scene {slow fast} {
       set gate [lindex [clock_arrival [$inst getName]/CLK $scene] 1]
-      lappend gate_arrivals($scene) $gate
+      if {$on_trunk} {
+        lappend gate_arrivals($scene) $gate
+      }
       set leaf {}
       for {set k 0} {$k < [llength $sinks]} {incr k $step} {
         set iterm [lindex $sinks $k]
         set arrival [lindex [clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $scene] 1]
         lappend leaf [expr {$arrival - $gate}]
       }
-      if {$scene eq "slow"} {
+      # a regional gate over entry-level gates is padded by none of its own sinks
+      if {$scene eq "slow" && !$feeds_gates} {
         set sink_arrival([$inst getName]) [expr {$gate + [mean $leaf]}]
       }
       puts $out [format "%-56s %6s %8.1f %8.1f %8.1f %8.1f %6d" [$inst getName] $scene $gate \

@@ -6,13 +6,28 @@ set_wire_rc -clock -layer M5
 
 source $::env(LAYOUT_DIR)/port_buffers.tcl
 
-# the gates hang on one net, driven by the core clock mux
+# the trunk's gates are the regional and SRAM gates, found by name; any other gate is an
+# entry-level gate below a regional gate, fed by this script further down
 set gates {}
+set entry_gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set on_trunk 0
+  foreach pattern $::env(CLOCK_TRUNK_GATES) {
+    if {[string match $pattern [$inst getName]]} {
+      set on_trunk 1
+    }
+  }
+  if {$on_trunk} {
     lappend gates $inst
+  } else {
+    lappend entry_gates $inst
   }
 }
+
+# the trunk's gates hang on one net, driven by the core clock mux
 set root_net [[[lindex $gates 0] findITerm CLK] getNet]
 foreach gate $gates {
   if {[[$gate findITerm CLK] getNet] ne $root_net} {
@@ -38,6 +53,12 @@ if {$mux_master ne "NULL"} {
 set gate_master [$db findMaster $::env(CLOCK_GATE_CELL)]
 foreach gate $gates {
   $gate swapMaster $gate_master
+}
+if {[llength $entry_gates]} {
+  set entry_master [$db findMaster $::env(CLOCK_ENTRY_GATE_CELL)]
+  foreach gate $entry_gates {
+    $gate swapMaster $entry_master
+  }
 }
 
 proc center {inst} {
@@ -137,6 +158,53 @@ proc clear_of_macros {x y} {
   return [list $x $y]
 }
 
+# groups of at most the given count of pins by their cells' places: a few rounds of k-means,
+# started from pins evenly spaced in x; returns x, y and the pins of each group
+proc place_groups {pins size} {
+  set points {}
+  foreach iterm $pins {
+    lappend points [list {*}[center [$iterm getInst]] $iterm]
+  }
+  set points [lsort -integer -index 0 $points]
+  set count [expr {int(ceil(double([llength $points]) / $size))}]
+  set means {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend means [lrange [lindex $points [expr {int(($k + 0.5) * [llength $points] / $count)}]] 0 1]
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    array unset members
+    foreach point $points {
+      lassign $point x y
+      set best ""
+      for {set k 0} {$k < [llength $means]} {incr k} {
+        lassign [lindex $means $k] mean_x mean_y
+        set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set nearest $k
+        }
+      }
+      lappend members($nearest) $point
+    }
+    set means {}
+    set groups {}
+    foreach k [lsort -integer [array names members]] {
+      set sum_x 0.0
+      set sum_y 0.0
+      set loads {}
+      foreach point $members($k) {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+        lappend loads [lindex $point 2]
+      }
+      set mean [list [expr {$sum_x / [llength $members($k)]}] [expr {$sum_y / [llength $members($k)]}]]
+      lappend means $mean
+      lappend groups [list {*}$mean $loads]
+    }
+  }
+  return $groups
+}
+
 proc tap_location {gates} {
   set x 0.0
   set y 0.0
@@ -181,6 +249,60 @@ foreach half {west east} side {0 1} {
   }
 }
 
+# each regional gate with entry-level gates drives them through one level of placed buffers,
+# one buffer for each group of nearby gates, so that every flop of the region sits below an
+# entry-level gate at the same depth
+set entry_buffers {}
+if {[llength $entry_gates]} {
+  set buffer_master [$db findMaster $::env(CLOCK_ENTRY_BUFFER_CELL)]
+}
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set entry_pins {}
+  set other_pins 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[lsearch -exact $entry_gates [$iterm getInst]] >= 0} {
+      lappend entry_pins $iterm
+    } else {
+      incr other_pins
+    }
+  }
+  if {![llength $entry_pins]} {
+    continue
+  }
+  if {$other_pins} {
+    utl::error FLW 954 "[$gate getName] drives entry-level gates and $other_pins other sinks"
+  }
+  $gate swapMaster [$db findMaster $::env(CLOCK_REGION_GATE_CELL)]
+  if {[llength $entry_pins] <= $::env(CLOCK_ENTRY_DIRECT)} {
+    continue
+  }
+  set groups [place_groups $entry_pins $::env(CLOCK_ENTRY_FANOUT)]
+  set base [string map {. _ [ _ ] _ \\ {}} [regsub {\.u_icg$} [$gate getName] {}]]
+  set k 0
+  foreach group $groups {
+    lassign $group x y loads
+    lassign [clear_of_macros $x $y] x y
+    lappend entry_buffers [trunk_buffer clock_entry_${base}_$k $buffer_master $x $y $net $loads]
+    incr k
+  }
+}
+
+foreach gate $entry_gates {
+  set driver ""
+  foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || !([lsearch -exact $gates $driver] >= 0 || [string match clock_entry_* [$driver getName]])} {
+    utl::error FLW 956 "[$gate getName] is not clocked from a regional gate"
+  }
+}
+
 # trunk wires at double spacing; the layers' width tables allow no width between the
 # least and five times it, so the rule keeps the least width
 create_ndr -name clock_trunk -spacing *2
@@ -190,7 +312,10 @@ foreach inst $trunk {
 }
 
 # the tree builder and the repairs leave the trunk as placed
-foreach inst $trunk {
+foreach inst $entry_buffers {
+  assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
+}
+foreach inst [concat $trunk $entry_buffers] {
   set_dont_touch [get_cells [$inst getName]]
   set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
   lassign [center $inst] x y
@@ -198,10 +323,20 @@ foreach inst $trunk {
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {[llength [[[$inst findITerm Y] getNet] getITerms]] - 1}]]
 }
 
-# leaf trees below every gate and below the hclk mux, and nothing above them
+# leaf trees below every gate that drives flops or an SRAM, and below the hclk mux, and
+# nothing above them
 set leaf_nets {}
-foreach gate $gates {
-  lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
+foreach gate [concat $gates $entry_gates] {
+  set net [[$gate findITerm GCLK] getNet]
+  set feeds_gates 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $entry_gates [$iterm getInst]] >= 0} {
+      set feeds_gates 1
+    }
+  }
+  if {!$feeds_gates} {
+    lappend leaf_nets [$net getName]
+  }
 }
 set net [[$block findBTerm hclk] getNet]
 for {set depth 0} {$depth < 4} {incr depth} {
@@ -223,3 +358,6 @@ if {[info exists ::env(CLOCK_TREE_TOOL_ARGS)]} {
   set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) $::env(CLOCK_TREE_TOOL_ARGS)]
 }
 utl::info FLW 953 "clock trunk: [llength $trunk] buffers to [llength $gates] gates, [llength $leaf_nets] leaf nets"
+if {[llength $entry_gates]} {
+  utl::info FLW 957 "entry-level gates: [llength $entry_buffers] buffers to [llength $entry_gates] gates"
+}

@@ -72,6 +72,9 @@ export CLOCK_GATE_CELL         = ICGx2_ASAP7_75t_SL
 export CLOCK_TRUNK_ROOT_CELL   = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_BRANCH_CELL = BUFx24_ASAP7_75t_SL
 export CLOCK_TRUNK_TAP_CELL    = BUFx12f_ASAP7_75t_SL
+# the trunk's gates by name, the regional gates and the two beside each SRAM; the trunk and the
+# padding stop on any other gate that is not an entry-level gate below a regional gate
+export CLOCK_TRUNK_GATES       = u_gate_* *.u_read_gate.u_icg *.u_write_gate.u_icg
 export CTS_ARGS                = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 # a padding buffer with its wire takes about 15.5 ps at SS (route-04); the first pass
 # counts 16 so that it stays under the target, and the later passes measure

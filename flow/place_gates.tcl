@@ -35,11 +35,29 @@ proc move_to {inst x y} {
 # regional gates at the centres of their regions, the free-running ones at their
 # flops, and each SRAM gate beside its clock pin
 set gates {}
+set feeding {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set feeds_gates 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set feeds_gates 1
+    }
+  }
+  if {$feeds_gates} {
+    lappend feeding $inst
+  } else {
     move_to $inst {*}[load_center $inst GCLK]
     lappend gates $inst
   }
+}
+
+# a regional gate over entry-level gates goes to the middle of them, once they are placed
+foreach inst $feeding {
+  move_to $inst {*}[load_center $inst GCLK]
+  lappend gates $inst
 }
 
 # clock muxes under their ports on the north edge

@@ -1,0 +1,99 @@
+{
+  "top": "pacarana_mp",
+  "files": [
+    "build/lp/src/rtl/pmp_clock_mux.sv",
+    "build/lp/src/rtl/pmp_clock_gate.sv",
+    "build/lp/src/rtl/pmp_sync.sv",
+    "build/lp/src/rtl/pmp_reset_sync.sv",
+    "build/lp/src/rtl/pmp_sram_128x64.sv",
+    "build/lp/src/rtl/pmp_sram_64x64.sv",
+    "build/lp/src/rtl/pmp_req_in.sv",
+    "build/lp/src/rtl/pmp_counter_tables.sv",
+    "build/lp/src/rtl/pmp_train.sv",
+    "build/lp/src/rtl/pmp_predict.sv",
+    "build/lp/src/rtl/pmp_order_queue.sv",
+    "build/lp/src/rtl/pmp_tracker.sv",
+    "build/lp/src/rtl/pmp_cmd_out.sv",
+    "build/lp/src/rtl/pmp_data_buffer.sv",
+    "build/lp/src/rtl/pmp_rsp_out.sv",
+    "build/lp/src/rtl/pmp_regs.sv",
+    "build/lp/src/rtl/pmp_ahb_bridge.sv",
+    "build/lp/src/rtl/pacarana_mp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "hclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pacarana_mp_tb",
+    "files": [
+      "build/lp/src/tb/pmp_ref_model.sv",
+      "build/lp/src/tb/pacarana_mp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=idle_gaps +then=lookup_sweep",
+      "+test=index_spacing",
+      "+test=data_first",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=buffer_full +then=train_hold",
+      "+test=cancels",
+      "+test=errors",
+      "+test=count_saturation",
+      "+test=count_aliases"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/lp/src/tb/pmp_ref_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lp_config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -154,6 +154,76 @@ ghz-early: ghz-place
 ghz-signoff-run:
 	signoff run $(GHZ_CONFIG) --out build/signoff_ghz $(SIGNOFF_ARGS)
 
+# release 1.4: release 1.2's copy with the write-strobe clock gates of lp/ on top under build/lp,
+# synthesized and laid out on its own at 800 MHz
+LP_DIR = build/lp
+LP_SOURCE = $(LP_DIR)/src
+LP_PATCHES = $(wildcard lp/rtl.patch)
+LP_CONFIG = signoff/pacarana_mp_lp.toml
+LP_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("lp/design.json"))["files"]))')
+LP_SDC = constraints/func.sdc
+LP_SYNTH_DIR = $(LP_DIR)/synth
+LP_FLOW_DIR = $(LP_DIR)/flow
+LP_FLOW_VARS = FLOW_DIR=$(LP_FLOW_DIR) FLOW_NETLIST=$(LP_SYNTH_DIR)/pacarana_mp.v FLOW_CONFIG=flow/lp_config.mk \
+	FLOW_FUNC_SDC=$(LP_SDC) FLOW_CHECK_ARGS="--spare-prefix $(SPARE_PREFIX) --pin-order flow/pin_places.tsv"
+LP_RESULTS = $(LP_FLOW_DIR)/results/asap7/pacarana_mp/base
+LP_PLACED_DEF = $(LP_FLOW_DIR)/pacarana_mp_placed.def
+
+.PHONY: lp-source lp-bench lp-function lp-synth lp-place lp-route lp-final lp-early lp-flow-check lp-flow-check-bad \
+	lp-equivalence lp-equivalence-placed lp-signoff-run
+
+lp-source:
+	rm -rf $(LP_DIR)/src.new
+	mkdir -p $(LP_DIR)/src.new
+	cp -r rtl tb model $(LP_DIR)/src.new
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES) $(LP_PATCHES); do \
+		patch --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet -p1 -d $(LP_DIR)/src.new < $$patch || exit 1; \
+	done
+	mkdir -p $(LP_SOURCE)
+	rsync -rc --delete $(LP_DIR)/src.new/ $(LP_SOURCE)/
+	rm -rf $(LP_DIR)/src.new
+
+lp-bench: lp-source
+	signoff run $(LP_CONFIG) --only lock,design,bench --out build/signoff_lp_bench
+
+lp-function: lp-source
+	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_lp_function
+
+lp-synth: lp-source
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(LP_SYNTH_DIR) SYNTH_SOURCES="$(LP_SOURCES)" SYNTH_SDC=$(LP_SDC)
+
+lp-place lp-route lp-final: lp-synth
+	$(MAKE) --no-print-directory $(patsubst lp-%,flow-%,$@) $(LP_FLOW_VARS)
+
+lp-flow-check:
+	$(MAKE) --no-print-directory flow-check $(LP_FLOW_VARS)
+
+lp-flow-check-bad:
+	$(MAKE) --no-print-directory flow-check-bad $(LP_FLOW_VARS)
+	python3 tests/cases/swapped_pins.py $(LP_PLACED_DEF) flow/pin_places.tsv $(LP_FLOW_DIR)/swapped_pins.def
+	@if python3 scripts/check_floorplan.py --def $(LP_FLOW_DIR)/swapped_pins.def --config flow/lp_config.mk \
+		--spare-prefix $(SPARE_PREFIX) --pin-order flow/pin_places.tsv; then \
+		echo "the check passed two pins out of order"; exit 1; \
+	else echo "the check refused two pins out of order, as it must"; fi
+
+lp-equivalence lp-equivalence-placed: lp-synth
+	$(MAKE) --no-print-directory $(patsubst lp-%,%,$@) SYNTH_DIR=$(LP_SYNTH_DIR) SYNTH_SOURCES="$(LP_SOURCES)" \
+		EQCHECK_DIR=$(EQCHECK_DIR)/lp EQCHECK_NETLIST=$(LP_SYNTH_DIR)/pacarana_mp.v EQCHECK_STAGES=$(LP_SYNTH_DIR)/stages \
+		EQCHECK_PLACED_NETLIST=$(LP_FLOW_DIR)/pacarana_mp_placed.v
+
+# the build's netlist against release 1.2's RTL, each write-strobe gate standing for the load
+# enable that it replaced
+.PHONY: lp-equivalence-release12
+lp-equivalence-release12: lp-synth metal-source
+	$(MAKE) --no-print-directory eqcheck SYNTH_SOURCES="$(METAL_SOURCES)" EQCHECK_DIR=$(EQCHECK_DIR)/lp_against_12 \
+		EQCHECK_NETLIST=$(LP_SYNTH_DIR)/pacarana_mp.v EQCHECK_STAGES=$(LP_SYNTH_DIR)/stages EQCHECK_JOB_OPTIONS="clock_gates: as_enables"
+
+lp-early: lp-place
+	signoff run $(LP_CONFIG) --early $(LP_PLACED_DEF) --out build/signoff_lp_early
+
+lp-signoff-run:
+	signoff run $(LP_CONFIG) --out build/signoff_lp $(SIGNOFF_ARGS)
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
@@ -306,22 +376,71 @@ ghz-checks ghz-idle-gates:
 ghz-checks-bad ghz-handoff ghz-handoff-check ghz-handoff-check-bad ghz-handoff-compare ghz-closing-paths ghz-clock-doc:
 	$(MAKE) $(patsubst ghz-%,%,$@) $(GHZ_VARS)
 
+# the views, tables and own checks of release 1.4 take the build's layout, and the build's copy
+# where they simulate the RTL; each writes into its own folder under build/lp. The idle gate
+# check adds the write-strobe gates through scripts/entry_gates_check.sv
+LP_BENCH_FILES = $(LP_SOURCE)/tb/pmp_ref_model.sv $(LP_SOURCE)/tb/pacarana_mp_tb.sv
+LP_REPORTS = $(LP_FLOW_DIR)/reports/asap7/pacarana_mp/base
+LP_VARS = $(LP_FLOW_VARS) CHECKS_DIR=$(LP_DIR)/checks CHECKS_LAYOUT=$(LP_RESULTS)/6_final.def CHECKS_SPEF=$(LP_RESULTS)/6_final.spef \
+	CHECKS_BENCH="$(LP_BENCH_FILES)" CHECKS_CHAINS=$(LP_REPORTS)/scan_chains.txt \
+	CHECKS_SDC=$(LP_SDC) CHECKS_GATES=270 \
+	IDLE_GATES_DIR=$(LP_DIR)/idle_gates IDLE_GATES_TESTS="$(METAL_IDLE_GATES_TESTS)" \
+	IDLE_GATES_BENCH="scripts/entry_gates_check.sv $(LP_BENCH_FILES)" IDLE_GATES_JUDGE_ARGS="--entry-gates 224" \
+	HANDOFF_DIR=$(LP_DIR)/handoff HANDOFF_CHECK_DIR=$(LP_DIR)/handoff_check \
+	HANDOFF_ODB=$(LP_RESULTS)/6_final.odb HANDOFF_GDS=$(LP_RESULTS)/6_final.gds HANDOFF_DEF=$(LP_RESULTS)/6_final.def \
+	REPORTS_LAYOUT=$(LP_RESULTS)/6_final.odb REPORTS_DEF=$(LP_RESULTS)/6_final.def REPORTS_SPEF_DIR=build/signoff_lp/parasitics \
+	CLOCK_DOC_DIR=$(LP_DIR)/clock_doc CLOSING_PATHS_DIR=$(LP_DIR)/closing_paths CLOCK_DOC_RUN=$(LP_RUN) \
+	SPARE_TABLE_DEF=$(LP_RESULTS)/6_final.def SPARE_TABLE_DIR=$(LP_DIR)/spare_table
+# the run that the committed tables of release 1.4 come from
+LP_RUN ?= signoff-09
+LP_RTL_VARS = SYNTH_SOURCES="$(LP_SOURCES)"
+
+.PHONY: lp-tables
+lp-tables:
+	$(MAKE) handoff handoff-pin-table spare-table clock-doc $(LP_VARS)
+
+lp-checks lp-idle-gates:
+	$(MAKE) $(patsubst lp-%,%,$@) $(LP_VARS) $(LP_RTL_VARS)
+lp-checks-bad lp-handoff lp-handoff-check lp-handoff-check-bad lp-handoff-compare lp-closing-paths lp-clock-doc:
+	$(MAKE) $(patsubst lp-%,%,$@) $(LP_VARS)
+
+# a capture gate left open while the order queue is empty passes sign-off's testbench; the
+# write-strobe gate check must refuse it and name the gate
+LP_IDLE_BAD = $(LP_DIR)/idle_gates/bad/capture_enable
+.PHONY: lp-idle-gates-bad
+lp-idle-gates-bad:
+	rm -rf $(LP_IDLE_BAD)
+	mkdir -p $(LP_IDLE_BAD)
+	cp -r $(LP_SOURCE)/rtl $(LP_IDLE_BAD)
+	patch --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet -p1 -d $(LP_IDLE_BAD) < tests/cases/idle_gates_capture_enable.patch
+	$(SIMULATE) +define+GATE_CHECK $(filter-out %/pmp_order_queue.sv,$(LP_SOURCES)) $(LP_IDLE_BAD)/rtl/pmp_order_queue.sv \
+		rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
+		scripts/entry_gates_check.sv $(LP_BENCH_FILES) --top pacarana_mp_tb +test=workload \
+		> $(LP_IDLE_BAD)/workload.log 2>&1 $(call status,$(LP_IDLE_BAD)/workload.status)
+	@if $(JUDGE)/idle_gates.py --dir $(LP_IDLE_BAD) --tests workload --entry-gates 224; then \
+		echo "idle_gates passed a capture gate open at idle"; exit 1; \
+	else echo "idle_gates refused the capture gate open at idle, as it must"; fi
+	grep -q "clock gate u_order_queue.field\[0\].u_capture_gate is open" $(LP_IDLE_BAD)/workload.log \
+		|| { echo "idle_gates did not name the capture gate"; exit 1; }
+
 # release 1.0 from its frozen sources, judged by its own configuration, is the ECO's start;
 # release 1.1 is the ECO on it, and release 1.2 the metal-only change on release 1.1, each with
 # its views and tables, its whole sign-off and the own checks on its layout; the 1 GHz grade is
 # built from synthesis beside them. Sign-off runs take turns, since each renews its rows of
 # runs/signoff.csv under --record, and all run to the end so that every miss is reported
 SIGNOFF_BUILT = $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(CHECKS_DIR) $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR) $(CLOCK_DOC_DIR) $(CLOSING_PATHS_DIR) \
-	$(ECO_DIR) $(METAL_DIR) $(GHZ_DIR)
+	$(ECO_DIR) $(METAL_DIR) $(GHZ_DIR) $(LP_DIR)
 SIGNOFF_AFTER = eco-checks checks-bad eco-idle-gates idle-gates-bad eco-handoff-check eco-handoff-check-bad eco-handoff-compare \
 	clock-doc-bad eco-closing-paths closing-paths-bad \
 	metal-checks metal-checks-bad metal-idle-gates metal-handoff-check metal-handoff-check-bad metal-handoff-compare metal-lef-compare \
 	metal-closing-paths \
-	ghz-checks ghz-checks-bad ghz-idle-gates ghz-handoff-check ghz-handoff-check-bad ghz-handoff-compare ghz-flow-check ghz-flow-check-bad
+	ghz-checks ghz-checks-bad ghz-idle-gates ghz-handoff-check ghz-handoff-check-bad ghz-handoff-compare ghz-flow-check ghz-flow-check-bad \
+	lp-checks lp-checks-bad lp-idle-gates lp-idle-gates-bad lp-handoff-check lp-handoff-check-bad lp-handoff-compare lp-flow-check lp-flow-check-bad
 signoff:
 	rm -rf $(SIGNOFF_BUILT)
-	mkdir -p $(ECO_DIR) $(METAL_DIR) $(GHZ_DIR)
+	mkdir -p $(ECO_DIR) $(METAL_DIR) $(GHZ_DIR) $(LP_DIR)
 	{ $(MAKE) ghz-place ghz-final ghz-tables; echo $$? > $(GHZ_DIR)/built.status; } & grade=$$!; \
+	{ $(MAKE) lp-place lp-final lp-tables; echo $$? > $(LP_DIR)/built.status; } & lower=$$!; \
 	status=0; $(MAKE) synth flow-final handoff handoff-pin-table clock-doc || status=1; \
 	{ $(MAKE) signoff-run; echo $$? > $(ECO_DIR)/start_signoff.status; } & start=$$!; \
 	$(MAKE) eco-final eco-tables || status=1; wait $$start; \
@@ -331,10 +450,13 @@ signoff:
 	[ "$$(cat $(ECO_DIR)/signoff.status)" = 0 ] || status=1; \
 	$(MAKE) metal-signoff-run || status=1; \
 	wait $$grade; [ "$$(cat $(GHZ_DIR)/built.status)" = 0 ] || status=1; \
+	wait $$lower; [ "$$(cat $(LP_DIR)/built.status)" = 0 ] || status=1; \
 	{ $(MAKE) ghz-signoff-run; echo $$? > $(GHZ_DIR)/signoff.status; } & grade=$$!; \
-	$(MAKE) -k $(SIGNOFF_AFTER) || status=1; wait $$grade; \
+	{ $(MAKE) lp-signoff-run; echo $$? > $(LP_DIR)/signoff.status; } & lower=$$!; \
+	$(MAKE) -k $(SIGNOFF_AFTER) || status=1; wait $$grade; wait $$lower; \
 	[ "$$(cat $(GHZ_DIR)/signoff.status)" = 0 ] || status=1; \
-	$(MAKE) ghz-closing-paths || status=1; exit $$status
+	[ "$$(cat $(LP_DIR)/signoff.status)" = 0 ] || status=1; \
+	$(MAKE) ghz-closing-paths lp-closing-paths || status=1; exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release applies the release bars
 signoff-run:

@@ -9,8 +9,10 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--dir", required=True, help="folder with TEST.log and TEST.status of each run")
 parser.add_argument("--tests", nargs="+", required=True)
 parser.add_argument("--testbench", help="testbench whose list of tests must match --tests")
+parser.add_argument("--entry-gates", type=int, help="write-strobe gates that scripts/entry_gates_check.sv must report")
 args = parser.parse_args()
 
+ENTRY_GATES = re.compile(r"^entry gates: (\d+) write-strobe gates, (\d+) idle cycles checked$")
 GATES = re.compile(r"^gates: (\d+) idle cycles in (\d+) windows checked, "
                    r"a gate open at most (\d+) cycles after the last port activity \((\d+) allowed\)$")
 
@@ -53,6 +55,17 @@ def judge(test, folder):
     if cycles == 0:
         misses.append(f"{test}: no idle cycle was checked")
     print(f"{test:14} {cycles:6} idle cycles {windows:4} windows  gate open up to {trail} cycles after the ports ({allowed} allowed)")
+    if args.entry_gates is not None:
+        entry = [line.strip() for line in log.splitlines() if line.startswith("entry gates:")]
+        found = ENTRY_GATES.match(entry[0]) if len(entry) == 1 else None
+        if not found:
+            misses.append(f"{test}: {len(entry)} entry gate summaries, one of the form 'entry gates: N write-strobe gates, "
+                          f"C idle cycles checked' expected")
+        # the testbench counts at the falling edge and this check at the next rising one, so the
+        # run may end between the two
+        elif int(found.group(1)) != args.entry_gates or abs(int(found.group(2)) - cycles) > 1:
+            misses.append(f"{test}: entry gate check saw {found.group(1)} gates in {found.group(2)} cycles, "
+                          f"{args.entry_gates} gates in {cycles} cycles expected")
     return misses, cycles
 
 

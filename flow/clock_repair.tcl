@@ -21,14 +21,16 @@ foreach {gate sink_arrival} [array get arrival] {
   set added($gate) 0
 }
 
-# each pass adds what the delay per buffer seen so far asks for, rounded down
+# each pass adds what the delay per buffer seen so far asks for, rounded down; a strong first
+# buffer makes that figure small, so it is taken as at least the least step set
+set min_step [expr {[info exists ::env(CLOCK_PADDING_MIN_STEP)] ? $::env(CLOCK_PADDING_MIN_STEP) : 5.0}]
 set padding 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set count_this_pass 0
   foreach {gate sink_arrival} [array get arrival] {
     set step $::env(CLOCK_PADDING_STEP)
     if {$added($gate) > 0} {
-      set step [expr {max(5.0, ($sink_arrival - $first_arrival($gate)) / $added($gate))}]
+      set step [expr {max($min_step, ($sink_arrival - $first_arrival($gate)) / $added($gate))}]
     }
     set count [expr {int(floor(($target - $sink_arrival) / $step))}]
     if {$count <= 0} {
@@ -38,7 +40,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
     for {set k 0} {$k < $count} {incr k} {
       set net [gate_output_net $gate]
-      set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $padding_master \
+      # the first buffer takes over the gate's loads: where a gate drives its leaf buffers
+      # itself, with no root buffer of the tree between, it is a stronger cell if one is set
+      set master $padding_master
+      if {$added($gate) == 0 && [info exists ::env(CLOCK_PADDING_DRIVE_CELL)] && [llength [$net getITerms]] > 2} {
+        set master $::env(CLOCK_PADDING_DRIVE_CELL)
+      }
+      set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $master \
         -buffer_name clock_padding -net_name clock_padding_out -location $location]
       set_dont_touch $buffer
       incr padding

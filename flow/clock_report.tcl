@@ -44,9 +44,14 @@ proc clock_arrivals {label} {
         set arrival [lindex [clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $scene] 1]
         lappend leaf [expr {$arrival - $gate}]
       }
-      # a regional gate over entry-level gates is padded by none of its own sinks
+      # a regional gate over entry-level gates is padded by none of its own sinks; the padding
+      # aims the mean sink of each gate at the latest mean, or its latest sink at the latest one
       if {$scene eq "slow" && !$feeds_gates} {
-        set sink_arrival([$inst getName]) [expr {$gate + [mean $leaf]}]
+        if {[info exists ::env(CLOCK_PADDING_AIM)] && $::env(CLOCK_PADDING_AIM) eq "latest"} {
+          set sink_arrival([$inst getName]) [expr {$gate + [tcl::mathfunc::max {*}$leaf]}]
+        } else {
+          set sink_arrival([$inst getName]) [expr {$gate + [mean $leaf]}]
+        }
       }
       puts $out [format "%-56s %6s %8.1f %8.1f %8.1f %8.1f %6d" [$inst getName] $scene $gate \
         [tcl::mathfunc::min {*}$leaf] [mean $leaf] [tcl::mathfunc::max {*}$leaf] [llength $sinks]]

@@ -1,5 +1,6 @@
 # each signal pin on the edge and in the order of the block that the grade keeps: its place
-# along the edge is scaled to this die and moved to the nearest free track of its layer
+# along the edge is scaled to this die and moved to the nearest free track of its layer that
+# does not lie beside a macro flush with that edge
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,6 +16,45 @@ proc tracks_of {block tech layer_name direction} {
     return [lsort -integer -unique [$grid getGridX]]
   }
   return [lsort -integer -unique [$grid getGridY]]
+}
+
+# spans along each edge beside macros that stand flush with it, where no pin may go
+set core [$block getCoreArea]
+set reach [expr {1 * $dbu}]
+array set blocked {west {} east {} south {} north {}}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  # a macro in a corner blocks its edges up to the die's corner
+  set box [$inst getBBox]
+  set west [expr {[$box xMin] - [$core xMin] < $reach}]
+  set east [expr {[$core xMax] - [$box xMax] < $reach}]
+  set south [expr {[$box yMin] - [$core yMin] < $reach}]
+  set north [expr {[$core yMax] - [$box yMax] < $reach}]
+  set low_x [expr {$west ? [$die xMin] : [$box xMin]}]
+  set high_x [expr {$east ? [$die xMax] : [$box xMax]}]
+  set low_y [expr {$south ? [$die yMin] : [$box yMin]}]
+  set high_y [expr {$north ? [$die yMax] : [$box yMax]}]
+  foreach side {west east} touches [list $west $east] {
+    if {$touches} {
+      lappend blocked($side) [list $low_y $high_y]
+    }
+  }
+  foreach side {south north} touches [list $south $north] {
+    if {$touches} {
+      lappend blocked($side) [list $low_x $high_x]
+    }
+  }
+}
+
+proc beside_macro {spans along} {
+  foreach span $spans {
+    if {$along >= [lindex $span 0] && $along <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 set places [open $::env(PIN_PLACES)]
@@ -44,7 +84,7 @@ while {[gets $places line] >= 0} {
   # nearest track past the previous pin of this edge, so that the order stays
   set best ""
   foreach track $tracks {
-    if {[info exists last($side)] && $track <= $last($side)} {
+    if {([info exists last($side)] && $track <= $last($side)) || [beside_macro $blocked($side) $track]} {
       continue
     }
     if {$best eq "" || abs($track - $wanted) < abs($best - $wanted)} {

@@ -102,11 +102,39 @@ proc u_order {insts} {
   set half [expr {[llength $located] / 2}]
   set west [lsort -integer -decreasing -index 2 [lrange $located 0 [expr {$half - 1}]]]
   set east [lsort -integer -increasing -index 2 [lrange $located $half end]]
+  if {[info exists ::env(SCAN_GROUP_BY_CLOCK)] && $::env(SCAN_GROUP_BY_CLOCK)} {
+    set west [clock_groups $west 1]
+    set east [clock_groups $east 0]
+  }
   set ordered {}
   foreach entry [concat $west $east] {
     lappend ordered [lindex $entry 0]
   }
   return $ordered
+}
+
+# flops on one clock net next to each other, the nets in the order of their mean height;
+# below entry-level gates, neighbours in place often sit on different gates, and each hop
+# between them needs hold buffers in shift for the derate on the branches apart
+proc clock_groups {located decreasing} {
+  array set members {}
+  array set height {}
+  foreach entry $located {
+    set net [[[lindex $entry 0] findITerm CLK] getNet]
+    set key [$net getName]
+    lappend members($key) $entry
+    set height($key) [expr {[info exists height($key)] ? $height($key) + [lindex $entry 2] : [lindex $entry 2]}]
+  }
+  set keys {}
+  foreach key [array names members] {
+    lappend keys [list $key [expr {$height($key) / [llength $members($key)]}]]
+  }
+  set keys [lsort -real -index 1 [expr {$decreasing ? "-decreasing" : "-increasing"}] [lsort -index 0 $keys]]
+  set grouped {}
+  foreach key $keys {
+    set grouped [concat $grouped $members([lindex $key 0])]
+  }
+  return $grouped
 }
 
 proc output_net {inst} {

@@ -23,7 +23,7 @@ args = parser.parse_args()
 FIELDS = {
     "CORNER": 1, "LAYOUT": 1, "SPEF": 1, "SINKS": 2, "SINK_OUTSIDE": 1, "OTHER_LOAD": (1, 2),
     "LATEST": 2, "EARLIEST_LATE": 2, "EARLIEST": 2, "NOMINAL_LATEST": 2,
-    "TRUNK": 15, "GATE": 11, "GATE_PADDING": 2, "GATE_LATEST": 4, "GATE_SINKS": 4, "GATE_SOURCE": 3,
+    "TRUNK": 15, "GATE": 11, "GATE_PARENT": 2, "GATE_PADDING": 2, "GATE_LATEST": 4, "GATE_SINKS": 4, "GATE_SOURCE": 3,
     "PATH_INPUT": 4, "PATH_OUTPUT": 6, "RULE": 6, "UNANNOTATED_DRIVERS": 1, "END": 0,
 }
 
@@ -154,6 +154,8 @@ def stages(corner, label, trunk_roles):
             group = {"port_buffer": "port", "mux": "mux"}.get(trunk_roles[name], "trunk")
         elif name.startswith("clock_padding"):
             group = "padding"
+        elif name.startswith("clock_entry"):
+            group = "entry"
         else:
             group = "leaf"
         rows.append({
@@ -169,7 +171,8 @@ def stages(corner, label, trunk_roles):
 def stage_table(rows, budget, trunk_roles):
     """Rows of the stage table, with subtotals against the plan."""
     groups = [("port", "port buffer", None), ("mux", "clock multiplexer", "mux"), ("trunk", "trunk", "trunk"),
-              ("gate", "clock gate", "gate"), ("padding", "padding", None), ("leaf", "leaf tree", "leaf")]
+              ("gate", "clock gate", "gate"), ("entry", "buffer to the entry-level gates", None),
+              ("padding", "padding", None), ("leaf", "leaf tree", "leaf")]
     table = []
     overruns = []
     for group, title, budget_key in groups:
@@ -332,6 +335,15 @@ def main():
     for gate, source, above in slow["GATE_SOURCE"]:
         gates[gate]["sources"].append(source)
         gates[gate]["above"][source] = above
+    # a regional gate over entry-level gates counts the sinks below them
+    parents = {gate: parent for gate, parent in slow["GATE_PARENT"]}
+    for gate, parent in parents.items():
+        if parent not in gates or gate not in gates:
+            raise CheckError(f"gate {gate} below {parent}, which the report does not list")
+        for key, count in gates[gate]["sinks"].items():
+            gates[parent]["sinks"][key] += count
+        if "latest" in gates[gate] and ("latest" not in gates[parent] or gates[gate]["latest"][1] > gates[parent]["latest"][1]):
+            gates[parent]["latest"] = gates[gate]["latest"]
     empty = [name for name, gate in gates.items() if not gate["sinks"] or "latest" not in gate or "padding" not in gate]
     if empty:
         raise CheckError(f"no sinks, latest sink or padding count for {', '.join(empty)}")
@@ -493,6 +505,12 @@ def main():
     rst.append(f"Every gate with an enable also takes {common_words or 'no common register'}, which the table "
                "leaves out." if common else "No register feeds every gate enable.")
     rst.append("")
+    if parents:
+        rst.append(f"{len(parents)} of the gates are entry-level gates below {len(set(parents.values()))} regional gates. "
+                   "For them the trunk arrival is the arrival at the gate's own clock pin, below its regional gate, "
+                   "and the enable slacks are timed to that pin. A regional gate over entry-level gates counts the "
+                   "sinks below them.")
+        rst.append("")
     if gated_rows:
         rst += list_table(f"Enable registers clocked below a gated clock ({args.run})",
                           ["gates", "registers clocked below", "registers"], gated_rows)

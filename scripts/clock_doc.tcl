@@ -95,6 +95,7 @@ array set driver {}
 array set gate_of {}
 array set inputs_of {}
 array set output_of {}
+array set parent_of {}
 set trunk {}
 set gates {}
 set other_loads {}
@@ -142,8 +143,12 @@ while {[llength $queue] > 0} {
     set iterm_of($output_of($name)) $output
     set below $gate
     if {[string match ICG* $master]} {
+      # an entry-level gate sits below a regional gate, and no gate below it
+      if {$gate ne "" && [info exists parent_of($gate)]} {
+        fail "$name sits below the gate $gate, itself below $parent_of($gate)"
+      }
       if {$gate ne ""} {
-        fail "$name sits below the gate $gate"
+        set parent_of($name) $gate
       }
       lappend gates $name
       set below $name
@@ -506,6 +511,9 @@ foreach name $gates {
   lassign [center $inst] x y
   puts $out [concat GATE $name [[$inst getMaster] getName] $x $y $from $wire [value late $clock_pin] [value early $clock_pin] \
     [value nominal $clock_pin] $setup_slack($name) $hold_slack($name)]
+  if {[info exists parent_of($name)]} {
+    puts $out "GATE_PARENT $name $parent_of($name)"
+  }
   foreach source [get_fanin -to $enable -startpoints_only -flat] {
     set source_name [get_full_name $source]
     if {$source_name eq "$name/ENA"} {

@@ -239,19 +239,20 @@ model: metal-source
 early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out build/signoff_early
 
-# four lanes side by side, each in order and with its own build folders and log; every lane
+# five lanes side by side, each in order and with its own build folders and log; every lane
 # runs to its end, and the log of each is printed after all have ended
-CI_LANES = ci-function ci-updates ci-layout ci-grade
+CI_LANES = ci-function ci-updates ci-layout ci-grade ci-lower
 CI_FUNCTION = function idle-gates idle-gates-bad
 CI_UPDATES = eco-function eco-bench-unpatched metal-function metal-bench-unpatched metal-bench-unpatched-bad
 CI_LAYOUT = synth flow-place equivalence-placed early flow-check flow-check-bad
 CI_GRADE = ghz-function ghz-place ghz-equivalence-placed ghz-early ghz-flow-check ghz-flow-check-bad
+CI_LOWER = lp-function lp-place lp-equivalence-placed lp-early lp-flow-check lp-flow-check-bad
 .PHONY: $(CI_LANES)
 
 ci:
 	rm -rf build/ci
 	mkdir -p build/ci
-	status=0; $(MAKE) --no-print-directory -k -j4 $(CI_LANES) || status=1; \
+	status=0; $(MAKE) --no-print-directory -k -j5 $(CI_LANES) || status=1; \
 	for lane in $(CI_LANES); do echo "==== $$lane"; cat build/ci/$$lane.log; echo "==== $$lane: $$(cat build/ci/$$lane.status)"; done; \
 	for lane in $(CI_LANES); do [ "$$(cat build/ci/$$lane.status)" = 0 ] || status=1; done; exit $$status
 
@@ -268,6 +269,8 @@ ci-layout:
 	@$(call ci_lane,$(CI_LAYOUT))
 ci-grade:
 	@$(call ci_lane,$(CI_GRADE))
+ci-lower:
+	@$(call ci_lane,$(CI_LOWER))
 
 # the views, tables and own checks of release 1.1 take the ECO's layout, and the patched copy
 # where they simulate the RTL; each writes into its own folder under build/eco
@@ -451,9 +454,9 @@ signoff:
 	$(MAKE) metal-signoff-run || status=1; \
 	wait $$grade; [ "$$(cat $(GHZ_DIR)/built.status)" = 0 ] || status=1; \
 	wait $$lower; [ "$$(cat $(LP_DIR)/built.status)" = 0 ] || status=1; \
-	{ $(MAKE) ghz-signoff-run; echo $$? > $(GHZ_DIR)/signoff.status; } & grade=$$!; \
-	{ $(MAKE) lp-signoff-run; echo $$? > $(LP_DIR)/signoff.status; } & lower=$$!; \
-	$(MAKE) -k $(SIGNOFF_AFTER) || status=1; wait $$grade; wait $$lower; \
+	{ $(MAKE) ghz-signoff-run; echo $$? > $(GHZ_DIR)/signoff.status; \
+		$(MAKE) lp-signoff-run; echo $$? > $(LP_DIR)/signoff.status; } & grade=$$!; \
+	$(MAKE) -k $(SIGNOFF_AFTER) || status=1; wait $$grade; \
 	[ "$$(cat $(GHZ_DIR)/signoff.status)" = 0 ] || status=1; \
 	[ "$$(cat $(LP_DIR)/signoff.status)" = 0 ] || status=1; \
 	$(MAKE) ghz-closing-paths lp-closing-paths || status=1; exit $$status
@@ -474,3 +477,8 @@ doc-picture:
 .PHONY: ghz-picture
 ghz-picture:
 	$(MAKE) doc-picture README_PICTURE_DEF=$(GHZ_RESULTS)/6_final.def README_PICTURE=doc/images/pacarana_mp_1ghz.png
+
+# the lower-power build's picture
+.PHONY: lp-picture
+lp-picture:
+	$(MAKE) doc-picture README_PICTURE_DEF=$(LP_RESULTS)/6_final.def README_PICTURE=doc/images/pacarana_mp_lp.png

@@ -2,7 +2,7 @@
 pacarana_mp design review
 =========================
 
-The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's hazards. Each fault is listed with its failing case, the fix made in the plan or the specification, and the test or run that covers it. Rows R1 to R10 came from the first review, and R11 to R14 from a second reading of the plan. Rows E1 to E5 came from the review of the release 1.1 plan (counts that stop at 2^32 - 1, made as an ECO on the release 1.0 layout, with spare cells and hand-off constraints that stand alone). Rows M1 to M3 came from the review of the release 1.2 plan (CTRL bit train_hold, made in metal alone on the spare cells of release 1.1). Rows G1 to G4 came from the review of the release 1.3 plan (a 1 GHz grade of release 1.2, laid out from synthesis). Runs are those of the testbench listed in *pacarana_mp design plan*, section Verification, and the run names in parentheses are those of the run records. A cover marked open names the step that adds it.
+The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's hazards. Each fault is listed with its failing case, the fix made in the plan or the specification, and the test or run that covers it. Rows R1 to R10 came from the first review, and R11 to R14 from a second reading of the plan. Rows E1 to E5 came from the review of the release 1.1 plan (counts that stop at 2^32 - 1, made as an ECO on the release 1.0 layout, with spare cells and hand-off constraints that stand alone). Rows M1 to M3 came from the review of the release 1.2 plan (CTRL bit train_hold, made in metal alone on the spare cells of release 1.1). Rows G1 to G4 came from the review of the release 1.3 plan (a 1 GHz grade of release 1.2, laid out from synthesis), and rows L1 to L4 from the review of the release 1.4 plan (write-strobe clock gates in a lower-power 800 MHz build of release 1.2). Runs are those of the testbench listed in *pacarana_mp design plan*, section Verification, and the run names in parentheses are those of the run records. A cover marked open names the step that adds it.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +143,23 @@ The plan was reviewed before design work by working concrete cases through it: a
      - low
      - The rule is given in cycles (2^32 cycles of core_clk, 5.37 s at 800 MHz and 4.29 s at 1 GHz), and the list of changes gains release 1.3.
      - the specification's section Registers and its changes since release 1.2.
+   * - L1
+     - An order-queue slot is written on three edges: txn and requester at capture, indexes and values at cycle 4, issued bit and tag at cycle 5. With requests A to D back to back, D's capture edge is A's cycle-4 edge. A slot gate opened on allocation alone leaves D's indexes unwritten at D's own cycle 4, and one opened on any of the three strobes reloads D's txn from the capture bus, so D's no-data response carries another request's txn. A tracker entry's address (at allocation) and line number (at beat 0) split the same way.
+     - high
+     - One gate for each write strobe of each entry, over the flops that the strobe loads: 224 gates.
+     - the back-to-back runs and the no-data responses of the locked testbench on the build's RTL and final netlist (lp-01, signoff-09).
+   * - L2
+     - P[X] is 7 and request B on X waits two slots behind the head, also on X. The head retires and trains X to 8. With B's slot gated shut, B keeps 7, the next retirement trains X from 7 to 8 again, and in-order training gives 9.
+     - high
+     - The held counter values stay load-enable flops. Only fields with a single write strobe are gated.
+     - the index_spacing run of the locked testbench (lp-01, signoff-09).
+   * - L3
+     - Release 1.2's 76.4 mW is sign-off's figure over the whole workload run, in which the standard cells draw about 17.0 mW. A goal of 72.5 mW asked them for 3.9 mW of the run's figure, about 23% of full load rather than the 20% it stated, and counted about 7,800 gated flops where about 5,200 have a single strobe.
+     - high
+     - The goal is 20% of release 1.2's 19.4 mW of full-load standard-cell power, seen as about 3.4 mW by the run's figure, so power_mw is at most 73.0 mW on the same run with no window. The saving is sized from 5,216 flops.
+     - the power goal of the build's sign-off, and the project's full-load and idle figures beside release 1.2's (power-01, signoff-09).
+   * - L4
+     - Release 1.2's latest tracker flop is 314.0 ps, and 329.7 ps with the derate. With entry gates on the regional gate's net beside the state flops, the tree builder adds a level above both, an address flop reaches 356.1 ps with the derate, and the state flops of the same entry arrive 63 ps earlier. Padding after the regional gate moves both together, and the trunk script took every clock gate for a trunk gate.
+     - medium
+     - Every flop of a gated region sits below an entry-level gate, an always-enabled one for the others. The project's script builds the regional gates' nets to the entry-level gates with one level of buffers, the tree builder works below the entry-level gates, and the trunk and padding scripts find the trunk's gates by name. As built the latest sink is later than the plan's 317.9 ps with the derate, for the reasons in *pacarana_mp design plan*, section The lower-power build, and stays open.
+     - the build's clock-tree runs and its clock report and sign-off at SS, TT and FF (lp-01, signoff-09).

@@ -378,6 +378,51 @@ Each SRAM is charged 3.125 mW for the drop at 1 GHz, the specification's 2.5 mW 
      - 2.45 W
      - 1.05 W
 
+The lower-power build
+=====================
+
+Release 1.4 (configuration ``pacarana_mp_lp``) runs core_clk at 800 MHz with release 1.2's ports, budgets and rules, and is a block of its own, with its own views. Its pins lie on release 1.2's edges and in release 1.2's order, each at release 1.2's place along its edge scaled to the build's edge and moved to the nearest track, and never beside a macro that stands flush with the edge. The die is 191.214 x 108.000 um (20,651 um2), 4.608 um narrower and 2.700 um lower than release 1.2's, so a pin lies up to 2.7 um from its place in release 1.2, and 19 of the memory returns' data pins (mc_ret_data[128] to mc_ret_data[148]) sit above the data buffer's SRAMs on the east edge. The supply straps follow the same plan on the smaller die. The figures of this section are those of signoff-09, the build's closing run, and its pins are listed below (written by ``make lp-tables`` and held by the build's sign-off).
+
+.. include:: integration_pins_lp.inc
+
+The budgets at the ports are release 1.2's. The delivered constraints count them from the register nearest core_clk's mean arrival, whose early and late arrivals are 279.2 and 335.8 ps at SS, 216.6 and 260.8 ps at TT and 185.0 and 219.9 ps at FF, and from the register nearest hclk's, 136.3 and 163.9 ps at SS. The insertion delay of core_clk is 334.1 ps at SS, under the 350 ps that the mesh stop's is balanced to. The build's hand-off views are built and read back by ``make lp-tables``, ``make lp-handoff-check`` and ``make lp-handoff-compare`` into ``build/lp``, with the same rules as release 1.0's.
+
+Power at TT, from the build's routed design and its workload run, is below, beside release 1.2's. Idle power barely moves, since the regional gates already close at idle, so the idle share rises as full load falls.
+
+.. list-table:: Power of one copy of the lower-power build at TT (lp-01, run 13)
+   :header-rows: 1
+
+   * - item
+     - full load
+     - idle
+     - release 1.2, full load
+     - release 1.2, idle
+   * - standard cells
+     - 13.7 mW
+     - 1.36 mW
+     - 19.4 mW
+     - 1.27 mW
+   * - SRAMs, from their views
+     - 30.3 mW
+     - 1.68 mW
+     - 30.3 mW
+     - 1.68 mW
+   * - SRAM allowance, 13 x 2.5 mW
+     - 32.5 mW
+     - 32.5 mW
+     - 32.5 mW
+     - 32.5 mW
+   * - one copy
+     - 76.5 mW
+     - 35.5 mW
+     - 82.2 mW
+     - 35.5 mW
+   * - 24 copies
+     - 1.84 W
+     - 0.85 W
+     - 1.97 W
+     - 0.85 W
+
 Estimates
 =========
 

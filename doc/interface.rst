@@ -572,3 +572,5 @@ Release 1.3 is a second speed grade of release 1.2, with core_clk at 1 GHz (1.0 
      - core_clk at 800 MHz, or at 1 GHz in the 1 GHz grade
    * - a reader samples a count at least every 5.4 s
      - a reader samples a count within 2^32 cycles of core_clk (5.37 s at 800 MHz, 4.29 s at 1 GHz)
+
+Release 1.4 is a lower-power build of release 1.2 at 800 MHz. Inside the tracker and the order queue, each group of registers that one write strobe loads is clocked through a clock gate of its own instead of a load enable. Nothing changes at the ports or in the registers: the block behaves cycle for cycle as release 1.2, and the table above holds for it as for release 1.2.

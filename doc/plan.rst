@@ -367,6 +367,52 @@ At 1 GHz the sub-channel's 25.6 GB/s is 0.4 lines a cycle, and 64 entries carry 
 
 The grade's core is derived from its own netlist as release 1.0's was, with the same growth of 1.14 and 53% utilization. The netlist synthesized at 1.0 ns has 5,869 um2 of cells and 672 um2 of scan growth, which with 113 um2 of taps and 3,418 um2 of macros gives 193.1 x 107.2 um. Its die of 197.4 x 111.5 um (22,015 um2) lies under the ceiling of 23,800 um2, 10% over the 800 MHz part, which caps what upsizing and repair may add. The outline was fixed at the grade's RTL freeze.
 
+The lower-power build
+---------------------
+
+Release 1.4 is release 1.2's function at 800 MHz with less power and a smaller die, for a package budget set by the 24 copies at full load. It is laid out from synthesis as configuration pacarana_mp_lp.
+
+Over the testbench's workload run release 1.2 draws 76.4 mW at TT, of which 43.9 mW is in instances and 32.5 mW is the SRAMs' configured 2.5 mW each. Sign-off gives 8.40 mW to flops, 4.28 mW to clock buffers, 4.24 mW to other logic and 26.9 mW to the SRAMs' own views (internal 35.9, switching 6.3, leakage 1.7 mW), so the standard cells draw 17.0 mW over the run, about 0.87 of which is at full load. The tracker's flops draw 3.13 mW and the order queue's 1.99 mW, while each register of theirs is loaded on one event of its entry and clocked on every edge. Every such register is a load-enable flop with a feedback multiplexer, since ASAP7 has no enable flop. Run power-01 gives the breakdown by unit.
+
+The gated set is every group of registers that one write strobe loads, one gate for each strobe of each entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - strobe
+     - gates
+     - flops
+   * - tracker line addresses
+     - allocation of the entry (cycle 5)
+     - 64
+     - 2,944
+   * - tracker line numbers
+     - beat 0 taking a buffer line
+     - 64
+     - 320
+   * - order-queue txn and requester
+     - capture of the request (cycle 1)
+     - 32
+     - 896
+   * - order-queue indexes
+     - the cycle-4 write
+     - 32
+     - 832
+   * - order-queue issued bit and tag
+     - the cycle-5 write
+     - 32
+     - 224
+
+A slot is written on three edges and a tracker entry on two, often more than 100 cycles apart, so a gate serves one strobe and never one entry (review L1). The held counter values of the order queue take every training of their index as well as their write, so they stay load-enable flops (L2). The clean flags have one strobe each but are two flops a slot, and the breakdown shows no saving for them. The 5,216 gated flops drew 4.22 mW in release 1.2. With each open on its strobe alone, their clock edges and the leaf buffers that feed them stop on most cycles, an estimated 4.1 mW of flops and 1.7 mW of leaf buffers over the run, less about 1.3 mW for the new gates and the extra padding of the deeper tree, so power_mw should come to about 72 mW against the goal of 73.0 mW (20% of the 19.4 mW of full-load standard-cell power, seen by the run's figure as 3.4 mW, review L3). The 5,216 multiplexers free about 620 um2 of cells, which synthesis confirmed (5,805 to 5,177 um2).
+
+Every flop of the tracker's and the order queue's regions sits below an entry-level gate at one depth: the write-strobe gates, and one always-enabled gate in each region for its other flops (state, valid, clean flags and held values). A flop beside an entry gate on the regional gate's net would reach its clock about 63 ps before the gated flops of its own entry (review L4). The trunk script finds the trunk's gates by name (``CLOCK_TRUNK_GATES``) and builds each regional gate's net to its entry-level gates through one level of placed buffers, one BUFx16f for each group of up to 12 gates. The tree builder makes the trees below the entry-level gates and below every other gate. The padding pass pads each gate that drives flops or an SRAM, and never a regional gate over entry-level gates, so that its latest sink reaches the latest sink of all. There are 229 entry-level gates (224 write-strobe gates and 5 always-enabled ones), 21 buffers between them and their 5 regional gates, and 270 gates in all.
+
+The plan for the latest tracker flop was 171.1 ps to the regional gate, 25.2 ps in it, 43.5 ps to the entry-level gate through its buffer, 25.2 ps in that gate and 37.8 ps in one leaf level, 302.8 ps, or 317.9 ps with the late derate, against 350. As built two stages take longer (lp-01). The buffer stage loads each buffer with twelve gate clock pins of 2.2 fF, about 30 fF, and the regional gate drives three to nine such buffers. Below a write-strobe gate the 46 address flops of one entry spread over the whole tracker (67 by 56 um), where the cancel address select and the address bus are laid out bit by bit, so the tree builder needs a root buffer above the leaf buffers unless the gate itself is strong. The regional gates over entry-level gates are therefore ICGx8DC cells and the entry-level gates ICGx5 cells, and where an entry-level gate drives its leaf buffers itself, the padding buffer next to them is a BUFx12f. With these the latest sink is 334.1 ps at SS, and 350.8 ps with the derate, 0.8 ps over the 350 ps that the plan allowed with it. The figures by stage are in *pacarana_mp clock tree*, section Release 1.4.
+
+The die is judged at 53% utilization of the build's own routed cells, taps and macros. The multiplexers are gone, but the deeper tree takes more padding, and scan hops that cross from one entry's clock branch to another's need hold buffers for the derate on the branches apart: chained by place alone, the build took about 8,000 hold buffers, against 4,906 in release 1.0's layout. The scan stitch therefore chains the flops of one clock net together within each stripe (``SCAN_GROUP_BY_CLOCK``), which brought them back to about 4,500. The outline fixed at the build's RTL freeze is 186.9 x 103.7 um of core, where the routed cells, taps and macros fill 53.4%, and the die is 191.2 x 108.0 um (20,651 um2), 1.8 times as wide as tall, against the goal of 21,000 um2.
+
+
 Floorplan
 =========
 
@@ -538,6 +584,13 @@ Spares of the 1 GHz grade
 The 1 GHz grade carries modules of the same cells on the same grid pitch, but the flow puts them in, on the legal placement right after detailed placement and ahead of the clock tree (``POST_DETAIL_PLACE_TCL``), with the same script and settings as release 1.1's ECO. The later stages then place, size and route around them, and they hold their places as in release 1.1. The grade's core of 193.1 x 107.2 um gives 9 columns and 5 rows, 43 modules, since two grid points beside the counter tables' SRAMs have no row within their grid cells, and 645 cells. The table below comes from the grade's layout (generated by ``make ghz-tables``).
 
 .. include:: spare_cells_1ghz.inc
+
+Spares of the lower-power build
+-------------------------------
+
+Release 1.4 carries the same modules on the same grid pitch, put in by the flow as in the 1 GHz grade. Its core of 186.9 x 103.7 um gives 9 columns and 5 rows, of which 40 grid points have a row within their grid cells, so it carries 40 modules and 600 cells, listed below (generated by ``make lp-tables``). A spare flop taken in release 1.4 joins a leaf of the entry-level gate or regional gate that clocks the registers it works with, never a regional gate's net to its entry-level gates.
+
+.. include:: spare_cells_lp.inc
 
 Timing
 ======

@@ -297,6 +297,26 @@ Each run is named by its stage and number, and the figures in the other document
      - 0
      - figures equal to signoff-07
      - `release-04 <release-04.rst>`_
+   * - power-01
+     - e2ed6f6 with the trunk script being changed, working checkout
+     - release 1.2 rebuilt to GDS, sign-off's power check alone on its workload run, the instances' power summed by unit
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - power_mw 76.4, standard cells 17.0 mW over the run, the 5,216 single-strobe flops 4.22 mW
+     - `power-01 <power-01.rst>`_
+   * - lp-01
+     - 64b3804 to fbc370e, working checkout
+     - the lower-power build: synthesis at 1.25 ns, thirteen layouts to GDS and six clock-tree trials, judged by sign-off (whole for runs 5 and 13), run 13 kept
+     - +142.6 (func)
+     - 0
+     - +12.4 (FF)
+     - 53 tracks at global route, 0 markers after detailed routing
+     - 0
+     - 41,425 placed cells, die 20,651 um2, utilization 53.3%, power_mw 71.4
+     - `lp-01 <lp-01.rst>`_
 
 Release 1.0
 ===========

@@ -317,6 +317,26 @@ Each run is named by its stage and number, and the figures in the other document
      - 0
      - 41,425 placed cells, die 20,651 um2, utilization 53.3%, power_mw 71.4
      - `lp-01 <lp-01.rst>`_
+   * - signoff-09
+     - 26575ad, clean clone
+     - make signoff: releases 1.0 to 1.3 rebuilt and judged, the lower-power build built and judged, own checks, views, closing paths; record checks against runs/signoff.csv, status 0
+     - +142.6 (func, build)
+     - 0
+     - +12.4 (FF, build)
+     - 53 tracks at global route, 0 markers after detailed routing
+     - 0
+     - the build's figures equal lp-01, run 13; releases 1.0 to 1.3 equal signoff-07
+     - `signoff-09 <signoff-09.rst>`_
+   * - release-05
+     - 26575ad, working checkout
+     - the build's whole sign-off run with the release bars on lp-01's run 13
+     - +142.6 (func)
+     - 0
+     - +12.4 (FF)
+     - \-
+     - 0
+     - figures equal to lp-01, run 13
+     - `release-05 <release-05.rst>`_
 
 Release 1.0
 ===========
@@ -338,7 +358,12 @@ Release 1.3
 
 Release 1.3 is the 1 GHz grade of release 1.2, a layout of its own from synthesis with core_clk at 1.0 ns. ghz-01 records its synthesis, the placed work list, three layout runs and their sign-off runs. A clean clone of commit a50bab2 rebuilt releases 1.0, 1.1 and 1.2 and built the grade, and ``make signoff`` gave SIGNOFF PASS for all four configurations (signoff-07). Two rules that follow the sign-offs failed on their make plumbing and passed in that clone once mended (4b38379). A clean clone of the mended commit 8a9113e ran ``make signoff`` again with status 0 and figures equal to signoff-07 (signoff-08). The grade's sign-off with the release bars gave SIGNOFF PASS with the release bars, 30 passed, the record check 24 of 24 against signoff-07 there (release-04). Release 1.3 is tagged v1.3.
 
+Release 1.4
+===========
+
+Release 1.4 is a lower-power build of release 1.2 at 800 MHz, a layout of its own from synthesis in which each group of registers that one write strobe loads has a clock gate of its own. power-01 records release 1.2's power by unit, from which the gated set was chosen, and lp-01 the build's synthesis, thirteen layout runs, six clock-tree trials and two whole sign-offs. A clean clone of commit 26575ad rebuilt releases 1.0 to 1.3 and built the build, and ``make signoff`` gave SIGNOFF PASS for all five configurations with status 0 (signoff-09). The build's sign-off with the release bars gave SIGNOFF PASS, 30 passed, the record check 24 of 24 (release-05). Release 1.4 is tagged v1.4.
+
 RTL freeze
 ==========
 
-The RTL of release 1.0 is frozen as it stands in commit 0a1af77 (``rtl/`` has not changed since), which route-03 and its sign-off run were built from. The layout and the sign-off called for no RTL change, and coverage is at 99.2% of lines and 98.4% of branches. The 1 GHz grade takes release 1.2's RTL with no patch of its own, frozen at commit a50bab2 (ghz-01). An RTL change after the freeze needs a reason from a report, a review or a failing test, written in its commit.
+The RTL of release 1.0 is frozen as it stands in commit 0a1af77 (``rtl/`` has not changed since), which route-03 and its sign-off run were built from. The layout and the sign-off called for no RTL change, and coverage is at 99.2% of lines and 98.4% of branches. The 1 GHz grade takes release 1.2's RTL with no patch of its own, frozen at commit a50bab2 (ghz-01). The lower-power build's patch ``lp/rtl.patch`` was frozen at commit 64b3804 (lp-01). An RTL change after the freeze needs a reason from a report, a review or a failing test, written in its commit.

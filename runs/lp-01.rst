@@ -144,9 +144,66 @@ Run 7 made the regional gates over entry-level gates ICGx8DC cells, which took 8
 Hold buffers and area
 =====================
 
-Runs 1 to 5 took about 8,000 hold buffers (7,985 in run 5, 665 um2), against 4,906 in release 1.0's layout. The scan chains are stitched by place, and below the entry-level gates neighbouring flops sit on different gates: 2,900 of the hold buffers were on the scan hops between address flops and 470 on those between order-queue txn and requester flops, where the derate on branches apart from the regional gate on costs each hop about 19 ps in shift. Run 6 chains the flops of one clock net together within each scan stripe (``SCAN_GROUP_BY_CLOCK``), and took 4,571 hold buffers (400 um2). The routed cells, taps and macros then fill 53.4% of the core fixed after run 5 at 186.894 x 103.68 um, and the die is 191.2 x 108.0 um (20,651 um2) against the goal of 21,000 um2.
+Runs 1 to 5 took about 8,000 hold buffers (7,985 in run 5, 665 um2), against 4,906 in release 1.0's layout. The scan chains are stitched by place, and below the entry-level gates neighbouring flops sit on different gates: 2,900 of the hold buffers were on the scan hops between address flops and 470 on those between order-queue txn and requester flops, where the derate on branches apart from the regional gate on costs each hop about 19 ps in shift. Run 6 chains the flops of one clock net together within each scan stripe (``SCAN_GROUP_BY_CLOCK``), and took 4,571 hold buffers (400 um2). Run 13 has 4,271 (376 um2), 858 padding buffers (94 um2, the BUFx12f next to the loads among them), 594 tree buffers and 270 gates. Its routed cells, taps and macros fill 53.3% of the core fixed after run 5 at 186.894 x 103.68 um, and the die is 191.2 x 108.0 um (20,651 um2) against the goal of 21,000 um2.
 
 Equivalence
 ===========
 
 The build's netlist against its own RTL is proved EQUIVALENT (``make lp-equivalence-placed``, and sign-off's equiv and rtl checks). The build's RTL against release 1.2's was tried with the equivalence checker on the build's synthesized netlist and release 1.2's RTL as the reference, with the clock gates standing for load enables (``make lp-equivalence-release12``). It ended INCONCLUSIVE (exit 2): 4,657 registers found no partner, most of them the gated fields, whose names in the reference are anonymous memory words, and 15,692 registers of the reference stayed unknown. The locked testbench therefore judges the build against release 1.2's function, on the RTL and on the final netlist.
+
+Sign-off
+========
+
+Run 13's sign-off (``make lp-signoff-run SIGNOFF_ARGS=--record``, 27 min) passed 28 checks and wrote the build's 22 rows of ``runs/signoff.csv``; only the rebuilt check failed, because the working checkout had not yet built release 1.2's pin places that it compares. Run 5's had passed the same 28. The figures beside release 1.2's (signoff-05):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 5
+     - run 13
+     - release 1.2
+   * - setup in func at SS (ps)
+     - +97.3
+     - +142.6
+     - +114.0
+   * - hold at FF, both modes (ps)
+     - +10.5
+     - +12.4
+     - +10.0
+   * - power_mw at TT, workload run
+     - 71.62
+     - 71.42
+     - 76.40
+   * - clock, sequential, combinational (mW)
+     - 2.87, 4.97, 4.39
+     - 2.89, 4.98, 4.17
+     - 4.34, 8.40, 4.23
+   * - standard cells over the run (mW)
+     - 12.2
+     - 12.0
+     - 17.0
+   * - cell area (um2)
+     - 7,088
+     - 6,807
+     - 7,412
+   * - die (um2), utilization
+     - 20,651, 54.8%
+     - 20,651, 53.3%
+     - 21,676, 53.7%
+   * - wire (um)
+     - 354,750
+     - 367,361
+     - 410,578
+   * - static drop, worse rail
+     - 0.60%
+     - 0.60% (4.2 mV)
+     - 0.72%
+
+By unit (``scripts/power_units.py`` on run 13's sign-off), the tracker's flops fell from 3.13 to 1.03 mW, the order queue's from 1.99 to 0.65 mW and the clock buffers from 4.28 to 2.59 mW, while the 229 entry-level gates draw 0.18 mW and the 15 regional gates 0.08 mW (0.03 mW in release 1.2, whose gates were ICGx2 cells). The project's own power check gives 13.7 mW of standard cells at full load (release 1.2: 19.4 mW) and 1.36 mW at idle (1.27 mW), an idle share of 9.9%.
+
+The closing paths with sign-off's parasitics (``make lp-closing-paths``) put the worst register paths at +138.9 ps (count increments in u_regs), the inputs at +145.6 ps (mc_ret_valid into the data buffer's capture), the outputs at +249.6 ps (mc_cmd) and the SRAM pins at +233.2 ps. Hold at FF is +12.5 ps at the worst scan input, from an order-queue index flop to a count flop. The gates' enables keep at least 188.7 ps at SS, timed to each gate's own clock pin.
+
+The testbench's mutants check passed with 27 of 30 drawn mutants and 19 of 20 controls caught and one control equivalent. The three survivors and the surviving control lie in release 1.0's logic (the request gate's enable, a data buffer pointer bit, an SRAM gate's test enable and the tracker's beat-1 take), as in the earlier releases, and none lies in the build's new RTL.
+
+What was not run here: the equivalence of the build's RTL with release 1.2's was not proved (above), and the bench's draw of 30 mutants is a sample that put none into the gate enables themselves.

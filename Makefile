@@ -8,6 +8,7 @@ include tools/handoff.mk
 include tools/reports.mk
 include tools/eco_bench.mk
 include tools/metal_bench.mk
+include tools/mutant_cases.mk
 include tools/eco.mk
 include tools/metal.mk
 

@@ -61,10 +61,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +period_ns=1.0",
+      "+test=workload +memory_cycles=160 +period_ns=1.0",
       "+test=random +seed=1 +period_ns=1.0",
       "+test=idle_gaps +then=lookup_sweep +period_ns=1.0",
-      "+test=index_spacing +period_ns=1.0",
-      "+test=data_first +period_ns=1.0",
+      "+test=index_spacing +then=data_first +period_ns=1.0",
       "+test=core_reset +period_ns=1.0",
       "+test=ahb_reset +period_ns=1.0",
       "+test=buffer_full +then=train_hold +period_ns=1.0",

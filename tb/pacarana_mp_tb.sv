@@ -1265,6 +1265,7 @@ module pacarana_mp_tb;
     real p_share;
     real c_share;
     string bank_shares;
+    int memory_cycles;
     mc_fixed = 1'b1;
     mc_fixed_latency = 125;
     mc_credit_target = 48;
@@ -1321,7 +1322,9 @@ module pacarana_mp_tb;
     $display("FIGURE idle_start_ns %.1f", start_ns);
     $display("FIGURE idle_end_ns %.1f", end_ns);
 
-    mc_fixed_latency = 128;
+    // +memory_cycles sets the memory's command to last beat latency here, 128 by default
+    if (!$value$plusargs("memory_cycles=%d", memory_cycles)) memory_cycles = 128;
+    mc_fixed_latency = memory_cycles;
     workload_on = 1'b1;
     fork
       workload_generator();
@@ -1334,9 +1337,9 @@ module pacarana_mp_tb;
     cycles(1500);
     window = cyc - start_cycle;
     gbps = real'(data_beats_seen - beats_start) * 32.0 / (real'(window) * period_ns);
-    $display("workload: command to last beat 128 cycles, mean tag reuse %.1f cycles",
+    $display("workload: command to last beat %0d cycles, mean tag reuse %.1f cycles", memory_cycles,
              (mc_reuse_count > 0) ? real'(mc_reuse_sum) / real'(mc_reuse_count) : 0.0);
-    $display("FIGURE read_gbps_at_128 %.2f", gbps);
+    $display("FIGURE read_gbps_at_%0d %.2f", memory_cycles, gbps);
     workload_on = 1'b0;
     drain(4000);
     $display("FIGURE req_to_cmd_cycles %0d", pmp_ref_model::max_req_to_cmd);

@@ -27,6 +27,7 @@ pacarana_mp_1ghz,bench_idle_end_ns,4871
 pacarana_mp_1ghz,bench_idle_start_ns,4471
 pacarana_mp_1ghz,bench_read_gbps,32
 pacarana_mp_1ghz,bench_read_gbps_at_128,31.06
+pacarana_mp_1ghz,bench_read_gbps_at_160,25.09
 pacarana_mp_1ghz,bench_req_to_cmd_cycles,6
 pacarana_mp_1ghz,bench_requests_per_cycle,1
 pacarana_mp_1ghz,bench_ret_to_rsp_cycles,5

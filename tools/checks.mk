@@ -212,14 +212,16 @@ idle-gates:
 
 # each case is a mutant that sign-off's bench lets through, applied to a copy of the RTL; the
 # judge must refuse its workload run, and the log must name the gate that the case leaves open
-IDLE_GATES_BAD = request_enable:u_gate_req read_test_enable:u_counter_tables.u_table_p_bank3.u_read_gate
+IDLE_GATES_BAD = request_enable:u_gate_req read_test_enable:u_counter_tables.u_table_p_bank3.u_read_gate \
+	buffer_enable:u_gate_buf buffer_read_enable:u_data_buffer.quarter_sram[0].u_buffer.u_read_gate \
+	table_write_enable:u_counter_tables.u_table_c_bank2.u_write_gate payload_read_hold:u_tracker.u_payload.u_read_gate
 idle_gates_case = $(firstword $(subst :, ,$(1)))
 idle_gates_gate = $(lastword $(subst :, ,$(1)))
 idle_gates_copy = $(IDLE_GATES_DIR)/bad/$(call idle_gates_case,$(1))
 idle_gates_patch = mkdir -p $(call idle_gates_copy,$(1)) && cp -r rtl $(call idle_gates_copy,$(1)) \
 	&& patch --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet -p1 -d $(call idle_gates_copy,$(1)) \
 	< tests/cases/idle_gates_$(call idle_gates_case,$(1)).patch
-idle_gates_named = grep -q "clock gate $(call idle_gates_gate,$(1)) is open" $(call idle_gates_copy,$(1))/workload.log \
+idle_gates_named = grep -qF "clock gate $(call idle_gates_gate,$(1)) is open" $(call idle_gates_copy,$(1))/workload.log \
 	|| { echo "idle_gates $(call idle_gates_case,$(1)) did not fail on $(call idle_gates_gate,$(1))"; exit 1; }
 idle-gates-bad:
 	rm -rf $(IDLE_GATES_DIR)/bad

@@ -408,24 +408,26 @@ lp-checks lp-idle-gates:
 lp-checks-bad lp-handoff lp-handoff-check lp-handoff-check-bad lp-handoff-compare lp-closing-paths lp-clock-doc:
 	$(MAKE) $(patsubst lp-%,%,$@) $(LP_VARS)
 
-# a capture gate left open while the order queue is empty passes sign-off's testbench; the
-# write-strobe gate check must refuse it and name the gate
-LP_IDLE_BAD = $(LP_DIR)/idle_gates/bad/capture_enable
+# a capture gate left open while the order queue is empty, or open without a request while its
+# slot is next to be taken, passes sign-off's testbench; the write-strobe gate check must refuse
+# each in the run named, and name the gate
+LP_IDLE_BAD_DIR = $(LP_DIR)/idle_gates/bad
+LP_IDLE_BAD_CASES = capture_enable:workload:0 capture_slot3:idle_gaps:3
+lp_idle_bad_field = $(word $(2),$(subst :, ,$(1)))
+lp_idle_bad_case = rm -rf $(LP_IDLE_BAD_DIR)/$(1) && mkdir -p $(LP_IDLE_BAD_DIR)/$(1) && cp -r $(LP_SOURCE)/rtl $(LP_IDLE_BAD_DIR)/$(1) \
+	&& patch --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet -p1 -d $(LP_IDLE_BAD_DIR)/$(1) < tests/cases/idle_gates_$(1).patch \
+	&& { $(SIMULATE) +define+GATE_CHECK $(filter-out %/pmp_order_queue.sv,$(LP_SOURCES)) $(LP_IDLE_BAD_DIR)/$(1)/rtl/pmp_order_queue.sv \
+		rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
+		scripts/entry_gates_check.sv $(LP_BENCH_FILES) --top pacarana_mp_tb +test=$(2) \
+		> $(LP_IDLE_BAD_DIR)/$(1)/$(2).log 2>&1 $(call status,$(LP_IDLE_BAD_DIR)/$(1)/$(2).status); } \
+	&& if $(JUDGE)/idle_gates.py --dir $(LP_IDLE_BAD_DIR)/$(1) --tests $(2) --entry-gates 224; then \
+		echo "idle_gates passed the bad input $(1)"; exit 1; \
+	else echo "idle_gates refused the bad input $(1), as it must"; fi \
+	&& { grep -qF "clock gate u_order_queue.field[$(3)].u_capture_gate is open" $(LP_IDLE_BAD_DIR)/$(1)/$(2).log \
+		|| { echo "idle_gates did not name the capture gate of slot $(3) for $(1)"; exit 1; }; }
 .PHONY: lp-idle-gates-bad
 lp-idle-gates-bad:
-	rm -rf $(LP_IDLE_BAD)
-	mkdir -p $(LP_IDLE_BAD)
-	cp -r $(LP_SOURCE)/rtl $(LP_IDLE_BAD)
-	patch --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet -p1 -d $(LP_IDLE_BAD) < tests/cases/idle_gates_capture_enable.patch
-	$(SIMULATE) +define+GATE_CHECK $(filter-out %/pmp_order_queue.sv,$(LP_SOURCES)) $(LP_IDLE_BAD)/rtl/pmp_order_queue.sv \
-		rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
-		scripts/entry_gates_check.sv $(LP_BENCH_FILES) --top pacarana_mp_tb +test=workload \
-		> $(LP_IDLE_BAD)/workload.log 2>&1 $(call status,$(LP_IDLE_BAD)/workload.status)
-	@if $(JUDGE)/idle_gates.py --dir $(LP_IDLE_BAD) --tests workload --entry-gates 224; then \
-		echo "idle_gates passed a capture gate open at idle"; exit 1; \
-	else echo "idle_gates refused the capture gate open at idle, as it must"; fi
-	grep -q "clock gate u_order_queue.field\[0\].u_capture_gate is open" $(LP_IDLE_BAD)/workload.log \
-		|| { echo "idle_gates did not name the capture gate"; exit 1; }
+	@$(foreach entry,$(LP_IDLE_BAD_CASES),$(call lp_idle_bad_case,$(call lp_idle_bad_field,$(entry),1),$(call lp_idle_bad_field,$(entry),2),$(call lp_idle_bad_field,$(entry),3)) || exit 1;)
 
 # release 1.0 from its frozen sources, judged by its own configuration, is the ECO's start;
 # release 1.1 is the ECO on it, and release 1.2 the metal-only change on release 1.1, each with

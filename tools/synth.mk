@@ -78,9 +78,43 @@ eqcheck-fault: $(SYNTH_DIR)/pacarana_mp.v $(EQCHECK_STAGES)
 	@test "$$(cat $(EQCHECK_DIR)/fault/status)" = 1 || { echo "the changed netlist was not refused"; exit 1; }
 	@echo "the changed netlist was refused"
 
+# one synthesized netlist against another, register by register, each register paired with the one of
+# the same RTL name through the two register records and the table of names that a change renamed
+NETLISTS_GOLDEN_DIR ?= $(SYNTH_DIR)
+NETLISTS_CANDIDATE_DIR ?= $(SYNTH_DIR)
+NETLISTS_NAMES ?=
+NETLISTS_DIR ?= $(EQCHECK_DIR)/netlists
+.PHONY: eqcheck-netlists eqcheck-netlists-refused
+eqcheck-netlists: $(NETLISTS_GOLDEN_DIR)/pacarana_mp.v $(NETLISTS_CANDIDATE_DIR)/pacarana_mp.v $(NETLISTS_NAMES)
+	rm -rf $(NETLISTS_DIR)
+	mkdir -p $(NETLISTS_DIR)/in
+	python3 tools/eqcheck/register_map.py $(NETLISTS_GOLDEN_DIR)/stages/ladder.txt $(NETLISTS_CANDIDATE_DIR)/stages/ladder.txt \
+		$(NETLISTS_NAMES) $(NETLISTS_GOLDEN_DIR)/pacarana_mp.v $(NETLISTS_DIR)/in/golden.v --map $(NETLISTS_DIR)/register_map.tsv \
+		> $(NETLISTS_DIR)/register_map.txt
+	@cat $(NETLISTS_DIR)/register_map.txt
+	cp $(NETLISTS_CANDIDATE_DIR)/pacarana_mp.v $(NETLISTS_DIR)/in/netlist.v
+	sed -e "s|@LIBS@|$(subst $(SPACE),$(COMMA)$(SPACE),$(foreach lib,$(EQCHECK_LIBS),'$(realpath $(lib))'))|" \
+		-e 's|@WALL_S@|$(EQCHECK_WALL_S)|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
+		tools/eqcheck/netlists.yaml.in > $(NETLISTS_DIR)/job.yaml
+	work=$$(realpath $(NETLISTS_DIR)) && cd $$work && { eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > status; }
+	@grep -h "Verdict\|diagnosis" $(NETLISTS_DIR)/eqcheck.out | tail -n 8
+	@python3 tools/eqcheck/report_summary.py $(NETLISTS_DIR)/report.json > $(NETLISTS_DIR)/summary.txt \
+		&& cat $(NETLISTS_DIR)/summary.txt
+	@echo "eqcheck exit $$(cat $(NETLISTS_DIR)/status)"
+	@test "$$(cat $(NETLISTS_DIR)/status)" = 0
+
+# passes only where the checker proves the two netlists different (exit 1), so that a setup fault or
+# an open proof is not taken for a refusal
+eqcheck-netlists-refused:
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eqcheck-netlists
+	@test "$$(cat $(NETLISTS_DIR)/status 2>/dev/null)" = 1 || { echo "the netlists were not proved different"; exit 1; }
+	@echo "the netlists were proved different"
+
 # tool-neutral names for the project's Makefile
 EQUIVALENCE_DIR = $(EQCHECK_DIR)
-.PHONY: equivalence equivalence-placed equivalence-fault
+.PHONY: equivalence equivalence-placed equivalence-fault equivalence-netlists equivalence-netlists-refused
 equivalence: eqcheck
 equivalence-placed: eqcheck-placed
 equivalence-fault: eqcheck-fault
+equivalence-netlists: eqcheck-netlists
+equivalence-netlists-refused: eqcheck-netlists-refused

@@ -216,8 +216,30 @@ lp-equivalence lp-equivalence-placed: lp-synth
 # enable that it replaced
 .PHONY: lp-equivalence-release12
 lp-equivalence-release12: lp-synth metal-source
-	$(MAKE) --no-print-directory eqcheck SYNTH_SOURCES="$(METAL_SOURCES)" EQCHECK_DIR=$(EQCHECK_DIR)/lp_against_12 \
+	$(MAKE) --no-print-directory eqcheck SYNTH_DIR=$(LP_SYNTH_DIR) SYNTH_SOURCES="$(METAL_SOURCES)" EQCHECK_DIR=$(EQCHECK_DIR)/lp_against_12 \
 		EQCHECK_NETLIST=$(LP_SYNTH_DIR)/pacarana_mp.v EQCHECK_STAGES=$(LP_SYNTH_DIR)/stages EQCHECK_JOB_OPTIONS="clock_gates: as_enables"
+
+# the build against release 1.2 through their netlists: each netlist against its own RTL, then the
+# build's netlist against release 1.2's register by register, with the registers that the change
+# renamed paired through lp/register_names.tsv and the write-strobe gates standing for load enables
+LP_AGAINST_12 = NETLISTS_GOLDEN_DIR=$(METAL_SYNTH_DIR) NETLISTS_NAMES=lp/register_names.tsv
+LP_EQUIVALENCE_BAD = $(LP_DIR)/equivalence_bad
+.PHONY: lp-equivalence-release12-flops lp-equivalence-release12-flops-bad
+lp-equivalence-release12-flops: metal-equivalence lp-equivalence
+	$(MAKE) --no-print-directory equivalence-netlists $(LP_AGAINST_12) NETLISTS_CANDIDATE_DIR=$(LP_SYNTH_DIR) \
+		NETLISTS_DIR=$(EQUIVALENCE_DIR)/lp_against_12_flops
+
+# the same check on a copy of the build with one field's strobe changed must prove a difference
+lp-equivalence-release12-flops-bad: lp-source metal-synth
+	rm -rf $(LP_EQUIVALENCE_BAD)
+	mkdir -p $(LP_EQUIVALENCE_BAD)
+	cp -r $(LP_SOURCE)/rtl $(LP_EQUIVALENCE_BAD)
+	patch --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet -p1 -d $(LP_EQUIVALENCE_BAD) \
+		< tests/cases/equivalence_tag_strobe.patch
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(LP_EQUIVALENCE_BAD)/synth \
+		SYNTH_SOURCES="$(patsubst $(LP_SOURCE)/%,$(LP_EQUIVALENCE_BAD)/%,$(LP_SOURCES))"
+	$(MAKE) --no-print-directory equivalence-netlists-refused $(LP_AGAINST_12) NETLISTS_CANDIDATE_DIR=$(LP_EQUIVALENCE_BAD)/synth \
+		NETLISTS_DIR=$(EQUIVALENCE_DIR)/lp_against_12_flops_bad
 
 lp-early: lp-place
 	signoff run $(LP_CONFIG) --early $(LP_PLACED_DEF) --out build/signoff_lp_early

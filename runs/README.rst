@@ -337,6 +337,16 @@ Each run is named by its stage and number, and the figures in the other document
      - 0
      - figures equal to lp-01, run 13
      - `release-05 <release-05.rst>`_
+   * - equiv-01
+     - a391e0e, clean clone
+     - equivalence of the lower-power build with release 1.2: the direct attempt INCONCLUSIVE, each netlist against its own RTL and the two netlists register by register EQUIVALENT, the bad input NOT-EQUIVALENT
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,224 registers paired, 20,890 compare points, 7.5 s
+     - `equiv-01 <equiv-01.rst>`_
 
 Release 1.0
 ===========
@@ -361,7 +371,7 @@ Release 1.3 is the 1 GHz grade of release 1.2, a layout of its own from synthesi
 Release 1.4
 ===========
 
-Release 1.4 is a lower-power build of release 1.2 at 800 MHz, a layout of its own from synthesis in which each group of registers that one write strobe loads has a clock gate of its own. power-01 records release 1.2's power by unit, from which the gated set was chosen, and lp-01 the build's synthesis, thirteen layout runs, six clock-tree trials and two whole sign-offs. A clean clone of commit 26575ad rebuilt releases 1.0 to 1.3 and built the build, and ``make signoff`` gave SIGNOFF PASS for all five configurations with status 0 (signoff-09). The build's sign-off with the release bars gave SIGNOFF PASS, 30 passed, the record check 24 of 24 (release-05). Release 1.4 is tagged v1.4.
+Release 1.4 is a lower-power build of release 1.2 at 800 MHz, a layout of its own from synthesis in which each group of registers that one write strobe loads has a clock gate of its own. power-01 records release 1.2's power by unit, from which the gated set was chosen, and lp-01 the build's synthesis, thirteen layout runs, six clock-tree trials and two whole sign-offs. A clean clone of commit 26575ad rebuilt releases 1.0 to 1.3 and built the build, and ``make signoff`` gave SIGNOFF PASS for all five configurations with status 0 (signoff-09). The build's sign-off with the release bars gave SIGNOFF PASS, 30 passed, the record check 24 of 24 (release-05). Release 1.4 is tagged v1.4. equiv-01 later proved the build's RTL equal to release 1.2's through the two netlists.
 
 RTL freeze
 ==========

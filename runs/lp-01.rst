@@ -149,7 +149,7 @@ Runs 1 to 5 took about 8,000 hold buffers (7,985 in run 5, 665 um2), against 4,9
 Equivalence
 ===========
 
-The build's netlist against its own RTL is proved EQUIVALENT (``make lp-equivalence-placed``, and sign-off's equiv and rtl checks). The build's RTL against release 1.2's was tried with the equivalence checker on the build's synthesized netlist and release 1.2's RTL as the reference, with the clock gates standing for load enables (``make lp-equivalence-release12``). It ended INCONCLUSIVE (exit 2): 4,657 registers found no partner, most of them the gated fields, whose names in the reference are anonymous memory words, and 15,692 registers of the reference stayed unknown. The locked testbench therefore judges the build against release 1.2's function, on the RTL and on the final netlist.
+The build's netlist against its own RTL is proved EQUIVALENT (``make lp-equivalence-placed``, and sign-off's equiv and rtl checks). The build's RTL against release 1.2's was tried with the equivalence checker on the build's synthesized netlist and release 1.2's RTL as the reference, with the clock gates standing for load enables (``make lp-equivalence-release12``). It ended INCONCLUSIVE (exit 2): 4,657 registers found no partner, most of them the gated fields, whose names in the reference are anonymous memory words, and 15,692 registers of the reference stayed unknown. The locked testbench therefore judges the build against release 1.2's function, on the RTL and on the final netlist. equiv-01 later proved the two RTLs equal through their netlists.
 
 Sign-off
 ========

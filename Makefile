@@ -21,7 +21,8 @@ CLOCK_DOC_RUN ?= signoff-02
 help:
 	@echo "make ci        checks run on every landing"
 	@echo "make bench     testbench on the RTL through sign-off (lock, design, bench)"
-	@echo "make idle-gates  testbench runs on the RTL with its idle clock gate check (idle-gates-bad: refuses two mutants)"
+	@echo "make idle-gates  testbench runs on the RTL with its idle clock gate check (idle-gates-bad: refuses the power-only mutants)"
+	@echo "make mutant-cases  each surviving mutant of tests/cases/mutants.tsv fails its run on a patched copy (mutant-cases-bad)"
 	@echo "make model     protocol models (outside CI), of release 1.0 and of the 1.2 copy"
 	@echo "make metal-bench-unpatched  train_hold on the 1.2 and the 1.1 RTL (metal-bench-unpatched-bad: refuses the 1.2 RTL as 1.1's)"
 	@echo "make synth     synthesis"
@@ -265,7 +266,7 @@ early: $(FLOW_PLACED_DEF)
 # five lanes side by side, each in order and with its own build folders and log; every lane
 # runs to its end, and the log of each is printed after all have ended
 CI_LANES = ci-function ci-updates ci-layout ci-grade ci-lower
-CI_FUNCTION = function idle-gates idle-gates-bad
+CI_FUNCTION = function idle-gates idle-gates-bad mutant-cases mutant-cases-bad
 CI_UPDATES = eco-function eco-bench-unpatched metal-function metal-bench-unpatched metal-bench-unpatched-bad
 CI_LAYOUT = synth flow-place equivalence-placed early flow-check flow-check-bad
 CI_GRADE = ghz-function ghz-place ghz-equivalence-placed ghz-early ghz-flow-check ghz-flow-check-bad
@@ -463,7 +464,8 @@ SIGNOFF_AFTER = eco-checks checks-bad eco-idle-gates idle-gates-bad eco-handoff-
 	metal-checks metal-checks-bad metal-idle-gates metal-handoff-check metal-handoff-check-bad metal-handoff-compare metal-lef-compare \
 	metal-closing-paths \
 	ghz-checks ghz-checks-bad ghz-idle-gates ghz-handoff-check ghz-handoff-check-bad ghz-handoff-compare ghz-flow-check ghz-flow-check-bad \
-	lp-checks lp-checks-bad lp-idle-gates lp-idle-gates-bad lp-handoff-check lp-handoff-check-bad lp-handoff-compare lp-flow-check lp-flow-check-bad
+	lp-checks lp-checks-bad lp-idle-gates lp-idle-gates-bad lp-handoff-check lp-handoff-check-bad lp-handoff-compare lp-flow-check lp-flow-check-bad \
+	mutant-cases mutant-cases-bad
 signoff:
 	rm -rf $(SIGNOFF_BUILT)
 	mkdir -p $(ECO_DIR) $(METAL_DIR) $(GHZ_DIR) $(LP_DIR)
@@ -484,7 +486,7 @@ signoff:
 	$(MAKE) -k $(SIGNOFF_AFTER) || status=1; wait $$grade; \
 	[ "$$(cat $(GHZ_DIR)/signoff.status)" = 0 ] || status=1; \
 	[ "$$(cat $(LP_DIR)/signoff.status)" = 0 ] || status=1; \
-	$(MAKE) ghz-closing-paths lp-closing-paths || status=1; exit $$status
+	$(MAKE) -k ghz-closing-paths lp-closing-paths lp-equivalence-release12-flops lp-equivalence-release12-flops-bad || status=1; exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release applies the release bars
 signoff-run:

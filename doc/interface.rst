@@ -402,7 +402,20 @@ Registers are 32-bit words on the AHB-Lite slave at haddr[11:0] on hclk. Only wo
      - 0
      - protocol errors
 
-A count and STATUS are read as they stand in the core domain during the access. A change to CTRL, SLICE_MASK or SF_MASK takes effect within a few cycles after the write's response, and requests in flight at the time may see either value. Each field takes its new value at one core_clk edge in that window, the same edge for every field of the write.
+A count and STATUS are read as they stand in the core domain during the access. A write to CTRL, SLICE_MASK or SF_MASK takes effect at one core_clk edge, the same edge for every field of the write, and requests in flight at the time may see either value. The write crosses into the core domain through a two-flop synchronizer and is carried out in the next cycle, and its acknowledge crosses back through two flops on hclk before the response. The edge is therefore no earlier than the fourth rising edge of core_clk after the hclk edge that ends the first cycle of the data phase, and it comes before the hclk edge three cycles ahead of the one that ends the response. This holds at any ratio of the two clocks and however the synchronizers resolve, so the new value is always in place when the response ends. With hclk at 5 ns, an idle slave and neither synchronizer taking an extra cycle, the data phase of a write lasts four hclk cycles, and the bound places the edge as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk
+     - edge after the end of the first data-phase cycle
+     - core_clk cycles before the end of the response
+   * - 1.25 ns
+     - the fourth
+     - 12 to 13
+   * - 1.0 ns
+     - the fourth, or at most the fifth
+     - 15 to 17
 
 CTRL.train_hold (release 1.2) holds the tables. While it is 1, requests retire as before (order, credits, responses and counts are unchanged), but no retiring request trains either table, so prediction reads the tables as they stand. Software sets it to keep the learned tables while it measures prediction with COUNT_USEFUL and COUNT_WASTED, or to stop training that harms a workload. Its reset value is 0, so a write of CTRL that leaves bit 1 at 0 keeps the behavior of release 1.1.
 
@@ -519,6 +532,8 @@ Collisions and ordering
      - the count stops at 2^32 - 1
    * - a write that changes CTRL.train_hold while requests retire
      - one core_clk edge splits them: each request before it follows the old value, each after it the new one
+   * - two writes that change CTRL.train_hold back to back
+     - each lands at its own edge within its own bound (see Registers), the second after the first
    * - requests on one index that retire back to back while CTRL.train_hold is cleared
      - each trained request trains from the value that the trained requests before it left; the held ones count for nothing
    * - a request on an index whose training is held in the cycle of its read

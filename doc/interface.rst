@@ -321,6 +321,27 @@ AHB-Lite slave (north)
 
 All AHB ports are timed on hclk with 2.25 ns of the 5 ns period outside the block in each direction. The slave has no burst or lock support beyond taking each beat as a single access.
 
+Transfers and bursts
+--------------------
+
+The slave takes every NONSEQ or SEQ transfer as one access at the haddr, hwrite and hsize given with it. It keeps nothing from one beat to the next, so incrementing, wrapping and undefined-length bursts are served alike, and the response to a beat depends on that beat alone. hburst, hprot and hmastlock are not ports, and the master must drive the address of every beat.
+
+.. list-table:: Response to each transfer
+   :header-rows: 1
+
+   * - transfer in the address phase
+     - data phase
+   * - NONSEQ or SEQ, a word access to a register or an alias, core domain ready
+     - wait states with hresp 0, then OKAY. The access is carried out once.
+   * - NONSEQ or SEQ, any other address or size
+     - ERROR. Nothing is accessed, and a write is ignored.
+   * - NONSEQ or SEQ while the core domain is in reset or initializing its tables
+     - ERROR, after wait states with hresp 0 when the reset starts during the access. Nothing is accessed.
+   * - BUSY, or IDLE with hsel at 0 or 1
+     - OKAY with no wait state. Nothing is accessed.
+
+An ERROR response takes two cycles, with hreadyout low in the first and high in the second, and hresp 1 in both. The slave takes the next address phase at the end of the second cycle. After an ERROR beat the master may go on with the rest of the burst, and each later beat is served as if it came alone. It may instead end the burst by driving IDLE in the second cycle. A BUSY cycle inside a burst does not end it, and the beat that follows is taken as usual. An undefined-length burst may also end with BUSY followed by IDLE.
+
 Registers
 =========
 
@@ -462,6 +483,8 @@ While the synchronized core reset is asserted, and until the counter tables are 
 
 The AHB slave sees the core domain's state through a two-flop synchronizer on hclk. An access that starts up to three hclk cycles after the tables become ready can therefore still get ERROR, and software polls STATUS until an access completes with OKAY.
 
+The start of a core reset reaches the AHB side as late. The reset synchronizer and the flag that it clears take up to three core_clk cycles, and the synchronizer on hclk up to two hclk cycles more, which is less than three hclk cycles at either core_clk speed. An access in progress when core_rst_n is asserted, or one that starts less than three hclk cycles after it, either gets ERROR or is carried out before the reset and gets OKAY. A read that gets OKAY then returns the register as it stood before the reset. Every access that starts three hclk cycles or more after core_rst_n is asserted, until the tables are ready, gets ERROR. A burst can go on through these ERROR beats and gets OKAY again once the tables are ready. No access that starts before a core reset ends takes effect after it.
+
 After the synchronized reset ends, the counter tables are initialized in 128 cycles, with each counter set to 8. From the second cycle after the last initialization write the block returns 32 request credits, one a cycle. A core reset ends all requests, reads and lines held by the block. No response is sent for any of them, and the home agent must treat each request that was accepted before the reset and not answered as if it had received a no-data response. Registers return to their reset values, and all counts are cleared.
 
 core_rst_n is also the reset of the far end of both credit links. The mesh stop clears its request credit count and the memory controller clears its command credit state for this block. Both links then restart from zero. The memory controller must not assert mc_cmd_credit earlier than 8 core_clk cycles after core_rst_n is released at the block's port, because the block's synchronized reset ends up to 3 cycles after the port's. A memory answer to a read issued before the reset must not arrive after the reset is released.
@@ -469,7 +492,7 @@ core_rst_n is also the reset of the far end of both credit links. The mesh stop 
 AHB reset
 ---------
 
-hresetn resets only the AHB slave. The configuration registers and counts are kept. An access in progress when hresetn is asserted may or may not take effect, and its response is not given. The handshake between the two domains returns to idle from either side, and the first access after either reset therefore completes normally.
+hresetn resets only the AHB slave. The configuration registers and counts are kept. An access in progress when hresetn is asserted may or may not take effect, and its response is not given. A burst cut by hresetn ends there. Its beats that completed before the reset have taken effect, and no later beat is taken. hreadyout stays low until the synchronized reset ends, and the master then starts again with NONSEQ, whose address phase the slave takes in the first cycle with hreadyout high. The handshake between the two domains returns to idle from either side, and the first access after either reset therefore completes normally.
 
 Collisions and ordering
 =======================

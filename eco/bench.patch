@@ -2,7 +2,7 @@ diff --git a/tb/pacarana_mp_tb.sv b/tb/pacarana_mp_tb.sv
 index 6e10b23..d1b9719 100644
 --- a/tb/pacarana_mp_tb.sv
 +++ b/tb/pacarana_mp_tb.sv
-@@ -9,6 +9,7 @@ module pacarana_mp_tb;
+@@ -9,6 +9,7 @@
    localparam logic [11:0] ADDR_SF_MASK = 12'h008;
    localparam logic [11:0] ADDR_STATUS = 12'h00c;
    localparam logic [11:0] ADDR_COUNT = 12'h010;
@@ -10,7 +10,7 @@ index 6e10b23..d1b9719 100644
  
    localparam int COUNT_REQUESTS = 0;
    localparam int COUNT_PREDICTED = 1;
-@@ -289,12 +290,25 @@ module pacarana_mp_tb;
+@@ -289,12 +290,25 @@
    bit workload_on = 1'b0;
    int workload_hit_pct = 25;
  
@@ -42,7 +42,7 @@ index 6e10b23..d1b9719 100644
  
    // address helpers
  
-@@ -397,6 +411,9 @@ module pacarana_mp_tb;
+@@ -397,6 +411,9 @@
      mc_held = 0;
      mc_grant_from = FAR;
      mc_hold = 1'b0;
@@ -52,7 +52,7 @@ index 6e10b23..d1b9719 100644
    endfunction
  
    // memory controller: a read gets two beats or one cancelled answer
-@@ -488,6 +505,7 @@ module pacarana_mp_tb;
+@@ -488,6 +505,7 @@
      if (pick >= 0) begin
        a = injections[pick];
        injections.delete(pick);
@@ -60,7 +60,7 @@ index 6e10b23..d1b9719 100644
        mc_ret_valid <= 1'b1;
        mc_ret_tag <= a.tag;
        mc_ret_beat <= a.beat;
-@@ -495,6 +513,20 @@ module pacarana_mp_tb;
+@@ -495,6 +513,20 @@
        mc_ret_data <= a.data;
        return;
      end
@@ -81,7 +81,7 @@ index 6e10b23..d1b9719 100644
      best = FAR;
      if (!mc_hold && !in_core_reset) begin
        for (int i = 0; i < answers.size(); i++) begin
-@@ -535,6 +567,8 @@ module pacarana_mp_tb;
+@@ -535,6 +567,8 @@
      // mesh stop
      send = 1'b0;
      rogue = 1'b0;
@@ -90,7 +90,7 @@ index 6e10b23..d1b9719 100644
      foreach (rogue_requests[i]) if (rogue_requests[i] == m) rogue = 1'b1;
      if (!in_core_reset && stimuli.size() > 0 && m >= last_sent + 1 + stimuli[0].gap &&
          (mesh_credits > 0 || stimuli[0].no_credit)) begin
-@@ -562,6 +596,7 @@ module pacarana_mp_tb;
+@@ -562,6 +596,7 @@
        void'(slice_queue.pop_front());
      end else if (slice_injections.size() > 0 && slice_injections[0] == m) begin
        void'(slice_injections.pop_front());
@@ -98,7 +98,7 @@ index 6e10b23..d1b9719 100644
        lkp_slice_valid <= 1'b1;
        lkp_slice_result <= rnd64()[15:0];
      end else begin
-@@ -575,6 +610,7 @@ module pacarana_mp_tb;
+@@ -575,6 +610,7 @@
        void'(sf_queue.pop_front());
      end else if (sf_injections.size() > 0 && sf_injections[0] == m) begin
        void'(sf_injections.pop_front());
@@ -106,7 +106,7 @@ index 6e10b23..d1b9719 100644
        lkp_sf_valid <= 1'b1;
        lkp_sf_result <= rnd64()[15:0];
      end else begin
-@@ -589,7 +625,10 @@ module pacarana_mp_tb;
+@@ -589,7 +625,10 @@
          (mc_extra_grants > 0 || (!mc_credit_stop && mc_held < mc_credit_target))) begin
        mc_cmd_credit <= 1'b1;
        if (mc_held < 63) mc_held++;
@@ -118,7 +118,7 @@ index 6e10b23..d1b9719 100644
      end else begin
        mc_cmd_credit <= 1'b0;
      end
-@@ -658,6 +697,18 @@ module pacarana_mp_tb;
+@@ -658,6 +697,18 @@
          fail($sformatf("bench: a request sent with a credit was not accepted by the model (code %0d, model credits %0d, ready %0d)", id, pmp_ref_model::mesh_credits, pmp_ref_model::ready));
        end
      end
@@ -137,7 +137,17 @@ index 6e10b23..d1b9719 100644
      if (lkp_slice_valid) void'(pmp_ref_model::slice_in(cyc, lkp_slice_result));
      if (lkp_sf_valid) void'(pmp_ref_model::sf_in(cyc, lkp_sf_result));
      if (mc_ret_valid) void'(pmp_ref_model::answer_in(cyc, mc_ret_tag, mc_ret_beat, mc_ret_cancelled, mc_ret_data));
-@@ -967,73 +1018,78 @@ module pacarana_mp_tb;
+@@ -961,7 +1012,8 @@
+   realtime core_up_at = NEVER;
+ 
+   function automatic bit register_mapped(logic [11:0] address, logic [2:0] size);
+-    return size == 3'd2 && address[1:0] == 2'd0 && address <= ADDR_COUNT + 12'h018;
++    return size == 3'd2 && address[1:0] == 2'd0 &&
++           (address <= ADDR_COUNT + 12'h018 || (address >= ADDR_ALIAS && address <= ADDR_ALIAS + 12'h018));
+   endfunction
+ 
+   function automatic void expect_registers(bit idle);
+@@ -1303,73 +1355,78 @@
      cycles(24);
    endtask
  
@@ -264,7 +274,7 @@ index 6e10b23..d1b9719 100644
    endtask
  
    task automatic check_reset_values();
-@@ -1654,15 +1710,16 @@ module pacarana_mp_tb;
+@@ -2000,15 +2057,16 @@
      logic [31:0] data;
      bit error;
      bit aborted;
@@ -286,7 +296,7 @@ index 6e10b23..d1b9719 100644
          end else begin
            ahb_transfer(1'b0, (style == 0) ? ADDR_STATUS : ADDR_COUNT, 32'h0, 3'd2, 1'b0, data, error, aborted);
          end
-@@ -1940,6 +1997,264 @@ module pacarana_mp_tb;
+@@ -2289,6 +2347,264 @@
      drain(3000);
    endtask
  
@@ -551,7 +561,7 @@ index 6e10b23..d1b9719 100644
    task automatic drain_until_idle(input int timeout);
      int waited;
      waited = 0;
-@@ -1953,9 +2268,8 @@ module pacarana_mp_tb;
+@@ -2302,9 +2618,8 @@
      end
    endtask
  
@@ -563,7 +573,7 @@ index 6e10b23..d1b9719 100644
        "workload": test_workload();
        "random": test_random();
        "idle_gaps": test_idle_gaps();
-@@ -1967,8 +2281,18 @@ module pacarana_mp_tb;
+@@ -2316,8 +2631,18 @@
        "buffer_full": test_buffer_full();
        "cancels": test_cancels();
        "errors": test_errors();
@@ -583,7 +593,7 @@ index 6e10b23..d1b9719 100644
      finish_run();
    endtask
  
-@@ -1983,10 +2307,6 @@ module pacarana_mp_tb;
+@@ -2332,10 +2657,6 @@
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
      rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
@@ -598,7 +608,7 @@ diff --git a/tb/pmp_ref_model.sv b/tb/pmp_ref_model.sv
 index b64bce0..3363240 100644
 --- a/tb/pmp_ref_model.sv
 +++ b/tb/pmp_ref_model.sv
-@@ -116,6 +116,23 @@ package pmp_ref_model;
+@@ -116,6 +116,23 @@
    longint count_useful;
    longint count_errors;
  
@@ -622,7 +632,7 @@ index b64bce0..3363240 100644
    // observations for the figures
    longint beats_forwarded;
    longint nodata_sent;
-@@ -180,6 +197,11 @@ package pmp_ref_model;
+@@ -180,6 +197,11 @@
      count_issued = 0;
      count_useful = 0;
      count_errors = 0;
@@ -634,7 +644,7 @@ index b64bce0..3363240 100644
    endfunction
  
    function automatic void init(string name);
-@@ -357,6 +379,78 @@ package pmp_ref_model;
+@@ -357,6 +379,78 @@
      sf_mask = sf;
    endfunction
  

@@ -919,6 +919,342 @@ module pacarana_mp_tb;
       fail($sformatf("%s reads %08h, expected %08h under mask %08h", what, data, expected, mask));
   endtask
 
+  // AHB-Lite bursts
+
+  // The block has no hburst port, so a burst is only the htrans and haddr sequence. Every
+  // beat after the first but every third one follows the burst's count of BUSY cycles, and
+  // a wrapping burst wraps at its own length.
+  typedef struct {
+    bit write;
+    logic [11:0] first;
+    int beats;
+    bit wrap;
+    logic [2:0] size;
+    int busy;
+    bit stop_on_error;
+    bit end_busy;
+    bit hold_select;
+    bit restore;
+  } burst_t;
+
+  localparam int BURST_BEATS = 16;
+  localparam int REGISTER_WORDS = 11;
+  localparam logic [31:0] CTRL_FIELDS = 32'h0000_1f01;
+  localparam realtime NEVER = 1.0e12;
+
+  logic [11:0] burst_address[BURST_BEATS];
+  logic [31:0] burst_wdata[BURST_BEATS];
+  logic [31:0] burst_rdata[BURST_BEATS];
+  bit burst_error[BURST_BEATS];
+  realtime burst_taken[BURST_BEATS];
+  realtime burst_ended[BURST_BEATS];
+  int burst_done;
+  bit burst_aborted;
+
+  // registers as the bench expects to read them; fields 0 where the value is not known
+  logic [31:0] register_value[REGISTER_WORDS];
+  logic [31:0] register_fields[REGISTER_WORDS];
+  logic [31:0] register_saved[REGISTER_WORDS];
+
+  // core_rst_n's fall and the first request credit after it, while a burst runs across them
+  realtime core_down_at = NEVER;
+  realtime core_up_at = NEVER;
+
+  function automatic bit register_mapped(logic [11:0] address, logic [2:0] size);
+    return size == 3'd2 && address[1:0] == 2'd0 && address <= ADDR_COUNT + 12'h018;
+  endfunction
+
+  function automatic void expect_registers(bit idle);
+    register_value[0] = {19'h0, pmp_ref_model::threshold_now, 7'h0, pmp_ref_model::enable_now};
+    register_fields[0] = CTRL_FIELDS;
+    register_value[1] = {16'h0, pmp_ref_model::slice_mask};
+    register_fields[1] = 32'h0000_ffff;
+    register_value[2] = {16'h0, pmp_ref_model::sf_mask};
+    register_fields[2] = 32'h0000_ffff;
+    register_value[3] = 32'h0000_0001;
+    register_fields[3] = idle ? 32'h3f3f_7f01 : 32'h0000_0001;
+    for (int i = 4; i < REGISTER_WORDS; i++) register_fields[i] = 32'h0;
+  endfunction
+
+  function automatic logic [11:0] beat_address(burst_t b, int beat);
+    logic [11:0] span;
+    span = 12'(b.beats) << b.size;
+    if (!b.wrap) return b.first + (12'(beat) << b.size);
+    return (b.first & ~(span - 12'd1)) | ((b.first + (12'(beat) << b.size)) & (span - 12'd1));
+  endfunction
+
+  // CTRL is written with its own value and STATUS with ones; a beat that must be refused
+  // carries the complement of the register, so that taking it would show
+  function automatic logic [31:0] beat_data(burst_t b, logic [11:0] address);
+    int word;
+    logic [31:0] value;
+    word = int'(address[11:2]);
+    if (word == 3 || word >= REGISTER_WORDS) return 32'hffff_ffff;
+    if (word == 0) value = register_value[0];
+    else if (b.restore) value = register_saved[word];
+    else value = {4'ha, address, 4'h5, 12'(word * 'h111)};
+    return register_mapped(address, b.size) ? value : ~value;
+  endfunction
+
+  task automatic ahb_burst(input burst_t b);
+    logic [1:0] trans[$];
+    int beat_of[$];
+    int on_bus;
+    int phase;
+    int phase_beat;
+    int waits;
+    bit error_first;
+    bit phase_failed;
+    bit taken;
+    for (int k = 0; k < b.beats; k++) begin
+      burst_address[k] = beat_address(b, k);
+      burst_wdata[k] = beat_data(b, burst_address[k]);
+      burst_error[k] = 1'b0;
+      if (k > 0 && k % 3 != 2) for (int i = 0; i < b.busy; i++) begin
+        trans.push_back(2'b01);
+        beat_of.push_back(k);
+      end
+      trans.push_back((k == 0) ? 2'b10 : 2'b11);
+      beat_of.push_back(k);
+    end
+    if (b.end_busy) begin
+      trans.push_back(2'b01);
+      beat_of.push_back(b.beats);
+    end
+    burst_done = 0;
+    burst_aborted = 1'b0;
+    on_bus = 0;
+    phase = 0;
+    phase_beat = 0;
+    waits = 0;
+    error_first = 1'b0;
+    phase_failed = 1'b0;
+    taken = 1'b0;
+    @(posedge hclk);
+
+    // phase: 0 none, 1 a beat, 2 BUSY, 3 the IDLE that ends the burst
+    forever begin
+      #0.2;
+      if (taken) hwdata = (phase == 1 && b.write) ? burst_wdata[phase_beat] : ~burst_wdata[phase_beat];
+      if (on_bus < trans.size()) begin
+        hsel = 1'b1;
+        htrans = trans[on_bus];
+        haddr = (beat_of[on_bus] < b.beats) ? burst_address[beat_of[on_bus]] : beat_address(b, b.beats - 1) + (12'd1 << b.size);
+        hwrite = b.write;
+        hsize = b.size;
+      end else begin
+        hsel = b.hold_select;
+        htrans = 2'b00;
+      end
+      @(negedge hclk);
+      if (!hresetn) begin
+        ahb_idle();
+        burst_aborted = 1'b1;
+        return;
+      end
+      taken = hready === 1'b1;
+      if (phase == 1 && !taken) begin
+        if (hresp === 1'b1) error_first = 1'b1;
+        else if (error_first) fail("AHB ERROR response in a burst dropped hresp before its second cycle");
+        waits++;
+        if (waits > 1000) begin
+          fail($sformatf("AHB burst beat at %03h never completed", burst_address[phase_beat]));
+          ahb_idle();
+          burst_aborted = 1'b1;
+          return;
+        end
+        if (error_first && b.stop_on_error) on_bus = trans.size();
+      end else if (phase == 1) begin
+        burst_rdata[phase_beat] = hrdata;
+        burst_error[phase_beat] = hresp === 1'b1;
+        burst_ended[phase_beat] = $realtime;
+        burst_done = phase_beat + 1;
+        if (hresp !== 1'b0 && hresp !== 1'b1) fail("hresp unknown at the end of a burst beat");
+        if (burst_error[phase_beat] && !error_first)
+          fail($sformatf("AHB ERROR response at %03h in a burst without its first cycle", burst_address[phase_beat]));
+        if (!burst_error[phase_beat] && !b.write && $isunknown(hrdata))
+          fail($sformatf("AHB burst read of %03h returned unknown bits", burst_address[phase_beat]));
+      end else if (phase >= 2 && (!taken || hresp !== 1'b0) && !phase_failed) begin
+        fail($sformatf("%s in a burst at %03h was not answered OKAY without a wait state", (phase == 2) ? "BUSY" : "IDLE", haddr));
+        phase_failed = 1'b1;
+      end
+      if (!taken && phase != 1) begin
+        waits++;
+        if (waits > 400) begin
+          fail($sformatf("AHB burst address phase at %03h never accepted", haddr));
+          ahb_idle();
+          burst_aborted = 1'b1;
+          return;
+        end
+      end
+      if (taken && phase == 3) break;
+
+      // the address phase on the bus becomes the data phase
+      if (taken) begin
+        waits = 0;
+        error_first = 1'b0;
+        phase_failed = 1'b0;
+        if (on_bus >= trans.size()) begin
+          phase = 3;
+        end else if (trans[on_bus] == 2'b01) begin
+          phase = 2;
+        end else begin
+          phase = 1;
+          phase_beat = beat_of[on_bus];
+          burst_taken[phase_beat] = $realtime + hclk_half_ns;
+        end
+        on_bus++;
+      end
+      @(posedge hclk);
+    end
+    @(posedge hclk);
+    #0.2;
+    ahb_idle();
+  endtask
+
+  // Every beat against the register map, and each read against the registers expected. A beat
+  // taken three hclk cycles or more after core_rst_n falls, and before the first request credit,
+  // must get ERROR; one that starts within three hclk cycles of either edge may get either.
+  function automatic void check_burst(burst_t b, string what);
+    realtime settle;
+    int word;
+    int expected_done;
+    bit mapped;
+    bit after_reset;
+    bit must_error;
+    bit may_error;
+    logic [31:0] value;
+    logic [31:0] fields;
+    settle = 3.0 * 2.0 * hclk_half_ns;
+    expected_done = b.beats;
+    for (int k = 0; k < burst_done; k++) begin
+      word = int'(burst_address[k][11:2]);
+      mapped = register_mapped(burst_address[k], b.size);
+      after_reset = burst_taken[k] >= core_down_at + settle;
+      must_error = !mapped || (after_reset && burst_taken[k] <= core_up_at);
+      may_error = must_error || (!after_reset && burst_ended[k] > core_down_at) ||
+                  (burst_taken[k] > core_up_at && burst_taken[k] <= core_up_at + settle);
+      if (burst_error[k] && b.stop_on_error && expected_done == b.beats) expected_done = k + 1;
+      if (burst_error[k] && !may_error)
+        fail($sformatf("%s: beat %0d at %03h (size %0d) got ERROR, expected OKAY", what, k, burst_address[k], b.size));
+      if (!burst_error[k] && must_error)
+        fail($sformatf("%s: beat %0d at %03h (size %0d) got OKAY, expected ERROR", what, k, burst_address[k], b.size));
+      if (burst_error[k] || must_error || word >= REGISTER_WORDS) continue;
+      if (b.write) begin
+        if (word == 1 || word == 2) register_value[word] = burst_wdata[k] & 32'h0000_ffff;
+        else if (word > 3) register_value[word] = burst_wdata[k];
+        if (word > 3) register_fields[word] = 32'hffff_ffff;
+        continue;
+      end
+      value = register_value[word];
+      fields = register_fields[word];
+      if (after_reset) begin
+        value = (word == 0) ? 32'h0000_1001 : (word < 3) ? 32'h0000_ffff : 32'h0000_0001;
+        fields = (word < 4) ? fields : 32'h0;
+      end
+      if ((burst_rdata[k] & fields) !== (value & fields))
+        fail($sformatf("%s: beat %0d at %03h reads %08h, expected %08h under mask %08h", what, k, burst_address[k],
+                       burst_rdata[k], value, fields));
+    end
+    if (!burst_aborted && burst_done != expected_done)
+      fail($sformatf("%s: %0d beats completed, expected %0d", what, burst_done, expected_done));
+  endfunction
+
+  // Bursts over the register map with the block idle. Masks and counts take other values and
+  // are then restored, so the model's counts hold at the end.
+  task automatic register_map_bursts();
+    burst_t plan[11];
+    bit error;
+    plan = '{
+      '{1'b0, 12'h008, 8, 1'b0, 3'd2, 1, 1'b0, 1'b0, 1'b0, 1'b0},
+      '{1'b1, 12'h014, 8, 1'b1, 3'd2, 2, 1'b0, 1'b0, 1'b1, 1'b0},
+      '{1'b0, 12'h000, 11, 1'b0, 3'd2, 1, 1'b0, 1'b1, 1'b1, 1'b0},
+      '{1'b1, 12'h024, 4, 1'b1, 3'd2, 1, 1'b1, 1'b0, 1'b1, 1'b0},
+      '{1'b0, 12'h028, 4, 1'b1, 3'd2, 0, 1'b0, 1'b0, 1'b0, 1'b0},
+      '{1'b0, 12'h004, 4, 1'b0, 3'd1, 1, 1'b0, 1'b0, 1'b0, 1'b0},
+      '{1'b1, 12'h000, 4, 1'b0, 3'd0, 0, 1'b1, 1'b0, 1'b0, 1'b0},
+      '{1'b1, 12'h000, 16, 1'b0, 3'd2, 1, 1'b0, 1'b0, 1'b1, 1'b1},
+      '{1'b0, 12'h7c0, 16, 1'b0, 3'd2, 1, 1'b0, 1'b0, 1'b0, 1'b0},
+      '{1'b0, 12'h000, 8, 1'b0, 3'd2, 0, 1'b0, 1'b0, 1'b1, 1'b0},
+      '{1'b0, 12'h01c, 4, 1'b0, 3'd2, 2, 1'b0, 1'b0, 1'b0, 1'b0}
+    };
+    expect_registers(1'b1);
+    for (int i = 4; i < REGISTER_WORDS; i++) begin
+      ahb_read(ADDR_COUNT + 12'(4 * (i - 4)), register_value[i], error);
+      register_fields[i] = 32'hffff_ffff;
+    end
+    register_saved = register_value;
+    foreach (plan[p]) begin
+      ahb_burst(plan[p]);
+      check_burst(plan[p], $sformatf("register map burst %0d", p));
+      pmp_ref_model::masks_write(cyc, register_value[1][15:0], register_value[2][15:0]);
+    end
+    check_counts();
+  endtask
+
+  // a read burst cut by hresetn, then a burst as the first access after it
+  task automatic ahb_reset_bursts();
+    burst_t b;
+    expect_registers(1'b0);
+    for (int round = 0; round < 2; round++) begin
+      b = '{1'b0, 12'h000, (round == 0) ? 8 : 4, 1'b0, 3'd2, 1 - round, 1'b0, 1'b0, 1'b1, 1'b0};
+      fork
+        ahb_burst(b);
+        if (round == 0) begin
+          repeat (14) @(posedge hclk);
+          #1.3;
+          hresetn = 1'b0;
+        end
+      join
+      check_burst(b, (round == 0) ? "burst cut by hresetn" : "burst in the first cycle after hresetn");
+      if (round == 0) begin
+        if (!burst_aborted) fail("bench: the burst finished before hresetn");
+        repeat (9) @(negedge hclk);
+        hresetn = 1'b1;
+      end else if (burst_aborted) begin
+        fail("burst in the first cycle after hresetn aborted");
+      end
+    end
+  endtask
+
+  // A burst in flight when core_rst_n falls, then wrapping bursts that go on through every
+  // ERROR until one is taken wholly after the tables are ready.
+  task automatic core_reset_bursts();
+    burst_t b;
+    int bursts;
+    expect_registers(1'b0);
+    core_down_at = NEVER;
+    core_up_at = NEVER;
+    bursts = 0;
+    fork
+      begin
+        do begin
+          if (bursts == 0) b = '{1'b0, 12'h000, 8, 1'b0, 3'd2, 1, 1'b0, 1'b0, 1'b1, 1'b0};
+          else b = '{1'b0, 12'h008, 4, 1'b1, 3'd2, bursts % 2, 1'b0, 1'b0, 1'b1, 1'b0};
+          ahb_burst(b);
+          check_burst(b, $sformatf("burst %0d across a core reset", bursts));
+          bursts++;
+        end while (burst_taken[0] <= core_up_at + 3.0 * 2.0 * hclk_half_ns && bursts < 80);
+        if (bursts >= 80) fail("bench: no burst was taken after the tables became ready");
+      end
+      begin
+        repeat (6) @(posedge hclk);
+        traffic_on = 1'b0;
+        #(period_ns * 0.3);
+        core_rst_n = 1'b0;
+        core_down_at = $realtime;
+        cycles(40);
+        #(period_ns * 0.1);
+        core_rst_n = 1'b1;
+        wait_ready(400);
+        core_up_at = $realtime;
+      end
+    join
+    $display("core reset: %0d bursts from core_rst_n until the tables were ready", bursts);
+    core_down_at = NEVER;
+    core_up_at = NEVER;
+  endtask
+
   // First access after the tables become ready. The AHB side sees the core
   // state through a two-flop synchronizer on hclk, so an access that starts
   // up to three hclk cycles after ready may still get ERROR (interface spec,
@@ -1646,6 +1982,16 @@ module pacarana_mp_tb;
       traffic(600);
       drain(4000);
     end
+
+    fork
+      traffic(1500);
+      begin
+        cycles(300);
+        core_reset_bursts();
+      end
+    join
+    traffic(600);
+    drain(4000);
   endtask
 
   // hresetn alone in mid-transfer
@@ -1696,6 +2042,8 @@ module pacarana_mp_tb;
           ahb_read_expect(ADDR_SF_MASK, 32'h0000_f00f, 32'h0000_ffff, "SF_MASK after hresetn");
           check_status_busy();
         end
+        cycles(150);
+        ahb_reset_bursts();
       end
     join
   endtask
@@ -1854,6 +2202,7 @@ module pacarana_mp_tb;
     moderate_profile();
     traffic(300);
     drain(3000);
+    register_map_bursts();
 
     // command credits beyond 63
     mc_credit_target = 63;

@@ -1217,14 +1217,16 @@ module pacarana_mp_tb;
     end
   endtask
 
-  // A burst in flight when core_rst_n falls, then wrapping bursts that go on through every
-  // ERROR until one is taken wholly after the tables are ready.
+  // A burst whose second beat is taken just before core_rst_n falls, so that its request
+  // reaches the core side in reset, then wrapping bursts that go on through every ERROR
+  // until one is taken wholly after the tables are ready.
   task automatic core_reset_bursts();
     burst_t b;
     int bursts;
     expect_registers(1'b0);
     core_down_at = NEVER;
     core_up_at = NEVER;
+    burst_done = 0;
     bursts = 0;
     fork
       begin
@@ -1238,7 +1240,8 @@ module pacarana_mp_tb;
         if (bursts >= 80) fail("bench: no burst was taken after the tables became ready");
       end
       begin
-        repeat (6) @(posedge hclk);
+        wait (burst_done == 1);
+        repeat (2) @(posedge hclk);
         traffic_on = 1'b0;
         #(period_ns * 0.3);
         core_rst_n = 1'b0;

@@ -337,6 +337,16 @@ Each run is named by its stage and number, and the figures in the other document
      - 0
      - figures equal to lp-01, run 13
      - `release-05 <release-05.rst>`_
+   * - bench-06
+     - ad29438 to f1bfefc, working checkout
+     - AHB bursts in the errors, ahb_reset and core_reset runs; bench of releases 1.0 to 1.4 and coverage of release 1.0 by sign-off, the bridge's SEQ decode inverted as a mutant case in all five
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 99.7% of lines, 99.2% of branches (release 1.0)
+     - `bench-06 <bench-06.rst>`_
 
 Release 1.0
 ===========

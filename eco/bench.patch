@@ -147,7 +147,7 @@ index 6e10b23..d1b9719 100644
    endfunction
  
    function automatic void expect_registers(bit idle);
-@@ -1306,73 +1358,78 @@
+@@ -1307,73 +1359,78 @@
      cycles(24);
    endtask
  
@@ -274,7 +274,7 @@ index 6e10b23..d1b9719 100644
    endtask
  
    task automatic check_reset_values();
-@@ -2003,15 +2060,16 @@
+@@ -2004,15 +2061,16 @@
      logic [31:0] data;
      bit error;
      bit aborted;
@@ -296,7 +296,7 @@ index 6e10b23..d1b9719 100644
          end else begin
            ahb_transfer(1'b0, (style == 0) ? ADDR_STATUS : ADDR_COUNT, 32'h0, 3'd2, 1'b0, data, error, aborted);
          end
-@@ -2292,6 +2350,264 @@
+@@ -2293,6 +2351,264 @@
      drain(3000);
    endtask
  
@@ -561,7 +561,7 @@ index 6e10b23..d1b9719 100644
    task automatic drain_until_idle(input int timeout);
      int waited;
      waited = 0;
-@@ -2305,9 +2621,8 @@
+@@ -2306,9 +2622,8 @@
      end
    endtask
  
@@ -573,7 +573,7 @@ index 6e10b23..d1b9719 100644
        "workload": test_workload();
        "random": test_random();
        "idle_gaps": test_idle_gaps();
-@@ -2319,8 +2634,18 @@
+@@ -2320,8 +2635,18 @@
        "buffer_full": test_buffer_full();
        "cancels": test_cancels();
        "errors": test_errors();
@@ -593,7 +593,7 @@ index 6e10b23..d1b9719 100644
      finish_run();
    endtask
  
-@@ -2335,10 +2660,6 @@
+@@ -2336,10 +2661,6 @@
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
      rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);

@@ -1054,7 +1054,8 @@ module pacarana_mp_tb;
       end
       taken = hready === 1'b1;
       if (phase == 1 && !taken) begin
-        if (hresp === 1'b1) error_first = 1'b1;
+        if (hresp === 1'b1 && error_first) fail("AHB ERROR response in a burst kept hreadyout low for more than one cycle");
+        else if (hresp === 1'b1) error_first = 1'b1;
         else if (error_first) fail("AHB ERROR response in a burst dropped hresp before its second cycle");
         waits++;
         if (waits > 1000) begin

@@ -483,7 +483,7 @@ While the synchronized core reset is asserted, and until the counter tables are 
 
 The AHB slave sees the core domain's state through a two-flop synchronizer on hclk. An access that starts up to three hclk cycles after the tables become ready can therefore still get ERROR, and software polls STATUS until an access completes with OKAY.
 
-The start of a core reset reaches the AHB side as late. The reset synchronizer and the flag that it clears take up to three core_clk cycles, and the synchronizer on hclk up to two hclk cycles more, which is less than three hclk cycles at either core_clk speed. An access in progress when core_rst_n is asserted, or one that starts less than three hclk cycles after it, either gets ERROR or is carried out before the reset and gets OKAY. A read that gets OKAY then returns the register as it stood before the reset. Every access that starts three hclk cycles or more after core_rst_n is asserted, until the tables are ready, gets ERROR. A burst can go on through these ERROR beats and gets OKAY again once the tables are ready. No access that starts before a core reset ends takes effect after it.
+The AHB side also sees the start of a core reset late. The reset synchronizer and the flag that it clears take up to three core_clk cycles, and the synchronizer on hclk up to two hclk cycles more, less than three hclk cycles in all at either core_clk speed. An access in progress when core_rst_n is asserted, or one that starts less than three hclk cycles after it, either gets ERROR or is carried out before the reset and gets OKAY. A read that gets OKAY then returns the register as it stood before the reset. Every access that starts three hclk cycles or more after core_rst_n is asserted, until the tables are ready, gets ERROR. A burst can go on through these ERROR beats and gets OKAY again once the tables are ready. No access that starts before a core reset ends takes effect after it.
 
 After the synchronized reset ends, the counter tables are initialized in 128 cycles, with each counter set to 8. From the second cycle after the last initialization write the block returns 32 request credits, one a cycle. A core reset ends all requests, reads and lines held by the block. No response is sent for any of them, and the home agent must treat each request that was accepted before the reset and not answered as if it had received a no-data response. Registers return to their reset values, and all counts are cleared.
 

@@ -34,14 +34,25 @@ Mutants
    ahb_seq_inverted_base (base, +test=errors): caught, BENCH FAIL cycle 909 test errors: BUSY in a burst at 00c was not answered OKAY without a wait state
    ahb_seq_inverted_ghz (ghz, +test=errors +period_ns=1.0): caught, BENCH FAIL cycle 992 test errors: BUSY in a burst at 00c was not answered OKAY without a wait state
 
-ahb_reset and core_reset fail on it as well. The draw of seed 3 for release 1.0 leaves bit 2 of a count's increment stuck at 1 where ``u_regs`` decides that one is due. That holds the gate of the configuration registers open and changes nothing at the ports, because with no access and no increment every register on that clock loads its own value. The idle clock gate check refuses it as its third bad input (``make idle-gates-bad``)::
+ahb_reset and core_reset fail on it as well. The draw of seed 2 holds this mutant in all five configurations, and it survived there before the change. With the bursts, sign-off's mutants check of seed 2 catches it in ahb_reset for releases 1.0 and 1.1, where it was run. The control draws of both go from 18 to 19 of 20.
+
+The draw of seed 3 for release 1.0 leaves bit 2 of a count's increment stuck at 1 where ``u_regs`` decides that one is due. That holds the gate of the configuration registers open and changes nothing at the ports, because with no access and no increment every register on that clock loads its own value. The idle clock gate check refuses it as its third bad input (``make idle-gates-bad``)::
 
    BENCH FAIL cycle 214 test workload: clock gate u_gate_cfg is open in an idle cycle, 4 cycles after the last port activity (enable 1, test enable 0)
+
+The draw of seed 2 also leaves, in all five configurations, ``u_hreset_sync.stage_second`` inverted in ``~stage_second``. Synthesis shares that inverter with one reader, the enable of the bridge's ``host_view`` register, so the mutant turns ``if (hreset || !request)`` into ``if (!hreset || !request)``. It changes nothing at the ports:
+
+1. host_view is read in two places: in ``core_usable = host_view & core_active_sync`` on hclk, and through ``host_view_sync``, which only lets ``core_armed`` be set on core_clk.
+2. request rises only in the start state, when core_usable and so host_view are 1. The design then holds host_view while request is high, and the mutant loads it from core_active_sync, so the two differ only while core_active_sync is 0. core_usable is then 0 in both.
+3. core_active_sync falls only after a core reset, because core_active is cleared by the reset and set again only with ready. On the core side host_view_sync can fall one hclk cycle earlier in the mutant, which can set core_armed earlier. core_active is core_armed and ready, and ready stays 0 for the 128 cycles of table initialization after the reset, far longer than one hclk cycle, so core_active rises at the same edge in both.
+4. While hreset is 1, request is 0 from the first edge of the reset, and both load host_view in every cycle. At that first edge the two differ only if core_active_sync is 0 there, and then as in steps 2 and 3.
+
+The simulator ran errors, ahb_reset and core_reset on the mutant (the bridge's enable changed by hand) with seeds 0, 1 and 2, and all passed. core_reset now reaches the request state's ERROR at a core reset, where step 2's difference arises.
 
 Sign-off
 ========
 
-``signoff run CONFIG --only lock,design,bench`` passed in all five configurations, and ``--only lock,design,coverage`` for release 1.0. The simulation times are wall time on a loaded machine and vary by up to a third from run to run, so they show only that the bursts add little.
+``signoff run CONFIG --only lock,design,bench`` passed in all five configurations, twice and the second time on the last commit, and ``--only lock,design,coverage`` passed for release 1.0. The simulation times are wall time on a loaded machine and vary by up to a third from run to run, so they show only that the bursts add little.
 
 .. list-table::
    :header-rows: 1
@@ -54,16 +65,19 @@ Sign-off
      - 11, 12, 12, 12, 12
    * - simulation of all runs, release 1.0
      - 1.04 s
-     - 0.90 to 1.11 s
+     - 0.90 to 1.12 s
    * - simulation of all runs, releases 1.1, 1.2, 1.3, 1.4
      - 1.18, 1.51, 1.46, 2.59 s
-     - 1.30, 1.30, 1.30, 1.77 s
+     - 1.30 to 1.42, 1.30 to 1.45, 1.30 to 1.40, 1.77 to 2.24 s
+   * - simulated time of errors, ahb_reset and core_reset, release 1.0
+     - 3, 4 and 5 us
+     - 5, 4 and 6 us
    * - testbench compiled by Verilator, release 1.0
      - 13.15 MB of C++
-     - 13.78 MB
+     - 13.79 MB
    * - the same, release 1.4
      - 30.32 MB
-     - 31.59 MB
+     - 31.61 MB
    * - line coverage, release 1.0
      - 99.22% (636 of 641)
      - 99.69% (639 of 641)

@@ -338,7 +338,7 @@ Each run is named by its stage and number, and the figures in the other document
      - figures equal to lp-01, run 13
      - `release-05 <release-05.rst>`_
    * - bench-06
-     - ad29438 to f1bfefc, working checkout
+     - ad29438 to 087f0bb, working checkout
      - AHB bursts in the errors, ahb_reset and core_reset runs; bench of releases 1.0 to 1.4 and coverage of release 1.0 by sign-off, the bridge's SEQ decode inverted as a mutant case in all five
      - \-
      - \-

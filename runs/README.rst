@@ -347,6 +347,16 @@ Each run is named by its stage and number, and the figures in the other document
      - \-
      - 9,224 registers paired, 20,890 compare points, 7.5 s
      - `equiv-01 <equiv-01.rst>`_
+   * - bench-07
+     - ad29438 to 087f0bb, working checkout
+     - AHB bursts in the errors, ahb_reset and core_reset runs; bench of releases 1.0 to 1.4 and coverage of release 1.0 by sign-off, the bridge's SEQ decode inverted as a mutant case in all five
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 99.7% of lines, 99.2% of branches (release 1.0)
+     - `bench-07 <bench-07.rst>`_
 
 Release 1.0
 ===========

@@ -257,6 +257,8 @@ When a request retires with a read in flight:
 
 The tracker entry of a read is in use from the read's cycle 6 until its answer is complete and its request has retired. A no-data response owed for a read is sent before its entry is freed. A read whose line is forwarded is counted as useful, and any other read as wasted.
 
+Lines that are ready for the data port share it in a free order, but none waits long. A clean miss's line is ready from the later of two cycles: the cycle of the req_credit that its retirement returns, and the second cycle after its beat 0 on mc_ret. Its beat 0 is on rsp_data at most 65 cycles after that. The block picks one beat for the data port in every cycle in which a line is ready, round robin over the 32 buffer lines, so at most two beats of each of the other 31 lines go ahead of it, and a pick is on rsp_data three cycles later.
+
 Latency
 =======
 
@@ -502,7 +504,7 @@ Collisions and ordering
    * - two no-data responses due in one cycle
      - the one for an already resolved read goes first, and retirement waits a cycle
    * - two lines ready for the data port in one cycle
-     - one goes first, and the order is free (round robin over buffer lines)
+     - one goes first, and the order is free (round robin over buffer lines), within the wait given under Reads and data after the results
    * - a clean result and a lost or cancelled answer for one read in the same cycle
      - exactly one no-data response
    * - an AHB write to a count in the cycle it increments

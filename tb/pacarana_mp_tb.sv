@@ -1561,6 +1561,122 @@ module pacarana_mp_tb;
     if (load < 0.85) fail($sformatf("bench: data port only %.2f loaded, the case needs it full", load));
     alternate_on = 1'b0;
     drain(3000);
+    test_buffer_order();
+  endtask
+
+  // ready line wait at the data port
+
+  // A line is ready from its request's credit and from two cycles after its first beat came in, and its
+  // first beat must leave within this many cycles of that (interface spec, reads and data after the results).
+  localparam int READY_LINE_WAIT = 65;
+
+  int ready_wait_longest = 0;
+
+  // sampled mid-cycle, where cyc names this cycle and the model has taken every earlier edge
+  always @(negedge core_clk) begin
+    int id;
+    int rid;
+    longint ready_at;
+    bit on_port;
+    if (core_rst_n && !in_core_reset && pmp_ref_model::ready && pmp_ref_model::outputs_judged(cyc)) begin
+      on_port = rsp_data_valid === 1'b1 && rsp_data_last === 1'b0 && !$isunknown(rsp_data_txn);
+      foreach (pmp_ref_model::pending_responses[i]) begin
+        id = pmp_ref_model::pending_responses[i];
+        rid = pmp_ref_model::requests[id].read_id;
+        if (pmp_ref_model::requests[id].response != 0 || rid < 0 || pmp_ref_model::reads[rid].beat0_cycle < 0) continue;
+        ready_at = pmp_ref_model::later(pmp_ref_model::requests[id].retire_hi + 1, pmp_ref_model::reads[rid].beat0_cycle + 2);
+        if (on_port && rsp_data_txn == pmp_ref_model::requests[id].txn) begin
+          if (cyc - ready_at > ready_wait_longest) ready_wait_longest = int'(cyc - ready_at);
+          if (cyc - ready_at > READY_LINE_WAIT)
+            fail($sformatf("beat 0 of txn %0h left %0d cycles after its line was ready, at most %0d allowed",
+                           rsp_data_txn, cyc - ready_at, READY_LINE_WAIT));
+        end else if (cyc - ready_at == READY_LINE_WAIT + 1) begin
+          fail($sformatf("beat 0 of txn %0h still waits %0d cycles after its line was ready, at most %0d allowed",
+                         pmp_ref_model::requests[id].txn, cyc - ready_at, READY_LINE_WAIT));
+        end
+      end
+    end
+  end
+
+  // beats held back by the memory controller until the run schedules them
+  task automatic park_second_beats();
+    foreach (answers[i]) if (answers[i].beat && !answers[i].cancelled && !answers[i].injected) answers[i].due = FAR;
+  endtask
+
+  // data buffer order: every line taken, wraps of the pick, and low lines refilled while a higher one waits
+
+  localparam int ORDER_STREAM = 56;
+
+  // answers of the refill case by request, counted from first: second beats of the first two parked, the
+  // next three as they come, and the stream from start at one beat a cycle
+  task automatic order_answers(input int first, input longint start);
+    int rid;
+    int k;
+    foreach (answers[i]) begin
+      if (answers[i].injected || answers[i].cancelled) continue;
+      rid = pmp_ref_model::tag_read[answers[i].tag];
+      if (rid < 0) continue;
+      k = pmp_ref_model::reads[rid].request_id - first;
+      if (k < 0) continue;
+      if (k < 2 && answers[i].beat) answers[i].due = FAR;
+      if (k >= 5) answers[i].due = (start == FAR) ? FAR : start + 2 * (k - 5) + longint'(answers[i].beat);
+    end
+  endtask
+
+  task automatic test_buffer_order();
+    int first;
+    int parked;
+    int reads_before;
+    longint issued_before;
+    longint start;
+    write_ctrl(1'b1, 5'd0);
+    set_memory(2, 2, 1, 0, 60, 1'b0);
+    mc_credit_target = 63;
+    while (mc_held < 63) cycles(1);
+
+    // 32 first beats ahead of their results, one a cycle, then the second beats from the top line down
+    reads_before = mc_reads;
+    for (int k = 0; k < 32; k++) push(make_stimulus(rnd64()[45:0], rnd64()[15:0], 1'b1, 24, 24, 0));
+    while (stimuli.size() > 0 || mc_reads - reads_before < 32) begin
+      park_second_beats();
+      cycles(1);
+    end
+    repeat (70) begin
+      park_second_beats();
+      cycles(1);
+    end
+    start = cyc + 2;
+    parked = 0;
+    foreach (answers[i]) begin
+      if (!answers[i].beat || answers[i].cancelled) continue;
+      answers[i].due = start + 31 - parked;
+      parked++;
+    end
+    if (parked != 32) fail($sformatf("bench: %0d second beats were held back, the case needs 32", parked));
+    drain(2000);
+
+    // lines 0 and 1 wait for their second beats, lines 2 to 4 fill ahead of their results, and from the
+    // port's view of line 2's retirement lines 2 and 3 are refilled one beat a cycle while line 4 waits
+    first = pmp_ref_model::request_total;
+    issued_before = pmp_ref_model::count_issued;
+    start = FAR;
+    for (int k = 0; k < 5 + ORDER_STREAM; k++)
+      push(make_stimulus(rnd64()[45:0], rnd64()[15:0], 1'b1, (k < 2) ? 4 : 24, (k < 2) ? 4 : 24, 0));
+    while (start == FAR || cyc < start + 2 * ORDER_STREAM + 4) begin
+      if (start == FAR && pmp_ref_model::request_total > first + 2 && pmp_ref_model::requests[first + 2].retired) begin
+        start = pmp_ref_model::requests[first + 2].retire_hi + 3;
+        if (start <= cyc) fail("bench: the refill of line 2 cannot start in time");
+      end
+      order_answers(first, start);
+      cycles(1);
+    end
+    if (pmp_ref_model::count_issued - issued_before != 5 + ORDER_STREAM)
+      fail($sformatf("bench: %0d reads were issued, the case needs %0d", pmp_ref_model::count_issued - issued_before, 5 + ORDER_STREAM));
+    foreach (answers[i]) if (answers[i].beat) answers[i].due = cyc + 1;
+    drain(2000);
+    mc_credit_target = 32;
+    $display("buffer_order: a ready line waited at most %0d cycles for the data port (%0d allowed)",
+             ready_wait_longest, READY_LINE_WAIT);
   endtask
 
   // R7: lookup latency swept over its range

@@ -212,7 +212,8 @@ idle-gates:
 
 # each case is a mutant that sign-off's bench lets through, applied to a copy of the RTL; the
 # judge must refuse its workload run, and the log must name the gate that the case leaves open
-IDLE_GATES_BAD = request_enable:u_gate_req read_test_enable:u_counter_tables.u_table_p_bank3.u_read_gate
+IDLE_GATES_BAD = request_enable:u_gate_req read_test_enable:u_counter_tables.u_table_p_bank3.u_read_gate \
+	command_open:u_gate_cmd buffer_enable:u_gate_buf buffer_read_enable:u_data_buffer.quarter_sram.0..u_buffer.u_read_gate
 idle_gates_case = $(firstword $(subst :, ,$(1)))
 idle_gates_gate = $(lastword $(subst :, ,$(1)))
 idle_gates_copy = $(IDLE_GATES_DIR)/bad/$(call idle_gates_case,$(1))

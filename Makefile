@@ -21,7 +21,7 @@ CLOCK_DOC_RUN ?= signoff-02
 help:
 	@echo "make ci        checks run on every landing"
 	@echo "make bench     testbench on the RTL through sign-off (lock, design, bench)"
-	@echo "make idle-gates  testbench runs on the RTL with its idle clock gate check (idle-gates-bad: refuses two mutants)"
+	@echo "make idle-gates  testbench runs on the RTL with its idle clock gate check (idle-gates-bad: refuses five mutants)"
 	@echo "make model     protocol models (outside CI), of release 1.0 and of the 1.2 copy"
 	@echo "make metal-bench-unpatched  train_hold on the 1.2 and the 1.1 RTL (metal-bench-unpatched-bad: refuses the 1.2 RTL as 1.1's)"
 	@echo "make synth     synthesis"

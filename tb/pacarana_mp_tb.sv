@@ -1605,11 +1605,9 @@ module pacarana_mp_tb;
 
   // data buffer order: every line taken, wraps of the pick, and low lines refilled while a higher one waits
 
-  localparam int ORDER_STREAM = 56;
-
-  // answers of the refill case by request, counted from first: second beats of the first two parked, the
-  // next three as they come, and the stream from start at one beat a cycle
-  task automatic order_answers(input int first, input longint start);
+  // answers of a refill case by request, counted from first: second beats of the parked lines held back,
+  // the lines ahead of their results as they come, and the refill stream from start at one beat a cycle
+  task automatic order_answers(input int first, input longint start, input int parked, input int ahead);
     int rid;
     int k;
     foreach (answers[i]) begin
@@ -1618,16 +1616,42 @@ module pacarana_mp_tb;
       if (rid < 0) continue;
       k = pmp_ref_model::reads[rid].request_id - first;
       if (k < 0) continue;
-      if (k < 2 && answers[i].beat) answers[i].due = FAR;
-      if (k >= 5) answers[i].due = (start == FAR) ? FAR : start + 2 * (k - 5) + longint'(answers[i].beat);
+      if (k < parked && answers[i].beat) answers[i].due = FAR;
+      if (k >= parked + ahead) answers[i].due = (start == FAR) ? FAR : start + 2 * (k - parked - ahead) + longint'(answers[i].beat);
     end
   endtask
 
-  task automatic test_buffer_order();
+  // The parked lines send beat 0 and wait for beat 1, the next lines fill ahead of their results, and from
+  // the port's view of the first of those retiring the refill stream lands on the lowest free lines. Requests
+  // of the stream after the first spread go out every other cycle, so that its reads fit the tracker.
+  task automatic order_refill(input int parked, input int ahead, input int stream, input int spread);
     int first;
+    longint issued_before;
+    longint start;
+    first = pmp_ref_model::request_total;
+    issued_before = pmp_ref_model::count_issued;
+    start = FAR;
+    for (int k = 0; k < parked + ahead + stream; k++)
+      push(make_stimulus(rnd64()[45:0], rnd64()[15:0], 1'b1, (k < parked) ? 4 : 24, (k < parked) ? 4 : 24,
+                         (k > parked + ahead + spread) ? 1 : 0));
+    while (start == FAR || cyc < start + 2 * stream + 4) begin
+      if (start == FAR && pmp_ref_model::request_total > first + parked && pmp_ref_model::requests[first + parked].retired) begin
+        start = pmp_ref_model::requests[first + parked].retire_hi + 3;
+        if (start <= cyc) fail("bench: the refill stream cannot start in time");
+      end
+      order_answers(first, start, parked, ahead);
+      cycles(1);
+    end
+    if (pmp_ref_model::count_issued - issued_before != parked + ahead + stream)
+      fail($sformatf("bench: %0d reads were issued, the refill case needs %0d", pmp_ref_model::count_issued - issued_before,
+                     parked + ahead + stream));
+    foreach (answers[i]) if (answers[i].beat) answers[i].due = cyc + 1;
+    drain(2000);
+  endtask
+
+  task automatic test_buffer_order();
     int parked;
     int reads_before;
-    longint issued_before;
     longint start;
     write_ctrl(1'b1, 5'd0);
     set_memory(2, 2, 1, 0, 60, 1'b0);
@@ -1655,25 +1679,12 @@ module pacarana_mp_tb;
     if (parked != 32) fail($sformatf("bench: %0d second beats were held back, the case needs 32", parked));
     drain(2000);
 
-    // lines 0 and 1 wait for their second beats, lines 2 to 4 fill ahead of their results, and from the
-    // port's view of line 2's retirement lines 2 and 3 are refilled one beat a cycle while line 4 waits
-    first = pmp_ref_model::request_total;
-    issued_before = pmp_ref_model::count_issued;
-    start = FAR;
-    for (int k = 0; k < 5 + ORDER_STREAM; k++)
-      push(make_stimulus(rnd64()[45:0], rnd64()[15:0], 1'b1, (k < 2) ? 4 : 24, (k < 2) ? 4 : 24, 0));
-    while (start == FAR || cyc < start + 2 * ORDER_STREAM + 4) begin
-      if (start == FAR && pmp_ref_model::request_total > first + 2 && pmp_ref_model::requests[first + 2].retired) begin
-        start = pmp_ref_model::requests[first + 2].retire_hi + 3;
-        if (start <= cyc) fail("bench: the refill of line 2 cannot start in time");
-      end
-      order_answers(first, start);
-      cycles(1);
-    end
-    if (pmp_ref_model::count_issued - issued_before != 5 + ORDER_STREAM)
-      fail($sformatf("bench: %0d reads were issued, the case needs %0d", pmp_ref_model::count_issued - issued_before, 5 + ORDER_STREAM));
-    foreach (answers[i]) if (answers[i].beat) answers[i].due = cyc + 1;
-    drain(2000);
+    // lines 2 and 3 are refilled while line 4 waits
+    order_refill(2, 3, 56, 56);
+
+    // lines 20 to 31 fill ahead of their results and the refill lands on 20 and up as the port frees them
+    order_refill(20, 12, 60, 14);
+
     mc_credit_target = 32;
     $display("buffer_order: a ready line waited at most %0d cycles for the data port (%0d allowed)",
              ready_wait_longest, READY_LINE_WAIT);

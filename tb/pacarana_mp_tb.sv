@@ -1838,6 +1838,85 @@ module pacarana_mp_tb;
       end
     join
     drain(4000);
+
+    test_entry_answers();
+  endtask
+
+  // tracker entries one at a time
+
+  function automatic int newest_read_tag();
+    int tag;
+    tag = -1;
+    for (int t = 0; t < 64; t++)
+      if (mc_busy[t] && mc_last_command[t] > last_sent && (tag < 0 || mc_last_command[t] > mc_last_command[tag])) tag = t;
+    return tag;
+  endfunction
+
+  // beats of a read in flight go out at the given cycles, or one cancelled answer at the first
+  function automatic void time_answer(int tag, longint beat0_due, longint beat1_due, bit cancelled);
+    answer_t a;
+    for (int i = answers.size() - 1; i >= 0; i--) begin
+      if (answers[i].tag != 6'(tag)) continue;
+      if (cancelled) answers.delete(i);
+      else answers[i].due = answers[i].beat ? beat1_due : beat0_due;
+    end
+    if (cancelled) begin
+      a.tag = 6'(tag);
+      a.cancelled = 1'b1;
+      a.injected = 1'b0;
+      a.due = beat0_due;
+      cancelled_fields(a);
+      answers.push_back(a);
+    end
+  endfunction
+
+  // A read takes the one entry left free while the reads of all entries below it wait for
+  // memory. Each entry gets a cancelled answer, a lost line and a forwarded line, each ahead of
+  // a clean result, and a cancelled answer after one, and then holds a read of its own for the
+  // next entry's turn. The first pass leaves the lower half holding the 32 buffer lines, the
+  // second hands them to the upper half.
+  task automatic test_entry_answers();
+    int first;
+    int last;
+    int tag;
+    longint start;
+    write_ctrl(1'b1, 5'd0);
+    set_memory(4000, 4000, 1, 0, 0, 1'b0);
+    mc_credit_target = 32;
+    for (int pass = 0; pass < 3; pass++) begin
+      first = (pass == 2) ? 32 : 0;
+      last = (pass == 1) ? 31 : 63;
+      for (int entry = first; entry <= last; entry++) begin
+        for (int step = 0; step < 3; step++) begin
+          push(make_stimulus(rnd64()[45:0], rnd64()[15:0], 1'b1, 20, 20, 0));
+          wait_sent(100);
+          cycles(8);
+          tag = newest_read_tag();
+          if (tag != entry) begin
+            fail($sformatf("bench: the read went to tag %0d, the case needs tag %0d", tag, entry));
+            return;
+          end
+          case (step)
+            0: time_answer(tag, (pass == 0) ? cyc + 2 : cyc + 16, FAR, 1'b1);
+            1: time_answer(tag, cyc + 2, cyc + 3, 1'b0);
+            default: time_answer(tag, (pass == 0 && entry < 32) ? cyc + 16 : FAR, FAR, 1'b0);
+          endcase
+          cycles(24);
+        end
+      end
+
+      // second beats free the lower half before the upper half's first beats take the buffer
+      start = cyc + 4;
+      for (int t = 0; t < 64; t++) begin
+        case (pass)
+          0: time_answer(t, (t < 32) ? FAR : start + 100 + t, (t < 32) ? start + t : FAR, 1'b0);
+          1: time_answer(t, FAR, (t < 32) ? FAR : start + t, 1'b0);
+          default: time_answer(t, start + 2 * t, start + 2 * t + 1, 1'b0);
+        endcase
+      end
+      cycles(240);
+    end
+    drain(3000);
   endtask
 
   // protocol errors, each counted, with the block still working afterwards

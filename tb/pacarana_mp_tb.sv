@@ -1870,37 +1870,54 @@ module pacarana_mp_tb;
     end
   endfunction
 
+  string entry_answer_kinds[5] = '{"a cancelled answer ahead of a clean result", "a lost line ahead of a clean result",
+                                   "a line ahead of a clean result", "a cancelled answer after a clean result",
+                                   "a cancel owed for an unclean result"};
+
   // A read takes the one entry left free while the reads of all entries below it wait for
   // memory. Each entry gets a cancelled answer, a lost line and a forwarded line, each ahead of
-  // a clean result, and a cancelled answer after one, and then holds a read of its own for the
-  // next entry's turn. The first pass leaves the lower half holding the 32 buffer lines, the
-  // second hands them to the upper half.
+  // a clean result, a cancelled answer after one, and a cancel owed for an unclean result, and
+  // in between holds a read of its own for the next entry's turn. The first pass leaves the
+  // lower half holding the 32 buffer lines, the second hands them to the upper half.
   task automatic test_entry_answers();
     int first;
     int last;
     int tag;
+    int kind;
+    bit [63:0] reached[5];
     longint start;
     write_ctrl(1'b1, 5'd0);
     set_memory(4000, 4000, 1, 0, 0, 1'b0);
     mc_credit_target = 32;
+    for (int k = 0; k < 5; k++) reached[k] = '0;
     for (int pass = 0; pass < 3; pass++) begin
       first = (pass == 2) ? 32 : 0;
       last = (pass == 1) ? 31 : 63;
       for (int entry = first; entry <= last; entry++) begin
         for (int step = 0; step < 3; step++) begin
-          push(make_stimulus(rnd64()[45:0], rnd64()[15:0], 1'b1, 20, 20, 0));
+          push(make_stimulus(rnd64()[45:0], rnd64()[15:0], step != 2 || pass == 0, 20, 20, 0));
           wait_sent(100);
           cycles(8);
           tag = newest_read_tag();
-          if (tag != entry) begin
-            fail($sformatf("bench: the read went to tag %0d, the case needs tag %0d", tag, entry));
+          if (tag < 0) begin
+            fail("bench: no read to answer");
             return;
           end
           case (step)
-            0: time_answer(tag, (pass == 0) ? cyc + 2 : cyc + 16, FAR, 1'b1);
-            1: time_answer(tag, cyc + 2, cyc + 3, 1'b0);
-            default: time_answer(tag, (pass == 0 && entry < 32) ? cyc + 16 : FAR, FAR, 1'b0);
+            0: begin
+              time_answer(tag, (pass == 0) ? cyc + 2 : cyc + 16, FAR, 1'b1);
+              kind = (pass == 0) ? 0 : 3;
+            end
+            1: begin
+              time_answer(tag, cyc + 2, cyc + 3, 1'b0);
+              kind = (pass == 1 || (pass == 0 && entry >= 32)) ? 1 : 2;
+            end
+            default: begin
+              time_answer(tag, (pass == 0 && entry < 32) ? cyc + 16 : FAR, FAR, 1'b0);
+              kind = (pass == 0) ? -1 : 4;
+            end
           endcase
+          if (kind >= 0) reached[kind][tag] = 1'b1;
           cycles(24);
         end
       end
@@ -1917,6 +1934,8 @@ module pacarana_mp_tb;
       cycles(240);
     end
     drain(3000);
+    for (int k = 0; k < 5; k++)
+      if (reached[k] != '1) fail($sformatf("bench: %s reached only the entries %016h", entry_answer_kinds[k], reached[k]));
   endtask
 
   // protocol errors, each counted, with the block still working afterwards

@@ -1840,6 +1840,7 @@ module pacarana_mp_tb;
     drain(4000);
 
     test_entry_answers();
+    test_full_queue();
   endtask
 
   // tracker entries one at a time
@@ -1936,6 +1937,28 @@ module pacarana_mp_tb;
     drain(3000);
     for (int k = 0; k < 5; k++)
       if (reached[k] != '1) fail($sformatf("bench: %s reached only the entries %016h", entry_answer_kinds[k], reached[k]));
+  endtask
+
+  // The order queue fills to 32 requests when retirement waits on no-data responses for
+  // resolved reads, one a cycle, while the mesh stop spends its credits. Each round moves the
+  // queue's tail by one slot, so every slot is the tail of a full queue once.
+  task automatic test_full_queue();
+    longint start;
+    for (int round = 0; round < 32; round++) begin
+      // 64 reads resolved and waiting for memory, and one request that finds the tracker full
+      set_memory(300, 300, 1, 0, 0, 1'b0);
+      for (int k = 0; k < 65; k++) push(make_stimulus(rnd64()[45:0], rnd64()[15:0], 1'b1, 4, 4, 0));
+      wait_sent(400);
+      cycles(20);
+      for (int t = 0; t < 64; t++) time_answer(t, FAR, FAR, 1'b0);
+
+      set_memory(20, 20, 1, 0, 0, 1'b0);
+      start = cyc;
+      for (int k = 0; k < 32; k++) push(make_stimulus(rnd64()[45:0], rnd64()[15:0], 1'b1, 24, 24, 0));
+      for (int t = 0; t < 64; t++) time_answer(t, start + 24 + t, FAR, 1'b1);
+      wait_sent(400);
+      drain(1000);
+    end
   endtask
 
   // protocol errors, each counted, with the block still working afterwards

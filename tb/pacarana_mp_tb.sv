@@ -1957,6 +1957,7 @@ module pacarana_mp_tb;
       for (int k = 0; k < 32; k++) push(make_stimulus(rnd64()[45:0], rnd64()[15:0], 1'b1, 24, 24, 0));
       for (int t = 0; t < 64; t++) time_answer(t, start + 24 + t, FAR, 1'b1);
       wait_sent(400);
+      if (mesh_credits != 0) fail($sformatf("bench: the mesh stop kept %0d credits, the case needs a full order queue", mesh_credits));
       drain(1000);
     end
   endtask

@@ -339,13 +339,13 @@ Each run is named by its stage and number, and the figures in the other document
      - `release-05 <release-05.rst>`_
    * - bench-06
      - 41ffe26 to cc8ffd5
-     - testbench on the RTL of releases 1.0 to 1.4: every tracker entry and a full order queue in the cancels run, bench of all five configurations, coverage of releases 1.0 and 1.3, the grade's mutants
+     - testbench on the RTL of releases 1.0 to 1.4: every tracker entry and a full order queue in the cancels run, bench of all five configurations, coverage of releases 1.0 and 1.3, mutants of every configuration
      - \-
      - \-
      - \-
      - \-
      - \-
-     - 99.22% and 99.24% of lines, 98.35% and 98.41% of branches; the grade's mutants 27 of 30 and 19 of 20
+     - 99.22% and 99.24% of lines, 98.35% and 98.41% of branches; mutants 27 of 30 and 19 of 20 in every configuration
      - `bench-06 <bench-06.rst>`_
 
 Release 1.0

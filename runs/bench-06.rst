@@ -112,7 +112,7 @@ Survivors without effect at the ports
 Sign-off
 ========
 
-``signoff run CONFIG --only lock,design,bench`` passed for all five configurations on the final bench, and the grade's mutants check ran on it. Coverage was run on the bench before its last commit, which adds only a bench fault to the full queue part and changes no stimulus. The wall times are the sums of the runs' own times in sign-off's logs, on a shared machine.
+``signoff run CONFIG --only lock,design,bench`` passed for all five configurations on the final bench, and the mutants check of each configuration's configured draw ran on it. Coverage was run on the bench before its last commit, which adds only a bench fault to the full queue part and changes no stimulus. The wall times are the sums of the runs' own times in sign-off's logs, on a shared machine.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +144,9 @@ Sign-off
    * - the grade's mutants, configured draw
      - 26 of 30, 19 of 20
      - 27 of 30, 19 of 20, mutant 19 caught by the cancels run
+   * - mutants of the other four configurations, configured draws
+     - 27 of 30, 19 of 20 each
+     - 27 of 30, 19 of 20 each, the same survivors
 
 Limits
 ======
@@ -153,5 +156,5 @@ Limits
 - The probes for the survivors above (copies of the RTL that count each case, and the formal check of the tracker) were made for this record and are not kept.
 - The resolve on a free entry was probed in simulation only. A proof would need the order queue, the prediction pipeline and the tracker together, and none was tried.
 - The sweep's check that every entry took every answer and the full queue's credit check are bench faults. They were seen to fail on copies of the bench with one pass too few and with 31 requests a round.
-- The draws of seeds 2 to 4 were run on the bench before this change and not again after it. Of the configured draws, only the grade's was run again.
+- The draws of seeds 2 to 4 were run on the bench before this change and not again after it.
 - Other survivors of the seed 2 to 4 draws lie in the data buffer, the AHB bridge, the command output, the clock multiplexer, the reset synchronizer and the clock gates beside the SRAMs, and are not answered here. Among them the tracker payload's read gate held open by ``hold_open`` stuck at 1 (seed 4) is a clock gate of the SRAM wrapper.

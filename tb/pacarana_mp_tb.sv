@@ -2320,6 +2320,128 @@ module pacarana_mp_tb;
       end
     join
     drain(4000);
+
+    test_entry_answers();
+    test_full_queue();
+  endtask
+
+  // tracker entries one at a time
+
+  function automatic int newest_read_tag();
+    int tag;
+    tag = -1;
+    for (int t = 0; t < 64; t++)
+      if (mc_busy[t] && mc_last_command[t] > last_sent && (tag < 0 || mc_last_command[t] > mc_last_command[tag])) tag = t;
+    return tag;
+  endfunction
+
+  // beats of a read in flight go out at the given cycles, or one cancelled answer at the first
+  function automatic void time_answer(int tag, longint beat0_due, longint beat1_due, bit cancelled);
+    answer_t a;
+    for (int i = answers.size() - 1; i >= 0; i--) begin
+      if (answers[i].tag != 6'(tag)) continue;
+      if (cancelled) answers.delete(i);
+      else answers[i].due = answers[i].beat ? beat1_due : beat0_due;
+    end
+    if (cancelled) begin
+      a.tag = 6'(tag);
+      a.cancelled = 1'b1;
+      a.injected = 1'b0;
+      a.due = beat0_due;
+      cancelled_fields(a);
+      answers.push_back(a);
+    end
+  endfunction
+
+  string entry_answer_kinds[5] = '{"a cancelled answer ahead of a clean result", "a lost line ahead of a clean result",
+                                   "a line ahead of a clean result", "a cancelled answer after a clean result",
+                                   "a cancel owed for an unclean result"};
+
+  // A read takes the one entry left free while the reads of all entries below it wait for
+  // memory. Each entry gets a cancelled answer, a lost line and a forwarded line, each ahead of
+  // a clean result, a cancelled answer after one, and a cancel owed for an unclean result, and
+  // in between holds a read of its own for the next entry's turn. The first pass leaves the
+  // lower half holding the 32 buffer lines, the second hands them to the upper half.
+  task automatic test_entry_answers();
+    int first;
+    int last;
+    int tag;
+    int kind;
+    bit [63:0] reached[5];
+    longint start;
+    write_ctrl(1'b1, 5'd0);
+    set_memory(4000, 4000, 1, 0, 0, 1'b0);
+    mc_credit_target = 32;
+    for (int k = 0; k < 5; k++) reached[k] = '0;
+    for (int pass = 0; pass < 3; pass++) begin
+      first = (pass == 2) ? 32 : 0;
+      last = (pass == 1) ? 31 : 63;
+      for (int entry = first; entry <= last; entry++) begin
+        for (int step = 0; step < 3; step++) begin
+          push(make_stimulus(rnd64()[45:0], rnd64()[15:0], step != 2 || pass == 0, 20, 20, 0));
+          wait_sent(100);
+          cycles(8);
+          tag = newest_read_tag();
+          if (tag < 0) begin
+            fail("bench: no read to answer");
+            return;
+          end
+          case (step)
+            0: begin
+              time_answer(tag, (pass == 0) ? cyc + 2 : cyc + 16, FAR, 1'b1);
+              kind = (pass == 0) ? 0 : 3;
+            end
+            1: begin
+              time_answer(tag, cyc + 2, cyc + 3, 1'b0);
+              kind = (pass == 1 || (pass == 0 && entry >= 32)) ? 1 : 2;
+            end
+            default: begin
+              time_answer(tag, (pass == 0 && entry < 32) ? cyc + 16 : FAR, FAR, 1'b0);
+              kind = (pass == 0) ? -1 : 4;
+            end
+          endcase
+          if (kind >= 0) reached[kind][tag] = 1'b1;
+          cycles(24);
+        end
+      end
+
+      // second beats free the lower half before the upper half's first beats take the buffer
+      start = cyc + 4;
+      for (int t = 0; t < 64; t++) begin
+        case (pass)
+          0: time_answer(t, (t < 32) ? FAR : start + 100 + t, (t < 32) ? start + t : FAR, 1'b0);
+          1: time_answer(t, FAR, (t < 32) ? FAR : start + t, 1'b0);
+          default: time_answer(t, start + 2 * t, start + 2 * t + 1, 1'b0);
+        endcase
+      end
+      cycles(240);
+    end
+    drain(3000);
+    for (int k = 0; k < 5; k++)
+      if (reached[k] != '1) fail($sformatf("bench: %s reached only the entries %016h", entry_answer_kinds[k], reached[k]));
+  endtask
+
+  // The order queue fills to 32 requests when retirement waits on no-data responses for
+  // resolved reads, one a cycle, while the mesh stop spends its credits. Each round moves the
+  // queue's tail by one slot, so every slot is the tail of a full queue once.
+  task automatic test_full_queue();
+    longint start;
+    for (int round = 0; round < 32; round++) begin
+      // 64 reads resolved and waiting for memory, and one request that finds the tracker full
+      set_memory(300, 300, 1, 0, 0, 1'b0);
+      for (int k = 0; k < 65; k++) push(make_stimulus(rnd64()[45:0], rnd64()[15:0], 1'b1, 4, 4, 0));
+      wait_sent(400);
+      cycles(20);
+      for (int t = 0; t < 64; t++) time_answer(t, FAR, FAR, 1'b0);
+
+      set_memory(20, 20, 1, 0, 0, 1'b0);
+      start = cyc;
+      for (int k = 0; k < 32; k++) push(make_stimulus(rnd64()[45:0], rnd64()[15:0], 1'b1, 24, 24, 0));
+      for (int t = 0; t < 64; t++) time_answer(t, start + 24 + t, FAR, 1'b1);
+      wait_sent(400);
+      if (mesh_credits != 0) fail($sformatf("bench: the mesh stop kept %0d credits, the case needs a full order queue", mesh_credits));
+      drain(1000);
+    end
   endtask
 
   // protocol errors, each counted, with the block still working afterwards

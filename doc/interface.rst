@@ -41,6 +41,8 @@ Clocks and resets
      - out
      - scan chain outputs (driven low until the chains are stitched in the layout)
 
+While test_mode is 1, scan_clk takes the place of core_clk and hclk at the root of both domains. Every flop, SRAM and reset synchronizer of the block is then clocked on the rising edge of scan_clk, and core_clk and hclk are not used. With scan_en at 0 the block works as in functional mode with both domains on scan_clk: the reset, initialization and credit timing below counts scan_clk cycles, and the AHB ports are timed on scan_clk. The clock multiplexers are not glitch-free and can give a short pulse when test_mode changes, so the block must be reset after each change of test_mode.
+
 Request link (west)
 ===================
 

@@ -674,7 +674,7 @@ A SystemVerilog reference model predicts every command, response and count from 
    * - lookup_latency
      - each stream's latency swept from 1 to 24 cycles
    * - core_reset
-     - core reset in mid-traffic with the link models reset alongside, the first command credit 8 cycles after release, a request and an access as soon as they are allowed
+     - core reset in mid-traffic with the link models reset alongside, the first command credit 8 cycles after release, a request and an access as soon as they are allowed. Then, with test_mode at 1, a core reset and an AHB reset released on scan_clk, the initial credits and a STATUS read counted in scan_clk cycles, and every output change at a rising edge of scan_clk
    * - hreset
      - hresetn alone in mid-transfer, an access in the first cycle after it ends
    * - buffer_full

@@ -118,7 +118,7 @@ index 6e10b23..d1b9719 100644
      end else begin
        mc_cmd_credit <= 1'b0;
      end
-@@ -658,6 +697,18 @@ module pacarana_mp_tb;
+@@ -659,6 +698,18 @@ module pacarana_mp_tb;
          fail($sformatf("bench: a request sent with a credit was not accepted by the model (code %0d, model credits %0d, ready %0d)", id, pmp_ref_model::mesh_credits, pmp_ref_model::ready));
        end
      end
@@ -137,7 +137,7 @@ index 6e10b23..d1b9719 100644
      if (lkp_slice_valid) void'(pmp_ref_model::slice_in(cyc, lkp_slice_result));
      if (lkp_sf_valid) void'(pmp_ref_model::sf_in(cyc, lkp_sf_result));
      if (mc_ret_valid) void'(pmp_ref_model::answer_in(cyc, mc_ret_tag, mc_ret_beat, mc_ret_cancelled, mc_ret_data));
-@@ -967,73 +1018,78 @@ module pacarana_mp_tb;
+@@ -968,73 +1019,78 @@ module pacarana_mp_tb;
      cycles(24);
    endtask
  
@@ -264,7 +264,7 @@ index 6e10b23..d1b9719 100644
    endtask
  
    task automatic check_reset_values();
-@@ -1654,15 +1710,16 @@ module pacarana_mp_tb;
+@@ -1742,15 +1798,16 @@ module pacarana_mp_tb;
      logic [31:0] data;
      bit error;
      bit aborted;
@@ -286,7 +286,7 @@ index 6e10b23..d1b9719 100644
          end else begin
            ahb_transfer(1'b0, (style == 0) ? ADDR_STATUS : ADDR_COUNT, 32'h0, 3'd2, 1'b0, data, error, aborted);
          end
-@@ -1940,6 +1997,264 @@ module pacarana_mp_tb;
+@@ -2028,6 +2085,264 @@ module pacarana_mp_tb;
      drain(3000);
    endtask
  
@@ -551,7 +551,7 @@ index 6e10b23..d1b9719 100644
    task automatic drain_until_idle(input int timeout);
      int waited;
      waited = 0;
-@@ -1953,9 +2268,8 @@ module pacarana_mp_tb;
+@@ -2041,9 +2356,8 @@ module pacarana_mp_tb;
      end
    endtask
  
@@ -563,7 +563,7 @@ index 6e10b23..d1b9719 100644
        "workload": test_workload();
        "random": test_random();
        "idle_gaps": test_idle_gaps();
-@@ -1967,8 +2281,18 @@ module pacarana_mp_tb;
+@@ -2055,8 +2369,18 @@ module pacarana_mp_tb;
        "buffer_full": test_buffer_full();
        "cancels": test_cancels();
        "errors": test_errors();
@@ -583,7 +583,7 @@ index 6e10b23..d1b9719 100644
      finish_run();
    endtask
  
-@@ -1983,10 +2307,6 @@ module pacarana_mp_tb;
+@@ -2071,10 +2395,6 @@ module pacarana_mp_tb;
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
      rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);

@@ -626,7 +626,8 @@ module pacarana_mp_tb;
     bit credit_now;
     bit read_now;
     bit pending;
-    if (!core_rst_n) begin
+    // in test mode the block runs on scan_clk, so the model and the agents stay in reset and the ports are judged apart
+    if (!core_rst_n || test_mode) begin
       if (!in_core_reset) begin
         in_core_reset = 1'b1;
         pmp_ref_model::core_reset(cyc);
@@ -637,7 +638,7 @@ module pacarana_mp_tb;
       pmp_ref_model::core_release(cyc);
       mc_grant_from = cyc + mc_grant_delay;
     end
-    judged = pmp_ref_model::outputs_judged(cyc);
+    judged = pmp_ref_model::outputs_judged(cyc) && !test_mode;
 
     if (judged && $isunknown({req_credit, mc_cmd_valid, rsp_data_valid, rsp_nodata_valid}))
       fail("control output unknown after reset");
@@ -1649,6 +1650,90 @@ module pacarana_mp_tb;
       traffic(600);
       drain(4000);
     end
+    check_test_mode();
+  endtask
+
+  // test mode
+
+  realtime scan_rise_at = 0.0;
+
+  always @(posedge scan_clk) scan_rise_at = $realtime;
+
+  // every flop takes the rising edge of scan_clk in test mode and the models have no delay, so an output moves at that edge or not at all
+  always @(req_credit, mc_cmd_valid, mc_cmd, rsp_data_valid, rsp_data_last, rsp_data_txn, rsp_data_requester, rsp_data,
+           rsp_nodata_valid, rsp_nodata_txn, rsp_nodata_requester, hrdata, hreadyout, hresp, scan_out)
+    if (test_mode && $realtime > scan_rise_at + 0.1)
+      fail($sformatf("test mode: an output moved %.3f ns after the last rising edge of scan_clk (req_credit %b, hreadyout %b)",
+                     $realtime - scan_rise_at, req_credit, hreadyout));
+
+  task automatic check_test_mode();
+    int edges;
+    int credit_edges;
+    logic [31:0] status;
+
+    // the run's end checks come first, because the resets below clear the counts
+    pmp_ref_model::final_checks(cyc);
+    check_status_idle();
+    check_counts();
+
+    // test_mode changes only while both resets are asserted
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    ahb_idle();
+    repeat (10) @(negedge hclk);
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    repeat (8) @(negedge scan_clk);
+
+    // initialization and the initial credits count scan_clk cycles
+    core_rst_n = 1'b1;
+    edges = 0;
+    while (req_credit !== 1'b1 && edges < 160) begin
+      @(negedge scan_clk);
+      edges++;
+    end
+    if (edges < 128 || edges > 140)
+      fail($sformatf("test mode: first request credit %0d scan_clk cycles after core reset release, expected 128 cycles of initialization and the synchronizer", edges));
+    credit_edges = edges;
+    for (int i = 0; i < 40; i++) begin
+      if (req_credit !== (i < 32)) begin
+        fail($sformatf("test mode: request credit %b in scan_clk cycle %0d after the first, expected 32 credits one a cycle", req_credit, i));
+        break;
+      end
+      @(negedge scan_clk);
+    end
+
+    // AHB side on scan_clk
+    hresetn = 1'b1;
+    edges = 0;
+    while (hreadyout !== 1'b1 && edges < 8) begin
+      @(negedge scan_clk);
+      edges++;
+    end
+    if (edges < 2 || edges > 3)
+      fail($sformatf("test mode: hreadyout high %0d scan_clk cycles after hresetn release, expected 2 to 3", edges));
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = ADDR_STATUS;
+    @(negedge scan_clk);
+    ahb_idle();
+    edges = 0;
+    do begin
+      @(negedge scan_clk);
+      edges++;
+    end while (hreadyout !== 1'b1 && edges < 40);
+    status = hrdata;
+    if (hreadyout !== 1'b1 || hresp !== 1'b0 || (status & 32'h3f3f_7f01) !== 32'h0000_0001)
+      fail($sformatf("test mode: STATUS read %08h (hreadyout %b, hresp %b), expected ready with nothing in flight", status, hreadyout, hresp));
+    $display("test mode: first request credit %0d scan_clk cycles after core reset release, STATUS %08h in %0d cycles", credit_edges, status, edges);
+
+    // back to functional mode through a reset of both domains
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (8) @(negedge scan_clk);
+    test_mode = 1'b0;
+    start_run();
+    traffic(300);
   endtask
 
   // hresetn alone in mid-transfer

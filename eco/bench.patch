@@ -233,7 +233,7 @@
      end else begin
        mc_cmd_credit <= 1'b0;
      end
-@@ -658,6 +697,18 @@
+@@ -659,6 +698,18 @@
          fail($sformatf("bench: a request sent with a credit was not accepted by the model (code %0d, model credits %0d, ready %0d)", id, pmp_ref_model::mesh_credits, pmp_ref_model::ready));
        end
      end
@@ -252,7 +252,7 @@
      if (lkp_slice_valid) void'(pmp_ref_model::slice_in(cyc, lkp_slice_result));
      if (lkp_sf_valid) void'(pmp_ref_model::sf_in(cyc, lkp_sf_result));
      if (mc_ret_valid) void'(pmp_ref_model::answer_in(cyc, mc_ret_tag, mc_ret_beat, mc_ret_cancelled, mc_ret_data));
-@@ -961,7 +1012,8 @@
+@@ -962,7 +1013,8 @@
    realtime core_up_at = NEVER;
  
    function automatic bit register_mapped(logic [11:0] address, logic [2:0] size);
@@ -262,7 +262,7 @@
    endfunction
  
    function automatic void expect_registers(bit idle);
-@@ -1307,73 +1359,78 @@
+@@ -1308,73 +1360,78 @@
      cycles(24);
    endtask
  
@@ -389,7 +389,7 @@
    endtask
  
    task automatic check_reset_values();
-@@ -2007,15 +2064,16 @@
+@@ -2219,15 +2276,16 @@
      logic [31:0] data;
      bit error;
      bit aborted;
@@ -411,7 +411,7 @@
          end else begin
            ahb_transfer(1'b0, (style == 0) ? ADDR_STATUS : ADDR_COUNT, 32'h0, 3'd2, 1'b0, data, error, aborted);
          end
-@@ -2296,6 +2354,264 @@
+@@ -2630,6 +2688,264 @@
      drain(3000);
    endtask
  
@@ -676,7 +676,7 @@
    task automatic drain_until_idle(input int timeout);
      int waited;
      waited = 0;
-@@ -2309,9 +2625,8 @@
+@@ -2643,9 +2959,8 @@
      end
    endtask
  
@@ -688,7 +688,7 @@
        "workload": test_workload();
        "random": test_random();
        "idle_gaps": test_idle_gaps();
-@@ -2323,8 +2638,18 @@
+@@ -2657,8 +2972,18 @@
        "buffer_full": test_buffer_full();
        "cancels": test_cancels();
        "errors": test_errors();
@@ -708,7 +708,7 @@
      finish_run();
    endtask
  
-@@ -2339,10 +2664,6 @@
+@@ -2673,10 +2998,6 @@
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
      rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);

@@ -616,3 +616,26 @@ Release 1.3 is a second speed grade of release 1.2, with core_clk at 1 GHz (1.0 
      - a reader samples a count within 2^32 cycles of core_clk (5.37 s at 800 MHz, 4.29 s at 1 GHz)
 
 Release 1.4 is a lower-power build of release 1.2 at 800 MHz. Inside the tracker and the order queue, each group of registers that one write strobe loads is clocked through a clock gate of its own instead of a load enable. Nothing changes at the ports or in the registers: the block behaves cycle for cycle as release 1.2, and the table above holds for it as for release 1.2.
+
+Changes since release 1.4
+=========================
+
+Release 1.5 changes no RTL. The rules below were implied by the RTL of every release and are now written down, so that a testbench can check them at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - section
+   * - the response to each AHB transfer type, and bursts served beat by beat
+     - Transfers and bursts
+   * - what a burst sees when either reset cuts it
+     - Transfers and bursts, Resets
+   * - the core_clk edge at which a register write lands, bounded from the end of its first data-phase cycle and from the end of its response
+     - Registers
+   * - a ready line's beat 0 is on rsp_data at most 65 cycles after the line is ready
+     - Reads and data after the results
+   * - with test_mode at 1 and scan_en at 0, scan_clk clocks both domains on its rising edge, and the block works as in functional mode
+     - Clocks and resets
+   * - two writes that change train_hold back to back each land within their own bound
+     - Collisions and ordering

@@ -662,29 +662,29 @@ A SystemVerilog reference model predicts every command, response and count from 
    * - run
      - covers
    * - workload
-     - one request a cycle at an occupancy of 128, then 128 cycles port to port, with a full-load and an idle window for power
+     - one request a cycle at an occupancy of 128, then 128 cycles port to port (``+memory_cycles`` sets the memory's latency there), with a full-load and an idle window for power
    * - random
      - random traffic, results, answers, cancels and register accesses
    * - idle_gaps
      - single requests after gaps of 1 to 40 cycles, an AHB access after a long idle gap
-   * - same_index
+   * - index_spacing
      - requests on one index at every spacing from 0 to 30 cycles
-   * - data_early
-     - data before results with the data port fully loaded, txn and requester of every response
-   * - lookup_latency
+   * - data_first
+     - data before results with the data port fully loaded, txn and requester of every response, then 32 lines ahead of their results and lines refilled at one beat a cycle while a higher line waits
+   * - lookup_sweep
      - each stream's latency swept from 1 to 24 cycles
    * - core_reset
-     - core reset in mid-traffic with the link models reset alongside, the first command credit 8 cycles after release, a request and an access as soon as they are allowed. Then, with test_mode at 1, a core reset and an AHB reset released on scan_clk, the initial credits and a STATUS read counted in scan_clk cycles, and every output change at a rising edge of scan_clk
-   * - hreset
-     - hresetn alone in mid-transfer, an access in the first cycle after it ends
+     - core reset in mid-traffic with the link models reset alongside, the first command credit 8 cycles after release, a request and an access as soon as they are allowed, a core reset that meets an AHB burst. Then, with test_mode at 1, a core reset and an AHB reset released on scan_clk, the initial credits and a STATUS read counted in scan_clk cycles, and every output change at a rising edge of scan_clk
+   * - ahb_reset
+     - hresetn alone in mid-transfer and in a burst, an access and a burst in the first cycle after it ends
    * - buffer_full
      - beat 0 with the buffer full, two no-data responses due in one cycle
-   * - cancel
-     - cancels against data on its way, the controller's own cancels, cancels waiting for credits
+   * - cancels
+     - cancels against data on its way, the controller's own cancels, cancels waiting for credits, every tracker entry through a cancelled answer, a lost line, a forwarded line and an owed cancel, and a full order queue with every slot as its tail
    * - errors
-     - each protocol error and COUNT_ERRORS
+     - each protocol error and COUNT_ERRORS, AHB bursts of every kind with BUSY cycles and ERROR beats
 
-The workload prints FIGURE requests_per_cycle, read_gbps, req_to_cmd_cycles, ret_to_rsp_cycles and read_gbps_at_128, and the times that bound its full-load and idle windows.
+The workload prints FIGURE requests_per_cycle, read_gbps, req_to_cmd_cycles, ret_to_rsp_cycles and read_gbps_at_128 (read_gbps_at_N with ``+memory_cycles=N``), and the times that bound its full-load and idle windows. Every run checks the ready line wait at the data port. Releases 1.1 and 1.2 add count_saturation, count_aliases and train_hold, and sign-off's limit of twelve runs puts some of them after another on one reset (``+then``).
 
 Other checks
 ------------

@@ -509,3 +509,18 @@ ghz-picture:
 .PHONY: lp-picture
 lp-picture:
 	$(MAKE) doc-picture README_PICTURE_DEF=$(LP_RESULTS)/6_final.def README_PICTURE=doc/images/pacarana_mp_lp.png
+
+# survivor tables of a run record: the configured draw from make signoff's folders under
+# MUTANT_TABLE_SIGNOFF, and seeds 2, 3 and 4 from MUTANT_TABLE_SEEDS/<configuration>_s<seed>
+MUTANT_TABLE_SIGNOFF ?= build
+MUTANT_TABLE_SEEDS ?= build/mutant_seeds
+MUTANT_TABLE_OUTPUT ?= build/mutant_tables.inc
+MUTANT_TABLE_CONFIGS = pacarana_mp:signoff:1.0 pacarana_mp_eco:signoff_eco:1.1 pacarana_mp_metal:signoff_metal:1.2 \
+	pacarana_mp_1ghz:signoff_ghz:1.3 pacarana_mp_lp:signoff_lp:1.4
+mutant_table_field = $(word $(2),$(subst :, ,$(1)))
+.PHONY: mutant-tables
+mutant-tables:
+	python3 scripts/mutant_tables.py --answers runs/bench-09.answers.tsv --output $(MUTANT_TABLE_OUTPUT) \
+		--command "make mutant-tables MUTANT_TABLE_SIGNOFF=$(MUTANT_TABLE_SIGNOFF) MUTANT_TABLE_SEEDS=$(MUTANT_TABLE_SEEDS) MUTANT_TABLE_OUTPUT=$(MUTANT_TABLE_OUTPUT)" \
+		$(foreach config,$(MUTANT_TABLE_CONFIGS),--draw "release $(call mutant_table_field,$(config),3), configured draw=$(MUTANT_TABLE_SIGNOFF)/$(call mutant_table_field,$(config),2)/mutants/mutants.csv" \
+			$(foreach seed,2 3 4,--draw "release $(call mutant_table_field,$(config),3), seed $(seed)=$(MUTANT_TABLE_SEEDS)/$(call mutant_table_field,$(config),1)_s$(seed)/mutants/mutants.csv"))

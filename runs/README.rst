@@ -347,6 +347,16 @@ Each run is named by its stage and number, and the figures in the other document
      - \-
      - 9,224 registers paired, 20,890 compare points, 7.5 s
      - `equiv-01 <equiv-01.rst>`_
+   * - bench-06
+     - c11b9d6, working checkout
+     - the 1 GHz grade's workload with the bench's memory at 160 cycles, by sign-off's bench and record checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 25.09 GB/s at 160 cycles (160 ns), 31.06 GB/s at 128 cycles
+     - `bench-06 <bench-06.rst>`_
    * - bench-07
      - ad29438 to 087f0bb, working checkout
      - AHB bursts in the errors, ahb_reset and core_reset runs; bench of releases 1.0 to 1.4 and coverage of release 1.0 by sign-off, the bridge's SEQ decode inverted as a mutant case in all five

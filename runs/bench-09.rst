@@ -62,6 +62,41 @@ Release 1.2's testbench left three limits (bench-05). Each is now closed by a ru
 
 Two changes of the bit during the initial credits are not run, because a retirement's cycle is then known only within bounds and the model would need more than its 64 copies of the tables. The threshold and enable fields of CTRL keep the looser window of 16 cycles after the response.
 
+The lower-power build's gates
+=============================
+
+Before release 1.5, the four draws of the lower-power build put seven mutants into its write-strobe gates and none into its always-enabled gates (``u_state_gate``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - mutant
+     - caught by
+   * - configured
+     - 101, the tag gate's slot match inverted (slot 22)
+     - errors
+   * - seed 2
+     - 11, an address gate's clock stuck at 0
+     - idle_gaps then lookup_sweep
+   * - seed 2
+     - 103, an address gate's enable inverted where the entry's valid bit loads (entry 21)
+     - errors
+   * - seed 4
+     - 22, a bit of the index gate's slot match stuck at 0 (slot 3)
+     - errors
+   * - seed 4
+     - 90, the tag gate's strobe stuck at 1 (slot 13)
+     - errors
+   * - seed 4
+     - 91, the capture gate's request valid stuck at 1 (slot 3)
+     - survived; now caught by cancels (full order queue, case queue_capture_3) and refused by the build's write-strobe gate check (``make lp-idle-gates-bad``, bad input capture_slot3, in idle_gaps)
+   * - seed 4
+     - 106, the capture gate's slot match stuck at 0 (slot 6)
+     - errors
+
+Mutant 91 opens slot 3's capture gate whenever slot 3 is next to be taken, with or without a request. The slot is free then, so it looked like power alone, but the full order queue of the cancels run makes slot 3 the tail of a full queue, where the gate opens with the slot still held, and the captured fields of its request are overwritten ("no-data response for txn a02 before its request retired").
+
 Answers without a run
 =====================
 

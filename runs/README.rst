@@ -377,6 +377,26 @@ Each run is named by its stage and number, and the figures in the other document
      - \-
      - 99.22% and 99.24% of lines, 98.35% and 98.41% of branches; mutants 27 of 30 and 19 of 20 in every configuration
      - `bench-08 <bench-08.rst>`_
+   * - bench-09
+     - fc9dd02 (before), 883e981 (after), clean clones
+     - sign-off's mutants check, configured draw and seeds 2, 3 and 4 of all five configurations, before and after release 1.5's testbench, and the answer to every survivor
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - every draw passes after (28 of 30 and 19 of 20 in each configured draw); 64 mutant cases caught
+     - `bench-09 <bench-09.rst>`_
+   * - signoff-10
+     - 883e981, clean clone
+     - make signoff of releases 1.0 to 1.5, five configurations, with the own checks, mutant cases and the build's equivalence with release 1.2
+     - +30.4 (grade), +114.0 (1.2)
+     - 0
+     - +9.8 (FF)
+     - \-
+     - 0
+     - layouts equal to signoff-09 byte for byte; SIGNOFF PASS in all five
+     - `signoff-10 <signoff-10.rst>`_
 
 Release 1.0
 ===========
@@ -407,3 +427,8 @@ RTL freeze
 ==========
 
 The RTL of release 1.0 is frozen as it stands in commit 0a1af77 (``rtl/`` has not changed since), which route-03 and its sign-off run were built from. The layout and the sign-off called for no RTL change, and coverage is at 99.2% of lines and 98.4% of branches. The 1 GHz grade takes release 1.2's RTL with no patch of its own, frozen at commit a50bab2 (ghz-01). The lower-power build's patch ``lp/rtl.patch`` was frozen at commit 64b3804 (lp-01). An RTL change after the freeze needs a reason from a report, a review or a failing test, written in its commit.
+
+Release 1.5
+===========
+
+Release 1.5 changes the testbench alone. bench-06 records the 1 GHz grade's read throughput with the memory at 160 cycles, bench-07 the AHB bursts, bench-08 the tracker entries and the grade's mutant 19, and bench-09 every surviving mutant of the four draws in the five configurations, before and after, with its answer. A clean clone of commit 883e981 rebuilt all five layouts equal to signoff-09 and gave SIGNOFF PASS for all five configurations with the new testbench in ``make signoff`` (signoff-10). Release 1.5 is tagged v1.5.

@@ -103,7 +103,7 @@ checks-clock:
 		--status $(foreach entry,$(CHECKS_CORNERS),$(CHECKS_DIR)/clock/$(call corner_name,$(entry)).status)
 
 checks-utilization:
-	$(JUDGE)/utilization_aspect.py --def $(CHECKS_LAYOUT) --lef $(CHECKS_LEFS)
+	$(JUDGE)/utilization_aspect.py --def $(CHECKS_LAYOUT) --lef $(CHECKS_LEFS) $(CHECKS_UTILIZATION_ARGS)
 
 checks-slvt:
 	$(JUDGE)/slvt_share.py --def $(CHECKS_LAYOUT) --lef $(CHECKS_LEFS)
@@ -170,7 +170,7 @@ checks-bad: checks-scan-bad $(CHECKS_NETLIST) $(CHECKS_DIR)/cells/asap7_cells_LV
 		> $(CHECKS_DIR)/bad/xcheck.log 2>&1 $(call status,$(CHECKS_DIR)/bad/xcheck.status)
 	@$(call refuse,$(JUDGE)/xcheck.py --log $(CHECKS_DIR)/bad/xcheck.log --status $(CHECKS_DIR)/bad/xcheck.status --gates $(CHECKS_GATES),xcheck)
 	python3 tests/cases/layout_cases.py $(CHECKS_LAYOUT) $(CHECKS_DIR)/bad
-	@$(call refuse,$(JUDGE)/utilization_aspect.py --def $(CHECKS_DIR)/bad/square_die.def --lef $(CHECKS_LEFS),utilization_aspect)
+	@$(call refuse,$(JUDGE)/utilization_aspect.py --def $(CHECKS_DIR)/bad/square_die.def --lef $(CHECKS_LEFS) $(CHECKS_UTILIZATION_ARGS),utilization_aspect)
 	@$(call refuse,$(JUDGE)/slvt_share.py --def $(CHECKS_DIR)/bad/all_slvt.def --lef $(CHECKS_LEFS),slvt_share)
 	@$(call refuse,$(JUDGE)/clock_report.py --report tests/cases/clock_no_tree.txt --status tests/cases/zero_status,clock_report)
 	@$(call refuse,$(JUDGE)/idle_power.py --full tests/cases/power_full.txt --idle tests/cases/power_idle_busy.txt \

@@ -85,20 +85,25 @@ proc trunk_buffer {name master x y input_net loads} {
 }
 
 # taps in four columns and two rows over the core, the columns in two halves with a
-# branch buffer each; each gate takes the nearest tap
+# branch buffer each; each gate takes the nearest tap. On a block taller than wide
+# (CLOCK_TRUNK_AXIS = y) the taps stand in two columns and four rows, and the halves
+# are the south and the north one, so that the trunk runs along the middle
 set core [$block getCoreArea]
 set width [expr {[$core xMax] - [$core xMin]}]
 set height [expr {[$core yMax] - [$core yMin]}]
 set center_x [expr {[$core xMin] + $width / 2}]
 set center_y [expr {[$core yMin] + $height / 2}]
+set along_y [expr {[info exists ::env(CLOCK_TRUNK_AXIS)] && $::env(CLOCK_TRUNK_AXIS) eq "y"}]
+set columns [expr {$along_y ? 2 : 4}]
+set rows [expr {$along_y ? 4 : 2}]
 array set tap_gates {}
 foreach gate $gates {
   lassign [center $gate] x y
   set best ""
-  for {set column 0} {$column < 4} {incr column} {
-    for {set row 0} {$row < 2} {incr row} {
-      set tap_x [expr {[$core xMin] + (2 * $column + 1) * $width / 8}]
-      set tap_y [expr {[$core yMin] + (2 * $row + 1) * $height / 4}]
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set tap_x [expr {[$core xMin] + (2 * $column + 1) * $width / (2 * $columns)}]
+      set tap_y [expr {[$core yMin] + (2 * $row + 1) * $height / (2 * $rows)}]
       set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
       if {$best eq "" || $distance < $best} {
         set best $distance
@@ -110,8 +115,12 @@ foreach gate $gates {
 }
 
 # a tap stands at the centre of its gates, moved out of any group of macros, whose
-# pin channels are the most crowded parts of the core
-set reach [expr {round(($::env(PIN_CHANNEL_WIDTH) + 1) * $dbu)}]
+# pin channels are the most crowded parts of the core; macros closer than the reach form a
+# group, by default a pin channel and a micron. Where every macro group lies within a
+# channel's width of the next (CLOCK_MACRO_GROUP_REACH on the derivative for a turned slot),
+# one group would span the core, and only macros back to back are grouped
+set reach_um [expr {[info exists ::env(CLOCK_MACRO_GROUP_REACH)] ? $::env(CLOCK_MACRO_GROUP_REACH) : $::env(PIN_CHANNEL_WIDTH) + 1}]
+set reach [expr {round($reach_um * $dbu)}]
 set ::macro_groups {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -229,13 +238,21 @@ lassign [center $mux] mux_x mux_y
 set root [trunk_buffer clock_trunk_root $root_master $mux_x $mux_y $root_net $gate_pins]
 set spine [[$root findITerm Y] getNet]
 set trunk [list $root]
-foreach half {west east} side {0 1} {
-  lassign [clear_of_macros [expr {[$core xMin] + (2 * $side + 1) * $width / 4}] $center_y] branch_x branch_y
+foreach half [expr {$along_y ? {south north} : {west east}}] side {0 1} {
+  if {$along_y} {
+    lassign [clear_of_macros $center_x [expr {[$core yMin] + (2 * $side + 1) * $height / 4}]] branch_x branch_y
+    set half_columns [list 0 $columns]
+    set half_rows [list [expr {2 * $side}] [expr {2 * $side + 2}]]
+  } else {
+    lassign [clear_of_macros [expr {[$core xMin] + (2 * $side + 1) * $width / 4}] $center_y] branch_x branch_y
+    set half_columns [list [expr {2 * $side}] [expr {2 * $side + 2}]]
+    set half_rows [list 0 $rows]
+  }
   set branch [trunk_buffer clock_trunk_$half $branch_master $branch_x $branch_y $spine {}]
   lappend trunk $branch
   set branch_net [[$branch findITerm Y] getNet]
-  for {set column [expr {2 * $side}]} {$column < 2 * $side + 2} {incr column} {
-    for {set row 0} {$row < 2} {incr row} {
+  for {set column [lindex $half_columns 0]} {$column < [lindex $half_columns 1]} {incr column} {
+    for {set row [lindex $half_rows 0]} {$row < [lindex $half_rows 1]} {incr row} {
       if {![info exists tap_gates([list $column $row])]} {
         continue
       }
@@ -279,6 +296,21 @@ foreach gate $gates {
   $gate swapMaster [$db findMaster $::env(CLOCK_REGION_GATE_CELL)]
   if {[llength $entry_pins] <= $::env(CLOCK_ENTRY_DIRECT)} {
     continue
+  }
+
+  # an entry-level gate over CLOCK_ENTRY_DIRECT_SINKS flops or more needs two leaf levels, which
+  # made it the latest sink behind a buffer; the regional gate drives it directly
+  if {[info exists ::env(CLOCK_ENTRY_DIRECT_SINKS)]} {
+    set buffered {}
+    foreach iterm $entry_pins {
+      set sinks [expr {[llength [[[[$iterm getInst] findITerm GCLK] getNet] getITerms]] - 1}]
+      if {$sinks < $::env(CLOCK_ENTRY_DIRECT_SINKS)} {
+        lappend buffered $iterm
+      } else {
+        utl::info FLW 958 "[[$iterm getInst] getName] with $sinks sinks hangs on [$gate getName] directly"
+      }
+    }
+    set entry_pins $buffered
   }
   set groups [place_groups $entry_pins $::env(CLOCK_ENTRY_FANOUT)]
   set base [string map {. _ [ _ ] _ \\ {}} [regsub {\.u_icg$} [$gate getName] {}]]

@@ -38,5 +38,18 @@ write_timing_model -corner $corner -library_name pacarana_mp_$corner $out/pacara
 
 if {$::env(HANDOFF_VIEWS)} {
   write_abstract_lef -bloat_occupied_layers $out/pacarana_mp.lef
+
+  # a block that the die mirrors names the mirror in its abstract
+  if {[info exists ::env(HANDOFF_LEF_SYMMETRY)] && $::env(HANDOFF_LEF_SYMMETRY) ne ""} {
+    set lef [open $out/pacarana_mp.lef]
+    set text [read $lef]
+    close $lef
+    if {![regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY $::env(HANDOFF_LEF_SYMMETRY) ;" text]} {
+      utl::error FLW 990 "no CLASS BLOCK line in the abstract for its SYMMETRY"
+    }
+    set lef [open $out/pacarana_mp.lef w]
+    puts -nonewline $lef $text
+    close $lef
+  }
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/pacarana_mp.v
 }

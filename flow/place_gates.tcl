@@ -60,14 +60,20 @@ foreach inst $feeding {
   lappend gates $inst
 }
 
-# clock muxes under their ports on the north edge
+# clock muxes 4 um inside their ports, on the north edge of the block as drawn and on the
+# west edge of the derivative for a turned slot
+set die [$block getDieArea]
 foreach port {core_clk hclk} {
   set net [[$block findBTerm $port] getNet]
   set pin_box [[$block findBTerm $port] getBBox]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [lsearch -exact $gates $inst] < 0} {
-      move_to $inst [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {round([$pin_box yMin] - 4 * $dbu)}]
+      if {[$pin_box xMin] <= [$die xMin]} {
+        move_to $inst [expr {round([$pin_box xMax] + 4 * $dbu)}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      } else {
+        move_to $inst [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {round([$pin_box yMin] - 4 * $dbu)}]
+      }
       lappend gates $inst
     }
   }

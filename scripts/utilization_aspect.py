@@ -13,6 +13,8 @@ parser.add_argument("--utilization", type=float, default=53.0)
 parser.add_argument("--tolerance", type=float, default=2.0)
 parser.add_argument("--aspect-min", type=float, default=1.7)
 parser.add_argument("--aspect-max", type=float, default=1.9)
+# a block for a turned slot is as many times taller than wide
+parser.add_argument("--tall", action="store_true", help="aspect is height over width")
 args = parser.parse_args()
 
 
@@ -50,7 +52,7 @@ def check():
 
     utilization = 100.0 * (cell_area + tap_area + macro_area) / core_area
     x0, y0, x1, y1 = layout["die"]
-    aspect = (x1 - x0) / (y1 - y0)
+    aspect = (y1 - y0) / (x1 - x0) if args.tall else (x1 - x0) / (y1 - y0)
     figure("core_width_um", right - left)
     figure("core_height_um", top - bottom)
     figure("core_area_um2", core_area)
@@ -61,11 +63,12 @@ def check():
     figure("die_width_um", x1 - x0)
     figure("die_height_um", y1 - y0)
     figure("die_aspect", aspect)
-    figure("core_aspect", (right - left) / (top - bottom))
+    figure("core_aspect", (top - bottom) / (right - left) if args.tall else (right - left) / (top - bottom))
     if abs(utilization - args.utilization) > args.tolerance:
         misses.append(f"utilization {utilization:.1f}% is outside {args.utilization:.0f} +/- {args.tolerance:.0f}")
     if not args.aspect_min <= aspect <= args.aspect_max:
-        misses.append(f"die aspect {aspect:.2f} is outside {args.aspect_min} to {args.aspect_max}")
+        misses.append(f"die aspect {aspect:.2f} ({'height to width' if args.tall else 'width to height'}) "
+                      f"is outside {args.aspect_min} to {args.aspect_max}")
     return misses
 
 

@@ -1,0 +1,77 @@
+# release 1.6: release 1.4's netlist laid out again for a turned slot, the mesh stop to the south
+# and the memory controller to the north
+include = "signoff/pacarana_mp_tall.limits.toml"
+name = "pacarana_mp_tall"
+design = "lp/design.json"
+patience = 2
+
+[files]
+synth = "build/lp/synth/pacarana_mp.v"
+def = "build/tall/flow/results/asap7/pacarana_mp/base/6_final.def"
+gds = "build/tall/flow/results/asap7/pacarana_mp/base/6_final.gds"
+
+# the pins of the build's table turned with the block
+[[rebuilt]]
+committed = "flow/pin_places_tall.tsv"
+built = "build/tall/pin_places_tall.tsv"
+
+# the derivative's clock tables, pin table and spare table follow its layout
+[[rebuilt]]
+committed = "doc/clock_tables_tall.rst"
+built = "build/tall/clock_doc/clock_tables.rst"
+
+[[rebuilt]]
+committed = "doc/integration_pins_tall.inc"
+built = "build/tall/handoff_check/integration_pins.inc"
+
+[[rebuilt]]
+committed = "doc/spare_cells_tall.inc"
+built = "build/tall/spare_table/spare_cells.inc"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 0 passes from the hclk flops to the core_clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a transfer is NONSEQ or SEQ, both with htrans[1] set, and the slave treats them alike"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "hresetn"]
+reason = "both resets are asserted asynchronously at their ports and reach only their two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.request", "u_ahb_bridge.host_view", "u_ahb_bridge.acknowledge", "u_ahb_bridge.core_active"]
+reason = "four-phase handshake between hclk and core_clk; each level crosses through pmp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.access_address", "u_ahb_bridge.access_write", "u_ahb_bridge.access_wdata", "u_regs.access_rdata"]
+reason = "held stable while the request or acknowledge is high and taken only after the synchronized handshake"

@@ -22,11 +22,23 @@ TOP_LAYER = "M7"
 ASYNCHRONOUS_INPUTS = ("core_rst_n", "hresetn")
 FUNCTIONAL_CLOCKS = ("core_clk", "hclk")
 
-PIN_SIDES = [
-    ("west", ["req_*", "lkp_*", "rsp_*"]),
-    ("east", ["mc_cmd*", "mc_ret_*"]),
-    ("north", ["h*", "core_clk", "core_rst_n", "scan_clk", "test_mode", "scan_en", "scan_in*", "scan_out*"]),
-]
+SHAPES = ("wide", "tall")
+CONTROL_PORTS = ["h*", "core_clk", "core_rst_n", "scan_clk", "test_mode", "scan_en", "scan_in*", "scan_out*"]
+# an edge listed without ports must hold no signal pin
+PIN_SIDES = {
+    "wide": [
+        ("west", ["req_*", "lkp_*", "rsp_*"]),
+        ("east", ["mc_cmd*", "mc_ret_*"]),
+        ("north", CONTROL_PORTS),
+    ],
+    "tall": [
+        ("south", ["req_*", "lkp_*", "rsp_*"]),
+        ("north", ["mc_cmd*", "mc_ret_*"]),
+        ("west", CONTROL_PORTS),
+        ("east", []),
+    ],
+}
+PIN_LAYERS = {"tall": {"south": "M5", "north": "M5", "west": "M4"}}
 AHB_PORTS = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hrdata*", "hreadyout", "hresp"]
 SCAN_PORTS = ["scan_in*", "scan_out*"]
 
@@ -177,7 +189,7 @@ def check_settings(settings):
         fail(f"settings: MIN_ROUTING_LAYER {low} does not lie in M1 to {TOP_LAYER}")
 
 
-def check_area(design, masters, settings):
+def check_area(design, masters, settings, floorplan_shape):
     core_llx = min(r[0] for r in design["rows"])
     core_lly = min(r[1] for r in design["rows"])
     core_urx = max(r[0] + r[2] for r in design["rows"])
@@ -207,10 +219,13 @@ def check_area(design, masters, settings):
              f"(target {TARGET_UTILIZATION_PCT}% after a growth of {growth})")
     core_aspect = (core_urx - core_llx) / (core_ury - core_lly)
     die_aspect = (die[2] - die[0]) / (die[3] - die[1])
+    ratio = "aspect"
+    if floorplan_shape == "tall":
+        core_aspect, die_aspect, ratio = 1 / core_aspect, 1 / die_aspect, "height to width"
     for what, aspect in (("core", core_aspect), ("die", die_aspect)):
         if abs(aspect - TARGET_ASPECT) > ASPECT_TOLERANCE:
-            fail(f"{what} aspect ratio {aspect:.3f} is not within {ASPECT_TOLERANCE} of {TARGET_ASPECT}")
-    print(f"core {core_urx - core_llx:.2f} x {core_ury - core_lly:.2f} um, aspect {core_aspect:.3f} "
+            fail(f"{what} {ratio} ratio {aspect:.3f} is not within {ASPECT_TOLERANCE} of {TARGET_ASPECT}")
+    print(f"core {core_urx - core_llx:.2f} x {core_ury - core_lly:.2f} um, {ratio} {core_aspect:.3f} "
           f"(die {die_aspect:.3f}), utilization {utilization:.1f}%")
     return core
 
@@ -229,7 +244,7 @@ def pin_edge(component, masters):
     return "east" if side == "west" else "west"
 
 
-def check_macros(design, masters, core, halo):
+def check_macros(design, masters, core, halo, floorplan_shape):
     macros = {n: c for n, c in design["components"].items() if masters[c["master"]]["class"].startswith("BLOCK")}
     boxes = {n: box(c, masters) for n, c in macros.items()}
     edges = {n: pin_edge(c, masters) for n, c in macros.items()}
@@ -237,6 +252,9 @@ def check_macros(design, masters, core, halo):
     core_cx, core_cy = (core[0] + core[2]) / 2, (core[1] + core[3]) / 2
 
     for name, (x0, y0, x1, y1) in boxes.items():
+        # a FinFET SRAM keeps its gates in one direction, so only mirror images are legal
+        if macros[name]["orient"] not in WEST_EDGE_AFTER:
+            fail(f"macro {name} is placed {macros[name]['orient']}, turned by 90 degrees")
         if x0 < core[0] - 1e-6 or y0 < core[1] - 1e-6 or x1 > core[2] + 1e-6 or y1 > core[3] + 1e-6:
             fail(f"macro {name} lies outside the core")
         if macros[name]["raw_x"] % grid or macros[name]["raw_y"] % grid:
@@ -292,12 +310,16 @@ def check_macros(design, masters, core, halo):
     if abs(cluster_cx - core_cx) > 0.1 * (core[2] - core[0]) or abs(cluster_cy - core_cy) > 0.1 * (core[3] - core[1]):
         fail("the counter cluster is not in the middle of the core")
 
-    # tracker payload east of the cluster, data buffer in the south-east, pins west
     payload = [n for n in macros if re.search(r"u_tracker[./\\]+u_payload", n)]
     buffers = [n for n in macros if re.search(r"u_data_buffer[./\\]", n)]
     if len(payload) != 1 or len(buffers) != 4:
         fail(f"found {len(payload)} payload and {len(buffers)} data buffer macros, not 1 and 4")
         return
+    if floorplan_shape == "tall":
+        check_tall_macros(boxes, edges, core, halo, cluster_box, payload[0], buffers)
+        return
+
+    # tracker payload east of the cluster, data buffer in the south-east, pins west
     for name in payload + buffers:
         if edges[name] != "west":
             fail(f"macro {name} has its pins {edges[name]}, not west")
@@ -307,6 +329,40 @@ def check_macros(design, masters, core, halo):
         x0, y0, x1, y1 = boxes[name]
         if (x0 + x1) / 2 < core_cx or (y0 + y1) / 2 > core_cy:
             fail(f"data buffer macro {name} is not in the south-east quarter")
+
+
+def check_tall_macros(boxes, edges, core, halo, cluster_box, payload, buffers):
+    core_cx, core_cy = (core[0] + core[2]) / 2, (core[1] + core[3]) / 2
+
+    # the return bus runs south through the bands beside the cluster
+    bands = {"west": cluster_box[0] - core[0], "east": core[2] - cluster_box[2]}
+    for side, band in bands.items():
+        if band - halo < MIN_ROW_UM:
+            fail(f"the band {side} of the counter cluster keeps {band - halo:.2f} um of rows, under {MIN_ROW_UM}")
+    print(f"counter cluster {cluster_box[2] - cluster_box[0]:.2f} um wide, bands of {bands['west']:.2f} um "
+          f"west and {bands['east']:.2f} um east")
+
+    # tracker payload north of the cluster, pins west
+    if edges[payload] != "west":
+        fail(f"macro {payload} has its pins {edges[payload]}, not west")
+    if boxes[payload][1] < cluster_box[3] - 1e-6:
+        fail("the tracker payload macro is not north of the counter cluster")
+
+    # data buffer in the north-east, two columns facing their shared channel
+    for name in buffers:
+        x0, y0, x1, y1 = boxes[name]
+        if x0 < core_cx - 1e-6 or y0 < core_cy - 1e-6:
+            fail(f"data buffer macro {name} is not in the north-east quarter")
+    ordered = sorted(buffers, key=lambda name: boxes[name][0])
+    west_column, east_column = ordered[:2], ordered[2:]
+    if (abs(boxes[west_column[0]][0] - boxes[west_column[1]][0]) > 0.5
+            or abs(boxes[east_column[0]][0] - boxes[east_column[1]][0]) > 0.5
+            or max(boxes[n][2] for n in west_column) > min(boxes[n][0] for n in east_column) + 1e-6):
+        fail("the data buffer macros do not stand in two columns")
+    for column, wanted in ((west_column, "east"), (east_column, "west")):
+        for name in column:
+            if edges[name] != wanted:
+                fail(f"data buffer macro {name} has its pins {edges[name]}, not {wanted} into its column pair's channel")
 
 
 def check_keepouts(design, masters, halo):
@@ -323,9 +379,10 @@ def check_keepouts(design, masters, halo):
                 break
 
 
-def check_pins(design, masters, core):
+def check_pins(design, masters, core, floorplan_shape):
     die = design["die"]
     width = die[2] - die[0]
+    height = die[3] - die[1]
     flush = []
     for component in design["components"].values():
         if masters[component["master"]]["class"].startswith("BLOCK"):
@@ -353,11 +410,27 @@ def check_pins(design, masters, core):
             along = shape["y"] if side in ("west", "east") else shape["x"]
             if any(side == edge and low <= along <= high for edge, low, high in flush):
                 fail(f"pin {name} lies beside a macro flush with the {side} edge")
-            for wanted, patterns in PIN_SIDES:
-                if any(fnmatch.fnmatchcase(name, p) for p in patterns):
-                    if side != wanted:
-                        fail(f"pin {name} is on the {side} edge, not {wanted}")
-                    break
+            empty = [edge for edge, patterns in PIN_SIDES[floorplan_shape] if not patterns]
+            if side in empty:
+                fail(f"pin {name} is on the {side} edge, which holds no pins")
+            else:
+                for wanted, patterns in PIN_SIDES[floorplan_shape]:
+                    if any(fnmatch.fnmatchcase(name, p) for p in patterns):
+                        if side != wanted:
+                            fail(f"pin {name} is on the {side} edge, not {wanted}")
+                        break
+            layer = PIN_LAYERS.get(floorplan_shape, {}).get(side)
+            if layer and shape["layer"] != layer:
+                fail(f"pin {name} on the {side} edge is on {shape['layer']}, not {layer}")
+            if floorplan_shape == "tall":
+                middle = die[1] + height / 2
+                if any(fnmatch.fnmatchcase(name, p) for p in AHB_PORTS) and shape["y"] > middle:
+                    fail(f"AHB pin {name} is not in the south half of the west edge")
+                if any(fnmatch.fnmatchcase(name, p) for p in SCAN_PORTS) and shape["y"] < middle:
+                    fail(f"scan pin {name} is not in the north half of the west edge")
+                if name == "core_clk" and abs(shape["y"] - middle) > CORE_CLK_OFFSET * height:
+                    fail(f"core_clk lies {shape['y']:.1f} um along the west edge, not at its middle")
+                continue
             if any(fnmatch.fnmatchcase(name, p) for p in AHB_PORTS) and shape["x"] > die[0] + width / 2:
                 fail(f"AHB pin {name} is not in the north-west")
             if any(fnmatch.fnmatchcase(name, p) for p in SCAN_PORTS) and shape["x"] < die[0] + width / 2:
@@ -372,15 +445,23 @@ def check_pins(design, masters, core):
             fail(f"supply wires on {layer}, above {TOP_LAYER}")
 
 
-def check_pin_order(design, path):
+def check_pin_order(design, path, floorplan_shape):
     """Each edge holds the pins of the table, in the table's order."""
     wanted = {}
+    layers = {}
     with open(path) as handle:
         for line in handle:
             if line.startswith("#") or not line.strip():
                 continue
-            name, side = line.split("\t")[:2]
+            fields = line.rstrip("\n").split("\t")
+            name, side = fields[:2]
+            if side not in ("west", "east", "south", "north"):
+                raise Cannot(f"{path}: pin {name} has no edge")
             wanted.setdefault(side, []).append(name)
+            if floorplan_shape == "tall":
+                if len(fields) < 3 or not fields[2]:
+                    raise Cannot(f"{path}: pin {name} has no layer")
+                layers[name] = fields[2]
     die = design["die"]
     found = {}
     for name, shapes in design["pins"].items():
@@ -390,6 +471,8 @@ def check_pin_order(design, path):
         side = pin_side(shape, die)
         along = shape["y"] if side in ("west", "east") else shape["x"]
         found.setdefault(side, []).append((along, name))
+        if name in layers and shape["layer"] != layers[name]:
+            fail(f"pin {name} is on {shape['layer']}, the order table's layer is {layers[name]}")
     for side in sorted(set(wanted) | set(found)):
         names = [name for _, name in sorted(found.get(side, []))]
         if sorted(names) != sorted(wanted.get(side, [])):
@@ -398,7 +481,8 @@ def check_pin_order(design, path):
         moved = [f"{a} for {b}" for a, b in zip(names, wanted[side]) if a != b]
         if moved:
             fail(f"the {side} edge leaves the table's order at {len(moved)} places, first {moved[0]}")
-    print(f"pin order: {sum(len(v) for v in wanted.values())} pins in the order of {path}")
+    print(f"pin order: {sum(len(v) for v in wanted.values())} pins in the order "
+          f"{'and on the layers ' if layers else ''}of {path}")
 
 
 def check_chains(design, masters, spare_prefix=None):
@@ -602,15 +686,18 @@ def main():
             if component["master"] not in masters:
                 raise Cannot(f"{name} is a {component['master']}, which no LEF defines")
         halo = float(settings.get("MACRO_ROWS_HALO_X", "0"))
+        floorplan_shape = settings.get("FLOORPLAN_SHAPE", "wide")
+        if floorplan_shape not in SHAPES:
+            raise Cannot(f"FLOORPLAN_SHAPE {floorplan_shape} is none of {', '.join(SHAPES)}")
 
         check_settings(settings)
-        core = check_area(design, masters, settings)
-        check_macros(design, masters, core, halo)
+        core = check_area(design, masters, settings, floorplan_shape)
+        check_macros(design, masters, core, halo, floorplan_shape)
         check_keepouts(design, masters, halo)
-        check_pins(design, masters, core)
+        check_pins(design, masters, core, floorplan_shape)
         check_chains(design, masters, args.spare_prefix)
         if args.pin_order:
-            check_pin_order(design, args.pin_order)
+            check_pin_order(design, args.pin_order, floorplan_shape)
     except (OSError, Cannot, KeyError, ValueError, IndexError) as error:
         print(f"check_floorplan: cannot check: {error}", file=sys.stderr)
         return 2

@@ -34,6 +34,7 @@ help:
 	@echo "make checks    the project's own checks on the final layout (checks-bad: each refuses its bad input)"
 	@echo "make clock-doc  clock tree tables of the final layout, for doc/clock_tables.rst (clock-doc-bad: refuses its bad inputs)"
 	@echo "make closing-paths  worst setup, hold and training-loop paths for the run records (closing-paths-bad)"
+	@echo "make tall-final  the derivative for a turned slot (release 1.6) to GDS; tall-signoff-run, tall-checks, tall-flow-check(-bad)"
 
 # release 1.1: the frozen 1.0 sources with the patches of eco/ applied, in a copy under build/eco
 ECO_DIR = build/eco
@@ -174,7 +175,13 @@ LP_PLACED_DEF = $(LP_FLOW_DIR)/pacarana_mp_placed.def
 .PHONY: lp-source lp-bench lp-function lp-synth lp-place lp-route lp-final lp-early lp-flow-check lp-flow-check-bad \
 	lp-equivalence lp-equivalence-placed lp-signoff-run
 
+# lanes that run side by side take the copy and the netlist in turn
 lp-source:
+	mkdir -p $(LP_DIR)
+	flock $(LP_DIR)/source.lock $(MAKE) --no-print-directory lp-source-copy
+
+.PHONY: lp-source-copy
+lp-source-copy:
 	rm -rf $(LP_DIR)/src.new
 	mkdir -p $(LP_DIR)/src.new
 	cp -r rtl tb model $(LP_DIR)/src.new
@@ -192,7 +199,7 @@ lp-function: lp-source
 	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_lp_function
 
 lp-synth: lp-source
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(LP_SYNTH_DIR) SYNTH_SOURCES="$(LP_SOURCES)" SYNTH_SDC=$(LP_SDC)
+	flock $(LP_DIR)/synth.lock $(MAKE) --no-print-directory synth SYNTH_DIR=$(LP_SYNTH_DIR) SYNTH_SOURCES="$(LP_SOURCES)" SYNTH_SDC=$(LP_SDC)
 
 lp-place lp-route lp-final: lp-synth
 	$(MAKE) --no-print-directory $(patsubst lp-%,flow-%,$@) $(LP_FLOW_VARS)
@@ -263,20 +270,21 @@ model: metal-source
 early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out build/signoff_early
 
-# five lanes side by side, each in order and with its own build folders and log; every lane
+# six lanes side by side, each in order and with its own build folders and log; every lane
 # runs to its end, and the log of each is printed after all have ended
-CI_LANES = ci-function ci-updates ci-layout ci-grade ci-lower
+CI_LANES = ci-function ci-updates ci-layout ci-grade ci-lower ci-tall
 CI_FUNCTION = function idle-gates idle-gates-bad mutant-cases mutant-cases-bad
 CI_UPDATES = eco-function eco-bench-unpatched metal-function metal-bench-unpatched metal-bench-unpatched-bad
 CI_LAYOUT = synth flow-place equivalence-placed early flow-check flow-check-bad
 CI_GRADE = ghz-function ghz-place ghz-equivalence-placed ghz-early ghz-flow-check ghz-flow-check-bad
 CI_LOWER = lp-function lp-place lp-equivalence-placed lp-early lp-flow-check lp-flow-check-bad
+CI_TALL = tall-place tall-equivalence-placed tall-early tall-flow-check tall-flow-check-bad
 .PHONY: $(CI_LANES)
 
 ci:
 	rm -rf build/ci
 	mkdir -p build/ci
-	status=0; $(MAKE) --no-print-directory -k -j5 $(CI_LANES) || status=1; \
+	status=0; $(MAKE) --no-print-directory -k -j6 $(CI_LANES) || status=1; \
 	for lane in $(CI_LANES); do echo "==== $$lane"; cat build/ci/$$lane.log; echo "==== $$lane: $$(cat build/ci/$$lane.status)"; done; \
 	for lane in $(CI_LANES); do [ "$$(cat build/ci/$$lane.status)" = 0 ] || status=1; done; exit $$status
 
@@ -295,6 +303,8 @@ ci-grade:
 	@$(call ci_lane,$(CI_GRADE))
 ci-lower:
 	@$(call ci_lane,$(CI_LOWER))
+ci-tall:
+	@$(call ci_lane,$(CI_TALL))
 
 # the views, tables and own checks of release 1.1 take the ECO's layout, and the patched copy
 # where they simulate the RTL; each writes into its own folder under build/eco
@@ -452,25 +462,108 @@ lp_idle_bad_case = rm -rf $(LP_IDLE_BAD_DIR)/$(1) && mkdir -p $(LP_IDLE_BAD_DIR)
 lp-idle-gates-bad:
 	@$(foreach entry,$(LP_IDLE_BAD_CASES),$(call lp_idle_bad_case,$(call lp_idle_bad_field,$(entry),1),$(call lp_idle_bad_field,$(entry),2),$(call lp_idle_bad_field,$(entry),3)) || exit 1;)
 
+# release 1.6: the lower-power build's netlist laid out again for a turned slot under build/tall,
+# with its own floorplan, pins, macro places and trunk (flow/tall_config.mk)
+TALL_DIR = build/tall
+TALL_CONFIG = signoff/pacarana_mp_tall.toml
+TALL_FLOW_DIR = $(TALL_DIR)/flow
+TALL_PIN_PLACES = flow/pin_places_tall.tsv
+TALL_FLOW_VARS = FLOW_DIR=$(TALL_FLOW_DIR) FLOW_NETLIST=$(LP_SYNTH_DIR)/pacarana_mp.v FLOW_CONFIG=flow/tall_config.mk \
+	FLOW_FUNC_SDC=$(LP_SDC) FLOW_CHECK_ARGS="--spare-prefix $(SPARE_PREFIX) --pin-order $(TALL_PIN_PLACES)"
+TALL_RESULTS = $(TALL_FLOW_DIR)/results/asap7/pacarana_mp/base
+TALL_PLACED_DEF = $(TALL_FLOW_DIR)/pacarana_mp_placed.def
+
+.PHONY: tall-pin-places tall-place tall-cts tall-route tall-final tall-image tall-image-routed tall-early tall-signoff-run
+
+# the build's pin table turned with the block; make signoff compares it with the committed one
+tall-pin-places:
+	mkdir -p $(TALL_DIR)
+	python3 scripts/turn_pins.py --table flow/pin_places.tsv --spread south --spread north --output $(TALL_DIR)/pin_places_tall.tsv
+
+tall-place tall-cts tall-route tall-final: lp-synth
+	$(MAKE) --no-print-directory $(patsubst tall-%,flow-%,$@) $(TALL_FLOW_VARS)
+
+tall-image tall-image-routed:
+	$(MAKE) --no-print-directory $(patsubst tall-%,flow-%,$@) $(TALL_FLOW_VARS)
+
+tall-early: tall-place
+	signoff run $(TALL_CONFIG) --early $(TALL_PLACED_DEF) --out build/signoff_tall_early
+
+tall-signoff-run:
+	signoff run $(TALL_CONFIG) --out build/signoff_tall $(SIGNOFF_ARGS)
+
+tall-flow-check:
+	$(MAKE) --no-print-directory flow-check $(TALL_FLOW_VARS)
+
+# a turned macro, a pin on the wrong edge, a pin on the wrong layer and two swapped pins must
+# each be refused, as must the flipped macro of the build's check
+TALL_FLOW_BAD_CASES = turned_macro pin_wrong_edge pin_wrong_layer
+tall-flow-check-bad:
+	$(MAKE) --no-print-directory flow-check-bad $(TALL_FLOW_VARS)
+	python3 tests/cases/swapped_pins.py $(TALL_PLACED_DEF) $(TALL_PIN_PLACES) $(TALL_FLOW_DIR)/swapped_pins.def
+	@for case in $(TALL_FLOW_BAD_CASES); do \
+		python3 tests/cases/$$case.py $(TALL_PLACED_DEF) $(TALL_FLOW_DIR)/$$case.def || exit 1; \
+	done
+	@for case in swapped_pins $(TALL_FLOW_BAD_CASES); do \
+		if python3 scripts/check_floorplan.py --def $(TALL_FLOW_DIR)/$$case.def --config flow/tall_config.mk \
+			--spare-prefix $(SPARE_PREFIX) --pin-order $(TALL_PIN_PLACES) > $(TALL_FLOW_DIR)/$$case.log; then \
+			echo "the check passed the bad input $$case"; exit 1; \
+		else echo "the check refused the bad input $$case, as it must: $$(grep -m1 FAIL $(TALL_FLOW_DIR)/$$case.log)"; fi; \
+	done
+
+# the placed netlist against the RTL, as the build's
+tall-equivalence-placed: lp-synth
+	$(MAKE) --no-print-directory equivalence-placed SYNTH_DIR=$(LP_SYNTH_DIR) SYNTH_SOURCES="$(LP_SOURCES)" \
+		EQCHECK_DIR=$(EQCHECK_DIR)/tall EQCHECK_NETLIST=$(LP_SYNTH_DIR)/pacarana_mp.v EQCHECK_STAGES=$(LP_SYNTH_DIR)/stages \
+		EQCHECK_PLACED_NETLIST=$(TALL_FLOW_DIR)/pacarana_mp_placed.v
+
+# the views, tables and own checks of the derivative take its layout, and the build's copy
+# where they simulate the RTL; each writes into its own folder under build/tall
+TALL_REPORTS = $(TALL_FLOW_DIR)/reports/asap7/pacarana_mp/base
+TALL_VARS = $(TALL_FLOW_VARS) CHECKS_DIR=$(TALL_DIR)/checks CHECKS_LAYOUT=$(TALL_RESULTS)/6_final.def CHECKS_SPEF=$(TALL_RESULTS)/6_final.spef \
+	CHECKS_BENCH="$(LP_BENCH_FILES)" CHECKS_CHAINS=$(TALL_REPORTS)/scan_chains.txt \
+	CHECKS_SDC=$(LP_SDC) CHECKS_GATES=270 CHECKS_UTILIZATION_ARGS=--tall \
+	IDLE_GATES_DIR=$(TALL_DIR)/idle_gates IDLE_GATES_TESTS="$(METAL_IDLE_GATES_TESTS)" \
+	IDLE_GATES_BENCH="scripts/entry_gates_check.sv $(LP_BENCH_FILES)" IDLE_GATES_JUDGE_ARGS="--entry-gates 224" \
+	HANDOFF_DIR=$(TALL_DIR)/handoff HANDOFF_CHECK_DIR=$(TALL_DIR)/handoff_check \
+	HANDOFF_ODB=$(TALL_RESULTS)/6_final.odb HANDOFF_GDS=$(TALL_RESULTS)/6_final.gds HANDOFF_DEF=$(TALL_RESULTS)/6_final.def \
+	REPORTS_LAYOUT=$(TALL_RESULTS)/6_final.odb REPORTS_DEF=$(TALL_RESULTS)/6_final.def REPORTS_SPEF_DIR=build/signoff_tall/parasitics \
+	CLOCK_DOC_DIR=$(TALL_DIR)/clock_doc CLOSING_PATHS_DIR=$(TALL_DIR)/closing_paths CLOCK_DOC_RUN=$(TALL_RUN) \
+	SPARE_TABLE_DEF=$(TALL_RESULTS)/6_final.def SPARE_TABLE_DIR=$(TALL_DIR)/spare_table
+# the run that the committed tables of release 1.6 come from
+TALL_RUN ?= tall-01
+
+.PHONY: tall-tables tall-checks tall-idle-gates tall-checks-bad tall-handoff tall-handoff-check tall-handoff-check-bad \
+	tall-handoff-compare tall-closing-paths tall-clock-doc tall-flow-check tall-flow-check-bad tall-equivalence-placed
+tall-tables: tall-pin-places
+	$(MAKE) handoff handoff-pin-table spare-table clock-doc $(TALL_VARS)
+
+tall-checks tall-idle-gates:
+	$(MAKE) $(patsubst tall-%,%,$@) $(TALL_VARS) $(LP_RTL_VARS)
+tall-checks-bad tall-handoff tall-handoff-check tall-handoff-check-bad tall-handoff-compare tall-closing-paths tall-clock-doc:
+	$(MAKE) $(patsubst tall-%,%,$@) $(TALL_VARS)
+
 # release 1.0 from its frozen sources, judged by its own configuration, is the ECO's start;
 # release 1.1 is the ECO on it, and release 1.2 the metal-only change on release 1.1, each with
 # its views and tables, its whole sign-off and the own checks on its layout; the 1 GHz grade is
 # built from synthesis beside them. Sign-off runs take turns, since each renews its rows of
 # runs/signoff.csv under --record, and all run to the end so that every miss is reported
 SIGNOFF_BUILT = $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(CHECKS_DIR) $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR) $(CLOCK_DOC_DIR) $(CLOSING_PATHS_DIR) \
-	$(ECO_DIR) $(METAL_DIR) $(GHZ_DIR) $(LP_DIR)
+	$(ECO_DIR) $(METAL_DIR) $(GHZ_DIR) $(LP_DIR) $(TALL_DIR)
 SIGNOFF_AFTER = eco-checks checks-bad eco-idle-gates idle-gates-bad eco-handoff-check eco-handoff-check-bad eco-handoff-compare \
 	clock-doc-bad eco-closing-paths closing-paths-bad \
 	metal-checks metal-checks-bad metal-idle-gates metal-handoff-check metal-handoff-check-bad metal-handoff-compare metal-lef-compare \
 	metal-closing-paths \
 	ghz-checks ghz-checks-bad ghz-idle-gates ghz-handoff-check ghz-handoff-check-bad ghz-handoff-compare ghz-flow-check ghz-flow-check-bad \
 	lp-checks lp-checks-bad lp-idle-gates lp-idle-gates-bad lp-handoff-check lp-handoff-check-bad lp-handoff-compare lp-flow-check lp-flow-check-bad \
+	tall-checks tall-checks-bad tall-idle-gates tall-handoff-check tall-handoff-check-bad tall-handoff-compare tall-flow-check tall-flow-check-bad \
 	mutant-cases mutant-cases-bad
 signoff:
 	rm -rf $(SIGNOFF_BUILT)
-	mkdir -p $(ECO_DIR) $(METAL_DIR) $(GHZ_DIR) $(LP_DIR)
+	mkdir -p $(ECO_DIR) $(METAL_DIR) $(GHZ_DIR) $(LP_DIR) $(TALL_DIR)
 	{ $(MAKE) ghz-place ghz-final ghz-tables; echo $$? > $(GHZ_DIR)/built.status; } & grade=$$!; \
-	{ $(MAKE) lp-place lp-final lp-tables; echo $$? > $(LP_DIR)/built.status; } & lower=$$!; \
+	{ $(MAKE) lp-place lp-final lp-tables; echo $$? > $(LP_DIR)/built.status; \
+		$(MAKE) tall-place tall-final tall-tables; echo $$? > $(TALL_DIR)/built.status; } & lower=$$!; \
 	status=0; $(MAKE) synth flow-final handoff handoff-pin-table clock-doc || status=1; \
 	{ $(MAKE) signoff-run; echo $$? > $(ECO_DIR)/start_signoff.status; } & start=$$!; \
 	$(MAKE) eco-final eco-tables || status=1; wait $$start; \
@@ -481,12 +574,16 @@ signoff:
 	$(MAKE) metal-signoff-run || status=1; \
 	wait $$grade; [ "$$(cat $(GHZ_DIR)/built.status)" = 0 ] || status=1; \
 	wait $$lower; [ "$$(cat $(LP_DIR)/built.status)" = 0 ] || status=1; \
+	[ "$$(cat $(TALL_DIR)/built.status)" = 0 ] || status=1; \
 	{ $(MAKE) ghz-signoff-run; echo $$? > $(GHZ_DIR)/signoff.status; \
 		$(MAKE) lp-signoff-run; echo $$? > $(LP_DIR)/signoff.status; } & grade=$$!; \
-	$(MAKE) -k $(SIGNOFF_AFTER) || status=1; wait $$grade; \
+	{ $(MAKE) tall-signoff-run; echo $$? > $(TALL_DIR)/signoff.status; } & tall=$$!; \
+	$(MAKE) -k $(SIGNOFF_AFTER) || status=1; wait $$grade; wait $$tall; \
 	[ "$$(cat $(GHZ_DIR)/signoff.status)" = 0 ] || status=1; \
 	[ "$$(cat $(LP_DIR)/signoff.status)" = 0 ] || status=1; \
-	$(MAKE) -k ghz-closing-paths lp-closing-paths lp-equivalence-release12-flops lp-equivalence-release12-flops-bad || status=1; exit $$status
+	[ "$$(cat $(TALL_DIR)/signoff.status)" = 0 ] || status=1; \
+	$(MAKE) -k ghz-closing-paths lp-closing-paths tall-closing-paths lp-equivalence-release12-flops lp-equivalence-release12-flops-bad \
+		|| status=1; exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release applies the release bars
 signoff-run:
@@ -509,6 +606,11 @@ ghz-picture:
 .PHONY: lp-picture
 lp-picture:
 	$(MAKE) doc-picture README_PICTURE_DEF=$(LP_RESULTS)/6_final.def README_PICTURE=doc/images/pacarana_mp_lp.png
+
+# the picture of the derivative for a turned slot
+.PHONY: tall-picture
+tall-picture:
+	$(MAKE) doc-picture README_PICTURE_DEF=$(TALL_RESULTS)/6_final.def README_PICTURE=doc/images/pacarana_mp_tall.png
 
 # survivor tables of a run record: the configured draw from make signoff's folders under
 # MUTANT_TABLE_SIGNOFF, and seeds 2, 3 and 4 from MUTANT_TABLE_SEEDS/<configuration>_s<seed>

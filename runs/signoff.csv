@@ -110,3 +110,25 @@ pacarana_mp_metal,setup_slack_ns,0.11402
 pacarana_mp_metal,synth_cells,41083
 pacarana_mp_metal,timed_endpoints,40824
 pacarana_mp_metal,wire_length_um,410578
+pacarana_mp_tall,bench_full_end_ns,5400
+pacarana_mp_tall,bench_full_start_ns,2900
+pacarana_mp_tall,bench_idle_end_ns,6088.8
+pacarana_mp_tall,bench_idle_start_ns,5588.8
+pacarana_mp_tall,bench_read_gbps,25.6
+pacarana_mp_tall,bench_read_gbps_at_128,24.85
+pacarana_mp_tall,bench_req_to_cmd_cycles,6
+pacarana_mp_tall,bench_requests_per_cycle,1
+pacarana_mp_tall,bench_ret_to_rsp_cycles,5
+pacarana_mp_tall,cell_area_um2,6702.11
+pacarana_mp_tall,core_area_um2,19371.6
+pacarana_mp_tall,die_area_um2,20645.3
+pacarana_mp_tall,excepted_endpoints,700
+pacarana_mp_tall,exceptions,13
+pacarana_mp_tall,hold_slack_ns,0.010903
+pacarana_mp_tall,max_delays_ns,6.25
+pacarana_mp_tall,period_ns,1.25
+pacarana_mp_tall,power_mw,71.1551
+pacarana_mp_tall,setup_slack_ns,0.127553
+pacarana_mp_tall,synth_cells,32092
+pacarana_mp_tall,timed_endpoints,41272
+pacarana_mp_tall,wire_length_um,334884

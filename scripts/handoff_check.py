@@ -36,6 +36,12 @@ PIN_PLACES = [
     (("hclk", "hresetn", "scan_clk", "core_rst_n", "test_mode", "scan_en", "core_clk"), "north", (0.40, 0.60)),
     (("scan_in*", "scan_out*"), "north", (0.65, 1.0)),
 ]
+# the derivative for a turned slot: the block as drawn turned counter-clockwise, so the north edge's
+# parts become parts of the west edge, counted from its south end as fractions of the die height
+PIN_PLACES_TALL = [
+    (patterns, {"west": "south", "east": "north", "north": "west"}[side], part)
+    for patterns, side, part in PIN_PLACES
+]
 SUPPLY_LAYER = "M7"
 EDGE_UM = 0.01
 
@@ -246,10 +252,14 @@ def check_lef(args):
     if abs(width - die_width) > 0.0005 or abs(height - die_height) > 0.0005:
         misses.append(f"SIZE {width} BY {height} is not the die, {die_width} by {die_height} um")
     settings = read_config(args.config)
-    layers = {"west": settings.get("PIN_LAYER_HORIZONTAL"), "east": settings.get("PIN_LAYER_HORIZONTAL"),
-              "north": settings.get("PIN_LAYER_VERTICAL")}
-    if None in layers.values():
+    horizontal, vertical = settings.get("PIN_LAYER_HORIZONTAL"), settings.get("PIN_LAYER_VERTICAL")
+    if horizontal is None or vertical is None:
         raise CheckError(f"{args.config} sets no PIN_LAYER_HORIZONTAL or PIN_LAYER_VERTICAL")
+    layers = {"west": horizontal, "east": horizontal, "north": vertical, "south": vertical}
+    shape_name = settings.get("FLOORPLAN_SHAPE", "wide")
+    if shape_name not in ("wide", "tall"):
+        raise CheckError(f"{args.config}: unknown FLOORPLAN_SHAPE {shape_name}")
+    places = PIN_PLACES_TALL if shape_name == "tall" else PIN_PLACES
 
     ports, _, _ = read_netlist(args.netlist)
     for name in sorted(set(ports) - set(pins)):
@@ -260,7 +270,7 @@ def check_lef(args):
         if name not in ports:
             misses.append(f"pin {name} is no port of the netlist")
             continue
-        place = next(((side, part) for patterns, side, part in PIN_PLACES if matches(name, patterns)), None)
+        place = next(((side, part) for patterns, side, part in places if matches(name, patterns)), None)
         if place is None:
             misses.append(f"no side is planned for pin {name}")
             continue
@@ -273,9 +283,12 @@ def check_lef(args):
                 misses.append(f"pin {name} is on the {edge or 'no'} edge, not {side}")
             elif shape[0] != layers[side]:
                 misses.append(f"pin {name} is on {shape[0]}, not {layers[side]}")
-            elif part and not part[0] * width <= (shape[1] + shape[3]) / 2 <= part[1] * width:
-                misses.append(f"pin {name} lies at {(shape[1] + shape[3]) / 2:.3f} um, outside "
-                              f"{part[0] * width:.1f} to {part[1] * width:.1f} um of the north edge")
+            elif part:
+                along, length = ((shape[2] + shape[4]) / 2, height) if side in ("west", "east") \
+                    else ((shape[1] + shape[3]) / 2, width)
+                if not part[0] * length <= along <= part[1] * length:
+                    misses.append(f"pin {name} lies at {along:.3f} um, outside "
+                                  f"{part[0] * length:.1f} to {part[1] * length:.1f} um of the {side} edge")
     figure("lef_signal_pins", sum(1 for pin in pins.values() if pin["use"] not in ("POWER", "GROUND")))
 
     for supply, use in (("VDD", "POWER"), ("VSS", "GROUND")):

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# an abstract LEF in which req_valid has moved from the west edge to the east edge
+# an abstract LEF in which req_valid has moved to the opposite edge: from the west edge to the
+# east edge of the block as drawn, from the south edge to the north edge of the derivative
 import re
 import sys
 
@@ -11,11 +12,13 @@ size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
 pin = re.search(rf"^\s*PIN\s+{re.escape(PIN)}\s*$.*?^\s*END\s+{re.escape(PIN)}\s*$", text, re.S | re.M)
 if not size or not pin:
     sys.exit(f"{source} has no SIZE or no pin {PIN}")
-width = float(size.group(1))
+width, height = float(size.group(1)), float(size.group(2))
 
 
 def mirrored(match):
     x0, y0, x1, y1 = map(float, match.groups())
+    if y0 <= 0.01:
+        return f"RECT  {x0:.3f} {height - y1:.3f} {x1:.3f} {height - y0:.3f} ;"
     return f"RECT  {width - x1:.3f} {y0:.3f} {width - x0:.3f} {y1:.3f} ;"
 
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# an abstract LEF in which req_valid, on M4 at the west edge, lies half a track pitch off its track
+# an abstract LEF in which req_valid lies half a track pitch off its track, moved along its edge
+# (the west edge of the block as drawn, the south edge of the derivative for a turned slot)
 import re
 import sys
 
@@ -15,6 +16,8 @@ if not pin:
 
 def moved(match):
     x0, y0, x1, y1 = map(float, match.groups())
+    if y0 <= 0.01:
+        return f"RECT  {x0 + SHIFT_UM:.3f} {y0:.3f} {x1 + SHIFT_UM:.3f} {y1:.3f} ;"
     return f"RECT  {x0:.3f} {y0 + SHIFT_UM:.3f} {x1:.3f} {y1 + SHIFT_UM:.3f} ;"
 
 

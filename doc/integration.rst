@@ -423,6 +423,38 @@ Power at TT, from the build's routed design and its workload run, is below, besi
      - 1.97 W
      - 0.85 W
 
+The derivative for a turned slot
+================================
+
+Release 1.6 (configuration ``pacarana_mp_tall``) is the lower-power build laid out again for a die whose memory controllers sit on its north and south edges, and is a block of its own, with its own views. Its ports, budgets and rules for the neighbours are release 1.4's. Only the edges move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - neighbour
+     - ports
+   * - south
+     - mesh stop, cache slice and snoop filter, home agent
+     - req_*, lkp_*, rsp_*
+   * - north
+     - memory controller
+     - mc_cmd*, mc_ret_*
+   * - west
+     - configuration fabric, clock and test controller
+     - AHB ports, core_clk at the middle of the edge, hclk, scan_clk, both resets, test_mode, scan_en, scan_in, scan_out
+   * - east
+     - none
+     - none
+
+A copy on the die's north edge, whose controller lies to its north, is placed as drawn (R0). A copy on the die's south edge is the same block mirrored about the x axis, and the die makes the mirror by its placement, for instance with the block in orientation MX (FS in DEF). No copy may be turned by 90 degrees, because the poly of its gates would then cross that of the die's. The die is 191.16 um tall, 0.024 um more than a multiple of 0.048 um, so the mirror takes every M4 track of the block onto another, and the block's origin must lie on a multiple of 0.048 um in either orientation.
+
+A mirrored copy keeps the order of the pins along its north and south edges read west to east, core_clk at the middle of its west edge, and its supply straps, which run north to south over the whole height and keep their places across the width. It swaps its south and north edges, and with them the sides of its mesh stop and its memory controller. Along the west edge its pins lie in the reverse order, so that the AHB pins are in the north part of that edge and the scan ports in the south part.
+
+One set of views serves both copies: one GDS, one LEF, the Liberty views, one netlist, one SPEF and the constraint files. The LEF's SYMMETRY allows the mirror, and the die's placement makes it. The timing views need no change, because a mirror keeps the length, layer and neighbours of every wire. The views are built and read back by ``make tall-tables``, ``make tall-handoff-check`` and ``make tall-handoff-compare`` into ``build/tall/handoff``, with the same rules as release 1.0's. The pins are listed below (written by ``make tall-tables`` and held by the derivative's sign-off).
+
+.. include:: integration_pins_tall.inc
+
 Estimates
 =========
 

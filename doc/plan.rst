@@ -412,6 +412,89 @@ The plan for the latest tracker flop was 171.1 ps to the regional gate, 25.2 ps 
 
 The die is judged at 53% utilization of the build's own routed cells, taps and macros. The multiplexers are gone, but the deeper tree takes more padding, and scan hops that cross from one entry's clock branch to another's need hold buffers for the derate on the branches apart: chained by place alone, the build took about 8,000 hold buffers, against 4,906 in release 1.0's layout. The scan stitch therefore chains the flops of one clock net together within each stripe (``SCAN_GROUP_BY_CLOCK``), which brought them back to about 4,500. The outline fixed at the build's RTL freeze is 186.9 x 103.7 um of core, where the routed cells, taps and macros fill 53.4%, and the die is 191.2 x 108.0 um (20,651 um2), 1.8 times as wide as tall, against the goal of 21,000 um2.
 
+The derivative for a turned slot
+--------------------------------
+
+Release 1.6 is the lower-power build laid out again for a die whose DDR5 controllers sit on its north and south edges, as configuration pacarana_mp_tall. On that die each copy's slot is turned, with the mesh stop to the south of the block and the memory controller to the north, and the slot is about 1.8 times as tall as wide. A FinFET block cannot be placed turned by 90 degrees, because the poly of every gate on the die must run in one direction, so the derivative is a layout of its own, with its own outline, pins, macro places, grid, trunk and closure. A mirror keeps the poly direction. The copies on the die's south edge, whose controllers lie to their south, are therefore the same layout mirrored about the x axis, and one derivative serves both edges.
+
+The derivative takes the build's RTL (release 1.2 with ``lp/rtl.patch``), its constraints by mode and core_clk at 1.25 ns unchanged, and is laid out from the build's synthesized netlist. Its function is therefore release 1.4's, cycle for cycle at the ports, and its registers are the build's. The port budgets and the clock targets of the specification hold as they are. Only the edges that the ports lie on move.
+
+.. list-table:: Edges of the derivative
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - south
+     - req_valid, req_data, req_credit, lkp_*, rsp_data*, rsp_nodata*
+     - 447
+     - M5
+   * - north
+     - mc_cmd_valid, mc_cmd, mc_cmd_credit, mc_ret_*
+     - 331
+     - M5
+   * - west
+     - AHB, core_clk, hclk, core_rst_n, hresetn, scan_clk, test_mode, scan_en, scan_in, scan_out
+     - 125
+     - M4
+   * - east
+     - none
+     - 0
+     -
+
+The pins keep release 1.4's order, turned counter-clockwise with the block. The build's west edge becomes the south edge, its east edge the north edge and its north edge the west edge, so the south edge read west to east holds the build's west edge read north to south. On the south and north edges the pins are set at even steps over the edge in that order. The build's places are not kept there, because its data buffer kept the memory-controller pins to the part of its east edge that lies beside no SRAM, while no macro stands at the derivative's north edge. The west edge keeps the build's places along the edge, scaled to the die's height, which keeps core_clk at its middle. ``scripts/turn_pins.py`` writes the table ``flow/pin_places_tall.tsv`` from the build's (``make tall-pin-places``), and sign-off holds the committed table equal to the one it writes again.
+
+The pins of the south and north edges lie on M5 and those of the west edge on M4, the build's vertical and horizontal pin layers. The south edge is the densest, with 447 pins on about 104 um of core, one every 0.23 um, which is about 4.8 M5 tracks at the pitch of 48 nm. The north edge has one pin every 0.31 um.
+
+The floorplan follows the turned data flow. The request flow runs north from the south edge through the middle, and the return data runs south from the north-east along the east band. Inputs and outputs are registered at their own edge.
+
+.. list-table:: Floorplan of the derivative
+   :header-rows: 1
+
+   * - place
+     - contents
+   * - south edge
+     - request input register and credits, lookup result capture, read register, response output registers
+   * - between the south edge and the cluster
+     - order queue, request cycle 1
+   * - middle, moved south
+     - counter cluster, training loop in its channels
+   * - between the cluster and the north edge
+     - tracker entries and their payload SRAM
+   * - north edge
+     - command register, return capture
+   * - north-east
+     - data buffer SRAMs in two columns that face their shared channel
+   * - east band
+     - 256-bit return bus, north to south
+   * - west edge, south part
+     - AHB bridge and registers, beside the AHB pins
+   * - middle of the west edge
+     - core_clk port, clock multiplexers, trunk root
+   * - west edge, north part
+     - scan ports
+
+Every macro stands in R0, MX, MY or R180. The memory views would also allow R90, but a memory in a FinFET kit keeps its gates in one direction like every other cell, so the macro script refuses any other orientation and the floorplan check refuses a turned macro. The macros' pin edges therefore still face east or west, and each mirrored pair shares a channel that now runs north to south, along the flow.
+
+The data buffer's four SRAMs stand in two columns of two in the north-east and face each other across their shared channel of 18 um. The western column is placed MY, with its pins east, and the eastern column R0, with its pins west. The channel opens south onto the east band. The eastern column is flush with the east edge, which has no pins, and both columns stand 5.4 um under the north edge (``DATA_BUFFER_TOP_GAP``), which leaves rows for the return capture and puts no north pin beside a macro. The tracker's payload SRAM is placed R0, back to back with the buffer's western column, 1.08 um from it and about level with its lower macro, with its pins west into the tracker's rows.
+
+The counter cluster keeps table P in its north row and table C in its south row, with the 16 um strip between them. Each row holds two mirrored pairs around their channels (MY and R0 in table P, R180 and MX in table C). The cluster's width and the bands beside it are set together (*pacarana_mp design review*, T2). The macros are 8.36 um wide, which is not a whole number of 0.054 um sites, so each step between macro origins is rounded up to whole sites, and no channel or gap comes out narrower than asked. With channels of 18 um and the pairs' gap of 1.08 um the steps are 26.406 um and 9.450 um, and the cluster is 2 x 26.406 + 9.450 + 8.36 = 70.6 um wide. On the core of 103.68 um each side band is about 16.5 um, which leaves 14.5 um of rows after the 2 um halo, against the 14 um that the floorplan check requires. The build's channels of 19 um would make the cluster 72.5 um wide and leave 13.7 um of rows, and moving the cluster sideways would only narrow one band.
+
+The buffer's western column starts 68.9 um from the core's west edge, west of the cluster's east edge at 87.1 um, so the cluster moves south until about 6 um of rows (``COUNTER_NORTH_GAP``) lie between table P and the buffer. Its centre is then about 15.5 um south of the core's, inside the 10% of the height that the floorplan check allows. The payload SRAM then stands at least 6 um above table P.
+
+The return bus and its controls are about 290 wires. They run south from the buffer's channel along the east band past the cluster to the south edge, on M5 and M7, the vertical pair that matches the build's M4 and M6, and over the cluster where they must. M3 is left to the cells' own pin access, and the memory views block M1 to M4 over every macro. Split evenly, the bus takes about 7.0 um of M5 at the pitch of 48 nm and 9.3 um of M7 at 64 nm, within a band of 16.5 um, of which the straps take about 6% on M5 and 11% on M7. On M3 and M5 it would need about 94% of the band's free M5, or two thirds of an M3 that the cells also use, and global routing would overflow (*pacarana_mp design review*, T1). The path from request to command now crosses the height of 186.8 um, the same distance as the build's width, and the return bus crosses it the other way.
+
+The core_clk port sits at the middle of the west edge, with u_core_clock_mux placed 4 um inside it and the trunk root at the multiplexer. The trunk runs to the centre and then north and south along the middle (``CLOCK_TRUNK_AXIS`` = y). Its taps stand in two columns by four rows, at a quarter and three quarters of the width and at the middle of each quarter of the height, and each gate takes its nearest tap. A branch buffer at a quarter of the height drives the taps of the south half, and one at three quarters those of the north half. This is the build's trunk turned, so each distance from the root to a branch buffer and from a branch buffer to a tap equals the build's before either moves clear of the macros. Taps and branch buffers move out of groups of macros as in the build, but only macros within 2 um of each other form a group (``CLOCK_MACRO_GROUP_REACH``). With the build's reach of a channel and a micron, the cluster, the payload and the data buffer formed one group over most of the core, and every tap and entry buffer inside it was moved to its west side.
+
+The write-strobe gates of release 1.4 stay, and each gate's flops are kept together, so that the tree below the gate is a single level. Spread over the tracker, one entry's 46 address flops needed a root buffer above their leaf buffers, and the build's latest sink missed 350 ps with the late derate by 0.8 ps. Before global placement, ``flow/gate_net_weights.tcl`` gives the clock net of every entry-level gate (a clock gate clocked by another clock gate, 229 in all) four times the weight of a plain net (``GATE_NET_WEIGHT``), so that the placer keeps each gate's flops together and their logic around them. Flops drawn together after placement left their logic behind, and global routing overflowed (tall-01). An entry-level gate over 100 flops (the order queue's state gate and the tracker's four state gates) needs two leaf levels, and behind an entry buffer it became the latest sink, so its regional gate drives it directly (``CLOCK_ENTRY_DIRECT_SINKS``). The trunk's arrivals at the 15 regional gates lie within 12.2 ps of each other at SS. The latest sink is 298.1 ps at SS and 313.0 ps with the late derate, against 350 ps, and the skew over flops and SRAM clock pins is 36.8 ps (tall-01, with the flow's extraction).
+
+The grid is the build's, from the same script. Rails run on M1 and M2, straps on M5 and M6 at a pitch of 5.4 um and on M7 at 10.8 um, the cluster gets straps at half pitch on M5 across its width and on M6 across its height, and each SRAM has a macro grid on M5 across its M4 supply pins. The block's supply pins are still its M7 straps. M7 is a vertical layer, so on the derivative the straps run the long way, 10 for VDD and 10 for VSS over the height of 186.84 um, and the die's M8 grid lands on them across the short way. The static drop is 1.14% on VDD, the worse rail, at the data buffer's lower western SRAM, with each SRAM charged 2.5 mW (tall-01).
+
+The outline is the build's core of 186.894 x 103.68 um turned, not derived again, because the netlist is the build's. The core is 103.68 um wide (1,920 sites) and 186.84 um tall after rounding down to 692 rows, 1.8 times as tall as wide. With the ring of 2.16 um the die is 108.0 x 191.2 um, about 20,650 um2, against the goal of 21,000 um2. Utilization is judged as for the build, at 53% of the derivative's own routed cells, taps and macros, and these fill 52.9% of the core (tall-01). The spare modules of release 1.1's plan are put in by the flow on the same pitch, as in the build.
+
+Every target of the specification holds for the derivative as it does for the build: setup and hold at SS with 5% OCV and hold at FF in both modes, insertion at most 350 ps, skew at most 80 ps over flops and SRAM clock pins, trunk arrivals within 30 ps, idle standard-cell power at most 15% of full load, the two latencies, 53% utilization, SLVT at most 35% of cells, routing on M1 to M7, and static IR drop at most 3% with 2.5 mW per macro. Power is judged as for the build, by power_mw over the workload run with no window, at most 73.0 mW, and it is 71.2 mW (tall-01). Only the outline's shape is the derivative's own, 1.8 times as tall as wide, where the specification asks for 1.8 times as wide as tall.
+
 
 Floorplan
 =========

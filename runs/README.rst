@@ -397,6 +397,36 @@ Each run is named by its stage and number, and the figures in the other document
      - 0
      - layouts equal to signoff-09 byte for byte; SIGNOFF PASS in all five
      - `signoff-10 <signoff-10.rst>`_
+   * - tall-01
+     - 44f01c5 to 99b3ed8, working checkout
+     - the derivative for a turned slot: six layouts from the build's netlist, judged at global route, run 6 to GDS and judged by sign-off twice (the second with ``--record``)
+     - +127.6 (func)
+     - 0
+     - +10.9 (FF)
+     - 1,610 in run 1, 0 from run 4 on; 0 markers after detailed routing
+     - 0
+     - 40,765 placed cells, die 20,645 um2, utilization 52.9%, power_mw 71.2, latest sink 313.0 ps with the derate
+     - `tall-01 <tall-01.rst>`_
+   * - release-06
+     - d498aec, working checkout
+     - the derivative's whole sign-off run with the release bars on tall-01's run 6, built again
+     - +127.6 (func)
+     - 0
+     - +10.9 (FF)
+     - \-
+     - 0
+     - figures equal to tall-01, run 6
+     - `release-06 <release-06.rst>`_
+   * - signoff-11
+     - d498aec, clean clone
+     - make signoff of releases 1.0 to 1.6, six configurations, with the own checks, mutant cases and the build's equivalence with release 1.2
+     - +30.4 (grade), +114.0 (1.2), +127.6 (1.6)
+     - 0
+     - +9.8 (FF)
+     - \-
+     - 0
+     - five layouts equal to release 1.5's byte for byte, the derivative equal to tall-01; SIGNOFF PASS in all six
+     - `signoff-11 <signoff-11.rst>`_
 
 Release 1.0
 ===========
@@ -432,3 +462,8 @@ Release 1.5
 ===========
 
 Release 1.5 changes the testbench alone. bench-06 records the 1 GHz grade's read throughput with the memory at 160 cycles, bench-07 the AHB bursts, bench-08 the tracker entries and the grade's mutant 19, and bench-09 every surviving mutant of the four draws in the five configurations, before and after, with its answer. A clean clone of commit 883e981 rebuilt all five layouts equal to signoff-09 and gave SIGNOFF PASS for all five configurations with the new testbench in ``make signoff`` (signoff-10). Release 1.5 is tagged v1.5.
+
+Release 1.6
+===========
+
+Release 1.6 is the lower-power build laid out again for a turned slot, taller than wide, with the mesh stop to the south and the memory controller to the north (configuration ``pacarana_mp_tall``). tall-01 records its six layout runs, the trials at global route behind them, and the sign-off of run 6 with ``--record``. A clean clone of commit d498aec rebuilt the five earlier layouts with final DEFs equal byte for byte to those of release 1.5's commit, built the derivative equal to tall-01's run 6, and ``make signoff`` gave SIGNOFF PASS for all six configurations with status 0 (signoff-11). The derivative's sign-off with the release bars gave SIGNOFF PASS, 30 passed, the record check 24 of 24 (release-06). Release 1.6 is tagged v1.6.

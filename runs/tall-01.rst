@@ -1,6 +1,6 @@
-=========================================================
+===========================================================
 tall-01: the derivative for a turned slot, floorplan to GDS
-=========================================================
+===========================================================
 
 Release 1.6 lays the lower-power build out again for a slot in which the mesh stop lies to the south and the memory controller to the north. The build's synthesized netlist (``build/lp/synth``, release 1.2 with ``lp/rtl.patch``, 32,092 cells) was laid out with ``flow/tall_config.mk``, which takes the build's settings and adds its own outline, pin table, macro script, trunk axis and clock settings. Six layout runs were made in the working checkout on top of commit 44f01c5. Runs 1, 2 and 6 used eight threads. The trials of runs 3 to 5 used four threads each, two or three side by side, in folders of their own. Each was judged at global route on its overflow and on the flow's latest clock sink. Run 6 is the committed settings of a79c6e8 and was judged by sign-off twice, the second time with ``--record``. The steps are described in ``tools/README.rst``.
 

@@ -110,11 +110,45 @@ eqcheck-netlists-refused:
 	@test "$$(cat $(NETLISTS_DIR)/status 2>/dev/null)" = 1 || { echo "the netlists were not proved different"; exit 1; }
 	@echo "the netlists were proved different"
 
+# a layout netlist against the synthesized netlist that it was laid out from, register by register under
+# the same names; the copy ties each scan enable pin that scan_en reaches to 0 and takes the lockup latch
+# out, on which a scan input would otherwise rest unpaired, and scan_out, which the synthesized netlist
+# leaves undriven, leaves both sides
+EQCHECK_LAYOUT_GOLDEN ?= $(SYNTH_DIR)/pacarana_mp.v
+EQCHECK_LAYOUT_NETLIST ?= $(HANDOFF_DIR)/pacarana_mp.v
+EQCHECK_LAYOUT_DIR ?= $(EQCHECK_DIR)/layout
+.PHONY: eqcheck-layout eqcheck-layout-refused
+eqcheck-layout: $(EQCHECK_LAYOUT_GOLDEN) $(EQCHECK_LAYOUT_NETLIST)
+	rm -rf $(EQCHECK_LAYOUT_DIR)
+	mkdir -p $(EQCHECK_LAYOUT_DIR)/in
+	python3 scripts/layout_netlist_copy.py $(EQCHECK_LAYOUT_GOLDEN) $(EQCHECK_LAYOUT_DIR)/in/golden.v --scan-output scan_out --ports-only
+	python3 scripts/layout_netlist_copy.py $(EQCHECK_LAYOUT_NETLIST) $(EQCHECK_LAYOUT_DIR)/in/netlist.v --scan-output scan_out \
+		> $(EQCHECK_LAYOUT_DIR)/copy.txt
+	@cat $(EQCHECK_LAYOUT_DIR)/copy.txt
+	sed -e "s|@LIBS@|$(subst $(SPACE),$(COMMA)$(SPACE),$(foreach lib,$(EQCHECK_LIBS),'$(realpath $(lib))'))|" \
+		-e 's|@WALL_S@|$(EQCHECK_WALL_S)|' -e 's|@THREADS@|$(SYNTH_THREADS)|' \
+		tools/eqcheck/netlists.yaml.in > $(EQCHECK_LAYOUT_DIR)/job.yaml
+	work=$$(realpath $(EQCHECK_LAYOUT_DIR)) && cd $$work && { eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > status; }
+	@grep -h "Verdict\|diagnosis" $(EQCHECK_LAYOUT_DIR)/eqcheck.out | tail -n 8
+	@python3 tools/eqcheck/report_summary.py $(EQCHECK_LAYOUT_DIR)/report.json > $(EQCHECK_LAYOUT_DIR)/summary.txt \
+		&& cat $(EQCHECK_LAYOUT_DIR)/summary.txt
+	@echo "eqcheck exit $$(cat $(EQCHECK_LAYOUT_DIR)/status)"
+	@test "$$(cat $(EQCHECK_LAYOUT_DIR)/status)" = 0
+
+# passes only where the checker proves the layout netlist different (exit 1)
+eqcheck-layout-refused:
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eqcheck-layout
+	@test "$$(cat $(EQCHECK_LAYOUT_DIR)/status 2>/dev/null)" = 1 || { echo "the layout netlist was not proved different"; exit 1; }
+	@echo "the layout netlist was proved different"
+
 # tool-neutral names for the project's Makefile
 EQUIVALENCE_DIR = $(EQCHECK_DIR)
-.PHONY: equivalence equivalence-placed equivalence-fault equivalence-netlists equivalence-netlists-refused
+.PHONY: equivalence equivalence-placed equivalence-fault equivalence-netlists equivalence-netlists-refused \
+	equivalence-layout equivalence-layout-refused
 equivalence: eqcheck
 equivalence-placed: eqcheck-placed
 equivalence-fault: eqcheck-fault
 equivalence-netlists: eqcheck-netlists
 equivalence-netlists-refused: eqcheck-netlists-refused
+equivalence-layout: eqcheck-layout
+equivalence-layout-refused: eqcheck-layout-refused

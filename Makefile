@@ -167,7 +167,7 @@ LP_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("lp/
 LP_SDC = constraints/func.sdc
 LP_SYNTH_DIR = $(LP_DIR)/synth
 LP_FLOW_DIR = $(LP_DIR)/flow
-LP_FLOW_VARS = FLOW_DIR=$(LP_FLOW_DIR) FLOW_NETLIST=$(LP_SYNTH_DIR)/pacarana_mp.v FLOW_CONFIG=flow/lp_config.mk \
+LP_FLOW_VARS = FLOW_DIR=$(LP_FLOW_DIR) FLOW_NETLIST=$(LP_SYNTH_DIR)/pacarana_mp.v FLOW_CONFIG=flow/lp_build_config.mk \
 	FLOW_FUNC_SDC=$(LP_SDC) FLOW_CHECK_ARGS="--spare-prefix $(SPARE_PREFIX) --pin-order flow/pin_places.tsv"
 LP_RESULTS = $(LP_FLOW_DIR)/results/asap7/pacarana_mp/base
 LP_PLACED_DEF = $(LP_FLOW_DIR)/pacarana_mp_placed.def
@@ -210,7 +210,7 @@ lp-flow-check:
 lp-flow-check-bad:
 	$(MAKE) --no-print-directory flow-check-bad $(LP_FLOW_VARS)
 	python3 tests/cases/swapped_pins.py $(LP_PLACED_DEF) flow/pin_places.tsv $(LP_FLOW_DIR)/swapped_pins.def
-	@if python3 scripts/check_floorplan.py --def $(LP_FLOW_DIR)/swapped_pins.def --config flow/lp_config.mk \
+	@if python3 scripts/check_floorplan.py --def $(LP_FLOW_DIR)/swapped_pins.def --config flow/lp_build_config.mk \
 		--spare-prefix $(SPARE_PREFIX) --pin-order flow/pin_places.tsv; then \
 		echo "the check passed two pins out of order"; exit 1; \
 	else echo "the check refused two pins out of order, as it must"; fi
@@ -428,13 +428,28 @@ LP_VARS = $(LP_FLOW_VARS) CHECKS_DIR=$(LP_DIR)/checks CHECKS_LAYOUT=$(LP_RESULTS
 	REPORTS_LAYOUT=$(LP_RESULTS)/6_final.odb REPORTS_DEF=$(LP_RESULTS)/6_final.def REPORTS_SPEF_DIR=build/signoff_lp/parasitics \
 	CLOCK_DOC_DIR=$(LP_DIR)/clock_doc CLOSING_PATHS_DIR=$(LP_DIR)/closing_paths CLOCK_DOC_RUN=$(LP_RUN) \
 	SPARE_TABLE_DEF=$(LP_RESULTS)/6_final.def SPARE_TABLE_DIR=$(LP_DIR)/spare_table
-# the run that the committed tables of release 1.4 come from
-LP_RUN ?= signoff-09
+# the run that the committed tables of release 1.7 come from
+LP_RUN ?= lp-02
 LP_RTL_VARS = SYNTH_SOURCES="$(LP_SOURCES)"
 
 .PHONY: lp-tables
 lp-tables:
 	$(MAKE) handoff handoff-pin-table spare-table clock-doc $(LP_VARS)
+
+# release 1.7 keeps release 1.4's abstract, so the die's floorplan and routing to the block stay;
+# a copy with one pin moved must be refused
+LP_ABSTRACT_KEPT = lp/abstract_release14.lef
+.PHONY: lp-lef-compare
+lp-lef-compare:
+	python3 scripts/lef_compare.py $(LP_ABSTRACT_KEPT) $(LP_DIR)/handoff/pacarana_mp.lef
+	mkdir -p $(LP_DIR)/lef_bad
+	awk '/^ *PIN / && !moved { pin = 1 } pin && /^ *RECT / && !moved { $$2 = $$2 + 0.048; $$4 = $$4 + 0.048; moved = 1 } { print }' \
+		$(LP_DIR)/handoff/pacarana_mp.lef > $(LP_DIR)/lef_bad/pin_moved.lef
+	@if python3 scripts/lef_compare.py $(LP_ABSTRACT_KEPT) $(LP_DIR)/lef_bad/pin_moved.lef; then \
+		echo "lef_compare passed a moved pin"; exit 1; \
+	else \
+		echo "lef_compare refused a moved pin, as it must"; \
+	fi
 
 lp-checks lp-idle-gates:
 	$(MAKE) $(patsubst lp-%,%,$@) $(LP_VARS) $(LP_RTL_VARS)
@@ -517,6 +532,47 @@ tall-equivalence-placed: lp-synth
 		EQCHECK_DIR=$(EQCHECK_DIR)/tall EQCHECK_NETLIST=$(LP_SYNTH_DIR)/pacarana_mp.v EQCHECK_STAGES=$(LP_SYNTH_DIR)/stages \
 		EQCHECK_PLACED_NETLIST=$(TALL_FLOW_DIR)/pacarana_mp_placed.v
 
+# the routed netlist as handed off against the build's synthesized netlist, register by register, for the
+# derivative and for the build; the bad input takes one flop's D from another flop
+TALL_HANDOFF_NETLIST = $(TALL_DIR)/handoff/pacarana_mp.v
+LP_HANDOFF_NETLIST = $(LP_DIR)/handoff/pacarana_mp.v
+LAYOUT_EQUIVALENCE_GOLDEN = EQCHECK_LAYOUT_GOLDEN=$(LP_SYNTH_DIR)/pacarana_mp.v
+.PHONY: tall-equivalence-layout tall-equivalence-layout-bad lp-equivalence-layout lp-equivalence-layout-bad
+tall-equivalence-layout:
+	$(MAKE) --no-print-directory equivalence-layout $(LAYOUT_EQUIVALENCE_GOLDEN) EQCHECK_LAYOUT_NETLIST=$(TALL_HANDOFF_NETLIST) \
+		EQCHECK_LAYOUT_DIR=$(EQUIVALENCE_DIR)/tall/layout
+
+tall-equivalence-layout-bad:
+	mkdir -p $(EQUIVALENCE_DIR)/tall
+	python3 tests/cases/changed_register.py $(TALL_HANDOFF_NETLIST) $(EQUIVALENCE_DIR)/tall/changed_register.v
+	$(MAKE) --no-print-directory equivalence-layout-refused $(LAYOUT_EQUIVALENCE_GOLDEN) \
+		EQCHECK_LAYOUT_NETLIST=$(EQUIVALENCE_DIR)/tall/changed_register.v EQCHECK_LAYOUT_DIR=$(EQUIVALENCE_DIR)/tall/layout_bad
+
+lp-equivalence-layout:
+	$(MAKE) --no-print-directory equivalence-layout $(LAYOUT_EQUIVALENCE_GOLDEN) EQCHECK_LAYOUT_NETLIST=$(LP_HANDOFF_NETLIST) \
+		EQCHECK_LAYOUT_DIR=$(EQUIVALENCE_DIR)/lp/layout
+
+lp-equivalence-layout-bad:
+	mkdir -p $(EQUIVALENCE_DIR)/lp
+	python3 tests/cases/changed_register.py $(LP_HANDOFF_NETLIST) $(EQUIVALENCE_DIR)/lp/changed_register.v
+	$(MAKE) --no-print-directory equivalence-layout-refused $(LAYOUT_EQUIVALENCE_GOLDEN) \
+		EQCHECK_LAYOUT_NETLIST=$(EQUIVALENCE_DIR)/lp/changed_register.v EQCHECK_LAYOUT_DIR=$(EQUIVALENCE_DIR)/lp/layout_bad
+
+# more draws of sign-off's drc on the layouts new since release 1.5, each in its own folder, and
+# the windows that the configured draw and these judged together; outside make signoff, since each
+# draw takes about seven minutes
+DRC_SEEDS = 1 2 3 4
+DRC_WINDOWS = $${PYTHON_EXE:-python3} scripts/drc_windows.py
+.PHONY: lp-drc-draws tall-drc-draws
+lp-drc-draws tall-drc-draws:
+	status=0; config=$(if $(filter lp-%,$@),$(LP_CONFIG),$(TALL_CONFIG)); name=$(patsubst %-drc-draws,%,$@); \
+	signoff run $$config --only drc --out build/drc_$${name}_configured || status=1; \
+	for seed in $(DRC_SEEDS); do \
+		signoff run $$config --only drc --seed $$seed --out build/drc_$${name}_seed$$seed || status=1; \
+	done; \
+	$(DRC_WINDOWS) build/drc_$${name}_configured $(foreach seed,$(DRC_SEEDS),build/drc_$${name}_seed$(seed)) || status=1; \
+	exit $$status
+
 # the views, tables and own checks of the derivative take its layout, and the build's copy
 # where they simulate the RTL; each writes into its own folder under build/tall
 TALL_REPORTS = $(TALL_FLOW_DIR)/reports/asap7/pacarana_mp/base
@@ -555,7 +611,8 @@ SIGNOFF_AFTER = eco-checks checks-bad eco-idle-gates idle-gates-bad eco-handoff-
 	metal-checks metal-checks-bad metal-idle-gates metal-handoff-check metal-handoff-check-bad metal-handoff-compare metal-lef-compare \
 	metal-closing-paths \
 	ghz-checks ghz-checks-bad ghz-idle-gates ghz-handoff-check ghz-handoff-check-bad ghz-handoff-compare ghz-flow-check ghz-flow-check-bad \
-	lp-checks lp-checks-bad lp-idle-gates lp-idle-gates-bad lp-handoff-check lp-handoff-check-bad lp-handoff-compare lp-flow-check lp-flow-check-bad \
+	lp-checks lp-checks-bad lp-idle-gates lp-idle-gates-bad lp-handoff-check lp-handoff-check-bad lp-handoff-compare lp-lef-compare \
+	lp-flow-check lp-flow-check-bad \
 	tall-checks tall-checks-bad tall-idle-gates tall-handoff-check tall-handoff-check-bad tall-handoff-compare tall-flow-check tall-flow-check-bad \
 	mutant-cases mutant-cases-bad
 signoff:
@@ -583,6 +640,7 @@ signoff:
 	[ "$$(cat $(LP_DIR)/signoff.status)" = 0 ] || status=1; \
 	[ "$$(cat $(TALL_DIR)/signoff.status)" = 0 ] || status=1; \
 	$(MAKE) -k ghz-closing-paths lp-closing-paths tall-closing-paths lp-equivalence-release12-flops lp-equivalence-release12-flops-bad \
+		lp-equivalence-layout lp-equivalence-layout-bad tall-equivalence-layout tall-equivalence-layout-bad \
 		|| status=1; exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release applies the release bars

@@ -120,7 +120,7 @@ Release 1.3, the 1 GHz grade, is a layout of its own from synthesis, with the tr
 Release 1.4
 ===========
 
-Release 1.4, the lower-power build, is a layout of its own from synthesis on the same trunk and padding scripts. In the tracker's four regions and the order queue's, the regional gate drives no flops. It drives one level of placed BUFx16f buffers, one for each group of up to 12 entry-level gates, and each entry-level gate drives a leaf tree of its own: the write-strobe gates over the fields that one strobe loads, and one always-enabled gate in each region for its other flops. The regional gates over entry-level gates are ICGx8DC cells and the entry-level gates ICGx5. The trunk and padding scripts find the trunk's gates by name (``CLOCK_TRUNK_GATES`` in ``flow/config.mk``). The padding pass pads every gate that drives flops or an SRAM, never a regional gate over entry-level gates, and in this build it brings each gate's latest sink, not its mean one, to the latest sink of all, with a BUFx12f next to the loads where a gate drives several leaf buffers itself. The gate table gives every gate with its enable slack, timed at the gate's own clock pin. The tables are built from the build's layout by ``make lp-tables`` into ``build/lp/clock_doc``, and the committed copy is ``doc/clock_tables_lp.rst``, which release 1.4's sign-off holds with a rebuilt check of its own. Why the latest sink lies later than in release 1.2 is set out in *pacarana_mp design plan*, section The lower-power build.
+Release 1.4, the lower-power build, is a layout of its own from synthesis on the same trunk and padding scripts. In the tracker's four regions and the order queue's, the regional gate drives no flops. It drives one level of placed BUFx16f buffers, one for each group of up to 12 entry-level gates, and each entry-level gate drives a leaf tree of its own: the write-strobe gates over the fields that one strobe loads, and one always-enabled gate in each region for its other flops. The regional gates over entry-level gates are ICGx8DC cells and the entry-level gates ICGx5. The trunk and padding scripts find the trunk's gates by name (``CLOCK_TRUNK_GATES`` in ``flow/config.mk``). The padding pass pads every gate that drives flops or an SRAM, never a regional gate over entry-level gates, and in this build it brings each gate's latest sink, not its mean one, to the latest sink of all, with a BUFx12f next to the loads where a gate drives several leaf buffers itself. The gate table gives every gate with its enable slack, timed at the gate's own clock pin. The tables are built from the build's layout by ``make lp-tables`` into ``build/lp/clock_doc``, and the committed copy is ``doc/clock_tables_lp.rst``, which the build's sign-off holds with a rebuilt check of its own. Why the latest sink lies later than in release 1.2 is set out in *pacarana_mp design plan*, section The lower-power build. From release 1.7 the tables are those of the build's second layout (lp-02), in which each entry-level gate's clock net weighs four times a plain net in global placement and the five entry-level gates over 100 flops hang on their regional gates directly. Release 1.4's latest sink was 334.1 ps at SS and 350.9 ps with the derate in this report, and release 1.7's is 323.0 and 339.2 ps. lp-02 compares the two stage by stage.
 
 .. include:: clock_tables_lp.rst
    :start-after: .. trunk-table-start

@@ -381,15 +381,83 @@ Each SRAM is charged 3.125 mW for the drop at 1 GHz, the specification's 2.5 mW 
 The lower-power build
 =====================
 
-Release 1.4 (configuration ``pacarana_mp_lp``) runs core_clk at 800 MHz with release 1.2's ports, budgets and rules, and is a block of its own, with its own views. Its pins lie on release 1.2's edges and in release 1.2's order, each at release 1.2's place along its edge scaled to the build's edge and moved to the nearest track, and never beside a macro that stands flush with the edge. The die is 191.214 x 108.000 um (20,651 um2), 4.608 um narrower and 2.700 um lower than release 1.2's, so a pin lies up to 2.7 um from its place in release 1.2, and 19 of the memory returns' data pins (mc_ret_data[128] to mc_ret_data[148]) sit above the data buffer's SRAMs on the east edge. The supply straps follow the same plan on the smaller die. The figures of this section are those of signoff-09, the build's closing run, and its pins are listed below (written by ``make lp-tables`` and held by the build's sign-off).
+Release 1.4 (configuration ``pacarana_mp_lp``) runs core_clk at 800 MHz with release 1.2's ports, budgets and rules, and is a block of its own, with its own views. Its pins lie on release 1.2's edges and in release 1.2's order, each at release 1.2's place along its edge scaled to the build's edge and moved to the nearest track, and never beside a macro that stands flush with the edge. The die is 191.214 x 108.000 um (20,651 um2), 4.608 um narrower and 2.700 um lower than release 1.2's, so a pin lies up to 2.7 um from its place in release 1.2, and 19 of the memory returns' data pins (mc_ret_data[128] to mc_ret_data[148]) sit above the data buffer's SRAMs on the east edge. The supply straps follow the same plan on the smaller die. Release 1.7 lays the build out again inside the same abstract, so the pins below (written by ``make lp-tables`` and held by the build's sign-off) are release 1.4's. The figures of this section are those of lp-02, the layout of release 1.7, with release 1.4's (signoff-09) beside them where they changed.
 
 .. include:: integration_pins_lp.inc
 
-The budgets at the ports are release 1.2's. The delivered constraints count them from the register nearest core_clk's mean arrival, whose early and late arrivals are 279.2 and 335.8 ps at SS, 216.6 and 260.8 ps at TT and 185.0 and 219.9 ps at FF, and from the register nearest hclk's, 136.3 and 163.9 ps at SS. The insertion delay of core_clk is 334.1 ps at SS, under the 350 ps that the mesh stop's is balanced to. The build's hand-off views are built and read back by ``make lp-tables``, ``make lp-handoff-check`` and ``make lp-handoff-compare`` into ``build/lp``, with the same rules as release 1.0's.
+The budgets at the ports are release 1.2's. The delivered constraints count them from the register nearest core_clk's mean arrival and from the register nearest hclk's. The insertion delay of core_clk is 323.0 ps at SS, under the 350 ps that the mesh stop's is balanced to. The build's hand-off views are built and read back by ``make lp-tables``, ``make lp-handoff-check`` and ``make lp-handoff-compare`` into ``build/lp``, with the same rules as release 1.0's.
 
-Power at TT, from the build's routed design and its workload run, is below, beside release 1.2's. Idle power barely moves, since the regional gates already close at idle, so the idle share rises as full load falls.
+Release 1.7 keeps release 1.4's outline, pins and abstract, so the die's floorplan and its routing to the block do not change. ``make lp-lef-compare`` holds the abstract to release 1.4's (``lp/abstract_release14.lef``) statement by statement. Everything that carries the clock tree or the placement is new, and a die that takes release 1.7 must take those views together, time the block again and balance the mesh stop against the new insertion. Kept with release 1.4's views, the ports of the block would be timed up to 16 ps off (the late arrival of the core_clk reference register at SS).
 
-.. list-table:: Power of one copy of the lower-power build at TT (lp-01, run 13)
+.. list-table:: Views of release 1.7 against release 1.4
+   :header-rows: 1
+
+   * - view
+     - release 1.7
+   * - abstract LEF (outline, pins, obstructions)
+     - kept, equal to release 1.4's
+   * - GDS
+     - new, same outline and pins
+   * - netlist
+     - new, take with the SPEF
+   * - SPEF
+     - new, take with the netlist
+   * - Liberty at SS, TT and FF
+     - new clock arrivals, take with the netlist
+   * - constraints of both modes
+     - new reference-register arrivals
+   * - scan chains
+     - stitched again by place, same ports and chain count, new order
+
+.. list-table:: core_clk insertion and the reference registers' arrivals (ps, early and late)
+   :header-rows: 1
+
+   * - figure
+     - corner
+     - release 1.4 (signoff-09)
+     - release 1.7 (lp-02)
+   * - core_clk insertion, latest sink
+     - SS
+     - 334.1
+     - 323.0
+   * - core_clk insertion, latest sink
+     - TT
+     - 260.1
+     - 248.5
+   * - core_clk insertion, latest sink
+     - FF
+     - 223.8
+     - 212.4
+   * - core_clk reference register
+     - SS
+     - 279.2, 335.8
+     - 270.0, 319.9
+   * - core_clk reference register
+     - TT
+     - 216.6, 260.8
+     - 209.8, 247.3
+   * - core_clk reference register
+     - FF
+     - 185.0, 219.9
+     - 175.2, 211.7
+   * - hclk reference register
+     - SS
+     - 136.3, 163.9
+     - 136.3, 164.0
+   * - hclk reference register
+     - TT
+     - 97.7, 116.9
+     - 98.2, 117.4
+   * - hclk reference register
+     - FF
+     - 76.5, 91.2
+     - 77.3, 92.1
+
+The reference registers are ``u_regs.count[2][1]`` for core_clk and ``u_ahb_bridge.read_data[1]`` for hclk in release 1.7, against ``u_tracker.entry[60].present.address_q[9]`` and ``u_ahb_bridge.read_data[6]`` in release 1.4. Release 1.4's figures at TT and FF come from its views rebuilt from a clean clone of its commit, whose final DEF equalled signoff-09's.
+
+Power at TT, from the build's routed design and its workload run, is below, beside release 1.2's. Idle power barely moves, since the regional gates already close at idle, so the idle share rises as full load falls. Release 1.4's layout drew 13.7 mW of standard cells at full load and 1.36 mW at idle (lp-01, run 13); release 1.7's more hold buffers add about 0.3 mW of combinational power.
+
+.. list-table:: Power of one copy of the lower-power build at TT (lp-02)
    :header-rows: 1
 
    * - item
@@ -398,8 +466,8 @@ Power at TT, from the build's routed design and its workload run, is below, besi
      - release 1.2, full load
      - release 1.2, idle
    * - standard cells
-     - 13.7 mW
-     - 1.36 mW
+     - 14.1 mW
+     - 1.30 mW
      - 19.4 mW
      - 1.27 mW
    * - SRAMs, from their views
@@ -413,12 +481,12 @@ Power at TT, from the build's routed design and its workload run, is below, besi
      - 32.5 mW
      - 32.5 mW
    * - one copy
-     - 76.5 mW
+     - 76.9 mW
      - 35.5 mW
      - 82.2 mW
      - 35.5 mW
    * - 24 copies
-     - 1.84 W
+     - 1.85 W
      - 0.85 W
      - 1.97 W
      - 0.85 W

@@ -641,3 +641,5 @@ Release 1.5 changes no RTL. The rules below were implied by the RTL of every rel
      - Collisions and ordering
 
 Release 1.6 is a derivative of release 1.4 for a die on which each copy's slot is turned, laid out again with the request, lookup and response ports on its south edge, the memory controller's ports on its north edge, and the AHB, clock and test ports on its west edge. Nothing changes at the ports or in the registers. The block behaves cycle for cycle as release 1.4, and every rule of this specification holds for it. The sides in the section titles above are those of releases 1.0 to 1.4, and *pacarana_mp integration notes*, section The derivative for a turned slot, gives the derivative's.
+
+Release 1.7 lays the lower-power build out again inside release 1.4's outline and pins. Nothing changes at the ports or in the registers, and the block behaves cycle for cycle as release 1.4.

@@ -496,6 +496,14 @@ The outline is the build's core of 186.894 x 103.68 um turned, not derived again
 Every target of the specification holds for the derivative as it does for the build: setup and hold at SS with 5% OCV and hold at FF in both modes, insertion at most 350 ps, skew at most 80 ps over flops and SRAM clock pins, trunk arrivals within 30 ps, idle standard-cell power at most 15% of full load, the two latencies, 53% utilization, SLVT at most 35% of cells, routing on M1 to M7, and static IR drop at most 3% with 2.5 mW per macro. Power is judged as for the build, by power_mw over the workload run with no window, at most 73.0 mW, and it is 71.2 mW (tall-01). Only the outline's shape is the derivative's own, 1.8 times as tall as wide, where the specification asks for 1.8 times as wide as tall.
 
 
+The lower-power build's clock closed
+------------------------------------
+
+Release 1.7 lays the lower-power build out again with the derivative's clock method, so that its latest core_clk sink with the 5% late derate is at or under 350 ps. The clock net of each entry-level gate weighs four times a plain net in global placement, and each entry-level gate over 100 flops hangs on its regional gate directly. The build's latest sink was a data buffer SRAM's read clock padded to the latest address flop, so shorter address trees also lower the padding. The build keeps its own trunk, about 17 ps longer to its farthest tap than the derivative's, so the latest sink was expected at about 335 ps with the derate. Nothing else moves: the synthesized netlist, the RTL, the constraints by mode, core_clk at 1.25 ns, the outline, the pins, the macro places, the grid and the trunk root are release 1.4's. The latest sink came to 323.0 ps at SS and 339.2 ps with the derate (lp-02).
+
+The derivative's flow settings include the build's, so the two new settings stand in ``flow/lp_build_config.mk``, which only the build reads, and the derivative keeps release 1.6's layout. The abstract is release 1.4's, so the die's floorplan and routing to the block do not change. The netlist, the SPEF, the Liberty views with their clock arrivals, the delivered constraints with the reference registers' arrivals and the scan chains are new, and a die takes them together (*pacarana_mp integration notes*, section The lower-power build). Every target holds as for release 1.4, hold at FF at 0 or more in both modes among them.
+
+
 Floorplan
 =========
 

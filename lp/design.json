@@ -83,7 +83,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/lp_config.mk",
+    "config": "flow/lp_build_config.mk",
     "sdc": [
       "constraints/func.sdc"
     ]

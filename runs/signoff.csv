@@ -75,19 +75,19 @@ pacarana_mp_lp,bench_read_gbps_at_128,24.85
 pacarana_mp_lp,bench_req_to_cmd_cycles,6
 pacarana_mp_lp,bench_requests_per_cycle,1
 pacarana_mp_lp,bench_ret_to_rsp_cycles,5
-pacarana_mp_lp,cell_area_um2,6806.6
+pacarana_mp_lp,cell_area_um2,6809.68
 pacarana_mp_lp,core_area_um2,19377.2
 pacarana_mp_lp,die_area_um2,20651.1
 pacarana_mp_lp,excepted_endpoints,700
 pacarana_mp_lp,exceptions,13
-pacarana_mp_lp,hold_slack_ns,0.012441
+pacarana_mp_lp,hold_slack_ns,0.013296
 pacarana_mp_lp,max_delays_ns,6.25
 pacarana_mp_lp,period_ns,1.25
-pacarana_mp_lp,power_mw,71.4196
-pacarana_mp_lp,setup_slack_ns,0.142548
+pacarana_mp_lp,power_mw,71.6924
+pacarana_mp_lp,setup_slack_ns,0.10311
 pacarana_mp_lp,synth_cells,32092
 pacarana_mp_lp,timed_endpoints,41272
-pacarana_mp_lp,wire_length_um,367361
+pacarana_mp_lp,wire_length_um,345622
 pacarana_mp_metal,bench_full_end_ns,5400
 pacarana_mp_metal,bench_full_start_ns,2900
 pacarana_mp_metal,bench_idle_end_ns,6088.8

@@ -2,7 +2,7 @@
 pacarana_mp design review
 =========================
 
-The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's hazards. Each fault is listed with its failing case, the fix made in the plan or the specification, and the test or run that covers it. Rows R1 to R10 came from the first review, and R11 to R14 from a second reading of the plan. Rows E1 to E5 came from the review of the release 1.1 plan (counts that stop at 2^32 - 1, made as an ECO on the release 1.0 layout, with spare cells and hand-off constraints that stand alone). Rows M1 to M3 came from the review of the release 1.2 plan (CTRL bit train_hold, made in metal alone on the spare cells of release 1.1). Rows G1 to G4 came from the review of the release 1.3 plan (a 1 GHz grade of release 1.2, laid out from synthesis), and rows L1 to L4 from the review of the release 1.4 plan (write-strobe clock gates in a lower-power 800 MHz build of release 1.2). Runs are those of the testbench listed in *pacarana_mp design plan*, section Verification, and the run names in parentheses are those of the run records. A cover marked open names the step that adds it.
+The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's hazards. Each fault is listed with its failing case, the fix made in the plan or the specification, and the test or run that covers it. Rows R1 to R10 came from the first review, and R11 to R14 from a second reading of the plan. Rows E1 to E5 came from the review of the release 1.1 plan (counts that stop at 2^32 - 1, made as an ECO on the release 1.0 layout, with spare cells and hand-off constraints that stand alone). Rows M1 to M3 came from the review of the release 1.2 plan (CTRL bit train_hold, made in metal alone on the spare cells of release 1.1). Rows G1 to G4 came from the review of the release 1.3 plan (a 1 GHz grade of release 1.2, laid out from synthesis), rows L1 to L4 from the review of the release 1.4 plan (write-strobe clock gates in a lower-power 800 MHz build of release 1.2), rows T1 and T2 from the review of the release 1.6 plan (the lower-power build laid out again for a turned slot), and rows C1 to C4 from the review of the release 1.7 plan (the lower-power build laid out again so that its latest clock sink meets 350 ps with the derate). Runs are those of the testbench listed in *pacarana_mp design plan*, section Verification, and the run names in parentheses are those of the run records. A cover marked open names the step that adds it.
 
 .. list-table::
    :header-rows: 1
@@ -161,5 +161,35 @@ The plan was reviewed before design work by working concrete cases through it: a
    * - L4
      - Release 1.2's latest tracker flop is 314.0 ps, and 329.7 ps with the derate. With entry gates on the regional gate's net beside the state flops, the tree builder adds a level above both, an address flop reaches 356.1 ps with the derate, and the state flops of the same entry arrive 63 ps earlier. Padding after the regional gate moves both together, and the trunk script took every clock gate for a trunk gate.
      - medium
-     - Every flop of a gated region sits below an entry-level gate, an always-enabled one for the others. The project's script builds the regional gates' nets to the entry-level gates with one level of buffers, the tree builder works below the entry-level gates, and the trunk and padding scripts find the trunk's gates by name. As built the latest sink is later than the plan's 317.9 ps with the derate, for the reasons in *pacarana_mp design plan*, section The lower-power build, and stays open.
+     - Every flop of a gated region sits below an entry-level gate, an always-enabled one for the others. The project's script builds the regional gates' nets to the entry-level gates with one level of buffers, the tree builder works below the entry-level gates, and the trunk and padding scripts find the trunk's gates by name. As built the latest sink is later than the plan's 317.9 ps with the derate, for the reasons in *pacarana_mp design plan*, section The lower-power build, and stayed open until release 1.7 met it (lp-02).
      - the build's clock-tree runs and its clock report and sign-off at SS, TT and FF (lp-01, signoff-09).
+   * - T1
+     - The derivative's return bus, about 290 wires, passes the counter cluster in a band of at most 16.7 um. On M3 and M5 it needs about 94% of the band's free M5, where the grid's straps and the SRAMs' macro grids already stand, or two thirds of an M3 that the cells also use, and global routing overflows.
+     - high
+     - The bus runs on M5 and M7, the vertical pair that matches the build's M4 and M6, over the cluster where it must, and M3 is left to the cells' pin access.
+     - the derivative's global route with no overflow, and its wire by layer (tall-01).
+   * - T2
+     - At the build's channels of 19 um the cluster is 72.5 um wide, and on a core 104 um wide each side band keeps 13.7 um of rows after the halo, under the floorplan check's 14 um.
+     - medium
+     - The cluster's channels and its side bands are set together: channels of 18 um give a cluster of 70.6 um and bands of 16.5 um.
+     - the project's floorplan check on the derivative (tall-01, ``make tall-flow-check``).
+   * - C1
+     - The netlist-to-netlist route already held scan_en at 0, and the plan took the layout's scan_en buffer tree for the reason that the clock gates stayed unpaired. A fix that only repeated that setup would leave the route undecided.
+     - high
+     - The route's copy of a layout netlist ties every scan enable that scan_en reaches to 0, takes the lockup latch out as part of shift, and a route that still cannot decide leaves the item open with its cause. The runs then showed scan_out and the latch to be the causes, not the tree.
+     - the route on the derivative's and the build's routed netlists, EQUIVALENT, and its bad input proved different (equiv-02, signoff-12).
+   * - C2
+     - The plan said that a die which integrated release 1.4 takes release 1.7 without a change. Only the outline, pins and abstract stay, while the netlist, SPEF, Liberty clock arrivals, delivered reference-register arrivals and scan order change, and kept views would time the ports up to 16 ps off.
+     - high
+     - The plan names the views that stay and those that a die takes together, and the integration notes give the new insertion and arrivals beside release 1.4's.
+     - ``make lp-lef-compare`` with its moved-pin bad input, and the build's views built and read back (lp-02, signoff-12).
+   * - C3
+     - The derivative's settings include the build's, so a setting for release 1.7 in the build's file would move the derivative off release 1.6's layout.
+     - high
+     - The build's new settings stand in a file that only the build reads.
+     - the derivative's final DEF equal byte for byte to release 1.6's (signoff-12).
+   * - C4
+     - The plan said that hold at FF would not fall, but the same method on the same netlist gave +10.9 ps in shift against the build's +12.4 ps.
+     - low
+     - The target stays the specification's, 0 or more in both modes, and the figure and the hold-buffer count are recorded beside release 1.4's.
+     - the build's sign-off, +13.3 ps at FF in both modes with 4,514 hold buffers against +12.4 ps and 4,271 (lp-02).

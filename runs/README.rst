@@ -427,6 +427,56 @@ Each run is named by its stage and number, and the figures in the other document
      - 0
      - five layouts equal to release 1.5's byte for byte, the derivative equal to tall-01; SIGNOFF PASS in all six
      - `signoff-11 <signoff-11.rst>`_
+   * - lp-02
+     - 071eb2e, working checkout (committed in bbc511b)
+     - the lower-power build laid out again with the entry-level gates' clock nets weighted in global placement, one run to GDS, judged by sign-off with ``--record`` and with the release bars
+     - +103.1 (func)
+     - 0
+     - +13.3 (FF)
+     - 15 edges over the adjusted capacity, all with free tracks; 0 markers after detailed routing
+     - 0
+     - 41,733 placed cells, die 20,651 um2, utilization 53.3%, power_mw 71.7, latest sink 339.2 ps with the derate
+     - `lp-02 <lp-02.rst>`_
+   * - equiv-02
+     - 071eb2e, working checkout (committed in bbc511b)
+     - the routed netlists of the derivative and of the build against the build's synthesized netlist, register by register, with a bad input each
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - EQUIVALENT for both, 21,561 of 21,561 points; the bad copies NOT-EQUIVALENT
+     - `equiv-02 <equiv-02.rst>`_
+   * - drc-01
+     - 071eb2e, working checkout (committed in bbc511b)
+     - sign-off's drc alone with seeds 1 to 4 on the derivative and on the build's second layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - every draw PASS on 44 of 220 windows; 133 and 129 windows judged in all with the configured draws
+     - `drc-01 <drc-01.rst>`_
+   * - signoff-12
+     - bbc511b, clean clone
+     - make signoff of releases 1.0 to 1.3, 1.6 and 1.7, six configurations, with the own checks, mutant cases, the build's equivalence with release 1.2 and equiv-02's route
+     - +30.4 (grade), +103.1 (1.7), +127.6 (1.6)
+     - 0
+     - +9.8 (FF)
+     - \-
+     - 0
+     - five layouts equal to signoff-11 byte for byte, the build's equal to lp-02; SIGNOFF PASS in all six
+     - `signoff-12 <signoff-12.rst>`_
+   * - release-07
+     - bbc511b, signoff-12's clone
+     - the build's whole sign-off run with the release bars on its second layout
+     - +103.1 (func)
+     - 0
+     - +13.3 (FF)
+     - \-
+     - 0
+     - figures equal to lp-02, run 1
+     - `release-07 <release-07.rst>`_
 
 Release 1.0
 ===========
@@ -467,3 +517,8 @@ Release 1.6
 ===========
 
 Release 1.6 is the lower-power build laid out again for a turned slot, taller than wide, with the mesh stop to the south and the memory controller to the north (configuration ``pacarana_mp_tall``). tall-01 records its six layout runs, the trials at global route behind them, and the sign-off of run 6 with ``--record``. A clean clone of commit d498aec rebuilt the five earlier layouts with final DEFs equal byte for byte to those of release 1.5's commit, built the derivative equal to tall-01's run 6, and ``make signoff`` gave SIGNOFF PASS for all six configurations with status 0 (signoff-11). The derivative's sign-off with the release bars gave SIGNOFF PASS, 30 passed, the record check 24 of 24 (release-06). Release 1.6 is tagged v1.6.
+
+Release 1.7
+===========
+
+Release 1.7 lays the lower-power build out again inside release 1.4's outline, pins and abstract, with the entry-level gates' clock nets weighted in global placement and the gates over 100 flops on their regional gate, so that the latest clock sink with the late derate meets 350 ps (configuration ``pacarana_mp_lp``). lp-02 records the layout, its sign-off with ``--record`` and the comparison with release 1.4, equiv-02 the route of the routed netlists against the build's synthesized netlist, and drc-01 four more drc draws on each of the build and the derivative. A clean clone of commit bbc511b rebuilt releases 1.0 to 1.3 and the derivative with final DEFs equal byte for byte to signoff-11's, built the build's second layout equal to lp-02's run 1, and ``make signoff`` gave SIGNOFF PASS for all six configurations with status 0 (signoff-12). The build's sign-off with the release bars gave SIGNOFF PASS, 30 passed, the record check 24 of 24 (release-07). Release 1.7 is tagged v1.7.

@@ -1,6 +1,6 @@
-==========================================================
+============================================================
 eco-01: the count change as an ECO on the release 1.0 layout
-==========================================================
+============================================================
 
 Release 1.1 changes the counts in ``pmp_regs`` and the address decode in ``pmp_ahb_bridge`` (``eco/rtl.patch``). The ECO takes release 1.0's routed database as make rebuilds it from the frozen sources (``base/6_final.odb``, whose stages were unchanged against signoff-02), copies the changed registers' cones from the synthesized 1.1 netlist into it, adds the spare modules and routes the changed nets. Five layout runs were made in the working checkout between commits f43e8a3 and e611a19, each with eight threads, and the last was judged by a whole sign-off run. The stages and settings are described in ``tools/README.rst``, section ECO of release 1.1.
 

@@ -1,6 +1,6 @@
-=======================================================
+=========================================================
 lp-02: the lower-power build laid out again, clock closed
-=======================================================
+=========================================================
 
 Release 1.7 lays the lower-power build (``pacarana_mp_lp``) out again so that its latest core_clk sink with the 5% late derate meets 350 ps, which release 1.4 missed at 350.8 ps (lp-01, run 13). The netlist is release 1.4's synthesized netlist (``build/lp/synth``, 32,092 cells, rebuilt byte for byte by ``make lp-synth``), and the RTL, the constraints by mode, core_clk at 1.25 ns, the outline, the pins, the macro places, the grid and the trunk root are release 1.4's. The layout takes the derivative's clock method (tall-01) and nothing else. The run was made in the working checkout on top of commit 071eb2e with eight threads. Release 1.4's layout was rebuilt beside it from a clean clone of fc9dd02 (tag v1.4) with the same thread count, and its final DEF equalled signoff-11's byte for byte (sha256 2029bc96...), so the release 1.4 figures below that signoff-09 did not record come from that rebuild. The steps are described in ``tools/README.rst``.
 

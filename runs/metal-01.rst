@@ -1,6 +1,6 @@
-=============================================================
+=================================================================
 metal-01: the training hold as a metal-only change on release 1.1
-=============================================================
+=================================================================
 
 Release 1.2 adds CTRL bit 1, train_hold, which gates the retire as training takes it (``metal/rtl.patch``). The change was made on release 1.1's routed database as make rebuilds it (``eco/6_final.odb``, whose stages were unchanged against signoff-04), with no cell added, removed, moved or resized. Six layout runs were made in the working checkout between commits 40ed0e9 and 0d3f08e, each with eight threads, and the last was judged by a whole sign-off run. The steps and settings are described in ``tools/README.rst``, section Metal-only change of release 1.2.
 

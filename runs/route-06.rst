@@ -1,6 +1,6 @@
-======================================
+=======================================
 route-06: hold margin on the routed ECO
-======================================
+=======================================
 
 route-05's hold slack at FF was +8.0 ps, on the scan input of a tracker entry fed from the data buffer's capture register, with the routed database's hold ECO set to mend only what fell under 2 ps. A flat timing of the die can find a block's internal hold a few ps worse than the block alone, so commit bba8478 sets that margin to 10 ps. The ECO stage alone ran again (55 s): it found 10 endpoints under the margin and put in 11 hold buffers, and the router left no marker.
 

@@ -9,6 +9,7 @@ include tools/reports.mk
 include tools/eco_bench.mk
 include tools/metal_bench.mk
 include tools/mutant_cases.mk
+include tools/bench_checks.mk
 include tools/eco.mk
 include tools/metal.mk
 
@@ -273,11 +274,11 @@ early: $(FLOW_PLACED_DEF)
 # six lanes side by side, each in order and with its own build folders and log; every lane
 # runs to its end, and the log of each is printed after all have ended
 CI_LANES = ci-function ci-updates ci-layout ci-grade ci-lower ci-tall
-CI_FUNCTION = function idle-gates idle-gates-bad mutant-cases mutant-cases-bad
-CI_UPDATES = eco-function eco-bench-unpatched metal-function metal-bench-unpatched metal-bench-unpatched-bad
+CI_FUNCTION = function bench-checks idle-gates idle-gates-bad mutant-cases mutant-cases-bad
+CI_UPDATES = eco-function eco-bench-checks eco-bench-unpatched metal-function metal-bench-checks metal-bench-unpatched metal-bench-unpatched-bad
 CI_LAYOUT = synth flow-place equivalence-placed early flow-check flow-check-bad
-CI_GRADE = ghz-function ghz-place ghz-equivalence-placed ghz-early ghz-flow-check ghz-flow-check-bad
-CI_LOWER = lp-function lp-place lp-equivalence-placed lp-early lp-flow-check lp-flow-check-bad
+CI_GRADE = ghz-function ghz-bench-checks ghz-place ghz-equivalence-placed ghz-early ghz-flow-check ghz-flow-check-bad
+CI_LOWER = lp-function lp-bench-checks lp-place lp-equivalence-placed lp-early lp-flow-check lp-flow-check-bad
 CI_TALL = tall-place tall-equivalence-placed tall-early tall-flow-check tall-flow-check-bad
 .PHONY: $(CI_LANES)
 
@@ -614,7 +615,7 @@ SIGNOFF_AFTER = eco-checks checks-bad eco-idle-gates idle-gates-bad eco-handoff-
 	lp-checks lp-checks-bad lp-idle-gates lp-idle-gates-bad lp-handoff-check lp-handoff-check-bad lp-handoff-compare lp-lef-compare \
 	lp-flow-check lp-flow-check-bad \
 	tall-checks tall-checks-bad tall-idle-gates tall-handoff-check tall-handoff-check-bad tall-handoff-compare tall-flow-check tall-flow-check-bad \
-	mutant-cases mutant-cases-bad
+	mutant-cases mutant-cases-bad bench-checks eco-bench-checks metal-bench-checks
 signoff:
 	rm -rf $(SIGNOFF_BUILT)
 	mkdir -p $(ECO_DIR) $(METAL_DIR) $(GHZ_DIR) $(LP_DIR) $(TALL_DIR)
@@ -635,12 +636,13 @@ signoff:
 	{ $(MAKE) ghz-signoff-run; echo $$? > $(GHZ_DIR)/signoff.status; \
 		$(MAKE) lp-signoff-run; echo $$? > $(LP_DIR)/signoff.status; } & grade=$$!; \
 	{ $(MAKE) tall-signoff-run; echo $$? > $(TALL_DIR)/signoff.status; } & tall=$$!; \
-	$(MAKE) -k $(SIGNOFF_AFTER) || status=1; wait $$grade; wait $$tall; \
+	$(MAKE) -k $(SIGNOFF_AFTER) BENCH_LOGS=build/signoff ECO_BENCH_LOGS=build/signoff_eco METAL_BENCH_LOGS=build/signoff_metal || status=1; wait $$grade; wait $$tall; \
 	[ "$$(cat $(GHZ_DIR)/signoff.status)" = 0 ] || status=1; \
 	[ "$$(cat $(LP_DIR)/signoff.status)" = 0 ] || status=1; \
 	[ "$$(cat $(TALL_DIR)/signoff.status)" = 0 ] || status=1; \
 	$(MAKE) -k ghz-closing-paths lp-closing-paths tall-closing-paths lp-equivalence-release12-flops lp-equivalence-release12-flops-bad \
 		lp-equivalence-layout lp-equivalence-layout-bad tall-equivalence-layout tall-equivalence-layout-bad \
+		ghz-bench-checks lp-bench-checks tall-bench-checks GHZ_BENCH_LOGS=build/signoff_ghz LP_BENCH_LOGS=build/signoff_lp \
 		|| status=1; exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release applies the release bars
@@ -675,12 +677,13 @@ tall-picture:
 MUTANT_TABLE_SIGNOFF ?= build
 MUTANT_TABLE_SEEDS ?= build/mutant_seeds
 MUTANT_TABLE_OUTPUT ?= build/mutant_tables.inc
+MUTANT_TABLE_ANSWERS ?= runs/bench-10.answers.tsv
 MUTANT_TABLE_CONFIGS = pacarana_mp:signoff:1.0 pacarana_mp_eco:signoff_eco:1.1 pacarana_mp_metal:signoff_metal:1.2 \
-	pacarana_mp_1ghz:signoff_ghz:1.3 pacarana_mp_lp:signoff_lp:1.4
+	pacarana_mp_1ghz:signoff_ghz:1.3 pacarana_mp_lp:signoff_lp:1.7 pacarana_mp_tall:signoff_tall:1.6
 mutant_table_field = $(word $(2),$(subst :, ,$(1)))
 .PHONY: mutant-tables
 mutant-tables:
-	python3 scripts/mutant_tables.py --answers runs/bench-09.answers.tsv --output $(MUTANT_TABLE_OUTPUT) \
+	python3 scripts/mutant_tables.py --answers $(MUTANT_TABLE_ANSWERS) --output $(MUTANT_TABLE_OUTPUT) \
 		--command "make mutant-tables MUTANT_TABLE_SIGNOFF=$(MUTANT_TABLE_SIGNOFF) MUTANT_TABLE_SEEDS=$(MUTANT_TABLE_SEEDS) MUTANT_TABLE_OUTPUT=$(MUTANT_TABLE_OUTPUT)" \
 		$(foreach config,$(MUTANT_TABLE_CONFIGS),--draw "release $(call mutant_table_field,$(config),3), configured draw=$(MUTANT_TABLE_SIGNOFF)/$(call mutant_table_field,$(config),2)/mutants/mutants.csv" \
 			$(foreach seed,2 3 4,--draw "release $(call mutant_table_field,$(config),3), seed $(seed)=$(MUTANT_TABLE_SEEDS)/$(call mutant_table_field,$(config),1)_s$(seed)/mutants/mutants.csv"))

@@ -62,15 +62,15 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=idle_gaps",
+      "+test=idle_gaps +then=lookup_sweep",
       "+test=index_spacing",
       "+test=data_first",
-      "+test=lookup_sweep",
       "+test=core_reset",
-      "+test=ahb_reset",
+      "+test=ahb_reset +then=ahb_pipelined",
       "+test=buffer_full",
-      "+test=cancels",
-      "+test=errors"
+      "+test=landing_write +then=cancels",
+      "+test=errors",
+      "+test=ahb_slow +period_ns=10.0"
     ],
     "timescale": "1ns/1ps"
   },

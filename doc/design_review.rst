@@ -2,7 +2,7 @@
 pacarana_mp design review
 =========================
 
-The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's hazards. Each fault is listed with its failing case, the fix made in the plan or the specification, and the test or run that covers it. Rows R1 to R10 came from the first review, and R11 to R14 from a second reading of the plan. Rows E1 to E5 came from the review of the release 1.1 plan (counts that stop at 2^32 - 1, made as an ECO on the release 1.0 layout, with spare cells and hand-off constraints that stand alone). Rows M1 to M3 came from the review of the release 1.2 plan (CTRL bit train_hold, made in metal alone on the spare cells of release 1.1). Rows G1 to G4 came from the review of the release 1.3 plan (a 1 GHz grade of release 1.2, laid out from synthesis), rows L1 to L4 from the review of the release 1.4 plan (write-strobe clock gates in a lower-power 800 MHz build of release 1.2), rows T1 and T2 from the review of the release 1.6 plan (the lower-power build laid out again for a turned slot), and rows C1 to C4 from the review of the release 1.7 plan (the lower-power build laid out again so that its latest clock sink meets 350 ps with the derate). Runs are those of the testbench listed in *pacarana_mp design plan*, section Verification, and the run names in parentheses are those of the run records. A cover marked open names the step that adds it.
+The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's hazards. Each fault is listed with its failing case, the fix made in the plan or the specification, and the test or run that covers it. Rows R1 to R10 came from the first review, and R11 to R14 from a second reading of the plan. Rows E1 to E5 came from the review of the release 1.1 plan (counts that stop at 2^32 - 1, made as an ECO on the release 1.0 layout, with spare cells and hand-off constraints that stand alone). Rows M1 to M3 came from the review of the release 1.2 plan (CTRL bit train_hold, made in metal alone on the spare cells of release 1.1). Rows G1 to G4 came from the review of the release 1.3 plan (a 1 GHz grade of release 1.2, laid out from synthesis), rows L1 to L4 from the review of the release 1.4 plan (write-strobe clock gates in a lower-power 800 MHz build of release 1.2), rows T1 and T2 from the review of the release 1.6 plan (the lower-power build laid out again for a turned slot), rows C1 to C4 from the review of the release 1.7 plan (the lower-power build laid out again so that its latest clock sink meets 350 ps with the derate), and rows B1 to B5 from the review of the release 1.8 plan (the testbench's AHB waits, a reference model that follows a landing write, and the same traffic in both simulators). Runs are those of the testbench listed in *pacarana_mp design plan*, section Verification, and the run names in parentheses are those of the run records. A cover marked open names the step that adds it.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +193,28 @@ The plan was reviewed before design work by working concrete cases through it: a
      - low
      - The target stays the specification's, 0 or more in both modes, and the figure and the hold-buffer count are recorded beside release 1.4's.
      - the build's sign-off, +13.3 ps at FF in both modes with 4,514 hold buffers against +12.4 ps and 4,271 (lp-02).
+   * - B1
+     - At core_clk 50 MHz an access has raised its request and the core's synchronizer has taken it when hresetn clears the request. The core side goes on and raises its acknowledge about 40 ns later, while hresetn held its shortest 8 hclk cycles ends after 35 ns. The first access after the reset raises a new request and ends on the old acknowledge, so a read returns the cut access's data and a write is carried out after its OKAY. The window opens below about 86 MHz.
+     - high
+     - The specification states the slave's core_clk range, from 100 MHz up, with the floor derived from the AHB reset and one hclk cycle of margin, and hresetn's shortest assertion in core_clk cycles as well. The core reset's window is stated in both clocks.
+     - the slow AHB run at 10 ns, which asserts hresetn between the core's request synchronizer and its acknowledge and checks the first access after it (bench-10).
+   * - B2
+     - At 800 MHz the core side drops its acknowledge within 3.75 ns of the previous OKAY, so an access whose address phase comes one cycle after the last data phase sees no acknowledge and does not wait. Only an address phase in the previous data phase, as a master pipelines and as burst beats come, reaches the wait.
+     - medium
+     - The run pipelines single accesses that way, reads and writes mixed over every register and alias, and fails unless they take the extra cycle against lone accesses.
+     - the pipelined AHB run, ahb_pipelined (bench-10).
+   * - B3
+     - A write's data phase already lasts several hclk cycles at 1.25 ns, so a slow run whose only rule is waits of two cycles or more passes where its period plusarg is lost.
+     - medium
+     - The slow run measures its own core_clk period against the floor, and fails unless accesses that follow at once take two or more cycles longer than lone ones.
+     - the slow AHB run, and ``make bench-checks``, whose bad input is the bench description's entry without its period (bench-10).
+   * - B4
+     - In the random run the traffic process and a thread that draws a new threshold resume in one time step and draw from one generator, in an order that the language leaves free, so the two simulators swap values. A digest of drawn values in draw order stays equal while the traffic differs, and reordering the workload's draws in one simulator moves sign-off's recorded power_mw.
+     - medium
+     - Each agent that draws has its own generator, seeded from the run's seed and a stream number, and draws one value a statement. The runs print a digest of the inputs as driven at the ports. The workload's figures were recorded again where they moved.
+     - ``make bench-checks``: the random run's digests equal in the simulator and in sign-off's bench, and another seed's different, in every configuration; sign-off's record check (bench-10, signoff-13).
+   * - B5
+     - The grade's and the build's bench descriptions already list twelve runs, the derivative takes the build's, and the slow run cannot share another run's period. A run chained after another at 40 ns a cycle would get only what the fixed watchdog of 200,000 ns leaves.
+     - medium
+     - Runs follow each other on one reset where they must, each chain named in every bench description, and the watchdog counts 160,000 core_clk cycles.
+     - sign-off's bench in all six configurations (signoff-13).

@@ -346,6 +346,17 @@ The slave takes every NONSEQ or SEQ transfer as one access at the haddr, hwrite 
 
 An ERROR response takes two cycles, with hreadyout low in the first and high in the second, and hresp 1 in both. The slave takes the next address phase at the end of the second cycle. After an ERROR beat the master may go on with the rest of the burst, and each later beat is served as if it came alone. It may instead end the burst by driving IDLE in the second cycle. A BUSY cycle inside a burst does not end it, and the beat that follows is taken as usual. An undefined-length burst may also end with BUSY followed by IDLE.
 
+Wait states and the core_clk range
+----------------------------------
+
+Each access is carried out in the core_clk domain through a four-phase handshake. The slave raises a request one hclk cycle after it takes the address phase. The request crosses into core_clk through two flops, the core side carries out the access in the next cycle and raises its acknowledge in the cycle after, and the acknowledge crosses back through two flops on hclk. The slave ends the data phase when it sees the acknowledge, and drops the request at the same edge. The core side drops the acknowledge once it sees the request low.
+
+The slave raises the next request only after it has seen the previous acknowledge fall. A master that pipelines its accesses puts the next address phase on the bus in the last cycle of the previous data phase, and that access then waits in addition for the previous acknowledge to fall, which takes two flops into core_clk, one core_clk cycle and two flops back on hclk. With hclk at 200 MHz this adds one hclk cycle at 800 MHz and 1 GHz, and about seven at 100 MHz. An access that follows an idle bus of at least three hclk cycles plus three core_clk cycles does not wait for it, and neither does an access after an ERROR response, which raises no request.
+
+The slave is correct for core_clk from 100 MHz (10 ns) up to the block's own clock, against hclk at 200 MHz. The floor comes from the AHB reset, the slowest rule that the handshake must keep. hresetn clears the request, but an access whose request the core side has already taken goes on to its acknowledge, up to three core_clk cycles after the request fell. The first access after the reset looks at the acknowledge as the hclk synchronizer saw it seven hclk cycles after the request fell, when hresetn is held its shortest 8 hclk cycles. An acknowledge that rises later than that would end the new access: a read would return the cut access's data, and a write would be carried out after its OKAY response. Three core_clk cycles stay under 35 ns above about 86 MHz. The floor of 100 MHz keeps one hclk cycle (5 ns) of margin, which also covers a reset synchronizer that takes one cycle less at either end of hresetn's pulse. In general hresetn must be held for at least 8 hclk cycles and for at least three core_clk cycles plus two hclk cycles, which is 8 hclk cycles at the floor.
+
+The other rules of the slave hold at any ratio of the two clocks. The start of a core reset reaches the slave after up to three core_clk cycles plus two hclk cycles (see Core reset).
+
 Registers
 =========
 
@@ -486,7 +497,7 @@ On one edge a write to a count takes the place of the increment, which is lost, 
 Resets
 ======
 
-Each reset is synchronized into its domain by two flops, and its effect starts two to three cycles after the port changes. It must be held asserted for at least 8 cycles of its clock. Reset acts on control state only. Payload registers, SRAM contents and the counter tables are not reset.
+Each reset is synchronized into its domain by two flops, and its effect starts two to three cycles after the port changes. It must be held asserted for at least 8 cycles of its clock, and hresetn also for at least three core_clk cycles plus two hclk cycles (see Wait states and the core_clk range), which 8 hclk cycles cover from 100 MHz up. Reset acts on control state only. Payload registers, SRAM contents and the counter tables are not reset.
 
 Core reset
 ----------
@@ -500,7 +511,7 @@ While the synchronized core reset is asserted, and until the counter tables are 
 
 The AHB slave sees the core domain's state through a two-flop synchronizer on hclk. An access that starts up to three hclk cycles after the tables become ready can therefore still get ERROR, and software polls STATUS until an access completes with OKAY.
 
-The AHB side also sees the start of a core reset late. The reset synchronizer and the flag that it clears take up to three core_clk cycles, and the synchronizer on hclk up to two hclk cycles more, less than three hclk cycles in all at either core_clk speed. An access in progress when core_rst_n is asserted, or one that starts less than three hclk cycles after it, either gets ERROR or is carried out before the reset and gets OKAY. A read that gets OKAY then returns the register as it stood before the reset. Every access that starts three hclk cycles or more after core_rst_n is asserted, until the tables are ready, gets ERROR. A burst can go on through these ERROR beats and gets OKAY again once the tables are ready. No access that starts before a core reset ends takes effect after it.
+The AHB side also sees the start of a core reset late. The reset synchronizer and the flag that it clears take up to three core_clk cycles, and the synchronizer on hclk up to two hclk cycles more. This window is less than three hclk cycles at 800 MHz and 1 GHz, and 40 ns (8 hclk cycles) at the slave's floor of 100 MHz. An access in progress when core_rst_n is asserted, or one that starts within the window rounded up to whole hclk cycles, with at least three (three hclk cycles at 800 MHz and 1 GHz), either gets ERROR or is carried out before the reset and gets OKAY. A read that gets OKAY then returns the register as it stood before the reset. Every access that starts later, until the tables are ready, gets ERROR. A burst can go on through these ERROR beats and gets OKAY again once the tables are ready. No access that starts before a core reset ends takes effect after it.
 
 After the synchronized reset ends, the counter tables are initialized in 128 cycles, with each counter set to 8. From the second cycle after the last initialization write the block returns 32 request credits, one a cycle. A core reset ends all requests, reads and lines held by the block. No response is sent for any of them, and the home agent must treat each request that was accepted before the reset and not answered as if it had received a no-data response. Registers return to their reset values, and all counts are cleared.
 
@@ -643,3 +654,20 @@ Release 1.5 changes no RTL. The rules below were implied by the RTL of every rel
 Release 1.6 is a derivative of release 1.4 for a die on which each copy's slot is turned, laid out again with the request, lookup and response ports on its south edge, the memory controller's ports on its north edge, and the AHB, clock and test ports on its west edge. Nothing changes at the ports or in the registers. The block behaves cycle for cycle as release 1.4, and every rule of this specification holds for it. The sides in the section titles above are those of releases 1.0 to 1.4, and *pacarana_mp integration notes*, section The derivative for a turned slot, gives the derivative's.
 
 Release 1.7 lays the lower-power build out again inside release 1.4's outline and pins. Nothing changes at the ports or in the registers, and the block behaves cycle for cycle as release 1.4.
+
+Changes since release 1.7
+=========================
+
+Release 1.8 changes no RTL. The rules below were implied by the RTL of every release and are now written down, so that a testbench can check them at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - section
+   * - an access whose address phase is taken in the last cycle of the previous data phase waits for the previous acknowledge to fall
+     - Wait states and the core_clk range
+   * - the slave is correct for core_clk from 100 MHz up to the block's own clock against hclk at 200 MHz, and hresetn is held for at least three core_clk cycles plus two hclk cycles as well as 8 hclk cycles
+     - Wait states and the core_clk range, Resets
+   * - the window after core_rst_n in which an access may still be carried out, in core_clk and hclk cycles
+     - Core reset

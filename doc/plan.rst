@@ -774,8 +774,39 @@ A SystemVerilog reference model predicts every command, response and count from 
      - cancels against data on its way, the controller's own cancels, cancels waiting for credits, every tracker entry through a cancelled answer, a lost line, a forwarded line and an owed cancel, and a full order queue with every slot as its tail
    * - errors
      - each protocol error and COUNT_ERRORS, AHB bursts of every kind with BUSY cycles and ERROR beats
+   * - ahb_pipelined
+     - single accesses pipelined as a master issues them, the next address phase in the last cycle of the previous data phase, reads and writes mixed over every register and alias, with the block idle and under traffic, every response and count checked; bursts that read the aliases under traffic, each beat checked against the model and restarting its count; fails unless the accesses that follow at once take at least one hclk cycle more than lone ones
+   * - ahb_slow
+     - the same at the slave's core_clk floor of 10 ns, which it measures at the port, with requests running; hresetn asserted twice between the core's request synchronizer and its acknowledge, each followed at once by an access in the first cycle with hreadyout high; fails unless the accesses that follow at once take at least two hclk cycles more than lone ones
+   * - landing_write
+     - a CTRL write that clears predict_enable lands while the tracker fills, with a request every cycle and memory holding every answer; predict_enable is then set again and the tracker must take exactly 64 reads
 
-The workload prints FIGURE requests_per_cycle, read_gbps, req_to_cmd_cycles, ret_to_rsp_cycles and read_gbps_at_128 (read_gbps_at_N with ``+memory_cycles=N``), and the times that bound its full-load and idle windows. Every run checks the ready line wait at the data port. Releases 1.1 and 1.2 add count_saturation, count_aliases and train_hold, and sign-off's limit of twelve runs puts some of them after another on one reset (``+then``).
+The workload prints FIGURE requests_per_cycle, read_gbps, req_to_cmd_cycles, ret_to_rsp_cycles and read_gbps_at_128 (read_gbps_at_N with ``+memory_cycles=N``), and the times that bound its full-load and idle windows. Every run checks the ready line wait at the data port. Releases 1.1 and 1.2 add count_saturation, count_aliases and train_hold.
+
+Sign-off's bench takes at most twelve entries, so some runs follow another on one reset, named by ``+then`` in the bench description. The testbench's watchdog counts 160,000 core_clk cycles, so a run at the slow clock is not cut short.
+
+.. list-table:: Runs on one reset
+   :header-rows: 1
+
+   * - bench description
+     - chains
+     - entries
+   * - release 1.0 (``design.json``)
+     - idle_gaps then lookup_sweep, ahb_reset then ahb_pipelined, landing_write then cancels
+     - 11
+   * - releases 1.1 and 1.2 (``eco/design.json``, ``metal/design.json``)
+     - the three above, index_spacing then data_first, and in release 1.2 buffer_full then train_hold
+     - 12
+   * - the 1 GHz grade (``ghz/design.json``)
+     - those of release 1.2, and count_aliases then count_saturation
+     - 12
+   * - the lower-power build and the derivative (``lp/design.json``)
+     - those of release 1.2
+     - 12
+
+landing_write comes first in its chain because the model's bound on the tracker's size must still be open when the write lands. count_aliases comes before count_saturation because the samples at the aliases must add up to every event since the core reset.
+
+Each agent of the testbench that draws random values (the traffic, the test program, the lookups, the memory, the request port between requests and the AHB master) has its own generator, seeded from the run's seed and a stream number, and draws one value a statement. Every run prints a digest of the inputs as driven at the ports, every 1,024 core_clk cycles and at the end, so that the simulator and sign-off's bench are shown to drive the same traffic (``make bench-checks``).
 
 Other checks
 ------------

@@ -125,7 +125,7 @@
  
    localparam int COUNT_REQUESTS = 0;
    localparam int COUNT_PREDICTED = 1;
-@@ -289,12 +290,25 @@
+@@ -329,12 +330,25 @@
    bit workload_on = 1'b0;
    int workload_hit_pct = 25;
  
@@ -157,7 +157,7 @@
  
    // address helpers
  
-@@ -397,6 +411,9 @@
+@@ -482,6 +496,9 @@
      mc_held = 0;
      mc_grant_from = FAR;
      mc_hold = 1'b0;
@@ -167,7 +167,7 @@
    endfunction
  
    // memory controller: a read gets two beats or one cancelled answer
-@@ -488,6 +505,7 @@
+@@ -573,6 +590,7 @@
      if (pick >= 0) begin
        a = injections[pick];
        injections.delete(pick);
@@ -175,13 +175,13 @@
        mc_ret_valid <= 1'b1;
        mc_ret_tag <= a.tag;
        mc_ret_beat <= a.beat;
-@@ -495,6 +513,20 @@
+@@ -580,6 +598,20 @@
        mc_ret_data <= a.data;
        return;
      end
 +    // a beat out of order for a read in flight, which the block must drop
-+    if (mc_disorder_pct > 0 && !in_core_reset && chance(mc_disorder_pct)) begin
-+      a.tag = rnd64()[5:0];
++    if (mc_disorder_pct > 0 && !in_core_reset && chance(STREAM_MEMORY, mc_disorder_pct)) begin
++      a.tag = rnd64(STREAM_MEMORY)[5:0];
 +      for (int i = 0; i < 64 && !mc_busy[a.tag]; i++) a.tag = a.tag + 6'd1;
 +      if (mc_busy[a.tag]) begin
 +        port_errors_driven++;
@@ -189,14 +189,14 @@
 +        mc_ret_tag <= a.tag;
 +        mc_ret_beat <= !mc_beat0_sent[a.tag];
 +        mc_ret_cancelled <= 1'b0;
-+        mc_ret_data <= rnd256();
++        mc_ret_data <= rnd256(STREAM_MEMORY);
 +        return;
 +      end
 +    end
      best = FAR;
      if (!mc_hold && !in_core_reset) begin
        for (int i = 0; i < answers.size(); i++) begin
-@@ -535,6 +567,8 @@
+@@ -622,6 +654,8 @@
      // mesh stop
      send = 1'b0;
      rogue = 1'b0;
@@ -205,23 +205,23 @@
      foreach (rogue_requests[i]) if (rogue_requests[i] == m) rogue = 1'b1;
      if (!in_core_reset && stimuli.size() > 0 && m >= last_sent + 1 + stimuli[0].gap &&
          (mesh_credits > 0 || stimuli[0].no_credit)) begin
-@@ -562,6 +596,7 @@
+@@ -648,6 +682,7 @@
        void'(slice_queue.pop_front());
      end else if (slice_injections.size() > 0 && slice_injections[0] == m) begin
        void'(slice_injections.pop_front());
 +      if (slice_queue.size() == 0) port_errors_driven++;
        lkp_slice_valid <= 1'b1;
-       lkp_slice_result <= rnd64()[15:0];
+       lkp_slice_result <= rnd64(STREAM_LOOKUPS)[15:0];
      end else begin
-@@ -575,6 +610,7 @@
+@@ -661,6 +696,7 @@
        void'(sf_queue.pop_front());
      end else if (sf_injections.size() > 0 && sf_injections[0] == m) begin
        void'(sf_injections.pop_front());
 +      if (sf_queue.size() == 0) port_errors_driven++;
        lkp_sf_valid <= 1'b1;
-       lkp_sf_result <= rnd64()[15:0];
+       lkp_sf_result <= rnd64(STREAM_LOOKUPS)[15:0];
      end else begin
-@@ -589,7 +625,10 @@
+@@ -675,7 +711,10 @@
          (mc_extra_grants > 0 || (!mc_credit_stop && mc_held < mc_credit_target))) begin
        mc_cmd_credit <= 1'b1;
        if (mc_held < 63) mc_held++;
@@ -233,7 +233,7 @@
      end else begin
        mc_cmd_credit <= 1'b0;
      end
-@@ -659,6 +698,18 @@
+@@ -785,6 +824,18 @@
          fail($sformatf("bench: a request sent with a credit was not accepted by the model (code %0d, model credits %0d, ready %0d)", id, pmp_ref_model::mesh_credits, pmp_ref_model::ready));
        end
      end
@@ -252,7 +252,7 @@
      if (lkp_slice_valid) void'(pmp_ref_model::slice_in(cyc, lkp_slice_result));
      if (lkp_sf_valid) void'(pmp_ref_model::sf_in(cyc, lkp_sf_result));
      if (mc_ret_valid) void'(pmp_ref_model::answer_in(cyc, mc_ret_tag, mc_ret_beat, mc_ret_cancelled, mc_ret_data));
-@@ -962,7 +1013,8 @@
+@@ -1091,7 +1142,8 @@
    realtime core_up_at = NEVER;
  
    function automatic bit register_mapped(logic [11:0] address, logic [2:0] size);
@@ -262,7 +262,7 @@
    endfunction
  
    function automatic void expect_registers(bit idle);
-@@ -1308,73 +1360,78 @@
+@@ -1452,73 +1504,78 @@
      cycles(24);
    endtask
  
@@ -389,7 +389,7 @@
    endtask
  
    task automatic check_reset_values();
-@@ -2219,15 +2276,16 @@
+@@ -2401,15 +2458,16 @@
      logic [31:0] data;
      bit error;
      bit aborted;
@@ -411,7 +411,7 @@
          end else begin
            ahb_transfer(1'b0, (style == 0) ? ADDR_STATUS : ADDR_COUNT, 32'h0, 3'd2, 1'b0, data, error, aborted);
          end
-@@ -2630,6 +2688,264 @@
+@@ -2822,6 +2880,264 @@
      drain(3000);
    endtask
  
@@ -430,10 +430,10 @@
 +    if (!block_idle() || mc_held < 63) fail("bench: errors injected with requests in flight or credits to spare");
 +    slice_injections.push_back(cyc + 1);
 +    sf_injections.push_back(cyc + 1);
-+    a.tag = rnd64()[5:0];
++    a.tag = rnd64(STREAM_PROGRAM)[5:0];
 +    a.beat = 1'b0;
 +    a.cancelled = 1'b0;
-+    a.data = rnd256();
++    a.data = rnd256(STREAM_PROGRAM);
 +    a.injected = 1'b1;
 +    a.due = cyc + 1;
 +    injections.push_back(a);
@@ -673,45 +673,88 @@
 +    drain(3000);
 +  endtask
 +
-   task automatic drain_until_idle(input int timeout);
-     int waited;
-     waited = 0;
-@@ -2643,9 +2959,8 @@
-     end
-   endtask
+   // pipelined single accesses
  
--  task automatic run_test();
--    start_run();
--    case (test)
-+  task automatic run_named(input string name);
-+    case (name)
-       "workload": test_workload();
-       "random": test_random();
-       "idle_gaps": test_idle_gaps();
-@@ -2657,8 +2972,18 @@
+   // An AHB-Lite master puts the next NONSEQ address phase on the bus in the last cycle of the
+@@ -2861,46 +3177,25 @@
+ 
+   // count bounds at this moment, for an access that starts or ends now
+   function automatic void count_snapshot(output longint lo[7], output longint hi[7]);
+-    for (int i = 0; i < 7; i++) begin
+-      lo[i] = model_count(i);
+-      hi[i] = lo[i];
+-    end
+-    lo[COUNT_PREDICTED] = pmp_ref_model::count_predicted_lo;
+-    hi[COUNT_PREDICTED] = pmp_ref_model::count_predicted_hi;
+-    lo[COUNT_SUPPRESSED] = pmp_ref_model::count_predicted_lo - pmp_ref_model::count_issued;
+-    hi[COUNT_SUPPRESSED] = pmp_ref_model::count_predicted_hi - pmp_ref_model::count_issued;
+-
+-    // a useful read is counted when its line can be sent, which may be well before its last beat leaves
+-    if (!block_idle()) begin
+-      lo[COUNT_SUPPRESSED] = 0;
+-      lo[COUNT_WASTED] = 0;
+-      hi[COUNT_PREDICTED] += 8;
+-      hi[COUNT_SUPPRESSED] += 8;
+-      hi[COUNT_WASTED] += 8;
+-      hi[COUNT_USEFUL] = pmp_ref_model::count_issued;
+-    end
++    for (int i = 0; i < 7; i++) count_bounds(i, lo[i], hi[i]);
+   endfunction
+ 
+-  // a count read by a single access, between the bounds at its start and its end
++  // a count read by a single access or a burst beat, between the bounds at its start and
++  // its end; a read at the alias restarts the count
+   function automatic void check_count_single(int which, logic [11:0] address, logic [31:0] value, longint lo[7], longint hi[7]);
+-    longint low;
+-    longint high;
+-    low = lo[which];
+-    high = hi[which];
+-    if (count_written[which]) begin
+-      low = count_written_value[which] + (lo[which] - count_model_at_end[which]);
+-      high = count_written_value[which] + (hi[which] - count_model_at_start[which]);
++    longint expected_lo;
++    longint expected_hi;
++    if (!pmp_ref_model::count_fits(which, value, lo[which], hi[which])) begin
++      pmp_ref_model::count_range(pmp_ref_model::count_base[which], lo[which], hi[which], expected_lo, expected_hi);
++      fail($sformatf("%s reads %08h at %03h, the model expects %08h to %08h", count_name(which), value, address,
++                     expected_lo, expected_hi));
+     end
+-    if (value < 32'(low) || value > 32'(high))
+-      fail($sformatf("count register %03h reads %0d, the model had %0d to %0d during the access", address, value, 32'(low), 32'(high)));
++    if (address >= ADDR_ALIAS) pmp_ref_model::count_set(which, 0, lo[which], hi[which], 1'b0);
+   endfunction
+ 
+   // a write to a count by a single access
+   function automatic void count_single_written(int which, logic [31:0] value, longint lo[7], longint hi[7]);
+-    count_model_at_start[which] = lo[which];
+-    count_model_at_end[which] = hi[which];
+-    count_written[which] = 1'b1;
+-    count_written_value[which] = value;
++    pmp_ref_model::count_set(which, value, lo[which], hi[which], 1'b0);
+   endfunction
+ 
+   // the model's side of a single access, as its address phase is taken
+@@ -2949,6 +3244,7 @@
+       fail($sformatf("single access %0d reads %08h at %03h, expected %08h", k, single_rdata[k], s.address, expected));
+     if (word == 3 && !single_rdata[k][0]) fail($sformatf("single access %0d reads STATUS %08h, not ready", k, single_rdata[k]));
+     if (word >= 4 && word <= 10) check_count_single(word - 4, s.address, single_rdata[k], single_lo[k], single_hi[k]);
++    if (word >= 12 && word <= 18) check_count_single(word - 12, s.address, single_rdata[k], single_lo[k], single_hi[k]);
+   endfunction
+ 
+ 
+@@ -3342,6 +3638,8 @@
        "buffer_full": test_buffer_full();
        "cancels": test_cancels();
        "errors": test_errors();
--      default: fail($sformatf("unknown test %s", test));
 +      "count_saturation": test_count_saturation();
 +      "count_aliases": test_count_aliases();
-+      default: fail($sformatf("unknown test %s", name));
-     endcase
-+  endtask
-+
-+  // +then names a second test that runs after the first, on the same reset
-+  task automatic run_test();
-+    string then_test;
-+    start_run();
-+    run_named(test);
-+    if ($value$plusargs("then=%s", then_test)) run_named(then_test);
-     finish_run();
-   endtask
- 
-@@ -2673,10 +2998,6 @@
+       "ahb_pipelined": test_ahb_pipelined();
+       "ahb_slow": test_ahb_slow();
+       "landing_write": test_landing_write();
+@@ -3376,10 +3674,6 @@
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
-     rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
+     seed_streams(seed);
 -    for (int i = 0; i < 7; i++) begin
 -      count_written[i] = 1'b0;
 -      count_write_may_be_lost[i] = 1'b0;

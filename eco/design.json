@@ -63,15 +63,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=idle_gaps +then=lookup_sweep",
-      "+test=index_spacing",
-      "+test=data_first",
+      "+test=index_spacing +then=data_first",
       "+test=core_reset",
-      "+test=ahb_reset",
+      "+test=ahb_reset +then=ahb_pipelined",
       "+test=buffer_full",
-      "+test=cancels",
+      "+test=landing_write +then=cancels",
       "+test=errors",
       "+test=count_saturation",
-      "+test=count_aliases"
+      "+test=count_aliases",
+      "+test=ahb_slow +period_ns=10.0"
     ],
     "timescale": "1ns/1ps"
   },

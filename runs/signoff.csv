@@ -1,8 +1,8 @@
 name,figure,value
 pacarana_mp,bench_full_end_ns,5400
 pacarana_mp,bench_full_start_ns,2900
-pacarana_mp,bench_idle_end_ns,6088.8
-pacarana_mp,bench_idle_start_ns,5588.8
+pacarana_mp,bench_idle_end_ns,6087.5
+pacarana_mp,bench_idle_start_ns,5587.5
 pacarana_mp,bench_read_gbps,25.6
 pacarana_mp,bench_read_gbps_at_128,24.85
 pacarana_mp,bench_req_to_cmd_cycles,6
@@ -16,15 +16,15 @@ pacarana_mp,exceptions,13
 pacarana_mp,hold_slack_ns,0.009783
 pacarana_mp,max_delays_ns,6.25
 pacarana_mp,period_ns,1.25
-pacarana_mp,power_mw,76.3083
+pacarana_mp,power_mw,76.3285
 pacarana_mp,setup_slack_ns,0.143804
 pacarana_mp,synth_cells,40297
 pacarana_mp,timed_endpoints,40820
 pacarana_mp,wire_length_um,388560
 pacarana_mp_1ghz,bench_full_end_ns,4320
 pacarana_mp_1ghz,bench_full_start_ns,2320
-pacarana_mp_1ghz,bench_idle_end_ns,4871
-pacarana_mp_1ghz,bench_idle_start_ns,4471
+pacarana_mp_1ghz,bench_idle_end_ns,4870
+pacarana_mp_1ghz,bench_idle_start_ns,4470
 pacarana_mp_1ghz,bench_read_gbps,32
 pacarana_mp_1ghz,bench_read_gbps_at_128,31.06
 pacarana_mp_1ghz,bench_read_gbps_at_160,25.09
@@ -39,15 +39,15 @@ pacarana_mp_1ghz,exceptions,13
 pacarana_mp_1ghz,hold_slack_ns,0.010325
 pacarana_mp_1ghz,max_delays_ns,6
 pacarana_mp_1ghz,period_ns,1
-pacarana_mp_1ghz,power_mw,94.464
+pacarana_mp_1ghz,power_mw,94.4911
 pacarana_mp_1ghz,setup_slack_ns,0.030444
 pacarana_mp_1ghz,synth_cells,41173
 pacarana_mp_1ghz,timed_endpoints,40824
 pacarana_mp_1ghz,wire_length_um,402437
 pacarana_mp_eco,bench_full_end_ns,5400
 pacarana_mp_eco,bench_full_start_ns,2900
-pacarana_mp_eco,bench_idle_end_ns,6088.8
-pacarana_mp_eco,bench_idle_start_ns,5588.8
+pacarana_mp_eco,bench_idle_end_ns,6087.5
+pacarana_mp_eco,bench_idle_start_ns,5587.5
 pacarana_mp_eco,bench_read_gbps,25.6
 pacarana_mp_eco,bench_read_gbps_at_128,24.85
 pacarana_mp_eco,bench_req_to_cmd_cycles,6
@@ -61,15 +61,15 @@ pacarana_mp_eco,exceptions,13
 pacarana_mp_eco,hold_slack_ns,0.009994
 pacarana_mp_eco,max_delays_ns,6.25
 pacarana_mp_eco,period_ns,1.25
-pacarana_mp_eco,power_mw,76.3913
+pacarana_mp_eco,power_mw,76.4115
 pacarana_mp_eco,setup_slack_ns,0.138592
 pacarana_mp_eco,synth_cells,41162
 pacarana_mp_eco,timed_endpoints,40820
 pacarana_mp_eco,wire_length_um,408831
 pacarana_mp_lp,bench_full_end_ns,5400
 pacarana_mp_lp,bench_full_start_ns,2900
-pacarana_mp_lp,bench_idle_end_ns,6088.8
-pacarana_mp_lp,bench_idle_start_ns,5588.8
+pacarana_mp_lp,bench_idle_end_ns,6087.5
+pacarana_mp_lp,bench_idle_start_ns,5587.5
 pacarana_mp_lp,bench_read_gbps,25.6
 pacarana_mp_lp,bench_read_gbps_at_128,24.85
 pacarana_mp_lp,bench_req_to_cmd_cycles,6
@@ -83,15 +83,15 @@ pacarana_mp_lp,exceptions,13
 pacarana_mp_lp,hold_slack_ns,0.013296
 pacarana_mp_lp,max_delays_ns,6.25
 pacarana_mp_lp,period_ns,1.25
-pacarana_mp_lp,power_mw,71.6924
+pacarana_mp_lp,power_mw,71.7132
 pacarana_mp_lp,setup_slack_ns,0.10311
 pacarana_mp_lp,synth_cells,32092
 pacarana_mp_lp,timed_endpoints,41272
 pacarana_mp_lp,wire_length_um,345622
 pacarana_mp_metal,bench_full_end_ns,5400
 pacarana_mp_metal,bench_full_start_ns,2900
-pacarana_mp_metal,bench_idle_end_ns,6088.8
-pacarana_mp_metal,bench_idle_start_ns,5588.8
+pacarana_mp_metal,bench_idle_end_ns,6087.5
+pacarana_mp_metal,bench_idle_start_ns,5587.5
 pacarana_mp_metal,bench_read_gbps,25.6
 pacarana_mp_metal,bench_read_gbps_at_128,24.85
 pacarana_mp_metal,bench_req_to_cmd_cycles,6
@@ -105,15 +105,15 @@ pacarana_mp_metal,exceptions,13
 pacarana_mp_metal,hold_slack_ns,0.009994
 pacarana_mp_metal,max_delays_ns,6.25
 pacarana_mp_metal,period_ns,1.25
-pacarana_mp_metal,power_mw,76.3956
+pacarana_mp_metal,power_mw,76.4158
 pacarana_mp_metal,setup_slack_ns,0.11402
 pacarana_mp_metal,synth_cells,41083
 pacarana_mp_metal,timed_endpoints,40824
 pacarana_mp_metal,wire_length_um,410578
 pacarana_mp_tall,bench_full_end_ns,5400
 pacarana_mp_tall,bench_full_start_ns,2900
-pacarana_mp_tall,bench_idle_end_ns,6088.8
-pacarana_mp_tall,bench_idle_start_ns,5588.8
+pacarana_mp_tall,bench_idle_end_ns,6087.5
+pacarana_mp_tall,bench_idle_start_ns,5587.5
 pacarana_mp_tall,bench_read_gbps,25.6
 pacarana_mp_tall,bench_read_gbps_at_128,24.85
 pacarana_mp_tall,bench_req_to_cmd_cycles,6
@@ -127,7 +127,7 @@ pacarana_mp_tall,exceptions,13
 pacarana_mp_tall,hold_slack_ns,0.010903
 pacarana_mp_tall,max_delays_ns,6.25
 pacarana_mp_tall,period_ns,1.25
-pacarana_mp_tall,power_mw,71.1551
+pacarana_mp_tall,power_mw,71.1759
 pacarana_mp_tall,setup_slack_ns,0.127553
 pacarana_mp_tall,synth_cells,32092
 pacarana_mp_tall,timed_endpoints,41272

@@ -138,27 +138,64 @@ module pacarana_mp_tb;
 
   longint cyc = 0;
 
-  // random numbers, own generator so every simulator gives the same stream
-  logic [63:0] rng_state = 64'h9e37_79b9_7f4a_7c15;
+  // random numbers
 
-  function automatic logic [63:0] rnd64();
-    rng_state ^= rng_state << 13;
-    rng_state ^= rng_state >> 7;
-    rng_state ^= rng_state << 17;
-    return rng_state;
+  // Each agent draws from a generator of its own, one value a statement. Processes that
+  // resume in one time step run in an order that the language leaves free, so a shared
+  // generator would hand values to the agents in another order in another simulator.
+  localparam int STREAM_REQUESTS = 0;
+  localparam int STREAM_PROGRAM = 1;
+  localparam int STREAM_LOOKUPS = 2;
+  localparam int STREAM_MEMORY = 3;
+  localparam int STREAM_PORT = 4;
+  localparam int STREAM_AHB = 5;
+  localparam int STREAMS = 6;
+
+  logic [63:0] rng_state[STREAMS];
+
+  function automatic void seed_streams(int run_seed);
+    logic [63:0] mixed;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      mixed = 64'h9e37_79b9_7f4a_7c15 ^ (64'(run_seed) * 64'h0000_0100_0000_01b3);
+      mixed = mixed + 64'(stream) * 64'hbf58_476d_1ce4_e5b9;
+      mixed = (mixed ^ (mixed >> 30)) * 64'hbf58_476d_1ce4_e5b9;
+      mixed = (mixed ^ (mixed >> 27)) * 64'h94d0_49bb_1331_11eb;
+      mixed = mixed ^ (mixed >> 31);
+      if (mixed == 64'h0) mixed = 64'h1;
+      rng_state[stream] = mixed;
+    end
   endfunction
 
-  function automatic int rnd_range(int lo, int hi);
+  function automatic logic [63:0] rnd64(int stream);
+    logic [63:0] state;
+    state = rng_state[stream];
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    rng_state[stream] = state;
+    return state;
+  endfunction
+
+  function automatic int rnd_range(int stream, int lo, int hi);
+    logic [63:0] value;
     if (hi <= lo) return lo;
-    return lo + int'(rnd64() % 64'(hi - lo + 1));
+    value = rnd64(stream);
+    return lo + int'(value % 64'(hi - lo + 1));
   endfunction
 
-  function automatic bit chance(int percent);
-    return rnd_range(0, 99) < percent;
+  function automatic bit chance(int stream, int percent);
+    int value;
+    value = rnd_range(stream, 0, 99);
+    return value < percent;
   endfunction
 
-  function automatic logic [255:0] rnd256();
-    return {rnd64(), rnd64(), rnd64(), rnd64()};
+  function automatic logic [255:0] rnd256(int stream);
+    logic [255:0] value;
+    value[255:192] = rnd64(stream);
+    value[191:128] = rnd64(stream);
+    value[127:64] = rnd64(stream);
+    value[63:0] = rnd64(stream);
+    return value;
   endfunction
 
   function automatic void fail(string message);
@@ -206,7 +243,10 @@ module pacarana_mp_tb;
   // a cancelled answer carries a beat and data that the block ignores
   function automatic void cancelled_fields(ref answer_t a);
     a.beat = noise64()[0];
-    a.data = {noise64(), noise64(), noise64(), noise64()};
+    a.data[255:192] = noise64();
+    a.data[191:128] = noise64();
+    a.data[127:64] = noise64();
+    a.data[63:0] = noise64();
   endfunction
 
   bit in_core_reset = 1'b0;
@@ -300,39 +340,47 @@ module pacarana_mp_tb;
 
   function automatic logic [45:0] line_for(logic [12:0] p_index);
     logic [39:0] page;
-    page = {rnd64()[39:0]};
+    logic [63:0] offset;
+    page = rnd64(STREAM_REQUESTS)[39:0];
     page[12:0] = p_index ^ page[25:13] ^ page[38:26] ^ {12'b0, page[39]};
-    return {page, rnd64()[5:0]};
+    offset = rnd64(STREAM_REQUESTS);
+    return {page, offset[5:0]};
   endfunction
 
   function automatic logic [15:0] pc_for(logic [12:0] c_index);
     logic [15:0] pc;
-    pc = rnd64()[15:0];
+    pc = rnd64(STREAM_REQUESTS)[15:0];
     pc[12:0] = c_index ^ {10'b0, pc[15:13]};
     return pc;
   endfunction
 
-  function automatic logic [15:0] one_bit_in(logic [15:0] mask);
+  function automatic logic [15:0] one_bit_in(int stream, logic [15:0] mask);
     logic [15:0] bit_value;
+    int position;
     if (mask == 16'h0) return 16'h0;
-    do bit_value = 16'h1 << rnd_range(0, 15); while ((bit_value & mask) == 16'h0);
+    do begin
+      position = rnd_range(stream, 0, 15);
+      bit_value = 16'h1 << position;
+    end while ((bit_value & mask) == 16'h0);
     return bit_value;
   endfunction
 
   function automatic void set_results(ref stimulus_t s, input bit clean);
     logic [15:0] slice_mask;
     logic [15:0] sf_mask;
+    int which;
     slice_mask = pmp_ref_model::slice_mask;
     sf_mask = pmp_ref_model::sf_mask;
-    s.slice_result = rnd64()[15:0] & ~slice_mask;
-    s.sf_result = rnd64()[15:0] & ~sf_mask;
+    s.slice_result = rnd64(STREAM_REQUESTS)[15:0] & ~slice_mask;
+    s.sf_result = rnd64(STREAM_REQUESTS)[15:0] & ~sf_mask;
     if (!clean) begin
-      case (rnd_range(0, 2))
-        0: s.slice_result |= one_bit_in(slice_mask);
-        1: s.sf_result |= one_bit_in(sf_mask);
+      which = rnd_range(STREAM_REQUESTS, 0, 2);
+      case (which)
+        0: s.slice_result |= one_bit_in(STREAM_REQUESTS, slice_mask);
+        1: s.sf_result |= one_bit_in(STREAM_REQUESTS, sf_mask);
         default: begin
-          s.slice_result |= one_bit_in(slice_mask);
-          s.sf_result |= one_bit_in(sf_mask);
+          s.slice_result |= one_bit_in(STREAM_REQUESTS, slice_mask);
+          s.sf_result |= one_bit_in(STREAM_REQUESTS, sf_mask);
         end
       endcase
       if (slice_mask == 16'h0 && sf_mask == 16'h0) fail("bench: no mask bit can make a result unclean");
@@ -344,8 +392,8 @@ module pacarana_mp_tb;
     stimulus_t s;
     s.line = line;
     s.pc_hash = pc_hash;
-    s.requester = rnd64()[13:0];
-    s.opcode = rnd64()[5:0];
+    s.requester = rnd64(STREAM_REQUESTS)[13:0];
+    s.opcode = rnd64(STREAM_REQUESTS)[5:0];
     s.slice_latency = slice_latency;
     s.sf_latency = sf_latency;
     s.gap = gap;
@@ -354,28 +402,65 @@ module pacarana_mp_tb;
     return s;
   endfunction
 
+  // any line and PC
+  function automatic stimulus_t any_stimulus(bit clean, int slice_latency, int sf_latency, int gap);
+    logic [45:0] line;
+    logic [15:0] pc;
+    line = rnd64(STREAM_REQUESTS)[45:0];
+    pc = rnd64(STREAM_REQUESTS)[15:0];
+    return make_stimulus(line, pc, clean, slice_latency, sf_latency, gap);
+  endfunction
+
+  // a line of the page index and a PC of the counter index
+  function automatic stimulus_t index_stimulus(logic [12:0] p_index, logic [12:0] c_index, bit clean,
+                                               int slice_latency, int sf_latency, int gap);
+    logic [45:0] line;
+    logic [15:0] pc;
+    line = line_for(p_index);
+    pc = pc_for(c_index);
+    return make_stimulus(line, pc, clean, slice_latency, sf_latency, gap);
+  endfunction
+
   function automatic stimulus_t profile_stimulus();
     logic [45:0] line;
     logic [15:0] pc;
+    int pick;
     int gap;
+    bit clean;
+    int slice_latency;
+    int sf_latency;
     if (profile_line_pool > 0) begin
-      line = line_pool[rnd_range(0, profile_line_pool - 1)];
+      pick = rnd_range(STREAM_REQUESTS, 0, profile_line_pool - 1);
+      line = line_pool[pick];
     end else if (profile_p_pool > 0) begin
-      line = line_for(13'(profile_p_base + rnd_range(0, profile_p_pool - 1)));
+      pick = rnd_range(STREAM_REQUESTS, 0, profile_p_pool - 1);
+      line = line_for(13'(profile_p_base + pick));
     end else begin
-      line = rnd64()[45:0];
+      line = rnd64(STREAM_REQUESTS)[45:0];
     end
-    if (profile_c_pool > 0) pc = pc_for(13'(profile_c_base + rnd_range(0, profile_c_pool - 1)));
-    else pc = rnd64()[15:0];
-    gap = chance(profile_busy_pct) ? 0 : rnd_range(1, profile_gap_max);
-    return make_stimulus(line, pc, chance(profile_clean_pct), rnd_range(profile_slice_min, profile_slice_max),
-                         rnd_range(profile_sf_min, profile_sf_max), gap);
+    if (profile_c_pool > 0) begin
+      pick = rnd_range(STREAM_REQUESTS, 0, profile_c_pool - 1);
+      pc = pc_for(13'(profile_c_base + pick));
+    end else begin
+      pc = rnd64(STREAM_REQUESTS)[15:0];
+    end
+    gap = 0;
+    if (!chance(STREAM_REQUESTS, profile_busy_pct)) gap = rnd_range(STREAM_REQUESTS, 1, profile_gap_max);
+    clean = chance(STREAM_REQUESTS, profile_clean_pct);
+    slice_latency = rnd_range(STREAM_REQUESTS, profile_slice_min, profile_slice_max);
+    sf_latency = rnd_range(STREAM_REQUESTS, profile_sf_min, profile_sf_max);
+    return make_stimulus(line, pc, clean, slice_latency, sf_latency, gap);
   endfunction
 
   function automatic void fill_line_pool(int size, int p_pool, int p_base);
+    int pick;
     for (int i = 0; i < size && i < 256; i++) begin
-      if (p_pool > 0) line_pool[i] = line_for(13'(p_base + rnd_range(0, p_pool - 1)));
-      else line_pool[i] = rnd64()[45:0];
+      if (p_pool > 0) begin
+        pick = rnd_range(STREAM_REQUESTS, 0, p_pool - 1);
+        line_pool[i] = line_for(13'(p_base + pick));
+      end else begin
+        line_pool[i] = rnd64(STREAM_REQUESTS)[45:0];
+      end
     end
   endfunction
 
@@ -418,11 +503,11 @@ module pacarana_mp_tb;
       a.cancelled = 1'b0;
       a.beat = 1'b0;
       a.due = n + mc_fixed_latency - 1;
-      a.data = rnd256();
+      a.data = rnd256(STREAM_MEMORY);
       answers.push_back(a);
       a.beat = 1'b1;
       a.due = n + mc_fixed_latency;
-      a.data = rnd256();
+      a.data = rnd256(STREAM_MEMORY);
       answers.push_back(a);
       return;
     end
@@ -430,28 +515,28 @@ module pacarana_mp_tb;
       mc_cancelled_alone++;
       a.cancelled = 1'b1;
       cancelled_fields(a);
-      a.due = n + mc_cancel_offset + rnd_range(-2, 2);
+      a.due = n + mc_cancel_offset + rnd_range(STREAM_MEMORY, -2, 2);
       if (a.due <= n) a.due = n + 1;
       answers.push_back(a);
       return;
     end
-    if (chance(mc_spontaneous_pct)) begin
+    if (chance(STREAM_MEMORY, mc_spontaneous_pct)) begin
       mc_cancelled_alone++;
       a.cancelled = 1'b1;
       cancelled_fields(a);
-      a.due = n + rnd_range(mc_latency_min, mc_latency_max);
+      a.due = n + rnd_range(STREAM_MEMORY, mc_latency_min, mc_latency_max);
       answers.push_back(a);
       return;
     end
-    due0 = n + rnd_range(mc_latency_min, mc_latency_max);
+    due0 = n + rnd_range(STREAM_MEMORY, mc_latency_min, mc_latency_max);
     a.cancelled = 1'b0;
     a.beat = 1'b0;
     a.due = due0;
-    a.data = rnd256();
+    a.data = rnd256(STREAM_MEMORY);
     answers.push_back(a);
     a.beat = 1'b1;
-    a.due = due0 + rnd_range(1, mc_gap_max);
-    a.data = rnd256();
+    a.due = due0 + rnd_range(STREAM_MEMORY, 1, mc_gap_max);
+    a.data = rnd256(STREAM_MEMORY);
     answers.push_back(a);
   endfunction
 
@@ -463,14 +548,14 @@ module pacarana_mp_tb;
       mc_cancels_crossed++;
       return;
     end
-    if (!chance(mc_cancel_effect_pct)) return;
+    if (!chance(STREAM_MEMORY, mc_cancel_effect_pct)) return;
     mc_cancels_taken++;
     for (int i = answers.size() - 1; i >= 0; i--) if (answers[i].tag == tag && !answers[i].injected) answers.delete(i);
     a.tag = tag;
     a.cancelled = 1'b1;
     cancelled_fields(a);
     a.injected = 1'b0;
-    a.due = n + rnd_range(1, 4);
+    a.due = n + rnd_range(STREAM_MEMORY, 1, 4);
     answers.push_back(a);
   endfunction
 
@@ -500,7 +585,7 @@ module pacarana_mp_tb;
       for (int i = 0; i < answers.size(); i++) begin
         if (answers[i].due > m) continue;
         if (answers[i].beat && !answers[i].cancelled && !mc_beat0_sent[answers[i].tag]) continue;
-        if (answers[i].due < best || (mc_shuffle && chance(40))) begin
+        if (answers[i].due < best || (mc_shuffle && chance(STREAM_MEMORY, 40))) begin
           best = answers[i].due;
           pick = i;
         end
@@ -508,9 +593,9 @@ module pacarana_mp_tb;
     end
     if (pick < 0) begin
       mc_ret_valid <= 1'b0;
-      mc_ret_tag <= rnd64()[5:0];
-      mc_ret_beat <= rnd64()[0];
-      mc_ret_cancelled <= rnd64()[0];
+      mc_ret_tag <= rnd64(STREAM_MEMORY)[5:0];
+      mc_ret_beat <= rnd64(STREAM_MEMORY)[0];
+      mc_ret_cancelled <= rnd64(STREAM_MEMORY)[0];
       mc_ret_data <= '0;
       return;
     end
@@ -532,6 +617,8 @@ module pacarana_mp_tb;
   function automatic void drive_inputs(longint m);
     bit send;
     bit rogue;
+    logic [63:0] noise_high;
+    logic [63:0] noise_low;
     // mesh stop
     send = 1'b0;
     rogue = 1'b0;
@@ -545,12 +632,11 @@ module pacarana_mp_tb;
       req_valid <= 1'b1;
       req_data <= {driven_stimulus.pc_hash, next_txn, driven_stimulus.requester, driven_stimulus.opcode, driven_stimulus.line};
       next_txn <= next_txn + 14'd1;
-    end else if (rogue) begin
-      req_valid <= 1'b1;
-      req_data <= {rnd64()[31:0], rnd64()};
     end else begin
-      req_valid <= 1'b0;
-      req_data <= {rnd64()[31:0], rnd64()};
+      noise_high = rnd64(STREAM_PORT);
+      noise_low = rnd64(STREAM_PORT);
+      req_valid <= rogue;
+      req_data <= {noise_high[31:0], noise_low};
     end
     driven_request = send;
 
@@ -563,10 +649,10 @@ module pacarana_mp_tb;
     end else if (slice_injections.size() > 0 && slice_injections[0] == m) begin
       void'(slice_injections.pop_front());
       lkp_slice_valid <= 1'b1;
-      lkp_slice_result <= rnd64()[15:0];
+      lkp_slice_result <= rnd64(STREAM_LOOKUPS)[15:0];
     end else begin
       lkp_slice_valid <= 1'b0;
-      lkp_slice_result <= rnd64()[15:0];
+      lkp_slice_result <= rnd64(STREAM_LOOKUPS)[15:0];
     end
     if (sf_queue.size() > 0 && sf_queue[0].due < m) fail("bench: snoop filter result missed its cycle");
     if (sf_queue.size() > 0 && sf_queue[0].due == m) begin
@@ -576,10 +662,10 @@ module pacarana_mp_tb;
     end else if (sf_injections.size() > 0 && sf_injections[0] == m) begin
       void'(sf_injections.pop_front());
       lkp_sf_valid <= 1'b1;
-      lkp_sf_result <= rnd64()[15:0];
+      lkp_sf_result <= rnd64(STREAM_LOOKUPS)[15:0];
     end else begin
       lkp_sf_valid <= 1'b0;
-      lkp_sf_result <= rnd64()[15:0];
+      lkp_sf_result <= rnd64(STREAM_LOOKUPS)[15:0];
     end
     while (slice_injections.size() > 0 && slice_injections[0] < m) void'(slice_injections.pop_front());
     while (sf_injections.size() > 0 && sf_injections[0] < m) void'(sf_injections.pop_front());
@@ -607,7 +693,7 @@ module pacarana_mp_tb;
     if (due <= slice_last_due) fail("bench: slice results cannot stay in order");
     r.due = due;
     r.value = s.slice_result;
-    if (pending) r.value |= one_bit_in(pmp_ref_model::slice_mask);
+    if (pending) r.value |= one_bit_in(STREAM_LOOKUPS, pmp_ref_model::slice_mask);
     slice_queue.push_back(r);
     slice_last_due = due;
     due = n + s.sf_latency;
@@ -619,6 +705,44 @@ module pacarana_mp_tb;
     sf_last_due = due;
   endfunction
 
+  // digests of the inputs as driven at the ports, to show that two simulators drive the same traffic
+
+  localparam logic [63:0] DIGEST_START = 64'hcbf2_9ce4_8422_2325;
+  localparam int DIGEST_INTERVAL = 1024;
+
+  logic [63:0] port_digest = DIGEST_START;
+  logic [63:0] ahb_digest = DIGEST_START;
+  longint ahb_edges = 0;
+
+  function automatic logic [63:0] digest_step(logic [63:0] digest, logic [63:0] value);
+    logic [63:0] mixed;
+    mixed = digest ^ value;
+    if ($isunknown(value)) mixed = digest ^ 64'h5555_aaaa_5555_aaaa;
+    mixed = mixed * 64'h0000_0100_0000_01b3;
+    return mixed ^ (mixed >> 29);
+  endfunction
+
+  function automatic void fold_core_inputs();
+    port_digest = digest_step(port_digest, {31'h0, req_valid, req_data[95:64]});
+    port_digest = digest_step(port_digest, req_data[63:0]);
+    port_digest = digest_step(port_digest, {lkp_slice_valid, lkp_sf_valid, mc_cmd_credit, mc_ret_valid, mc_ret_beat,
+                                            mc_ret_cancelled, core_rst_n, test_mode, scan_en, 1'b0, mc_ret_tag,
+                                            lkp_slice_result, lkp_sf_result, scan_in});
+    port_digest = digest_step(port_digest, mc_ret_data[255:192]);
+    port_digest = digest_step(port_digest, mc_ret_data[191:128]);
+    port_digest = digest_step(port_digest, mc_ret_data[127:64]);
+    port_digest = digest_step(port_digest, mc_ret_data[63:0]);
+  endfunction
+
+  always @(posedge hclk) begin
+    ahb_digest = digest_step(ahb_digest, {hresetn, hsel, hwrite, htrans, hsize, 7'h0, haddr, hwdata});
+    ahb_edges++;
+  end
+
+  function automatic void print_digest();
+    $display("DIGEST cycle %0d inputs %016h ahb %0d %016h", cyc, port_digest, ahb_edges, ahb_digest);
+  endfunction
+
   // every core_clk edge: inputs and outputs of the cycle that ends here, then the next inputs
   always @(posedge core_clk) begin
     int id;
@@ -626,6 +750,8 @@ module pacarana_mp_tb;
     bit credit_now;
     bit read_now;
     bit pending;
+    fold_core_inputs();
+    if (cyc % DIGEST_INTERVAL == 0) print_digest();
     // in test mode the block runs on scan_clk, so the model and the agents stay in reset and the ports are judged apart
     if (!core_rst_n || test_mode) begin
       if (!in_core_reset) begin
@@ -859,7 +985,7 @@ module pacarana_mp_tb;
     @(posedge hclk);
     #0.2;
     ahb_idle();
-    hwdata = write ? wdata : rnd64()[31:0];
+    hwdata = write ? wdata : rnd64(STREAM_AHB)[31:0];
     waits = 0;
     forever begin
       @(negedge hclk);
@@ -949,6 +1075,9 @@ module pacarana_mp_tb;
   bit burst_error[BURST_BEATS];
   realtime burst_taken[BURST_BEATS];
   realtime burst_ended[BURST_BEATS];
+  longint burst_lo[BURST_BEATS][7];
+  longint burst_hi[BURST_BEATS][7];
+  bit burst_counts_checked = 1'b0;
   int burst_done;
   bit burst_aborted;
 
@@ -1007,6 +1136,7 @@ module pacarana_mp_tb;
     bit error_first;
     bit phase_failed;
     bit taken;
+    longint unused_bounds[7];
     for (int k = 0; k < b.beats; k++) begin
       burst_address[k] = beat_address(b, k);
       burst_wdata[k] = beat_data(b, burst_address[k]);
@@ -1067,6 +1197,7 @@ module pacarana_mp_tb;
         end
         if (error_first && b.stop_on_error) on_bus = trans.size();
       end else if (phase == 1) begin
+        count_snapshot(unused_bounds, burst_hi[phase_beat]);
         burst_rdata[phase_beat] = hrdata;
         burst_error[phase_beat] = hresp === 1'b1;
         burst_ended[phase_beat] = $realtime;
@@ -1104,6 +1235,7 @@ module pacarana_mp_tb;
           phase = 1;
           phase_beat = beat_of[on_bus];
           burst_taken[phase_beat] = $realtime + hclk_half_ns;
+          count_snapshot(burst_lo[phase_beat], unused_bounds);
         end
         on_bus++;
       end
@@ -1117,6 +1249,14 @@ module pacarana_mp_tb;
   // Every beat against the register map, and each read against the registers expected. A beat
   // taken three hclk cycles or more after core_rst_n falls, and before the first request credit,
   // must get ERROR; one that starts within three hclk cycles of either edge may get either.
+  // three core_clk cycles plus two hclk cycles, in whole hclk cycles and at least three (interface spec, core reset)
+  function automatic real core_reset_window_ns();
+    int edges;
+    edges = int'($ceil((3.0 * period_ns + 4.0 * hclk_half_ns) / (2.0 * hclk_half_ns)));
+    if (edges < 3) edges = 3;
+    return real'(edges) * 2.0 * hclk_half_ns;
+  endfunction
+
   function automatic void check_burst(burst_t b, string what);
     realtime settle;
     int word;
@@ -1127,7 +1267,7 @@ module pacarana_mp_tb;
     bit may_error;
     logic [31:0] value;
     logic [31:0] fields;
-    settle = 3.0 * 2.0 * hclk_half_ns;
+    settle = core_reset_window_ns();
     expected_done = b.beats;
     for (int k = 0; k < burst_done; k++) begin
       word = int'(burst_address[k][11:2]);
@@ -1141,6 +1281,10 @@ module pacarana_mp_tb;
         fail($sformatf("%s: beat %0d at %03h (size %0d) got ERROR, expected OKAY", what, k, burst_address[k], b.size));
       if (!burst_error[k] && must_error)
         fail($sformatf("%s: beat %0d at %03h (size %0d) got OKAY, expected ERROR", what, k, burst_address[k], b.size));
+      if (burst_counts_checked && !b.write && !burst_error[k] && !must_error) begin
+        if (word >= 4 && word <= 10) check_count_single(word - 4, burst_address[k], burst_rdata[k], burst_lo[k], burst_hi[k]);
+        if (word >= 12 && word <= 18) check_count_single(word - 12, burst_address[k], burst_rdata[k], burst_lo[k], burst_hi[k]);
+      end
       if (burst_error[k] || must_error || word >= REGISTER_WORDS) continue;
       if (b.write) begin
         if (word == 1 || word == 2) register_value[word] = burst_wdata[k] & 32'h0000_ffff;
@@ -1420,8 +1564,9 @@ module pacarana_mp_tb;
     end
   endtask
 
+  // a request on the port in this cycle is not in the queue any more, nor yet in the model
   function automatic bit block_idle();
-    if (stimuli.size() != 0 || slice_queue.size() != 0 || sf_queue.size() != 0) return 1'b0;
+    if (req_valid || stimuli.size() != 0 || slice_queue.size() != 0 || sf_queue.size() != 0) return 1'b0;
     if (answers.size() != 0 || injections.size() != 0) return 1'b0;
     return pmp_ref_model::idle(cyc);
   endfunction
@@ -1499,6 +1644,7 @@ module pacarana_mp_tb;
     pmp_ref_model::final_checks(cyc);
     check_status_idle();
     check_counts();
+    print_digest();
     $display("memory: %0d reads, %0d cancel commands (%0d after data had left, %0d taken), %0d cancelled by the controller alone",
              mc_reads, mc_cancels, mc_cancels_crossed, mc_cancels_taken, mc_cancelled_alone);
     $display("responses: %0d beats, %0d no-data (%0d without a read, %0d for reads already resolved), %0d retirements held back, tracker of %0d to %0d entries",
@@ -1522,19 +1668,26 @@ module pacarana_mp_tb;
   // a stride of 0x200 moves to the next row and, every fourth value, to the next bank (index bits 12:11), so the
   // full-load window reads and writes all four banks of each table evenly, as the power estimates assume
   function automatic logic [12:0] workload_index(logic [12:0] base);
-    return base + 13'(rnd_range(0, 15)) * 13'h0200;
+    int row;
+    row = rnd_range(STREAM_REQUESTS, 0, 15);
+    return base + 13'(row) * 13'h0200;
   endfunction
 
   task automatic workload_generator();
     stimulus_t s;
+    bit hit;
+    logic [12:0] p_index;
+    logic [12:0] c_index;
+    int slice_latency;
+    int sf_latency;
     while (workload_on) begin
       while (stimuli.size() < 4) begin
-        if (chance(workload_hit_pct))
-          s = make_stimulus(line_for(workload_index(13'h0180)), pc_for(workload_index(13'h00c0)), 1'b0,
-                            rnd_range(12, 20), rnd_range(8, 16), 0);
-        else
-          s = make_stimulus(line_for(workload_index(13'h0100)), pc_for(workload_index(13'h0040)), 1'b1,
-                            rnd_range(12, 20), rnd_range(8, 16), 0);
+        hit = chance(STREAM_REQUESTS, workload_hit_pct);
+        p_index = workload_index(hit ? 13'h0180 : 13'h0100);
+        c_index = workload_index(hit ? 13'h00c0 : 13'h0040);
+        slice_latency = rnd_range(STREAM_REQUESTS, 12, 20);
+        sf_latency = rnd_range(STREAM_REQUESTS, 8, 16);
+        s = index_stimulus(p_index, c_index, !hit, slice_latency, sf_latency, 0);
         push(s);
       end
       cycles(1);
@@ -1547,13 +1700,25 @@ module pacarana_mp_tb;
   task automatic alternate_generator();
     stimulus_t read_class;
     stimulus_t hit_class;
+    int p_row;
+    int c_row;
+    bit clean;
+    int slice_latency;
+    int sf_latency;
     while (alternate_on) begin
       while (stimuli.size() < 4) begin
-        read_class = make_stimulus(line_for(13'(13'h0600 + rnd_range(0, 7))), pc_for(13'(13'h0700 + rnd_range(0, 7))),
-                                   !chance(5), rnd_range(18, 24), rnd_range(18, 24), 0);
-        hit_class = make_stimulus(line_for(13'(13'h0680 + rnd_range(0, 7))), pc_for(13'(13'h0780 + rnd_range(0, 7))),
-                                  1'b0, rnd_range(18, 24), rnd_range(18, 24), 0);
-        if (chance(5)) begin
+        p_row = rnd_range(STREAM_REQUESTS, 0, 7);
+        c_row = rnd_range(STREAM_REQUESTS, 0, 7);
+        clean = !chance(STREAM_REQUESTS, 5);
+        slice_latency = rnd_range(STREAM_REQUESTS, 18, 24);
+        sf_latency = rnd_range(STREAM_REQUESTS, 18, 24);
+        read_class = index_stimulus(13'(13'h0600 + p_row), 13'(13'h0700 + c_row), clean, slice_latency, sf_latency, 0);
+        p_row = rnd_range(STREAM_REQUESTS, 0, 7);
+        c_row = rnd_range(STREAM_REQUESTS, 0, 7);
+        slice_latency = rnd_range(STREAM_REQUESTS, 18, 24);
+        sf_latency = rnd_range(STREAM_REQUESTS, 18, 24);
+        hit_class = index_stimulus(13'(13'h0680 + p_row), 13'(13'h0780 + c_row), 1'b0, slice_latency, sf_latency, 0);
+        if (chance(STREAM_REQUESTS, 5)) begin
           push(hit_class);
           push(read_class);
         end else begin
@@ -1691,6 +1856,8 @@ module pacarana_mp_tb;
 
   task automatic test_random();
     logic [31:0] data;
+    logic [15:0] slice_mask;
+    logic [15:0] sf_mask;
     bit error;
     check_reset_values();
     ahb_expect_error(1'b1, 12'h02c, 3'd2, "no register there");
@@ -1709,18 +1876,26 @@ module pacarana_mp_tb;
     write_ctrl(1'b1, 5'd16);
     pmp_ref_model::cancel_rule_on = 1'b0;
     for (int phase = 0; phase < 10; phase++) begin
-      profile_busy_pct = rnd_range(20, 100);
-      profile_gap_max = rnd_range(1, 12);
-      profile_p_pool = rnd_range(1, 40);
-      profile_p_base = rnd_range(0, 8000);
-      profile_c_pool = rnd_range(1, 40);
-      profile_c_base = rnd_range(0, 8000);
-      profile_line_pool = chance(50) ? rnd_range(4, 64) : 0;
+      profile_busy_pct = rnd_range(STREAM_PROGRAM, 20, 100);
+      profile_gap_max = rnd_range(STREAM_PROGRAM, 1, 12);
+      profile_p_pool = rnd_range(STREAM_PROGRAM, 1, 40);
+      profile_p_base = rnd_range(STREAM_PROGRAM, 0, 8000);
+      profile_c_pool = rnd_range(STREAM_PROGRAM, 1, 40);
+      profile_c_base = rnd_range(STREAM_PROGRAM, 0, 8000);
+      profile_line_pool = 0;
+      if (chance(STREAM_PROGRAM, 50)) profile_line_pool = rnd_range(STREAM_PROGRAM, 4, 64);
       fill_line_pool(256, profile_p_pool, profile_p_base);
-      profile_clean_pct = rnd_range(20, 80);
-      set_lookups(1, rnd_range(1, 24), 1, rnd_range(1, 24));
-      set_memory(rnd_range(1, 20), rnd_range(20, 150), rnd_range(1, 6), rnd_range(0, 25), rnd_range(0, 100), 1'b1);
-      mc_credit_target = rnd_range(2, 48);
+      profile_clean_pct = rnd_range(STREAM_PROGRAM, 20, 80);
+      set_lookups(1, 24, 1, 24);
+      profile_slice_max = rnd_range(STREAM_PROGRAM, 1, 24);
+      profile_sf_max = rnd_range(STREAM_PROGRAM, 1, 24);
+      set_memory(1, 20, 1, 0, 0, 1'b1);
+      mc_latency_min = rnd_range(STREAM_PROGRAM, 1, 20);
+      mc_latency_max = rnd_range(STREAM_PROGRAM, 20, 150);
+      mc_gap_max = rnd_range(STREAM_PROGRAM, 1, 6);
+      mc_spontaneous_pct = rnd_range(STREAM_PROGRAM, 0, 25);
+      mc_cancel_effect_pct = rnd_range(STREAM_PROGRAM, 0, 100);
+      mc_credit_target = rnd_range(STREAM_PROGRAM, 2, 48);
       $display("random phase %0d: busy %0d%%, pools %0d/%0d/%0d, clean %0d%%, memory %0d..%0d, credits %0d", phase,
                profile_busy_pct, profile_line_pool, profile_p_pool, profile_c_pool, profile_clean_pct,
                mc_latency_min, mc_latency_max, mc_credit_target);
@@ -1729,28 +1904,30 @@ module pacarana_mp_tb;
              traffic(600);
              begin
                cycles(200);
-               write_ctrl(1'b1, 5'(rnd_range(8, 24)));
+               write_ctrl(1'b1, 5'(rnd_range(STREAM_PROGRAM, 8, 24)));
                check_status_busy();
              end
            join
         2: begin
-             write_masks(16'h00f0 | rnd64()[15:0], 16'h0f00 | rnd64()[15:0]);
+             slice_mask = 16'h00f0 | rnd64(STREAM_PROGRAM)[15:0];
+             sf_mask = 16'h0f00 | rnd64(STREAM_PROGRAM)[15:0];
+             write_masks(slice_mask, sf_mask);
              traffic(600);
            end
         3: fork
              traffic(600);
              begin
                cycles(150);
-               write_ctrl(1'b0, 5'(rnd_range(8, 20)));
+               write_ctrl(1'b0, 5'(rnd_range(STREAM_PROGRAM, 8, 20)));
                cycles(150);
-               write_ctrl(1'b1, 5'(rnd_range(8, 20)));
+               write_ctrl(1'b1, 5'(rnd_range(STREAM_PROGRAM, 8, 20)));
              end
            join
         4: fork
              traffic(600);
              begin
                cycles(250);
-               write_count(COUNT_REQUESTS, 32'h1000_0000 + rnd64()[15:0]);
+               write_count(COUNT_REQUESTS, 32'h1000_0000 + rnd64(STREAM_PROGRAM)[15:0]);
              end
            join
         5: fork
@@ -1831,6 +2008,7 @@ module pacarana_mp_tb;
 
   task automatic test_index_spacing();
     int latency;
+    bit clean;
     logic [12:0] p;
     logic [12:0] c;
     set_memory(4, 12, 2, 0, 60, 1'b0);
@@ -1844,8 +2022,9 @@ module pacarana_mp_tb;
           latency = spacing + 1 + (k % 6) - 3;
           if (latency < 1) latency = 1 + k;
           if (latency > 24) latency = 24 - k;
-          push(make_stimulus(line_for(p), pc_for(c), chance(50), latency,
-                             (k % 2 == 0) ? latency : ((latency > 1) ? latency - 1 : 2), (k == 0) ? 4 : spacing));
+          clean = chance(STREAM_REQUESTS, 50);
+          push(index_stimulus(p, c, clean, latency, (k % 2 == 0) ? latency : ((latency > 1) ? latency - 1 : 2),
+                              (k == 0) ? 4 : spacing));
         end
         wait_sent(2000);
         check_spacing(spacing);
@@ -1856,18 +2035,22 @@ module pacarana_mp_tb;
     // read every tested counter back through two requests that both see it before either trains it
     write_ctrl(1'b1, 5'd0);
     for (int k = 0; k < 62; k++) begin
-      push(make_stimulus(line_for(13'(13'h1f00 + k)), pc_for(13'(13'h1100 + k)), 1'b1, 4, 4, 1));
-      push(make_stimulus(line_for(13'(13'h1200 + k)), pc_for(13'(13'h1e00 + k)), 1'b1, 4, 4, 1));
+      push(index_stimulus(13'(13'h1f00 + k), 13'(13'h1100 + k), 1'b1, 4, 4, 1));
+      push(index_stimulus(13'(13'h1200 + k), 13'(13'h1e00 + k), 1'b1, 4, 4, 1));
     end
     wait_sent(3000);
     drain(3000);
     for (int k = 0; k < 62; k++) begin
       p = 13'(13'h0100 + 64 * (k / 31) + (k % 31));
       c = 13'(13'h0300 + 64 * (k / 31) + (k % 31));
-      push(make_stimulus(line_for(p), pc_for(13'(13'h1000 + k)), chance(50), 24, 24, 6));
-      push(make_stimulus(line_for(p), pc_for(13'(13'h1100 + k)), chance(50), 24, 24, 0));
-      push(make_stimulus(line_for(13'(13'h1300 + k)), pc_for(c), chance(50), 24, 24, 6));
-      push(make_stimulus(line_for(13'(13'h1200 + k)), pc_for(c), chance(50), 24, 24, 0));
+      clean = chance(STREAM_REQUESTS, 50);
+      push(index_stimulus(p, 13'(13'h1000 + k), clean, 24, 24, 6));
+      clean = chance(STREAM_REQUESTS, 50);
+      push(index_stimulus(p, 13'(13'h1100 + k), clean, 24, 24, 0));
+      clean = chance(STREAM_REQUESTS, 50);
+      push(index_stimulus(13'(13'h1300 + k), c, clean, 24, 24, 6));
+      clean = chance(STREAM_REQUESTS, 50);
+      push(index_stimulus(13'(13'h1200 + k), c, clean, 24, 24, 0));
     end
     wait_sent(4000);
     drain(3000);
@@ -1976,8 +2159,7 @@ module pacarana_mp_tb;
     issued_before = pmp_ref_model::count_issued;
     start = FAR;
     for (int k = 0; k < parked + ahead + stream; k++)
-      push(make_stimulus(rnd64()[45:0], rnd64()[15:0], 1'b1, (k < parked) ? 4 : 24, (k < parked) ? 4 : 24,
-                         (k > parked + ahead + spread) ? 1 : 0));
+      push(any_stimulus(1'b1, (k < parked) ? 4 : 24, (k < parked) ? 4 : 24, (k > parked + ahead + spread) ? 1 : 0));
     while (start == FAR || cyc < start + 2 * stream + 4) begin
       if (start == FAR && pmp_ref_model::request_total > first + parked && pmp_ref_model::requests[first + parked].retired) begin
         start = pmp_ref_model::requests[first + parked].retire_hi + 3;
@@ -2004,7 +2186,7 @@ module pacarana_mp_tb;
 
     // 32 first beats ahead of their results, one a cycle, then the second beats from the top line down
     reads_before = mc_reads;
-    for (int k = 0; k < 32; k++) push(make_stimulus(rnd64()[45:0], rnd64()[15:0], 1'b1, 24, 24, 0));
+    for (int k = 0; k < 32; k++) push(any_stimulus(1'b1, 24, 24, 0));
     while (stimuli.size() > 0 || mc_reads - reads_before < 32) begin
       park_second_beats();
       cycles(1);
@@ -2084,7 +2266,7 @@ module pacarana_mp_tb;
           a.tag = 6'd3;
           a.beat = 1'b0;
           a.cancelled = 1'b0;
-          a.data = rnd256();
+          a.data = rnd256(STREAM_PROGRAM);
           a.injected = 1'b1;
           a.due = asserted + 8;
           injections.push_back(a);
@@ -2272,6 +2454,8 @@ module pacarana_mp_tb;
   task automatic test_buffer_full();
     int reads;
     int base;
+    int slice_latency;
+    int sf_latency;
     longint issued_before;
     longint start;
     longint beats_before;
@@ -2287,7 +2471,11 @@ module pacarana_mp_tb;
       mc_hold = 1'b1;
       issued_before = pmp_ref_model::count_issued;
       for (int k = 0; k < reads; k++)
-        push(make_stimulus(rnd64()[45:0], rnd64()[15:0], 1'b1, rnd_range(6, 12), rnd_range(6, 12), 0));
+        begin
+        slice_latency = rnd_range(STREAM_REQUESTS, 6, 12);
+        sf_latency = rnd_range(STREAM_REQUESTS, 6, 12);
+        push(any_stimulus(1'b1, slice_latency, sf_latency, 0));
+      end
       wait_sent(1000);
       cycles(40);
       if (pmp_ref_model::count_issued - issued_before != reads)
@@ -2309,7 +2497,7 @@ module pacarana_mp_tb;
       if (round == 0) begin
         while (cyc < start + 20) cycles(1);
         for (int k = 0; k < 24; k++)
-          push(make_stimulus(rnd64()[45:0], rnd64()[15:0], 1'b1, 10, 10, 0));
+          push(any_stimulus(1'b1, 10, 10, 0));
         wait_sent(1000);
       end else begin
         // every line is taken and each first beat that found no room is lost
@@ -2330,7 +2518,11 @@ module pacarana_mp_tb;
     mc_hold = 1'b1;
     issued_before = pmp_ref_model::count_issued;
     for (int k = 0; k < reads; k++)
-      push(make_stimulus(rnd64()[45:0], rnd64()[15:0], 1'b1, rnd_range(6, 12), rnd_range(6, 12), 0));
+      begin
+        slice_latency = rnd_range(STREAM_REQUESTS, 6, 12);
+        sf_latency = rnd_range(STREAM_REQUESTS, 6, 12);
+        push(any_stimulus(1'b1, slice_latency, sf_latency, 0));
+      end
     wait_sent(1000);
     cycles(40);
     if (pmp_ref_model::count_issued - issued_before != reads)
@@ -2463,7 +2655,7 @@ module pacarana_mp_tb;
       last = (pass == 1) ? 31 : 63;
       for (int entry = first; entry <= last; entry++) begin
         for (int step = 0; step < 3; step++) begin
-          push(make_stimulus(rnd64()[45:0], rnd64()[15:0], step != 2 || pass == 0, 20, 20, 0));
+          push(any_stimulus(step != 2 || pass == 0, 20, 20, 0));
           wait_sent(100);
           cycles(8);
           tag = newest_read_tag();
@@ -2514,14 +2706,14 @@ module pacarana_mp_tb;
     for (int round = 0; round < 32; round++) begin
       // 64 reads resolved and waiting for memory, and one request that finds the tracker full
       set_memory(300, 300, 1, 0, 0, 1'b0);
-      for (int k = 0; k < 65; k++) push(make_stimulus(rnd64()[45:0], rnd64()[15:0], 1'b1, 4, 4, 0));
+      for (int k = 0; k < 65; k++) push(any_stimulus(1'b1, 4, 4, 0));
       wait_sent(400);
       cycles(20);
       for (int t = 0; t < 64; t++) time_answer(t, FAR, FAR, 1'b0);
 
       set_memory(20, 20, 1, 0, 0, 1'b0);
       start = cyc;
-      for (int k = 0; k < 32; k++) push(make_stimulus(rnd64()[45:0], rnd64()[15:0], 1'b1, 24, 24, 0));
+      for (int k = 0; k < 32; k++) push(any_stimulus(1'b1, 24, 24, 0));
       for (int t = 0; t < 64; t++) time_answer(t, start + 24 + t, FAR, 1'b1);
       wait_sent(400);
       if (mesh_credits != 0) fail($sformatf("bench: the mesh stop kept %0d credits, the case needs a full order queue", mesh_credits));
@@ -2570,7 +2762,7 @@ module pacarana_mp_tb;
     drain(1000);
 
     // answers for idle tags
-    a.data = rnd256();
+    a.data = rnd256(STREAM_PROGRAM);
     a.injected = 1'b1;
     a.tag = 6'd5;
     a.beat = 1'b0;
@@ -2630,6 +2822,500 @@ module pacarana_mp_tb;
     drain(3000);
   endtask
 
+  // pipelined single accesses
+
+  // An AHB-Lite master puts the next NONSEQ address phase on the bus in the last cycle of the
+  // previous data phase. The bridge must then wait for the previous acknowledge to fall before
+  // it raises the next request, which an access after an idle bus never does.
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    int idle_before;
+  } single_t;
+
+  localparam int SINGLES = 96;
+
+  // the slowest core_clk at which the bridge is correct against hclk at 200 MHz (interface spec, AHB reset)
+  localparam real BRIDGE_FLOOR_PERIOD_NS = 10.0;
+
+  localparam logic [31:0] CTRL_MASK_FIELDS[3] = '{32'h0000_1f01, 32'h0000_ffff, 32'h0000_ffff};
+
+  single_t single_plan[$];
+  logic [31:0] single_rdata[SINGLES];
+  bit single_error[SINGLES];
+  int single_cycles[SINGLES];
+  bit single_follows[SINGLES];
+  longint single_lo[SINGLES][7];
+  longint single_hi[SINGLES][7];
+  int singles_done;
+  bit singles_aborted;
+
+  // accesses that follow at once, and lone ones, in the run so far
+  int follow_count = 0;
+  int follow_sum = 0;
+  int follow_least = 1000;
+  int lone_count = 0;
+  int lone_sum = 0;
+  int lone_least = 1000;
+
+  // count bounds at this moment, for an access that starts or ends now
+  function automatic void count_snapshot(output longint lo[7], output longint hi[7]);
+    for (int i = 0; i < 7; i++) begin
+      lo[i] = model_count(i);
+      hi[i] = lo[i];
+    end
+    lo[COUNT_PREDICTED] = pmp_ref_model::count_predicted_lo;
+    hi[COUNT_PREDICTED] = pmp_ref_model::count_predicted_hi;
+    lo[COUNT_SUPPRESSED] = pmp_ref_model::count_predicted_lo - pmp_ref_model::count_issued;
+    hi[COUNT_SUPPRESSED] = pmp_ref_model::count_predicted_hi - pmp_ref_model::count_issued;
+
+    // a useful read is counted when its line can be sent, which may be well before its last beat leaves
+    if (!block_idle()) begin
+      lo[COUNT_SUPPRESSED] = 0;
+      lo[COUNT_WASTED] = 0;
+      hi[COUNT_PREDICTED] += 8;
+      hi[COUNT_SUPPRESSED] += 8;
+      hi[COUNT_WASTED] += 8;
+      hi[COUNT_USEFUL] = pmp_ref_model::count_issued;
+    end
+  endfunction
+
+  // a count read by a single access, between the bounds at its start and its end
+  function automatic void check_count_single(int which, logic [11:0] address, logic [31:0] value, longint lo[7], longint hi[7]);
+    longint low;
+    longint high;
+    low = lo[which];
+    high = hi[which];
+    if (count_written[which]) begin
+      low = count_written_value[which] + (lo[which] - count_model_at_end[which]);
+      high = count_written_value[which] + (hi[which] - count_model_at_start[which]);
+    end
+    if (value < 32'(low) || value > 32'(high))
+      fail($sformatf("count register %03h reads %0d, the model had %0d to %0d during the access", address, value, 32'(low), 32'(high)));
+  endfunction
+
+  // a write to a count by a single access
+  function automatic void count_single_written(int which, logic [31:0] value, longint lo[7], longint hi[7]);
+    count_model_at_start[which] = lo[which];
+    count_model_at_end[which] = hi[which];
+    count_written[which] = 1'b1;
+    count_written_value[which] = value;
+  endfunction
+
+  // the model's side of a single access, as its address phase is taken
+  function automatic void single_taken(int k);
+    single_t s;
+    s = single_plan[k];
+    count_snapshot(single_lo[k], single_hi[k]);
+    if (s.write && register_mapped(s.address, 3'd2) && s.address == ADDR_CTRL)
+      pmp_ref_model::ctrl_write_begin(cyc, s.wdata[0], s.wdata[12:8]);
+  endfunction
+
+  // the response of a single access, against the register map and the model
+  function automatic void single_ended(int k);
+    single_t s;
+    int word;
+    longint unused[7];
+    logic [31:0] expected;
+    s = single_plan[k];
+    count_snapshot(unused, single_hi[k]);
+    word = int'(s.address[11:2]);
+    if (!register_mapped(s.address, 3'd2)) begin
+      if (!single_error[k]) fail($sformatf("single access %0d at %03h got OKAY, expected ERROR", k, s.address));
+      return;
+    end
+    if (single_error[k]) begin
+      fail($sformatf("single access %0d at %03h got ERROR, expected OKAY", k, s.address));
+      return;
+    end
+    if (s.write) begin
+      case (word)
+        0: pmp_ref_model::ctrl_write_end(cyc);
+        1: if (s.wdata[15:0] != pmp_ref_model::slice_mask) pmp_ref_model::masks_write(cyc, s.wdata[15:0], pmp_ref_model::sf_mask);
+        2: if (s.wdata[15:0] != pmp_ref_model::sf_mask) pmp_ref_model::masks_write(cyc, pmp_ref_model::slice_mask, s.wdata[15:0]);
+        4, 5, 6, 7, 8, 9, 10: count_single_written(word - 4, s.wdata, single_lo[k], single_hi[k]);
+        default: ;
+      endcase
+      return;
+    end
+    case (word)
+      0: expected = {19'h0, pmp_ref_model::threshold_now, 7'h0, pmp_ref_model::enable_now};
+      1: expected = {16'h0, pmp_ref_model::slice_mask};
+      2: expected = {16'h0, pmp_ref_model::sf_mask};
+      default: expected = 32'h0000_0001;
+    endcase
+    if (word <= 2 && (single_rdata[k] & CTRL_MASK_FIELDS[word]) !== (expected & CTRL_MASK_FIELDS[word]))
+      fail($sformatf("single access %0d reads %08h at %03h, expected %08h", k, single_rdata[k], s.address, expected));
+    if (word == 3 && !single_rdata[k][0]) fail($sformatf("single access %0d reads STATUS %08h, not ready", k, single_rdata[k]));
+    if (word >= 4 && word <= 10) check_count_single(word - 4, s.address, single_rdata[k], single_lo[k], single_hi[k]);
+  endfunction
+
+
+  // Drives single_plan: each access puts its address phase on the bus after its idle cycles,
+  // during the last cycle of the data phase before it when it has none.
+  task automatic ahb_singles();
+    int next;
+    int in_data;
+    int idle_left;
+    int waits;
+    bit on_bus;
+    bit taken;
+    bit error_first;
+    bit ended_now;
+    bit previous_okay;
+    logic [31:0] data_value;
+    next = 0;
+    in_data = -1;
+    singles_done = 0;
+    singles_aborted = 1'b0;
+    previous_okay = 1'b0;
+    idle_left = (single_plan.size() > 0) ? single_plan[0].idle_before : 0;
+    data_value = '0;
+    waits = 0;
+    error_first = 1'b0;
+    if (single_plan.size() > SINGLES) fail("bench: too many single accesses in one plan");
+    @(posedge hclk);
+    forever begin
+      #0.2;
+      hwdata = data_value;
+      on_bus = next < single_plan.size() && idle_left == 0;
+      if (on_bus) begin
+        hsel = 1'b1;
+        htrans = 2'b10;
+        haddr = single_plan[next].address;
+        hwrite = single_plan[next].write;
+        hsize = 3'd2;
+      end else begin
+        ahb_idle();
+      end
+      @(negedge hclk);
+      if (!hresetn) begin
+        ahb_idle();
+        singles_aborted = 1'b1;
+        return;
+      end
+      taken = hready === 1'b1;
+      ended_now = 1'b0;
+      if (in_data >= 0) begin
+        single_cycles[in_data]++;
+        if (!taken) begin
+          if (hresp === 1'b1) error_first = 1'b1;
+          else if (error_first) fail("AHB ERROR response dropped hresp before its second cycle");
+          waits++;
+          if (waits > 2000) begin
+            fail($sformatf("single access at %03h never completed", single_plan[in_data].address));
+            ahb_idle();
+            singles_aborted = 1'b1;
+            return;
+          end
+        end else begin
+          single_rdata[in_data] = hrdata;
+          single_error[in_data] = hresp === 1'b1;
+          if (hresp !== 1'b0 && hresp !== 1'b1) fail("hresp unknown at the end of a single access");
+          if (single_error[in_data] && !error_first)
+            fail($sformatf("AHB ERROR response at %03h without its first cycle", single_plan[in_data].address));
+          if (!single_error[in_data] && !single_plan[in_data].write && $isunknown(hrdata))
+            fail($sformatf("single read of %03h returned unknown bits", single_plan[in_data].address));
+          single_ended(in_data);
+          previous_okay = !single_error[in_data];
+          singles_done = in_data + 1;
+          in_data = -1;
+          ended_now = 1'b1;
+        end
+      end
+      if (taken && on_bus) begin
+        in_data = next;
+        single_cycles[next] = 0;
+        single_follows[next] = ended_now && previous_okay;
+        single_taken(next);
+        if (single_plan[next].write) begin
+          data_value = single_plan[next].wdata;
+        end else begin
+          data_value = rnd64(STREAM_AHB)[31:0];
+        end
+        waits = 0;
+        error_first = 1'b0;
+        next++;
+        idle_left = (next < single_plan.size()) ? single_plan[next].idle_before : 0;
+      end else if (taken && in_data < 0 && idle_left > 0) begin
+        idle_left--;
+      end
+      if (in_data < 0 && next >= single_plan.size()) break;
+      @(posedge hclk);
+    end
+    @(posedge hclk);
+    #0.2;
+    ahb_idle();
+  endtask
+
+  // Data-phase lengths of OKAY accesses to the map: those that follow an OKAY access at once,
+  // and lone ones, whose bus was idle long enough for the previous acknowledge to have fallen.
+  task automatic tally_singles(input int lone_gap);
+    for (int k = 0; k < singles_done; k++) begin
+      if (single_error[k] || !register_mapped(single_plan[k].address, 3'd2)) continue;
+      if (single_follows[k]) begin
+        follow_count++;
+        follow_sum += single_cycles[k];
+        if (single_cycles[k] < follow_least) follow_least = single_cycles[k];
+      end else if (k == 0 || single_plan[k].idle_before >= lone_gap) begin
+        lone_count++;
+        lone_sum += single_cycles[k];
+        if (single_cycles[k] < lone_least) lone_least = single_cycles[k];
+      end
+    end
+  endtask
+
+  // every access that follows at once must wait at least extra cycles more than the quickest lone one
+  function automatic void judge_waits(int extra, string what);
+    real follow_mean;
+    real lone_mean;
+    if (follow_count < 8 || lone_count < 4) begin
+      fail($sformatf("bench: %s counted %0d accesses that follow at once and %0d lone ones", what, follow_count, lone_count));
+      return;
+    end
+    follow_mean = real'(follow_sum) / real'(follow_count);
+    lone_mean = real'(lone_sum) / real'(lone_count);
+    $display("%s: %0d accesses that follow at once, %.2f hclk cycles of data phase on average and %0d at least; %0d lone ones, %.2f on average and %0d at least",
+             what, follow_count, follow_mean, follow_least, lone_count, lone_mean, lone_least);
+    if (follow_least < lone_least + extra || follow_mean < lone_mean + real'(extra) - 0.25)
+      fail($sformatf("%s: accesses that follow at once took %0d to %.2f hclk cycles against %0d to %.2f alone, at least %0d more expected",
+                     what, follow_least, follow_mean, lone_least, lone_mean, extra));
+  endfunction
+
+  // hclk cycles of idle bus after which the previous acknowledge has surely fallen
+  function automatic int lone_gap_cycles();
+    return 3 + int'($ceil(3.0 * period_ns / (2.0 * hclk_half_ns)));
+  endfunction
+
+  // a plan over every register and alias, reads and writes mixed; values that writes leave
+  // in the masks and counts are restored at the end, and CTRL keeps its enable
+  function automatic void plan_register_singles(int rounds, bit writes, bit change_masks, int lone_every);
+    logic [11:0] address;
+    logic [31:0] ctrl_value;
+    int slot;
+    single_plan.delete();
+    ctrl_value = {19'h0, pmp_ref_model::threshold_now, 7'h0, pmp_ref_model::enable_now};
+    slot = 0;
+    for (int round = 0; round < rounds; round++) begin
+      for (int word = 0; word < 19; word++) begin
+        single_t s;
+        address = 12'(4 * word);
+        s.idle_before = (slot % lone_every == 0) ? lone_gap_cycles() : 0;
+        s.address = address;
+        s.write = writes && (word <= 4 || word == 10 || word >= 11) && ((word + round) % 2 == 0);
+        s.wdata = rnd64(STREAM_PROGRAM)[31:0];
+        if (word == 0) s.wdata = {ctrl_value[31:13], 5'(round * 7 + 3), ctrl_value[7:0]};
+        if (word == 1) s.wdata = {16'h0, change_masks ? 16'h0ff0 ^ 16'(round) : pmp_ref_model::slice_mask};
+        if (word == 2) s.wdata = {16'h0, change_masks ? 16'hf00f ^ 16'(round << 4) : pmp_ref_model::sf_mask};
+        single_plan.push_back(s);
+        slot++;
+      end
+    end
+  endfunction
+
+  task automatic run_register_singles(input int rounds, input bit writes, input int lone_every, input string what);
+    bit change_masks;
+    logic [15:0] slice_before;
+    logic [15:0] sf_before;
+    logic [31:0] ctrl_before;
+    slice_before = pmp_ref_model::slice_mask;
+    sf_before = pmp_ref_model::sf_mask;
+    ctrl_before = {19'h0, pmp_ref_model::threshold_now, 7'h0, pmp_ref_model::enable_now};
+    change_masks = block_idle() && !traffic_on;
+    plan_register_singles(rounds, writes, change_masks, lone_every);
+    ahb_singles();
+    if (singles_aborted || singles_done != single_plan.size())
+      fail($sformatf("%s: %0d of %0d single accesses completed", what, singles_done, single_plan.size()));
+    tally_singles(lone_gap_cycles());
+    if (writes) write_ctrl(ctrl_before[0], ctrl_before[12:8]);
+    if (writes && change_masks) begin
+      pmp_ref_model::masks_write(cyc, slice_before, sf_before);
+      ahb_write(ADDR_SLICE_MASK, {16'h0, slice_before});
+      ahb_write(ADDR_SF_MASK, {16'h0, sf_before});
+    end
+  endtask
+
+  // bursts that read the count aliases
+  task automatic alias_bursts();
+    burst_t b;
+    expect_registers(block_idle());
+    burst_counts_checked = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      b = '{1'b0, 12'h030, 7, 1'b0, 3'd2, round % 2, 1'b0, 1'b0, 1'b0, 1'b0};
+      ahb_burst(b);
+      check_burst(b, $sformatf("alias burst %0d", round));
+      b = '{1'b0, 12'h030 + 12'(4 * round), 16, 1'b1, 3'd2, 0, 1'b0, 1'b0, 1'b1, 1'b0};
+      ahb_burst(b);
+      check_burst(b, $sformatf("wrapping alias burst %0d", round));
+      cycles(40);
+    end
+    burst_counts_checked = 1'b0;
+  endtask
+
+  task automatic test_ahb_pipelined();
+    write_ctrl(1'b1, 5'd12);
+    moderate_profile();
+    expect_registers(1'b1);
+
+    // the block idle, so that every read has one right value
+    run_register_singles(3, 1'b1, 5, "singles with the block idle");
+
+    // under traffic, with the counts moving between reads
+    fork
+      traffic(3000);
+      begin
+        cycles(100);
+        run_register_singles(3, 1'b0, 4, "singles under traffic");
+        alias_bursts();
+        run_register_singles(2, 1'b1, 3, "singles with writes under traffic");
+      end
+    join
+    drain(4000);
+    expect_registers(1'b1);
+    judge_waits(1, "ahb_pipelined");
+  endtask
+
+  // at the bridge's core_clk floor
+
+  // the period of core_clk as the port sees it
+  task automatic measure_core_period(output real measured);
+    realtime first;
+    @(posedge core_clk);
+    first = $realtime;
+    repeat (4) @(posedge core_clk);
+    measured = ($realtime - first) / 4.0;
+  endtask
+
+  // A write cut by hresetn after the core's request synchronizer has taken its request and before
+  // the acknowledge, then the first access after the reset at once. At the floor the core side
+  // ends the cut access within hresetn's shortest assertion, so the first access is served alone.
+  task automatic slow_reset_cut(input int style);
+    logic [31:0] data;
+    logic [31:0] kept;
+    bit error;
+    bit aborted;
+    realtime request_at;
+    realtime reset_at;
+    logic [15:0] slice_before;
+    slice_before = pmp_ref_model::slice_mask;
+    fork
+      begin
+        ahb_transfer(1'b1, ADDR_SLICE_MASK, {16'h0, ~slice_before}, 3'd2, 1'b0, data, error, aborted);
+        if (!aborted) fail("bench: the cut access finished before hresetn");
+      end
+      begin
+        // address phase, then the hclk edge that raises the request, then two core_clk edges;
+        // in style 2 hresetn falls at once, so that the request falls three hclk edges later,
+        // after the core's first synchronizer flop has taken it, and the acknowledge comes latest
+        @(posedge hclk);
+        while (hready !== 1'b1 || !(hsel && htrans[1])) @(posedge hclk);
+        @(posedge hclk);
+        request_at = $realtime;
+        if (style < 2) begin
+          repeat (2) @(posedge core_clk);
+          #(period_ns * (0.3 + 0.3 * style));
+        end else begin
+          #0.3;
+        end
+        hresetn = 1'b0;
+        reset_at = $realtime;
+      end
+    join
+    repeat (8) @(negedge hclk);
+    hresetn = 1'b1;
+
+    // the first access after the reset, its address phase taken in the first cycle with hreadyout high
+    if (style == 0) begin
+      ahb_transfer(1'b0, ADDR_SF_MASK, 32'h0, 3'd2, 1'b1, data, error, aborted);
+      if (aborted || error) fail("slow: the first access after hresetn did not complete with OKAY");
+      else if (data[15:0] !== pmp_ref_model::sf_mask)
+        fail($sformatf("slow: the first read after hresetn returned %08h, SF_MASK holds %04h", data, pmp_ref_model::sf_mask));
+    end else begin
+      ahb_transfer(1'b1, ADDR_SF_MASK, {16'h0, pmp_ref_model::sf_mask ^ 16'h0101}, 3'd2, 1'b1, data, error, aborted);
+      if (aborted || error) fail("slow: the first access after hresetn did not complete with OKAY");
+      else pmp_ref_model::masks_write(cyc, pmp_ref_model::slice_mask, pmp_ref_model::sf_mask ^ 16'h0101);
+      ahb_read_expect(ADDR_SF_MASK, {16'h0, pmp_ref_model::sf_mask}, 32'h0000_ffff, "slow: SF_MASK written first after hresetn");
+    end
+
+    // the cut write may or may not have taken effect
+    ahb_read(ADDR_SLICE_MASK, kept, error);
+    if (kept[15:0] !== slice_before && kept[15:0] !== ~slice_before)
+      fail($sformatf("slow: SLICE_MASK reads %04h after a cut write of %04h over %04h", kept[15:0], ~slice_before, slice_before));
+    pmp_ref_model::masks_write(cyc, kept[15:0], pmp_ref_model::sf_mask);
+    $display("slow: hresetn asserted %.2f ns after the request rose, the cut write %s", reset_at - request_at,
+             (kept[15:0] === slice_before) ? "was dropped" : "took effect");
+  endtask
+
+  task automatic test_ahb_slow();
+    real measured;
+    measure_core_period(measured);
+    $display("ahb_slow: core_clk period %.3f ns, the bridge's floor %.3f ns", measured, BRIDGE_FLOOR_PERIOD_NS);
+    if (measured < BRIDGE_FLOOR_PERIOD_NS * 0.99 || measured > BRIDGE_FLOOR_PERIOD_NS * 1.01)
+      fail($sformatf("ahb_slow: core_clk runs at %.3f ns, the run needs the bridge's floor of %.3f ns", measured,
+                     BRIDGE_FLOOR_PERIOD_NS));
+    write_ctrl(1'b1, 5'd12);
+    moderate_profile();
+    expect_registers(1'b1);
+    run_register_singles(2, 1'b1, 4, "slow singles with the block idle");
+    fork
+      traffic(600);
+      begin
+        cycles(40);
+        run_register_singles(1, 1'b0, 3, "slow singles under traffic");
+      end
+    join
+    drain(2000);
+    for (int style = 0; style < 3; style++) slow_reset_cut(style);
+    run_register_singles(1, 1'b1, 3, "slow singles after hresetn");
+    judge_waits(2, "ahb_slow");
+  endtask
+
+  // a write that clears predict_enable lands while the tracker fills
+
+  // Every request is predicted and takes an entry, memory holds every answer, and a request
+  // arrives every cycle. Requests in the write's landing window may see either value of the
+  // enable, so the suppressions there say nothing about the tracker's size.
+  task automatic test_landing_write();
+    longint issued_before;
+    longint suppressed_before;
+    logic [31:0] status;
+    bit error;
+    int in_use_at_write;
+    write_ctrl(1'b1, 5'd0);
+    set_memory(4, 8, 2, 0, 100, 1'b0);
+    mc_credit_target = 63;
+    while (mc_held < 63) cycles(1);
+    cycles(4);
+    mc_hold = 1'b1;
+    issued_before = pmp_ref_model::count_issued;
+    suppressed_before = pmp_ref_model::count_predicted_lo - pmp_ref_model::count_issued;
+    for (int k = 0; k < 140; k++) push(any_stimulus(1'b1, 4, 4, 0));
+    // the write lands about 20 ns after it starts, so it starts 20 ns of requests short of a full tracker
+    while (pmp_ref_model::count_issued - issued_before < 64 - int'($ceil(25.0 / period_ns))) cycles(1);
+    in_use_at_write = int'(pmp_ref_model::count_issued - issued_before);
+    write_ctrl(1'b0, 5'd0);
+    cycles(30);
+    $display("landing_write: %0d reads in flight as the write started, %0d when its response ended",
+             in_use_at_write, pmp_ref_model::count_issued - issued_before);
+    if (pmp_ref_model::count_issued - issued_before >= 64)
+      fail("bench: the tracker filled before the write landed");
+
+    // enable again: the tracker takes reads up to its size, and the rest are suppressed
+    write_ctrl(1'b1, 5'd0);
+    wait_sent(1000);
+    cycles(40);
+    ahb_read(ADDR_STATUS, status, error);
+    $display("landing_write: STATUS %08h with %0d reads in flight", status, pmp_ref_model::count_issued - issued_before);
+    if (status[14:8] != 7'd64) fail($sformatf("STATUS shows %0d tracker entries in use, expected all 64", status[14:8]));
+    if (pmp_ref_model::count_issued - issued_before != 64)
+      fail($sformatf("%0d reads in flight with memory holding every answer, the tracker holds 64",
+                     pmp_ref_model::count_issued - issued_before));
+    mc_hold = 1'b0;
+    drain(4000);
+    write_ctrl(1'b1, 5'd16);
+  endtask
+
   task automatic drain_until_idle(input int timeout);
     int waited;
     waited = 0;
@@ -2643,9 +3329,8 @@ module pacarana_mp_tb;
     end
   endtask
 
-  task automatic run_test();
-    start_run();
-    case (test)
+  task automatic run_named(input string name);
+    case (name)
       "workload": test_workload();
       "random": test_random();
       "idle_gaps": test_idle_gaps();
@@ -2657,14 +3342,32 @@ module pacarana_mp_tb;
       "buffer_full": test_buffer_full();
       "cancels": test_cancels();
       "errors": test_errors();
-      default: fail($sformatf("unknown test %s", test));
+      "ahb_pipelined": test_ahb_pipelined();
+      "ahb_slow": test_ahb_slow();
+      "landing_write": test_landing_write();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +then names a second test that runs after the first, on the same reset
+  task automatic run_test();
+    string then_test;
+    start_run();
+    run_named(test);
+    if ($value$plusargs("then=%s", then_test)) begin
+      pmp_ref_model::test_name = then_test;
+      run_named(then_test);
+    end
     finish_run();
   endtask
 
-  // watchdog
+  // watchdog, in core_clk cycles so that a slow clock is not cut short
+  localparam real WATCHDOG_CYCLES = 160_000.0;
+
   initial begin
-    #(200_000.0);
+    real watch_period_ns;
+    if (!$value$plusargs("period_ns=%f", watch_period_ns)) watch_period_ns = 1.25;
+    #(WATCHDOG_CYCLES * watch_period_ns);
     $display("BENCH FAIL watchdog: test %s still running at %0t", test, $realtime);
     $fatal(1, "watchdog");
   end
@@ -2672,7 +3375,7 @@ module pacarana_mp_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
-    rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
+    seed_streams(seed);
     for (int i = 0; i < 7; i++) begin
       count_written[i] = 1'b0;
       count_write_may_be_lost[i] = 1'b0;

@@ -653,7 +653,10 @@ package pmp_ref_model;
       if (!pred_false && !suppress_allowed)
         fail(n, $sformatf("no read for txn %0h: P + C in {%s}, threshold %0d, enable %0d, no suppression applies (tracker %0d in use, credits %0d)",
                           requests[id].txn, sums_text(requests[id].sums), requests[id].threshold_a, enable_on, possibly, available_lo));
-      if (!pred_false && enable_on && !line_allowed && !credit_allowed && tracker_allowed && possibly < entries_hi)
+      // a suppression bounds the tracker's size only where nothing else can explain it: a
+      // request in the landing window of a write that clears the enable may see either value
+      if (!pred_false && enable_on && !enable_off && !line_allowed && !credit_allowed && tracker_allowed &&
+          possibly < entries_hi)
         entries_hi = possibly;
       if (!pred_false) begin
         requests[id].predicted_lo = 1'b1;

@@ -192,11 +192,12 @@ spare-table:
 # idle clock gates: the testbench with its gate check, which sees the gates through RTL
 # instance names, so it runs here on the RTL and never in sign-off's bench
 IDLE_GATES_DIR ?= build/idle_gates
-IDLE_GATES_TESTS ?= workload random idle_gaps index_spacing data_first lookup_sweep core_reset ahb_reset buffer_full cancels errors
+IDLE_GATES_TESTS ?= workload random idle_gaps index_spacing data_first lookup_sweep core_reset ahb_reset buffer_full cancels errors \
+	ahb_pipelined ahb_slow landing_write
 IDLE_GATES_BENCH ?= $(CHECKS_BENCH)
 
 # random takes the seed that sign-off gives it
-idle_gates_plusargs = +test=$(1) $(if $(filter random,$(1)),+seed=1) $(CHECKS_PLUSARGS)
+idle_gates_plusargs = +test=$(1) $(if $(filter random,$(1)),+seed=1) $(if $(filter ahb_slow,$(1)),+period_ns=10.0) $(CHECKS_PLUSARGS)
 idle_gates_rtl = $(patsubst rtl/%,$(1)/rtl/%,$(CHECKS_RTL))
 idle_gates_run = echo "idle gates: $(3) in $(1)"; \
 	$(SIMULATE) +define+GATE_CHECK $(2) $(IDLE_GATES_BENCH) --top pacarana_mp_tb $(call idle_gates_plusargs,$(3)) \

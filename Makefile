@@ -320,7 +320,8 @@ ECO_VARS = CHECKS_DIR=$(ECO_DIR)/checks CHECKS_LAYOUT=$(ECO_LAYOUT)/6_final.def 
 	REPORTS_LAYOUT=$(ECO_LAYOUT)/6_final.odb REPORTS_DEF=$(ECO_LAYOUT)/6_final.def REPORTS_SPEF_DIR=build/signoff_eco/parasitics \
 	CLOCK_DOC_DIR=$(ECO_DIR)/clock_doc CLOSING_PATHS_DIR=$(ECO_DIR)/closing_paths CLOCK_DOC_RUN=$(ECO_RUN) \
 	SPARE_TABLE_DEF=$(ECO_LAYOUT)/6_final.def SPARE_TABLE_DIR=$(ECO_DIR)/spare_table
-IDLE_GATES_TESTS_ECO = workload random idle_gaps index_spacing data_first lookup_sweep core_reset ahb_reset buffer_full cancels errors count_saturation count_aliases
+IDLE_GATES_TESTS_ECO = workload random idle_gaps index_spacing data_first lookup_sweep core_reset ahb_reset buffer_full cancels errors count_saturation count_aliases \
+	ahb_pipelined ahb_slow landing_write
 # the run that the committed tables of release 1.1 come from
 ECO_RUN ?= signoff-04
 # checks that simulate the RTL take the patched copy; their bad inputs stay on the frozen RTL

@@ -5,7 +5,25 @@ pacarana_mp release notes
 Release 1.8
 ===========
 
-Release 1.8 changes the testbench and the documents alone.
+Release 1.8 changes the testbench and the documents alone. The RTL, constraints, flow settings and layouts of releases 1.0 to 1.7 stay, and every configuration is signed off again with the new testbench (signoff-13). bench-10 records the new runs, the model's case before and after, the digests, the mutant draws and coverage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run or change
+     - what it closes
+   * - ahb_pipelined, after ahb_reset
+     - single AHB accesses pipelined as a master issues them, over every register and alias with reads and writes mixed, and bursts that read the aliases so that each beat restarts its count, each checked against the model. It fails unless the accesses that follow at once take the extra hclk cycle of the wait for the previous acknowledge (6 against 5 at 1.25 ns and 1.0 ns)
+   * - ahb_slow, at 10 ns
+     - the bridge at its core_clk floor of 100 MHz, which ``doc/interface.rst`` now states and derives from the AHB reset. The run measures its own period, cuts a write with hresetn three times between the core's request synchronizer and its acknowledge with the next access at once, and fails unless the accesses that follow at once take two or more cycles longer than lone ones (18 against 11). Its bench entry without the period is its bad input
+   * - landing_write, before cancels
+     - a write that clears predict_enable lands while the tracker fills with a request every cycle. Release 1.5's model failed it on the correct RTL. The model no longer takes a suppression in the landing window as a bound on the tracker's size
+   * - one generator for each agent, one draw a statement, input digests
+     - the simulator and sign-off's bench drive the same random traffic from the same seed, shown by ``make bench-checks`` for every bench description
+   * - chains on one reset in every bench description, watchdog in cycles
+     - sign-off's limit of twelve runs, with the slow run on an entry of its own
+
+The specification's new rules are listed in ``doc/interface.rst``, section Changes since release 1.7. The workload's traffic changed with the generators, and power_mw rose by 0.02 mW in each configuration, recorded again with ``--record`` (bench-10). Every survivor of the configured draw and of seeds 2, 3 and 4 in all six configurations is answered as in release 1.5, one new one by an argument (A7), and coverage equals release 1.5's. The review of the release 1.8 plan gave rows B1 to B5 of *pacarana_mp design review*.
 
 Release 1.7
 ===========
@@ -277,7 +295,7 @@ CI runs ``.ci/run``, which installs its packages and calls the test command::
 
     make ci
 
-``make ci`` runs six lanes side by side, each in order, and prints each lane's log once all have ended. CI aims at 20 minutes. A clean clone of bbc511b (release 1.7's CI content) ran ``.ci/run`` in 9 min 9 s (549 s) with nothing else on the machine, its longest lane the grade's at 544 s and the lower-power build's at 514 s:
+``make ci`` runs six lanes side by side, each in order, and prints each lane's log once all have ended. CI aims at 20 minutes. A clean clone of 48d8833 (release 1.8's CI content) ran ``.ci/run`` in 8 min 8 s (488 s) with nothing else on the machine, its longest lane the grade's at 484 s, then release 1.1 and 1.2's at 463 s and the lower-power build's at 454 s. Release 1.7's CI content had taken 9 min 9 s (549 s):
 
 .. list-table::
    :header-rows: 1
@@ -285,15 +303,15 @@ CI runs ``.ci/run``, which installs its packages and calls the test command::
    * - lane
      - steps
    * - ``ci-function``
-     - release 1.0's testbench, coverage and mutants through sign-off, the idle clock-gate check with its bad inputs, and the mutant cases of ``tests/cases/mutants.tsv`` with their bad input
+     - release 1.0's testbench, coverage and mutants through sign-off, the bench checks (the slow AHB run with its bad input, and the random run's digest against sign-off's log with its bad input), the idle clock-gate check with its bad inputs, and the mutant cases of ``tests/cases/mutants.tsv`` with their bad input
    * - ``ci-updates``
-     - the same function run for releases 1.1 and 1.2, release 1.1's two count runs against the frozen 1.0 RTL, and release 1.2's train_hold run against release 1.1's RTL
+     - the same function run and bench checks for releases 1.1 and 1.2, release 1.1's two count runs against the frozen 1.0 RTL, and release 1.2's train_hold run against release 1.1's RTL
    * - ``ci-layout``
      - release 1.0's synthesis and placement, the equivalence check of the placed netlist with its scan chains against the RTL, the early sign-off run on the placed DEF, and the floorplan check with its bad input
    * - ``ci-grade``
-     - the 1 GHz grade's function run (testbench at 1.0 ns, coverage and mutants), its synthesis and placement, the equivalence check of its placed netlist, its early sign-off run and its floorplan check with both bad inputs
+     - the 1 GHz grade's function run (testbench at 1.0 ns, coverage and mutants) and bench checks, its synthesis and placement, the equivalence check of its placed netlist, its early sign-off run and its floorplan check with both bad inputs
    * - ``ci-lower``
-     - the lower-power build's function run (testbench at 1.25 ns, coverage and mutants), its synthesis and placement, the equivalence check of its placed netlist against its RTL, its early sign-off run and its floorplan check with both bad inputs
+     - the lower-power build's function run (testbench at 1.25 ns, coverage and mutants) and bench checks, its synthesis and placement, the equivalence check of its placed netlist against its RTL, its early sign-off run and its floorplan check with both bad inputs
    * - ``ci-tall``
      - the derivative for a turned slot's placement from the lower-power build's synthesized netlist, the equivalence check of its placed netlist against the build's RTL, its early sign-off run, and the floorplan check with its five bad inputs (a flipped macro, a macro turned by 90 degrees, a pin on the east edge, a pin on M4 on the south edge, two swapped pins)
 
@@ -318,6 +336,8 @@ Commands
      - the bench runs on the RTL with the idle clock-gate check (``make idle-gates-bad`` shows it refusing the nine power-only mutants)
    * - ``make mutant-cases``
      - each surviving mutant of ``tests/cases/mutants.tsv``, applied as a patch to a copy of its release's RTL, must fail its run in the simulator, and the run must pass on the clean copy (``make mutant-cases-bad`` shows it refusing a patch that changes nothing)
+   * - ``make bench-checks``
+     - the slow AHB run of ``design.json`` in the simulator, which must pass, and its entry without its period, which must fail on its period check; the random run in the simulator, whose input digests must equal those in sign-off's bench log of the same run, and the same run with seed 2, whose digests must differ (``BENCH_LOGS`` names the sign-off run's folder; ``eco-``, ``metal-``, ``ghz-``, ``lp-`` and ``tall-bench-checks`` for the other descriptions)
    * - ``make model``
      - the two protocol models, and the pipeline model of the 1.2 copy (outside CI)
    * - ``make synth``

@@ -477,6 +477,36 @@ Each run is named by its stage and number, and the figures in the other document
      - 0
      - figures equal to lp-02, run 1
      - `release-07 <release-07.rst>`_
+   * - bench-10
+     - 22050a3, working checkout and signoff-13's clone
+     - release 1.8's testbench: the pipelined and slow AHB runs, the landing write, input digests in both simulators, workload figures recorded again, mutant draws of the configured seed and seeds 2, 3 and 4 in all six configurations
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - every draw passes (28 of 30 and 19 of 20 in each configured draw); digests equal on seeds 1 and 2; power_mw 0.02 mW up
+     - `bench-10 <bench-10.rst>`_
+   * - signoff-13
+     - 22050a3, clean clone; idle gate rules again at 48d8833
+     - make signoff of releases 1.0 to 1.3, 1.6 and 1.7 with release 1.8's testbench, six configurations, with the own checks, mutant cases and bench checks
+     - +30.4 (grade), +103.1 (1.7), +127.6 (1.6)
+     - 0
+     - +9.8 (FF)
+     - \-
+     - 0
+     - six layouts equal to signoff-12 byte for byte; SIGNOFF PASS in all six; the idle gate rules' lists mended and passed in the clone
+     - `signoff-13 <signoff-13.rst>`_
+   * - release-08
+     - 22050a3, signoff-13's clone
+     - the build's whole sign-off run with the release bars
+     - +103.1 (func)
+     - 0
+     - +13.3 (FF)
+     - \-
+     - 0
+     - figures equal to signoff-13's
+     - `release-08 <release-08.rst>`_
 
 Release 1.0
 ===========
@@ -522,3 +552,9 @@ Release 1.7
 ===========
 
 Release 1.7 lays the lower-power build out again inside release 1.4's outline, pins and abstract, with the entry-level gates' clock nets weighted in global placement and the gates over 100 flops on their regional gate, so that the latest clock sink with the late derate meets 350 ps (configuration ``pacarana_mp_lp``). lp-02 records the layout, its sign-off with ``--record`` and the comparison with release 1.4, equiv-02 the route of the routed netlists against the build's synthesized netlist, and drc-01 four more drc draws on each of the build and the derivative. A clean clone of commit bbc511b rebuilt releases 1.0 to 1.3 and the derivative with final DEFs equal byte for byte to signoff-11's, built the build's second layout equal to lp-02's run 1, and ``make signoff`` gave SIGNOFF PASS for all six configurations with status 0 (signoff-12). The build's sign-off with the release bars gave SIGNOFF PASS, 30 passed, the record check 24 of 24 (release-07). Release 1.7 is tagged v1.7.
+
+Release 1.8
+===========
+
+Release 1.8 changes the testbench and the documents alone: single AHB accesses pipelined as a master issues them, a run at the bridge's core_clk floor of 100 MHz that the specification now states, a landing write that clears predict_enable, which the reference model now follows, and the same random traffic in the simulator and in sign-off's bench. bench-10 records the runs, the model's case, the digests, the workload's figures recorded again, and the mutant draws and coverage of all six configurations. A clean clone of commit 22050a3 rebuilt all six layouts byte for byte equal to signoff-12 and gave SIGNOFF PASS in all six configurations in ``make signoff`` (signoff-13). The idle clock-gate rules after them failed on their lists of runs, were mended in 226f5a0 and 48d8833, and passed when run again in that clone. The build's sign-off with the release bars gave SIGNOFF PASS, 30 passed, the record check 24 of 24 (release-08). Release 1.8 is tagged v1.8.
+

@@ -47,7 +47,7 @@ The controller must:
 - reset its command credit state for the block with core_rst_n, and send its first command credit no earlier than 8 core_clk cycles after core_rst_n is released at the block's port
 - send no answer to a read issued before a core reset once that reset has been released
 
-It may cancel a read without a cancel command at any time before answering it, and answers to different tags may interleave. The block holds at most 63 command credits, and a credit beyond that is dropped and counted as a protocol error. With 64 tracker entries, the block carries the full rate for a loaded round trip of up to 125 cycles from command to last beat at the ports (*pacarana_mp design plan*, section Tracker sizing).
+It may cancel a read without a cancel command at any time before answering it, and answers to different tags may interleave. The block holds at most 63 command credits, and a credit beyond that is dropped and counted as a protocol error. With 64 tracker entries, the block carries the full rate for a loaded round trip of up to 124 cycles from command to last beat at the ports (*pacarana_mp design plan*, section Tracker sizing).
 
 Port timing
 ===========

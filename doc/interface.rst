@@ -84,7 +84,7 @@ Request link (west)
      - line_address
      - physical address bits 51:6
 
-The mesh stop starts each core reset with no credits and sends a request only when it holds a credit. The block holds 32 credits, one for each order queue slot, and returns a credit in the cycle after the request that held its slot retires. A request that arrives while the mesh stop holds no credit is dropped and counted as a protocol error.
+The mesh stop starts each core reset with no credits and sends a request only when it holds a credit. The block holds 32 credits, one for each order queue slot, and returns a credit in the cycle after the request that held its slot retires, or after the 32 initial credits if it retires while they still go out. A request that arrives while the mesh stop holds no credit is dropped and counted as a protocol error.
 
 Each request is predicted and, when both of its lookup results are in, trains the tables, whatever the prediction was.
 
@@ -163,7 +163,7 @@ Memory command link (east)
      - the request's line address
      - the read's line address
 
-Each command, read or cancel, uses one credit. The block starts each core reset with no credits, counts each cycle of mc_cmd_credit as one credit, and holds at most 63. A credit beyond 63 is dropped and counted as a protocol error. A read leaves in the request's cycle 6 or not at all. A cancel is sent only in a cycle with no read and with a credit left over after the read decided in the same cycle. Tags are 0 to TRACKER_ENTRIES - 1. A tag is not reused until its read has been answered and the request's results are in. A cancel can reach the memory controller up to two cycles after the last answer to its read, and the controller must ignore a cancel for a tag that has no read outstanding. A later read that reuses the tag always follows that cancel on the link.
+Each command, read or cancel, uses one credit. The block starts each core reset with no credits, counts each cycle of mc_cmd_credit as one credit, and holds at most 63. A credit granted in cycle n can be taken by a read that leaves in cycle n + 4 or later, or by a cancel sent in cycle n + 3 or later. A credit beyond 63 is dropped and counted as a protocol error. A read leaves in the request's cycle 6 or not at all. A cancel is sent only in a cycle with no read and with a credit left over after the read decided in the same cycle. Tags are 0 to TRACKER_ENTRIES - 1. A tag is not reused until its read has been answered and the request's results are in. A cancel can reach the memory controller up to two cycles after the last answer to its read, and the controller must ignore a cancel for a tag that has no read outstanding. A later read that reuses the tag always follows that cancel on the link.
 
 Memory answers (east)
 =====================
@@ -276,7 +276,7 @@ Latency
    * - mc_ret beat to the same beat on rsp_data, for a read whose results arrived before the beat, with the data port otherwise idle
      - 5
      - 6
-   * - last lookup result to req_credit, in-order head
+   * - last lookup result to req_credit, in-order head, once the initial credits are out
      - 2 to 3
      -
    * - last lookup result to rsp_nodata for a request with no read
@@ -438,7 +438,7 @@ Registers are 32-bit words on the AHB-Lite slave at haddr[11:0] on hclk. Only wo
      - 0
      - protocol errors
 
-A count and STATUS are read as they stand in the core domain during the access. A write to CTRL, SLICE_MASK or SF_MASK takes effect at one core_clk edge, the same edge for every field of the write, and requests in flight at the time may see either value. The write crosses into the core domain through a two-flop synchronizer and is carried out in the next cycle, and its acknowledge crosses back through two flops on hclk before the response. The edge is therefore no earlier than the fourth rising edge of core_clk after the hclk edge that ends the first cycle of the data phase, and it comes before the hclk edge three cycles ahead of the one that ends the response. This holds at any ratio of the two clocks and however the synchronizers resolve, so the new value is always in place when the response ends. With hclk at 5 ns, an idle slave and neither synchronizer taking an extra cycle, the data phase of a write lasts four hclk cycles, and the bound places the edge as follows:
+A count and STATUS are read as they stand in the core domain during the access. A write to CTRL, SLICE_MASK or SF_MASK takes effect at one core_clk edge, the same edge for every field of the write, and requests in flight at the time may see either value. The write crosses into the core domain through a two-flop synchronizer and is carried out in the next cycle, and its acknowledge crosses back through two flops on hclk before the response. The edge is therefore no earlier than the fourth rising edge of core_clk after the hclk edge that ends the first cycle of the data phase, and it comes before the hclk edge three cycles ahead of the one that ends the response. This holds at any ratio of the two clocks and however the synchronizers resolve, so the new value is always in place when the response ends. With hclk at 5 ns, an idle slave and neither synchronizer taking an extra cycle, the data phase of a write lasts five hclk cycles, and the bound places the edge as follows:
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +505,7 @@ Core reset
 While the synchronized core reset is asserted, and until the counter tables are initialized, the block:
 
 - returns no request credit and ignores req_valid
-- ignores lookup results, memory answers and command credits (command credits are counted again from the first cycle after the synchronized reset ends)
+- ignores lookup results and memory answers, and ignores command credits only while the synchronized reset is asserted
 - drives req_credit, rsp_data_valid, rsp_nodata_valid and mc_cmd_valid low
 - answers AHB accesses with an ERROR response
 

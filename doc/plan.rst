@@ -40,7 +40,7 @@ hresetn alone
    Only the hclk side of the bridge is reset. The configuration registers and counts are kept, and the core keeps predicting and forwarding. An access in progress may or may not take effect and gets no response, and the handshake returns to idle from either side.
 
 Table initialization
-   When the synchronized core reset ends, the initialization sequencer writes row r of all eight counter SRAMs in its cycle r, every nibble 8, with the full write mask. The 128 rows take 128 cycles, all eight SRAMs in parallel. The gates stay open throughout. In the cycle after the last write, ready rises, and the first of the 32 request credits is returned. Requests, results and answers that arrive before then are discarded.
+   When the synchronized core reset ends, the initialization sequencer writes row r of all eight counter SRAMs in its cycle r, every nibble 8, with the full write mask. The 128 rows take 128 cycles, all eight SRAMs in parallel. The gates stay open throughout. In the cycle after the last write, ready rises, and the first of the 32 request credits is on req_credit in the cycle after that. Requests, results and answers that arrive before then are discarded.
 
 Units
 =====
@@ -291,7 +291,7 @@ As built, the path and every gate are given stage by stage in *pacarana_mp clock
 Tracker sizing
 --------------
 
-The sub-channel's 25.6 GB/s is 0.5 lines of 64 bytes a cycle at 800 MHz. By Little's law the entries needed are 0.5 times an entry's occupancy, counted from allocation to reuse. That occupancy is the round trip from command to last beat at the ports plus about three of the block's own cycles (allocation before the command, and capture and release after the last beat). 64 entries give an occupancy of 128 cycles at the full rate, so they carry 25.6 GB/s up to about 125 cycles port to port. At 128 cycles port to port the occupancy is 131, and 64 entries carry 64 / 131 lines a cycle, which is 64 / 131 x 64 B x 0.8 GHz = 25.0 GB/s. The sustained workload runs at an occupancy of 128, and both figures are reported.
+The sub-channel's 25.6 GB/s is 0.5 lines of 64 bytes a cycle at 800 MHz. By Little's law the entries needed are 0.5 times an entry's occupancy, counted from allocation to reuse. That occupancy is the round trip from command to last beat at the ports plus four of the block's own cycles. The entry is chosen in the request's cycle 4, two cycles before its command, and after the last beat at the port the answer is decided a cycle later and the entry is released the cycle after that. 64 entries give an occupancy of 128 cycles at the full rate, so they carry 25.6 GB/s up to 124 cycles port to port. At 128 cycles port to port the occupancy is 132, and 64 entries carry 64 / 132 lines a cycle, which is 64 / 132 x 64 B x 0.8 GHz = 24.8 GB/s. The sustained workload runs at an occupancy of 128, and both figures are reported.
 
 TRACKER_ENTRIES (48 to 64, capped at 64 by the 6-bit tag) is set after the first trial synthesis to bring the placed cells nearest 48,000. With fewer than 64 entries, the full rate holds up to an occupancy of twice the entry count (93 cycles port to port for 48, which carry 19.2 GB/s at an occupancy of 128), and the throughput goal is then listed as open with that figure.
 
@@ -363,7 +363,7 @@ The hclk to core_clk crossing stays bounded to one core_clk period, now 1.0 ns. 
 
 Each SRAM is charged 3.125 mW for the drop, the 2.5 mW of the specification scaled from 800 MHz to 1 GHz. With the clock-pin energy of its view, a macro clocked every cycle draws 4 x 1.345 pJ x 1 GHz = 5.4 mW, 8.5 mW in all, and the grid of release 1.0 serves it unchanged.
 
-At 1 GHz the sub-channel's 25.6 GB/s is 0.4 lines a cycle, and 64 entries carry it up to an occupancy of 160 cycles. A DRAM round trip is set by the DRAM, so the 160 ns that was 128 cycles at 800 MHz is 160 cycles at 1 GHz, an entry is held about 163, and 64 entries carry 64 / 163 x 64 B x 1 GHz = 25.1 GB/s. Full rate would need 0.4 x 163, about 65 entries, more than the 6-bit tag allows. The testbench's memory answers in a fixed 128 cycles, which is 128 ns at 1 GHz, so its figures at 1.0 ns are those of a memory faster than the DRAM.
+At 1 GHz the sub-channel's 25.6 GB/s is 0.4 lines a cycle, and 64 entries carry it up to an occupancy of 160 cycles. A DRAM round trip is set by the DRAM, so the 160 ns that was 128 cycles at 800 MHz is 160 cycles at 1 GHz, an entry is held 164, and 64 entries carry 64 / 164 x 64 B x 1 GHz = 25.0 GB/s. Full rate would need 0.4 x 164, about 66 entries, more than the 6-bit tag allows. The testbench's memory answers in a fixed 128 cycles, which is 128 ns at 1 GHz, so its figures at 1.0 ns are those of a memory faster than the DRAM.
 
 The grade's core is derived from its own netlist as release 1.0's was, with the same growth of 1.14 and 53% utilization. The netlist synthesized at 1.0 ns has 5,869 um2 of cells and 672 um2 of scan growth, which with 113 um2 of taps and 3,418 um2 of macros gives 193.1 x 107.2 um. Its die of 197.4 x 111.5 um (22,015 um2) lies under the ceiling of 23,800 um2, 10% over the 800 MHz part, which caps what upsizing and repair may add. The outline was fixed at the grade's RTL freeze.
 
@@ -588,7 +588,7 @@ The core_clk port, u_core_clock_mux and the trunk root sit at the middle of the 
      - the west-edge valid register and the stage valid flops
    * - u_gate_ctr
      - training hold registers
-     - the west-edge valid register and a non-empty order queue
+     - the west-edge valid register
    * - u_gate_oq
      - order-queue slots
      - the west-edge valid register and a non-empty order queue

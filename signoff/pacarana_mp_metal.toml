@@ -99,4 +99,4 @@ reason = "four-phase handshake between hclk and core_clk; each level crosses thr
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_bridge.access_address", "u_ahb_bridge.access_write", "u_ahb_bridge.access_wdata", "u_regs.access_rdata"]
-reason = "held stable while the request or acknowledge is high and taken only after the synchronized handshake"
+reason = "access_address, access_write and access_wdata are held stable while the request is high, and every core register that takes them is enabled by access_valid, which is high only while the request is; access_rdata is loaded with access_valid, held until the next access and taken on hclk only after the synchronized acknowledge"

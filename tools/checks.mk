@@ -195,6 +195,10 @@ IDLE_GATES_DIR ?= build/idle_gates
 IDLE_GATES_TESTS ?= workload random idle_gaps index_spacing data_first lookup_sweep core_reset ahb_reset buffer_full cancels errors \
 	ahb_pipelined ahb_slow landing_write
 IDLE_GATES_BENCH ?= $(CHECKS_BENCH)
+# runs that the testbench of every release holds, added to the release's own list, which is
+# IDLE_GATES_TESTS here and one of the Makefile's lists for a patched copy
+IDLE_GATES_COMMON = ahb_reset_ready stray_answer
+idle_gates_tests = $(IDLE_GATES_TESTS) $(filter-out $(IDLE_GATES_TESTS),$(IDLE_GATES_COMMON))
 
 # random takes the seed that sign-off gives it
 idle_gates_plusargs = +test=$(1) $(if $(filter random,$(1)),+seed=1) $(if $(filter ahb_slow,$(1)),+period_ns=10.0) $(CHECKS_PLUSARGS)
@@ -208,8 +212,8 @@ idle_gates_run = echo "idle gates: $(3) in $(1)"; \
 idle-gates:
 	rm -rf $(IDLE_GATES_DIR)/rtl
 	mkdir -p $(IDLE_GATES_DIR)/rtl
-	@$(foreach test,$(IDLE_GATES_TESTS),$(call idle_gates_run,$(IDLE_GATES_DIR)/rtl,$(CHECKS_RTL),$(test));)
-	$(JUDGE)/idle_gates.py --dir $(IDLE_GATES_DIR)/rtl --tests $(IDLE_GATES_TESTS) --testbench $(lastword $(IDLE_GATES_BENCH)) $(IDLE_GATES_JUDGE_ARGS)
+	@$(foreach test,$(idle_gates_tests),$(call idle_gates_run,$(IDLE_GATES_DIR)/rtl,$(CHECKS_RTL),$(test));)
+	$(JUDGE)/idle_gates.py --dir $(IDLE_GATES_DIR)/rtl --tests $(idle_gates_tests) --testbench $(lastword $(IDLE_GATES_BENCH)) $(IDLE_GATES_JUDGE_ARGS)
 
 # each case is a mutant that sign-off's bench lets through, applied to a copy of the RTL; the
 # judge must refuse its workload run, and the log must name the gate that the case leaves open

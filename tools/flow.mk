@@ -2,6 +2,7 @@ FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= build/synth/pacarana_mp.v
 # the layout's settings and its constraints: release 1.0's unless a grade names its own
 FLOW_CONFIG ?= flow/config.mk
+FLOW_CHECK_ARGS ?= --pin-order flow/pin_places.tsv
 FLOW_SDC ?= constraints/flow.sdc
 FLOW_FUNC_SDC ?= constraints/func.sdc
 FLOW_THREADS ?= 8

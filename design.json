@@ -65,11 +65,11 @@
       "+test=idle_gaps +then=lookup_sweep",
       "+test=index_spacing",
       "+test=data_first",
-      "+test=core_reset",
+      "+test=core_reset +then=ahb_reset_ready",
       "+test=ahb_reset +then=ahb_pipelined",
       "+test=buffer_full",
       "+test=landing_write +then=cancels",
-      "+test=errors",
+      "+test=errors +then=stray_answer",
       "+test=ahb_slow +period_ns=10.0"
     ],
     "timescale": "1ns/1ps"

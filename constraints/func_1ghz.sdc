@@ -70,7 +70,8 @@ set_input_delay {*}$ahb_outside 0 [get_ports hresetn]
 # core_rst_n is asynchronous and enters only the first stage of its two-flop synchronizer, so its wire is bounded to one core_clk period
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 
-# hresetn is asynchronous and enters only the first stage of its two-flop synchronizer, so its wire is bounded to one hclk period
+# hresetn is asynchronous and enters only the first stage of its two-flop synchronizer and the gate that holds hreadyout high in reset.
+# No master reads hreadyout before it addresses the slave, two hclk cycles after the release at the earliest, so both paths are bounded to one hclk period
 set_max_delay 5000 -ignore_clock_latency -from [get_ports hresetn]
 
 # core_clk and hclk crossings

@@ -118,7 +118,7 @@ The mean arrivals that the budgets count from are, as sign-off measured them in 
 
 The ECO of release 1.1 kept every clock cell in its place, but the router moved some clock wires beside the new cells, so the arrivals moved by up to 2.2 ps. In release 1.2 (signoff-05) the mean arrivals are release 1.1's to 0.1 ps, and the arrivals in its delivered constraints lie within 0.6 ps of release 1.1's, at another reference register where the nearest one to the mean changed. The delivered constraints of each release carry its own arrivals.
 
-core_rst_n and hresetn are asserted asynchronously and need no budget outside the block. scan_in and scan_out carry data only in shift.
+core_rst_n and hresetn are asserted asynchronously and need no budget outside the block. hresetn also holds hreadyout high through a gate, and the block bounds that path to one hclk period with hreadyout's output budget. No master reads hreadyout around the release, because it addresses the slave only once the synchronized reset has ended (*pacarana_mp port interface*, section AHB reset). scan_in and scan_out carry data only in shift.
 
 Clocks and resets
 =================

@@ -190,7 +190,7 @@ Memory answers (east)
      - in
      - one beat of the line
 
-The memory controller answers each read exactly once, either with beat 0 and then beat 1, not necessarily in consecutive cycles, or with one answer that has mc_ret_cancelled set (mc_ret_beat and mc_ret_data are then ignored). It may cancel any read, whether or not a cancel command was sent, and a cancel command takes effect only if the read's answer says so. Answers to different tags may interleave in any order. An answer for a tag that has no read waiting, or a beat out of order, is dropped and counted as a protocol error.
+The memory controller answers each read exactly once, either with beat 0 and then beat 1, not necessarily in consecutive cycles, or with one answer that has mc_ret_cancelled set (mc_ret_beat and mc_ret_data are then ignored). It may cancel any read, whether or not a cancel command was sent, and a cancel command takes effect only if the read's answer says so. Answers to different tags may interleave in any order. An answer for a tag that has no read waiting, or a beat out of order, is dropped and counted as a protocol error. A read waits from the cycle in which it leaves on mc_cmd, so an answer on its tag in any earlier cycle, the one just before included, is such an answer.
 
 Responses (west)
 ================
@@ -318,7 +318,7 @@ AHB-Lite slave (north)
      - read data, valid in the last cycle of a read's data phase
    * - hreadyout
      - out
-     - low while the access is carried out in the core domain, and while the hclk domain's synchronized reset is asserted
+     - high while hresetn is asserted. Low while the access is carried out in the core domain, and after hresetn is released until the hclk domain's synchronized reset ends.
    * - hresp
      - out
      - 1 for an ERROR response (two cycles, hreadyout low in the first)
@@ -497,7 +497,7 @@ On one edge a write to a count takes the place of the increment, which is lost, 
 Resets
 ======
 
-Each reset is synchronized into its domain by two flops, and its effect starts two to three cycles after the port changes. It must be held asserted for at least 8 cycles of its clock, and hresetn also for at least three core_clk cycles plus two hclk cycles (see Wait states and the core_clk range), which 8 hclk cycles cover from 100 MHz up. Reset acts on control state only. Payload registers, SRAM contents and the counter tables are not reset.
+Each reset is synchronized into its domain by two flops, and its effect starts two to three cycles after the port changes. It must be held asserted for at least 8 cycles of its clock, and hresetn also for at least three core_clk cycles plus two hclk cycles (see Wait states and the core_clk range), which 8 hclk cycles cover from 100 MHz up. Only hreadyout follows hresetn at once (see AHB reset). Reset acts on control state only. Payload registers, SRAM contents and the counter tables are not reset.
 
 Core reset
 ----------
@@ -520,7 +520,7 @@ core_rst_n is also the reset of the far end of both credit links. The mesh stop 
 AHB reset
 ---------
 
-hresetn resets only the AHB slave. The configuration registers and counts are kept. An access in progress when hresetn is asserted may or may not take effect, and its response is not given. A burst cut by hresetn ends there. Its beats that completed before the reset have taken effect, and no later beat is taken. hreadyout stays low until the synchronized reset ends, and the master then starts again with NONSEQ, whose address phase the slave takes in the first cycle with hreadyout high. The handshake between the two domains returns to idle from either side, and the first access after either reset therefore completes normally.
+hresetn resets only the AHB slave. The configuration registers and counts are kept. While hresetn is asserted, hreadyout is high, as AHB-Lite requires of every slave, and the master drives IDLE. hreadyout follows hresetn through a gate, not a register, so it rises as soon as hresetn is asserted. After the release hreadyout is low until the synchronized reset ends, at the first two rising edges of hclk, and the master then starts again with NONSEQ, whose address phase the slave takes in the first cycle with hreadyout high. An access in progress when hresetn is asserted may or may not take effect, and its response is not given. A burst cut by hresetn ends there. Its beats that completed before the reset have taken effect, and no later beat is taken. The handshake between the two domains returns to idle from either side, and the first access after either reset therefore completes normally.
 
 Collisions and ordering
 =======================
@@ -671,3 +671,18 @@ Release 1.8 changes no RTL. The rules below were implied by the RTL of every rel
      - Wait states and the core_clk range, Resets
    * - the window after core_rst_n in which an access may still be carried out, in core_clk and hclk cycles
      - Core reset
+
+Changes since release 1.8
+=========================
+
+Release 1.9 mends two faults in every configuration. Nothing else changes at the ports or in the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.8
+     - release 1.9
+   * - hreadyout is low while hresetn is asserted
+     - hreadyout is high while hresetn is asserted, and low after the release until the synchronized reset ends
+   * - an answer on mc_ret in the cycle before a read on its tag leaves is taken as that read's answer
+     - that answer is dropped and counted in COUNT_ERRORS, and the read waits for its own answer

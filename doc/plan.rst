@@ -37,7 +37,7 @@ Core reset alone
    While the synchronized core reset is asserted, every clock gate of the core domain is held open so that the synchronous resets take effect. The block returns no request or command credits, ignores req_valid, and discards lookup results and memory answers. Every request, read and buffered line is ended without a response. The bridge's hclk side sees the core domain in reset through a synchronizer and ends an access with an ERROR response. The core side of the bridge arms again only once it has seen the request signal low after its reset, so the first access after the reset completes normally. The far ends of both credit links reset with core_rst_n, as *pacarana_mp port interface*, section Core reset, requires.
 
 hresetn alone
-   Only the hclk side of the bridge is reset. The configuration registers and counts are kept, and the core keeps predicting and forwarding. An access in progress may or may not take effect and gets no response, and the handshake returns to idle from either side.
+   Only the hclk side of the bridge is reset. The configuration registers and counts are kept, and the core keeps predicting and forwarding. An access in progress may or may not take effect and gets no response, and the handshake returns to idle from either side. hreadyout must be high throughout an AHB reset, which a synchronous reset reaches two cycles late, so hresetn itself holds it high through an OR gate. After the release the synchronized reset keeps it low until the slave can take a transfer.
 
 Table initialization
    When the synchronized core reset ends, the initialization sequencer writes row r of all eight counter SRAMs in its cycle r, every nibble 8, with the full write mask. The 128 rows take 128 cycles, all eight SRAMs in parallel. The gates stay open throughout. In the cycle after the last write, ready rises, and the first of the 32 request credits is on req_credit in the cycle after that. Requests, results and answers that arrive before then are discarded.
@@ -166,6 +166,8 @@ Tracker
 The tracker holds TRACKER_ENTRIES reads. An entry's line address and state are in flops, and its payload (txn and requester) is in one row of a fakeregfile_64x64, at the row given by its tag. The entry is chosen in cycle 4 as the lowest one not in use, and allocated at the end of cycle 5. In cycle 2 every entry in use compares its line address with the request's.
 
 An entry stays in use until its read has been answered and its request has retired, and until any no-data response owed for it has been sent. It is released in the cycle after the later of these. The tag is therefore never reused while an answer, a result or a response for it is outstanding.
+
+An answer is registered at the port and decided in the next cycle, against the entry as it stood in the port's cycle. An entry allocated at the end of that cycle had no read on the link yet, so the tracker keeps the allocation's tag for a cycle and treats an answer on it as one for an idle tag, which is dropped and counted.
 
 The payload row is read at beat 0 and carried with the line in flops beside the buffer, so a response never depends on a payload row that may already be reused. The row is also read when a resolved clean read ends without data, to address the no-data response.
 
@@ -557,7 +559,7 @@ The return bus and its controls are about 290 wires. At the M6 pitch of 64 nm th
      - scan_in, scan_out
      - 32
 
-The west edge takes 447 pins on 106 um, one every 0.24 um, which is five M4 tracks.
+The west edge takes 447 pins on 106 um, one every 0.24 um, which is five M4 tracks. Within its side and region each pin was first placed next to the logic that it serves. The released pins are kept from then on, so every later layout of this outline takes each pin's place from release 1.2's abstract (``flow/pin_places.tsv``, which sign-off holds equal to the table that it writes again).
 
 .. list-table:: Outline
    :header-rows: 1

@@ -65,11 +65,11 @@
       "+test=random +seed=1 +period_ns=1.0",
       "+test=idle_gaps +then=lookup_sweep +period_ns=1.0",
       "+test=index_spacing +then=data_first +period_ns=1.0",
-      "+test=core_reset +period_ns=1.0",
+      "+test=core_reset +then=ahb_reset_ready +period_ns=1.0",
       "+test=ahb_reset +then=ahb_pipelined +period_ns=1.0",
       "+test=buffer_full +then=train_hold +period_ns=1.0",
       "+test=landing_write +then=cancels +period_ns=1.0",
-      "+test=errors +period_ns=1.0",
+      "+test=errors +then=stray_answer +period_ns=1.0",
       "+test=count_aliases +then=count_saturation +period_ns=1.0",
       "+test=ahb_slow +period_ns=10.0"
     ],

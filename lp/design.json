@@ -64,11 +64,11 @@
       "+test=random +seed=1",
       "+test=idle_gaps +then=lookup_sweep",
       "+test=index_spacing +then=data_first",
-      "+test=core_reset",
+      "+test=core_reset +then=ahb_reset_ready",
       "+test=ahb_reset +then=ahb_pipelined",
       "+test=buffer_full +then=train_hold",
       "+test=landing_write +then=cancels",
-      "+test=errors",
+      "+test=errors +then=stray_answer",
       "+test=count_saturation",
       "+test=count_aliases",
       "+test=ahb_slow +period_ns=10.0"

@@ -687,6 +687,7 @@ module pacarana_mp #(
   // north
   pmp_ahb_bridge u_ahb_bridge (
     .hclk           (h_root),
+    .hresetn        (hresetn),
     .hreset         (hreset),
     .hsel           (hsel),
     .haddr          (haddr),

@@ -1,5 +1,6 @@
 module pmp_ahb_bridge (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        hreset,
   input  logic        hsel,
   input  logic [11:0] haddr,
@@ -62,7 +63,7 @@ module pmp_ahb_bridge (
 
   // hclk side
 
-  // hreadyout stays low until the synchronized reset ends, so that no transfer is taken in reset
+  // no transfer is taken until the synchronized reset ends
   assign host_ready = ((host_state == HOST_IDLE) | (host_state == HOST_OKAY) | (host_state == HOST_ERROR_SECOND)) & ~hreset;
   assign transfer = hsel & hready & ((htrans == HTRANS_NONSEQ) | (htrans == HTRANS_SEQ)) & host_ready;
   assign core_usable = host_view & core_active_sync;
@@ -133,7 +134,8 @@ module pmp_ahb_bridge (
   end
 
   assign error_response = (host_state == HOST_ERROR_FIRST) | (host_state == HOST_ERROR_SECOND);
-  assign hreadyout = host_ready;
+  // high while hresetn is asserted, as AHB-Lite asks of every slave, then low until the synchronized reset ends
+  assign hreadyout = host_ready | ~hresetn;
   assign hresp = error_response;
   assign hrdata = read_data;
 

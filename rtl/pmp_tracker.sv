@@ -92,6 +92,8 @@ module pmp_tracker #(
   logic        answer_in_order;
   logic        answer_ok;
   logic        answer_drop;
+  logic        allocated_last;
+  logic [5:0]  allocated_last_tag;
   logic        take_cancel;
   logic        take_beat0;
   logic        take_beat1;
@@ -235,7 +237,8 @@ module pmp_tracker #(
   end
 
   // answer in data-path cycle 1
-  assign answer_entry_valid = entry_valid[answer_tag];
+  // the answer was on the port a cycle ago, so an entry allocated at the end of that cycle had no read waiting yet
+  assign answer_entry_valid = entry_valid[answer_tag] & ~(allocated_last & (allocated_last_tag == answer_tag));
   assign answer_entry_resolved = entry_resolved[answer_tag];
   assign answer_entry_clean = entry_clean[answer_tag];
   assign answer_entry_beat0 = entry_beat0[answer_tag];
@@ -353,6 +356,7 @@ module pmp_tracker #(
       lookup_cycle3 <= 1'b0;
       lookup_cycle4 <= 1'b0;
       allocate_coming <= 1'b0;
+      allocated_last <= 1'b0;
       tracker_nodata_valid <= 1'b0;
       payload_valid <= 1'b0;
       released_by_resolve <= 1'b0;
@@ -369,6 +373,7 @@ module pmp_tracker #(
       lookup_cycle3 <= lookup_valid;
       lookup_cycle4 <= lookup_cycle3;
       allocate_coming <= lookup_cycle4;
+      allocated_last <= read_valid;
       tracker_nodata_valid <= nodata_fire;
       payload_valid <= line_take;
       released_by_resolve <= release_by_resolve;
@@ -386,6 +391,10 @@ module pmp_tracker #(
     if (line_take) begin
       payload_line <= free_line;
     end
+  end
+
+  always_ff @(posedge clk_free) begin
+    allocated_last_tag <= read_tag;
   end
 
   // a lookup in cycle 2 opens the gate for its allocation at the end of cycle 5

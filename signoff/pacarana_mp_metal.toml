@@ -89,7 +89,7 @@ reason = "a transfer is NONSEQ or SEQ, both with htrans[1] set, and the slave tr
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "hresetn"]
-reason = "both resets are asserted asynchronously at their ports and reach only their two-flop synchronizers"
+reason = "both resets are asserted asynchronously at their ports and reach only their two-flop synchronizers, and hresetn also the gate that holds hreadyout high in reset, which feeds no register"
 
 [[crossing]]
 scheme = "synchroniser"

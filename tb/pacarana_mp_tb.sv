@@ -2315,15 +2315,25 @@ module pacarana_mp_tb;
   // test mode
 
   realtime scan_rise_at = 0.0;
+  logic hresetn_at_rise = 1'b0;
 
-  always @(posedge scan_clk) scan_rise_at = $realtime;
+  always @(posedge scan_clk) begin
+    scan_rise_at = $realtime;
+    hresetn_at_rise = hresetn;
+  end
 
   // every flop takes the rising edge of scan_clk in test mode and the models have no delay, so an output moves at that edge or not at all
   always @(req_credit, mc_cmd_valid, mc_cmd, rsp_data_valid, rsp_data_last, rsp_data_txn, rsp_data_requester, rsp_data,
-           rsp_nodata_valid, rsp_nodata_txn, rsp_nodata_requester, hrdata, hreadyout, hresp, scan_out)
+           rsp_nodata_valid, rsp_nodata_txn, rsp_nodata_requester, hrdata, hresp, scan_out)
     if (test_mode && $realtime > scan_rise_at + 0.1)
       fail($sformatf("test mode: an output moved %.3f ns after the last rising edge of scan_clk (req_credit %b, hreadyout %b)",
                      $realtime - scan_rise_at, req_credit, hreadyout));
+
+  // hreadyout is held high while hresetn is asserted, so it may also move with hresetn
+  always @(hreadyout)
+    if (test_mode && $realtime > scan_rise_at + 0.1 && hresetn === hresetn_at_rise)
+      fail($sformatf("test mode: hreadyout moved to %b %.3f ns after the last rising edge of scan_clk, with hresetn steady",
+                     hreadyout, $realtime - scan_rise_at));
 
   task automatic check_test_mode();
     int edges;
@@ -2363,12 +2373,13 @@ module pacarana_mp_tb;
     end
 
     // AHB side on scan_clk
+    if (hreadyout !== 1'b1) fail($sformatf("test mode: hreadyout %b while hresetn is asserted, expected 1", hreadyout));
     hresetn = 1'b1;
     edges = 0;
-    while (hreadyout !== 1'b1 && edges < 8) begin
+    do begin
       @(negedge scan_clk);
       edges++;
-    end
+    end while (hreadyout !== 1'b1 && edges < 8);
     if (edges < 2 || edges > 3)
       fail($sformatf("test mode: hreadyout high %0d scan_clk cycles after hresetn release, expected 2 to 3", edges));
     hsel = 1'b1;
@@ -3316,6 +3327,213 @@ module pacarana_mp_tb;
     write_ctrl(1'b1, 5'd16);
   endtask
 
+  // hreadyout through hresetn
+
+  // Every slave holds hreadyout high while hresetn is asserted (AMBA 3 AHB-Lite Protocol
+  // Specification, section 7.1.2 Reset). After the release it is low only until the two-flop
+  // synchronized reset ends.
+  localparam int RESET_EDGES = 10;
+  localparam int READY_LOW_AFTER_RESET = 2;
+  localparam int READY_SAMPLES = 20;
+
+  logic ready_at_edge[READY_SAMPLES];
+  logic reset_at_edge[READY_SAMPLES];
+
+  // hreadyout and hresetn 0.1 ns ahead of each rising edge of hclk, as that edge takes them
+  task automatic sample_ready_edges();
+    for (int k = 0; k < READY_SAMPLES; k++) begin
+      @(negedge hclk);
+      #(hclk_half_ns - 0.1);
+      ready_at_edge[k] = hreadyout;
+      reset_at_edge[k] = !hresetn;
+    end
+  endtask
+
+  // hresetn asserted phase ns after a rising edge of hclk, over RESET_EDGES rising edges
+  task automatic hresetn_pulse(input real phase);
+    @(posedge hclk);
+    #(phase);
+    hresetn = 1'b0;
+    repeat (RESET_EDGES) @(posedge hclk);
+    #(phase);
+    hresetn = 1'b1;
+  endtask
+
+  function automatic void judge_ready_edges(string what, bit idle_after);
+    int first;
+    int last;
+    int low_after;
+    string edges;
+    first = -1;
+    last = -1;
+    for (int k = 0; k < READY_SAMPLES; k++) begin
+      if (reset_at_edge[k] !== 1'b1) continue;
+      if (first < 0) first = k;
+      last = k;
+    end
+    if (first < 0 || last - first + 1 != RESET_EDGES) begin
+      fail($sformatf("bench: %s: hresetn was sampled at %0d rising edges, the case needs %0d", what, last - first + 1, RESET_EDGES));
+      return;
+    end
+    edges = "";
+    for (int k = first; k < READY_SAMPLES; k++) edges = {edges, $sformatf(" %b", ready_at_edge[k])};
+    $display("%s: hreadyout at each rising edge of hclk from the assertion:%s", what, edges);
+
+    for (int k = first; k <= last; k++) begin
+      if (ready_at_edge[k] !== 1'b1) begin
+        fail($sformatf("%s: hreadyout %b at rising edge %0d of hresetn's assertion, expected 1 while the slave is in reset",
+                       what, ready_at_edge[k], k - first + 1));
+        break;
+      end
+    end
+
+    low_after = 0;
+    while (last + 1 + low_after < READY_SAMPLES && ready_at_edge[last + 1 + low_after] !== 1'b1) low_after++;
+    if (low_after != READY_LOW_AFTER_RESET)
+      fail($sformatf("%s: hreadyout low at %0d rising edges after hresetn's release, expected %0d", what, low_after,
+                     READY_LOW_AFTER_RESET));
+    if (!idle_after) return;
+    for (int k = last + 1 + low_after; k < READY_SAMPLES; k++) begin
+      if (ready_at_edge[k] !== 1'b1) begin
+        fail($sformatf("%s: hreadyout %b at rising edge %0d after hresetn's release with the bus idle, expected 1",
+                       what, ready_at_edge[k], k - last));
+        break;
+      end
+    end
+  endfunction
+
+  // The bus is idle through each reset. In odd rounds the first access starts at the first
+  // rising edge after the release and waits on the bus for hreadyout, in even ones it follows
+  // the samples.
+  task automatic test_ahb_reset_ready();
+    real phases[4] = '{0.3, 1.6, 2.9, 4.2};
+    logic [31:0] ctrl_value;
+    logic [15:0] sf_value;
+    string what;
+    drain(2000);
+    write_ctrl(1'b1, 5'd13);
+    write_masks(16'h0ff0, 16'hf00f);
+    ctrl_value = {19'h0, 5'd13, 7'h0, 1'b1};
+    for (int round = 0; round < 4; round++) begin
+      what = $sformatf("hresetn %.1f ns after a rising edge of hclk", phases[round]);
+      sf_value = pmp_ref_model::sf_mask ^ 16'(16'h0101 << round);
+      cycles(20);
+      fork
+        sample_ready_edges();
+        begin
+          hresetn_pulse(phases[round]);
+          if (round == 1) ahb_read_expect(ADDR_CTRL, ctrl_value, 32'h0000_1f01, $sformatf("%s: CTRL read at once after it", what));
+          if (round == 3) begin
+            pmp_ref_model::masks_write(cyc, pmp_ref_model::slice_mask, sf_value);
+            ahb_write(ADDR_SF_MASK, {16'h0, sf_value});
+          end
+        end
+      join
+      judge_ready_edges(what, round % 2 == 0);
+      if (round == 0) ahb_read_expect(ADDR_CTRL, ctrl_value, 32'h0000_1f01, $sformatf("%s: CTRL in the first access after it", what));
+      if (round == 2) begin
+        pmp_ref_model::masks_write(cyc, pmp_ref_model::slice_mask, sf_value);
+        ahb_write(ADDR_SF_MASK, {16'h0, sf_value});
+      end
+      ahb_read_expect(ADDR_SF_MASK, {16'h0, pmp_ref_model::sf_mask}, 32'h0000_ffff, $sformatf("%s: SF_MASK after it", what));
+      ahb_read_expect(ADDR_SLICE_MASK, 32'h0000_0ff0, 32'h0000_ffff, $sformatf("%s: SLICE_MASK after it", what));
+    end
+    check_status_idle();
+  endtask
+
+  // stray answers just before a read on their tag
+
+  // A stray answer for the one free tag comes lead cycles before the read that takes the tag, in
+  // the request's cycle 6. The entry is in use only from that cycle, so the answer must be dropped
+  // and counted, and the read must forward the line that memory returns for it.
+  task automatic stray_before_read(input int tag, input int lead, input bit beat, input bit cancelled);
+    answer_t a;
+    string what;
+    longint sent_at;
+    int id;
+    int rid;
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    bit error;
+    bit reused;
+    what = $sformatf("stray %s %0d cycle%s before the read on tag %0d", cancelled ? "cancelled answer" : beat ? "beat 1" : "beat 0",
+                     lead, (lead == 1) ? "" : "s", tag);
+    reused = pmp_ref_model::tag_read[tag] >= 0;
+    ahb_read(ADDR_COUNT + 12'(4 * COUNT_ERRORS), errors_before, error);
+
+    push(any_stimulus(1'b1, rnd_range(STREAM_REQUESTS, 1, 3), rnd_range(STREAM_REQUESTS, 1, 3), 0));
+    wait_sent(100);
+    sent_at = last_sent;
+    if (cyc != sent_at) fail($sformatf("bench: %s: the request went out in cycle %0d, seen in cycle %0d", what, sent_at, cyc));
+    a.tag = 6'(tag);
+    a.beat = beat;
+    a.cancelled = cancelled;
+    a.data = rnd256(STREAM_PROGRAM);
+    if (cancelled) cancelled_fields(a);
+    a.injected = 1'b1;
+    a.due = sent_at + 6 - lead;
+    injections.push_back(a);
+
+    while (cyc < sent_at + 14) cycles(1);
+    id = pmp_ref_model::request_total - 1;
+    rid = pmp_ref_model::requests[id].read_id;
+    if (pmp_ref_model::requests[id].c0 != sent_at || !pmp_ref_model::requests[id].sent ||
+        pmp_ref_model::reads[rid].tag != 6'(tag) || pmp_ref_model::reads[rid].command_cycle != sent_at + 6) begin
+      fail($sformatf("bench: %s: the request's read did not take the tag in its cycle 6", what));
+      return;
+    end
+    if (pmp_ref_model::requests[id].response != 0)
+      fail($sformatf("%s: txn %0h got a %s by cycle %0d, expected nothing before memory answers its read", what,
+                     pmp_ref_model::requests[id].txn, (pmp_ref_model::requests[id].response == 1) ? "no-data response" : "data beat",
+                     cyc));
+
+    time_answer(tag, cyc + 2, cyc + 4, 1'b0);
+    cycles(30);
+    if (pmp_ref_model::requests[id].response != 2 || pmp_ref_model::requests[id].beats_out != 2)
+      fail($sformatf("%s: txn %0h got %s, expected the line that memory returned for its read", what, pmp_ref_model::requests[id].txn,
+                     (pmp_ref_model::requests[id].response == 1) ? "a no-data response" :
+                     $sformatf("%0d beats", pmp_ref_model::requests[id].beats_out)));
+
+    ahb_read(ADDR_COUNT + 12'(4 * COUNT_ERRORS), errors_after, error);
+    if (errors_after - errors_before != 32'd1)
+      fail($sformatf("%s: COUNT_ERRORS rose by %0d, expected 1", what, errors_after - errors_before));
+    $display("stray_answer: %s (%s), read in cycle %0d, COUNT_ERRORS %0d to %0d, beats of txn %0h out in cycles %0d and %0d",
+             what, reused ? "a freed tag reused" : "a tag not used since reset", sent_at + 6, errors_before, errors_after,
+             pmp_ref_model::requests[id].txn, pmp_ref_model::requests[id].beat0_out, pmp_ref_model::requests[id].beat1_out);
+  endtask
+
+  // Reads that memory holds keep 63 entries, so every read of the run takes the one tag left,
+  // and each case after the first has it freed and reused.
+  task automatic test_stray_answer();
+    int leads[7] = '{1, 1, 2, 3, 4, 1, 1};
+    bit beats[7] = '{0, 0, 0, 0, 0, 1, 0};
+    bit cancels[7] = '{0, 1, 0, 0, 0, 0, 0};
+    longint issued_before;
+    longint start;
+    int tag;
+    write_ctrl(1'b1, 5'd0);
+    set_memory(4000, 4000, 1, 0, 0, 1'b0);
+    mc_credit_target = 63;
+    while (mc_held < 63) cycles(1);
+
+    // 63 entries held
+    issued_before = pmp_ref_model::count_issued;
+    for (int k = 0; k < 63; k++) push(any_stimulus(1'b1, rnd_range(STREAM_REQUESTS, 1, 3), rnd_range(STREAM_REQUESTS, 1, 3), 0));
+    wait_sent(400);
+    cycles(20);
+    if (pmp_ref_model::count_issued - issued_before != 63)
+      fail($sformatf("bench: %0d reads hold the tracker, the case needs 63", pmp_ref_model::count_issued - issued_before));
+    tag = -1;
+    for (int t = 0; t < 64; t++) if (!mc_busy[t]) tag = t;
+
+    foreach (leads[k]) stray_before_read(tag, leads[k], beats[k], cancels[k]);
+
+    start = cyc + 4;
+    for (int t = 0; t < 64; t++) if (t != tag) time_answer(t, start + 2 * t, start + 2 * t + 1, 1'b0);
+    drain(3000);
+    mc_credit_target = 32;
+  endtask
+
   task automatic drain_until_idle(input int timeout);
     int waited;
     waited = 0;
@@ -3345,6 +3563,8 @@ module pacarana_mp_tb;
       "ahb_pipelined": test_ahb_pipelined();
       "ahb_slow": test_ahb_slow();
       "landing_write": test_landing_write();
+      "ahb_reset_ready": test_ahb_reset_ready();
+      "stray_answer": test_stray_answer();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -31,7 +31,7 @@ The flow builds the trunk in ``flow/clock_trunk.tcl`` and pads the gates in ``fl
      - ``clkbuf_*`` below each gate
      - yes
 
-The tables of figures below are generated. ``make clock-doc`` times the final routed database with the flow's extracted parasitics (``6_final.spef``, which the project's clock check also reads) and the functional constraints, in one session of the layout tool for each of SS, TT and FF (``scripts/clock_doc.tcl``). ``scripts/clock_doc.py`` joins the three sessions into ``build/clock_doc/clock_doc.txt`` and builds the tables into ``build/clock_doc/clock_tables.rst``. The tables included here are the committed copy, ``doc/clock_tables.rst``, which sign-off's rebuilt check holds equal to the tables that ``make signoff`` builds. Each table names the run whose database it was written from, as does the first line of the tables' source. The text around them reads the tables of signoff-02.
+The tables of figures below are generated. ``make clock-doc`` times the final routed database with the flow's extracted parasitics (``6_final.spef``, which the project's clock check also reads) and the functional constraints, in one session of the layout tool for each of SS, TT and FF (``scripts/clock_doc.tcl``). ``scripts/clock_doc.py`` joins the three sessions into ``build/clock_doc/clock_doc.txt`` and builds the tables into ``build/clock_doc/clock_tables.rst``. The tables included here are the committed copy, ``doc/clock_tables.rst``, which sign-off's rebuilt check holds equal to the tables that ``make signoff`` builds. Each table names the run whose database it was written from, as does the first line of the tables' source. The tables are those of release 1.9's layouts (signoff-14). The text around them reads the tables of signoff-02, release 1.0's first layout, whose figures differ from signoff-14's by a few picoseconds (section Release 1.9).
 
 Trunk
 =====
@@ -120,7 +120,7 @@ Release 1.3, the 1 GHz grade, is a layout of its own from synthesis, with the tr
 Release 1.4
 ===========
 
-Release 1.4, the lower-power build, is a layout of its own from synthesis on the same trunk and padding scripts. In the tracker's four regions and the order queue's, the regional gate drives no flops. It drives one level of placed BUFx16f buffers, one for each group of up to 12 entry-level gates, and each entry-level gate drives a leaf tree of its own: the write-strobe gates over the fields that one strobe loads, and one always-enabled gate in each region for its other flops. The regional gates over entry-level gates are ICGx8DC cells and the entry-level gates ICGx5. The trunk and padding scripts find the trunk's gates by name (``CLOCK_TRUNK_GATES`` in ``flow/config.mk``). The padding pass pads every gate that drives flops or an SRAM, never a regional gate over entry-level gates, and in this build it brings each gate's latest sink, not its mean one, to the latest sink of all, with a BUFx12f next to the loads where a gate drives several leaf buffers itself. The gate table gives every gate with its enable slack, timed at the gate's own clock pin. The tables are built from the build's layout by ``make lp-tables`` into ``build/lp/clock_doc``, and the committed copy is ``doc/clock_tables_lp.rst``, which the build's sign-off holds with a rebuilt check of its own. Why the latest sink lies later than in release 1.2 is set out in *pacarana_mp design plan*, section The lower-power build. From release 1.7 the tables are those of the build's second layout (lp-02), in which each entry-level gate's clock net weighs four times a plain net in global placement and the five entry-level gates over 100 flops hang on their regional gates directly. Release 1.4's latest sink was 334.1 ps at SS and 350.9 ps with the derate in this report, and release 1.7's is 323.0 and 339.2 ps. lp-02 compares the two stage by stage.
+Release 1.4, the lower-power build, is a layout of its own from synthesis on the same trunk and padding scripts. In the tracker's four regions and the order queue's, the regional gate drives no flops. It drives one level of placed BUFx16f buffers, one for each group of up to 12 entry-level gates, and each entry-level gate drives a leaf tree of its own: the write-strobe gates over the fields that one strobe loads, and one always-enabled gate in each region for its other flops. The regional gates over entry-level gates are ICGx8DC cells and the entry-level gates ICGx5. The trunk and padding scripts find the trunk's gates by name (``CLOCK_TRUNK_GATES`` in ``flow/config.mk``). The padding pass pads every gate that drives flops or an SRAM, never a regional gate over entry-level gates, and in this build it brings each gate's latest sink, not its mean one, to the latest sink of all, with a BUFx12f next to the loads where a gate drives several leaf buffers itself. The gate table gives every gate with its enable slack, timed at the gate's own clock pin. The tables are built from the build's layout by ``make lp-tables`` into ``build/lp/clock_doc``, and the committed copy is ``doc/clock_tables_lp.rst``, which the build's sign-off holds with a rebuilt check of its own. Why the latest sink lies later than in release 1.2 is set out in *pacarana_mp design plan*, section The lower-power build. Release 1.7's tables were those of the build's second layout (lp-02), in which each entry-level gate's clock net weighs four times a plain net in global placement and the five entry-level gates over 100 flops hang on their regional gates directly. Release 1.4's latest sink was 334.1 ps at SS and 350.9 ps with the derate in this report, and release 1.7's was 323.0 and 339.2 ps. lp-02 compares the two stage by stage.
 
 .. include:: clock_tables_lp.rst
    :start-after: .. trunk-table-start
@@ -138,6 +138,11 @@ Release 1.4, the lower-power build, is a layout of its own from synthesis on the
    :start-after: .. corner-table-start
    :end-before: .. corner-table-end
 
+Release 1.9
+===========
+
+Release 1.9 mends the bridge and the tracker in every configuration, and ``make signoff`` lays out all six again from their sources (signoff-14): release 1.0 from synthesis with its pins kept where release 1.2's abstract has them, the ECO of release 1.1 and the metal-only change of release 1.2 on top of it, and the grade, the lower-power build and the derivative from synthesis with their own settings. The trunk, gate and padding scripts are unchanged. Every table above is written from signoff-14's layouts, and the README's targets table gives their insertion, skew, spread and clock slew. The figures in the text name the earlier runs that they come from.
+
 Regenerating the tables
 =======================
 
@@ -150,7 +155,7 @@ The tables must be written again from every layout that is handed on, and always
      - default
      - meaning
    * - ``CLOCK_DOC_RUN``
-     - ``signoff-02``, set in the Makefile
+     - ``signoff-14``, set in the Makefile
      - run that made the layout, named in each table
    * - ``REPORTS_LAYOUT``
      - the flow's ``6_final.odb``

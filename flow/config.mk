@@ -34,9 +34,11 @@ export CORE_OUTLINE           = 191.5 106.4
 # scan flops replace the plain ones once the die exists
 export POST_FLOORPLAN_TCL     = $(LAYOUT_DIR)/scan_swap.tcl
 
-# macros, then the pins
+# macros, then the pins where the released block has them (scripts/pin_places.py from release
+# 1.2's abstract); flow/pins.tcl placed them by region for releases 1.0 to 1.8
 export MACRO_PLACEMENT_TCL    = $(LAYOUT_DIR)/macros.tcl
-export POST_MACRO_PLACE_TCL   = $(LAYOUT_DIR)/pins.tcl
+export POST_MACRO_PLACE_TCL   = $(LAYOUT_DIR)/pin_places.tcl
+export PIN_PLACES             = $(LAYOUT_DIR)/pin_places.tsv
 export PIN_LAYER_HORIZONTAL   = M4
 export PIN_LAYER_VERTICAL     = M5
 export MACRO_ROWS_HALO_X      = 2

@@ -263,15 +263,22 @@ def derive(args):
             by_value[value].append(net)
         signals = []
         if level == 1:
-            for name, pin in new.loads[state]:
-                if name == "port" or new.is_leaf(name):
-                    continue
-                output = new.outputs(name)[0]
-                held = output_values(new, output, vectors, 0)
-                free = output_values(new, output, vectors, vectors.mask)
-                if held in (0, vectors.mask) and free not in (0, vectors.mask):
-                    signals.append((name, "AND" if held == 0 else "OR", free))
-                    gate_outputs.append(output)
+            # an inverter or buffer of the state passes the search on to its own loads
+            frontier = [state]
+            seen = {state}
+            while frontier:
+                for name, pin in new.loads[frontier.pop()]:
+                    if name == "port" or new.is_leaf(name):
+                        continue
+                    output = new.outputs(name)[0]
+                    held = output_values(new, output, vectors, 0)
+                    free = output_values(new, output, vectors, vectors.mask)
+                    if held in (0, vectors.mask) and free not in (0, vectors.mask):
+                        signals.append((name, "AND" if held == 0 else "OR", free))
+                        gate_outputs.append(output)
+                    elif {held, free} == {0, vectors.mask} and output not in seen:
+                        seen.add(output)
+                        frontier.append(output)
             if not signals:
                 raise SystemExit("no load of the new register gates a signal")
         else:

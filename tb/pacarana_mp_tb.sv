@@ -3455,10 +3455,20 @@ module pacarana_mp_tb;
     logic [31:0] errors_before;
     logic [31:0] errors_after;
     bit error;
-    bit reused;
-    what = $sformatf("stray %s %0d cycle%s before the read on tag %0d", cancelled ? "cancelled answer" : beat ? "beat 1" : "beat 0",
-                     lead, (lead == 1) ? "" : "s", tag);
-    reused = pmp_ref_model::tag_read[tag] >= 0;
+    string kind;
+    string cycles_text;
+    string tag_use;
+    string seen;
+
+    // the texts are set apart, because sign-off's simulator pads a ?: of string literals to its widest arm
+    kind = "beat 0";
+    if (beat) kind = "beat 1";
+    if (cancelled) kind = "cancelled answer";
+    cycles_text = "cycles";
+    if (lead == 1) cycles_text = "cycle";
+    what = $sformatf("stray %s %0d %s before the read on tag %0d", kind, lead, cycles_text, tag);
+    tag_use = "a tag not used since reset";
+    if (pmp_ref_model::tag_read[tag] >= 0) tag_use = "a freed tag reused";
     ahb_read(ADDR_COUNT + 12'(4 * COUNT_ERRORS), errors_before, error);
 
     push(any_stimulus(1'b1, rnd_range(STREAM_REQUESTS, 1, 3), rnd_range(STREAM_REQUESTS, 1, 3), 0));
@@ -3482,23 +3492,25 @@ module pacarana_mp_tb;
       fail($sformatf("bench: %s: the request's read did not take the tag in its cycle 6", what));
       return;
     end
+    seen = "a data beat";
+    if (pmp_ref_model::requests[id].response == 1) seen = "a no-data response";
     if (pmp_ref_model::requests[id].response != 0)
-      fail($sformatf("%s: txn %0h got a %s by cycle %0d, expected nothing before memory answers its read", what,
-                     pmp_ref_model::requests[id].txn, (pmp_ref_model::requests[id].response == 1) ? "no-data response" : "data beat",
-                     cyc));
+      fail($sformatf("%s: txn %0h got %s by cycle %0d, expected nothing before memory answers its read", what,
+                     pmp_ref_model::requests[id].txn, seen, cyc));
 
     time_answer(tag, cyc + 2, cyc + 4, 1'b0);
     cycles(30);
+    seen = $sformatf("%0d beats", pmp_ref_model::requests[id].beats_out);
+    if (pmp_ref_model::requests[id].response == 1) seen = "a no-data response";
     if (pmp_ref_model::requests[id].response != 2 || pmp_ref_model::requests[id].beats_out != 2)
-      fail($sformatf("%s: txn %0h got %s, expected the line that memory returned for its read", what, pmp_ref_model::requests[id].txn,
-                     (pmp_ref_model::requests[id].response == 1) ? "a no-data response" :
-                     $sformatf("%0d beats", pmp_ref_model::requests[id].beats_out)));
+      fail($sformatf("%s: txn %0h got %s, expected the line that memory returned for its read", what,
+                     pmp_ref_model::requests[id].txn, seen));
 
     ahb_read(ADDR_COUNT + 12'(4 * COUNT_ERRORS), errors_after, error);
     if (errors_after - errors_before != 32'd1)
       fail($sformatf("%s: COUNT_ERRORS rose by %0d, expected 1", what, errors_after - errors_before));
     $display("stray_answer: %s (%s), read in cycle %0d, COUNT_ERRORS %0d to %0d, beats of txn %0h out in cycles %0d and %0d",
-             what, reused ? "a freed tag reused" : "a tag not used since reset", sent_at + 6, errors_before, errors_after,
+             what, tag_use, sent_at + 6, errors_before, errors_after,
              pmp_ref_model::requests[id].txn, pmp_ref_model::requests[id].beat0_out, pmp_ref_model::requests[id].beat1_out);
   endtask
 
@@ -3525,6 +3537,10 @@ module pacarana_mp_tb;
       fail($sformatf("bench: %0d reads hold the tracker, the case needs 63", pmp_ref_model::count_issued - issued_before));
     tag = -1;
     for (int t = 0; t < 64; t++) if (!mc_busy[t]) tag = t;
+    if (tag < 0) begin
+      fail("bench: no tag was left free");
+      return;
+    end
 
     foreach (leads[k]) stray_before_read(tag, leads[k], beats[k], cancels[k]);
 

@@ -31,7 +31,7 @@ The flow builds the trunk in ``flow/clock_trunk.tcl`` and pads the gates in ``fl
      - ``clkbuf_*`` below each gate
      - yes
 
-The tables of figures below are generated. ``make clock-doc`` times the final routed database with the flow's extracted parasitics (``6_final.spef``, which the project's clock check also reads) and the functional constraints, in one session of the layout tool for each of SS, TT and FF (``scripts/clock_doc.tcl``). ``scripts/clock_doc.py`` joins the three sessions into ``build/clock_doc/clock_doc.txt`` and builds the tables into ``build/clock_doc/clock_tables.rst``. The tables included here are the committed copy, ``doc/clock_tables.rst``, which sign-off's rebuilt check holds equal to the tables that ``make signoff`` builds. Each table names the run whose database it was written from, as does the first line of the tables' source. The tables are those of release 1.9's layouts (signoff-14). The text around them reads the tables of signoff-02, release 1.0's first layout, whose figures differ from signoff-14's by a few picoseconds (section Release 1.9).
+The tables of figures below are generated. ``make clock-doc`` times the final routed database with the flow's extracted parasitics (``6_final.spef``, which the project's clock check also reads) and the functional constraints, in one session of the layout tool for each of SS, TT and FF (``scripts/clock_doc.tcl``). ``scripts/clock_doc.py`` joins the three sessions into ``build/clock_doc/clock_doc.txt`` and builds the tables into ``build/clock_doc/clock_tables.rst``. The tables included here are the committed copy, ``doc/clock_tables.rst``, which sign-off's rebuilt check holds equal to the tables that ``make signoff`` builds. Each table names the run whose database it was written from, as does the first line of the tables' source. The tables are those of release 1.9's layouts (signoff-15). The text around them reads the tables of signoff-02, release 1.0's first layout, whose figures differ from signoff-15's by a few picoseconds (section Release 1.9).
 
 Trunk
 =====
@@ -141,7 +141,7 @@ Release 1.4, the lower-power build, is a layout of its own from synthesis on the
 Release 1.9
 ===========
 
-Release 1.9 mends the bridge and the tracker in every configuration, and ``make signoff`` lays out all six again from their sources (signoff-14): release 1.0 from synthesis with its pins kept where release 1.2's abstract has them, the ECO of release 1.1 and the metal-only change of release 1.2 on top of it, and the grade, the lower-power build and the derivative from synthesis with their own settings. The trunk, gate and padding scripts are unchanged. Every table above is written from signoff-14's layouts, and the README's targets table gives their insertion, skew, spread and clock slew. The figures in the text name the earlier runs that they come from.
+Release 1.9 mends the bridge and the tracker in every configuration, and ``make signoff`` lays out all six again from their sources (signoff-15): release 1.0 from synthesis with its pins kept where release 1.2's abstract has them, the ECO of release 1.1 and the metal-only change of release 1.2 on top of it, and the grade, the lower-power build and the derivative from synthesis with their own settings. The trunk, gate and padding scripts are unchanged. Every table above is written from signoff-15's layouts, and the README's targets table gives their insertion, skew, spread and clock slew. The figures in the text name the earlier runs that they come from.
 
 Regenerating the tables
 =======================
@@ -155,7 +155,7 @@ The tables must be written again from every layout that is handed on, and always
      - default
      - meaning
    * - ``CLOCK_DOC_RUN``
-     - ``signoff-14``, set in the Makefile
+     - ``signoff-15``, set in the Makefile
      - run that made the layout, named in each table
    * - ``REPORTS_LAYOUT``
      - the flow's ``6_final.odb``

@@ -28,6 +28,35 @@ set start_pins [pins_of_nets]
 set_dont_use $::env(DONT_USE_CELLS)
 set held [hold_start_cells $start_cells]
 global_route -start_incremental
+
+# slew and load of the nets that new cells drive, judged on the extracted routes: the patch
+# session's placement estimate left fanouts of about 30 over the slew limit once routed. The
+# nets that start cells drive are held, so that the repair buffers new nets only.
+set start_set [dict create]
+foreach name $start_cells {
+  dict set start_set $name 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  set new_driver 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![dict exists $start_set [[$iterm getInst] getName]]} {
+      set new_driver 1
+    }
+  }
+  if {!$new_driver} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+repair_design -slew_margin 5 -cap_margin 5
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal {*}$::env(ECO_SETUP_TOOL_ARGS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) {*}$::env(ECO_REPAIR_TOOL_ARGS)
 detailed_placement

@@ -520,7 +520,7 @@ core_rst_n is also the reset of the far end of both credit links. The mesh stop 
 AHB reset
 ---------
 
-hresetn resets only the AHB slave. The configuration registers and counts are kept. While hresetn is asserted, hreadyout is high, as AHB-Lite requires of every slave, and the master drives IDLE. hreadyout follows hresetn through a gate, not a register, so it rises as soon as hresetn is asserted. After the release hreadyout is low until the synchronized reset ends, at the first two rising edges of hclk, and the master then starts again with NONSEQ, whose address phase the slave takes in the first cycle with hreadyout high. An access in progress when hresetn is asserted may or may not take effect, and its response is not given. A burst cut by hresetn ends there. Its beats that completed before the reset have taken effect, and no later beat is taken. The handshake between the two domains returns to idle from either side, and the first access after either reset therefore completes normally.
+hresetn resets only the AHB slave. The configuration registers and counts are kept. While hresetn is asserted, hreadyout is high, as AHB-Lite requires of every slave, and the master drives IDLE. hreadyout follows hresetn through a gate, not a register, so it rises as soon as hresetn is asserted. After the release hreadyout is low until the synchronized reset ends, at the first two rising edges of hclk when hresetn is released just after an edge, as AHB-Lite has it, and at three at most, and the master then starts again with NONSEQ, whose address phase the slave takes in the first cycle with hreadyout high. An access in progress when hresetn is asserted may or may not take effect, and its response is not given. A burst cut by hresetn ends there. Its beats that completed before the reset have taken effect, and no later beat is taken. The handshake between the two domains returns to idle from either side, and the first access after either reset therefore completes normally.
 
 Collisions and ordering
 =======================

@@ -2,6 +2,33 @@
 pacarana_mp release notes
 =========================
 
+Release 1.9
+===========
+
+Release 1.9 mends two faults of the RTL that every configuration shared, and lays all six configurations out again for them (signoff-15). Nothing else changes at the ports or in the registers (``doc/interface.rst``, section Changes since release 1.8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - what it closes
+   * - hreadyout follows hresetn through an OR gate in ``pmp_ahb_bridge.sv``
+     - hreadyout was low for the whole of hresetn's assertion, where AHB-Lite asks every slave to hold it high. It is now high while hresetn is asserted, and after the release low until the synchronized reset ends, as before. Run ahb_reset_ready, after core_reset (bench-11)
+   * - the tracker keeps the allocation's tag for a cycle in ``pmp_tracker.sv``
+     - an answer on the port in the cycle before a read on its tag was taken as that read's answer, its data forwarded or a no-data response sent. It is now dropped and counted in COUNT_ERRORS. Run stray_answer, after errors (bench-11)
+   * - release 1.0's pins from ``flow/pin_places.tsv``
+     - laid out again, release 1.0's pins had moved with the new placement. They now keep their released places, and so do those of releases 1.1 and 1.2 (route-07)
+   * - the metal-only change's search passes through an inverter
+     - the new synthesis put an inverter between CTRL.train_hold's flop and its gates, where the derive step stopped (route-07)
+   * - the ECO's routed stage repairs slew on the nets that new cells drive
+     - two new nets of the ECO were 64 ps over the slew limit once routed (signoff-14)
+   * - documents only
+     - an entry is held four cycles beyond the port round trip, so 64 entries carry 24.8 GB/s at 128 cycles port to port and the grade 25.0 GB/s at 160 ns; when a command credit can be used; retirement credits after the initial ones; command credits during table initialization; the first request credit; a write's data phase of five hclk cycles; u_gate_ctr's enable; the bridge crossing's reason (commit 17b2e3d)
+
+ECO and metal-only change stay what they were: release 1.1 is made by its ECO script on release 1.0's new layout, with no start cell moved, and release 1.2 by its metal-only change on that ECO, so no ECO script or patch went out of use. ``flow/pins.tcl``, which placed release 1.0's pins by region up to release 1.8, is no longer run by the build and runs at tag v1.8 (commit 32f8ca0).
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 1cf5523 stopped on the ECO's slew (signoff-14). From a clean clone of e648590 it laid all six configurations out again, their final DEFs equal to the working checkout's, and gave **SIGNOFF PASS** for releases 1.0, 1.1, 1.3, 1.6 and 1.7 and SIGNOFF FAIL for release 1.2 on the slew of one net (0.327 ns against 0.32), with status 2 (signoff-15, 2 h 4 min). The project's own checks after it found the derivative's trunk spread at 37.6 ps against 30 and the hand-off views' checks failing in every configuration on hresetn's new path to hreadyout. The three misses stand in ``signoff/pending``, and release 1.9 is not signed off in full. CI ran ``.ci/run`` from a clean clone of 1cf5523 in 1,354 s beside signoff-14, all six lanes passing. No run with the release bars was made. Release 1.9 is tagged v1.9, on the commit that adds these records to e648590.
+
 Release 1.8
 ===========
 

@@ -507,6 +507,46 @@ Each run is named by its stage and number, and the figures in the other document
      - 0
      - figures equal to signoff-13's
      - `release-08 <release-08.rst>`_
+   * - bench-11
+     - 7816209, working checkout
+     - the two runs of release 1.9, ahb_reset_ready and stray_answer, on the RTL before and after the mend in five trees, with coverage, mutant draws and idle clock-gate rules
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - both runs fail before the mend and pass after in every tree; configured draws 28 of 30 and 19 of 20 in all five
+     - `bench-11 <bench-11.rst>`_
+   * - route-07
+     - 7816209 and 1cf5523, working checkout
+     - the six layouts of release 1.9 from synthesis, two runs
+     - +16.0 (grade, the flow's report), +67.7 (1.2), +73.8 (1.1)
+     - 0
+     - \-
+     - \-
+     - 0
+     - run 1 moved release 1.0's pins and stopped the metal-only change; run 2 kept every released pin and took 57 spare cells
+     - `route-07 <route-07.rst>`_
+   * - signoff-14
+     - 1cf5523, clean clone
+     - make signoff of release 1.9, stopped during release 1.2's sign-off
+     - +122.1 (1.0), +102.9 (1.1)
+     - 0
+     - +7.6 (FF, 1.1)
+     - \-
+     - 0
+     - release 1.0 SIGNOFF PASS; the ECO failed electrical, 75 pins over the slew limit (0.385 ns against 0.32)
+     - `signoff-14 <signoff-14.rst>`_
+   * - signoff-15
+     - e648590, clean clone
+     - make signoff of release 1.9 with ``--record``, six configurations, with the own checks
+     - +35.1 (grade), +107.9 (1.2), +122.1 (1.0)
+     - 0
+     - +9.0 (FF, 1.0)
+     - \-
+     - 0
+     - SIGNOFF PASS in five, release 1.2 FAIL on slew (0.327 ns at 19 pins); own checks: the derivative's trunk spread 37.6 ps and the hand-off checks of every configuration fail; status 2
+     - `signoff-15 <signoff-15.rst>`_
 
 Release 1.0
 ===========
@@ -558,3 +598,7 @@ Release 1.8
 
 Release 1.8 changes the testbench and the documents alone: single AHB accesses pipelined as a master issues them, a run at the bridge's core_clk floor of 100 MHz that the specification now states, a landing write that clears predict_enable, which the reference model now follows, and the same random traffic in the simulator and in sign-off's bench. bench-10 records the runs, the model's case, the digests, the workload's figures recorded again, and the mutant draws and coverage of all six configurations. A clean clone of commit 22050a3 rebuilt all six layouts byte for byte equal to signoff-12 and gave SIGNOFF PASS in all six configurations in ``make signoff`` (signoff-13). The idle clock-gate rules after them failed on their lists of runs, were mended in 226f5a0 and 48d8833, and passed when run again in that clone. The build's sign-off with the release bars gave SIGNOFF PASS, 30 passed, the record check 24 of 24 (release-08). Release 1.8 is tagged v1.8.
 
+Release 1.9
+===========
+
+Release 1.9 mends two faults that every configuration shared: hreadyout is now high while hresetn is asserted, and a memory answer in the cycle before a read on its tag is dropped and counted instead of being taken as the read's answer. bench-11 records the two new runs before and after the mend in every tree. route-07 records the six layouts made again, in which release 1.0's pins moved until they were taken from the released table, and the metal-only change's search was mended. signoff-14, the first clean-clone run, found the ECO's slew over the limit, which its routed stage now repairs. signoff-15 rebuilt all six from a clean clone of e648590: SIGNOFF PASS for releases 1.0, 1.1, 1.3, 1.6 and 1.7, release 1.2 failing on the slew of one net that its metal-only change taps, and the own checks failing on the derivative's trunk spread and on every configuration's hand-off views, all three listed in signoff/pending. Release 1.9 is tagged v1.9.

@@ -81,4 +81,4 @@ After the mend the whole of each description passes in the simulator, and in sig
 What the runs do not see
 ========================
 
-A stray answer on the port in the same cycle as its read's command is taken as that read's answer, as the specification has it (a read waits from that cycle), and no run sends one. hreadyout is sampled at hclk edges only. The time from hresetn's release to hreadyout's fall is a matter of timing, which the constraints bound to one hclk period, and no run measures it.
+A stray answer on the port in the same cycle as its read's command is taken as that read's answer, as the specification has it (a read waits from that cycle), and no run sends one. The reference model would count such an answer as an error, because the bench passes an answer to the model before the command of the same cycle, so a run that sent one would fail on a correct design until the model takes the command first. In stray_answer only tag 63 of a full tracker is used, the data buffer is empty at each answer, and the runs with a stray answer two to four cycles early, or a stray beat 1, also pass on the RTL before the mend. ahb_reset_ready runs with no core traffic, which ahb_reset covers. Its count of exactly two low edges holds in zero-delay simulation, where hresetn's release never meets an edge. hreadyout is sampled at hclk edges only. The time from hresetn's release to hreadyout's fall is a matter of timing, which the constraints bound to one hclk period, and no run measures it.

@@ -49,7 +49,9 @@ HANDOFF_WRAPPER = $(HANDOFF_CHECK_DIR)/pacarana_mp_view.v
 # port timing at a corner (1, as corner:library corner) of a view or of the routed block (2: view or block,
 # with the functional constraints as the views were written; own or delivered, with the constraints 5),
 # with its libraries (3), into a report (4)
-ports_session = PORTS_CORNER=$(call corner_name,$(1)) PORTS_DESIGN=$(2) PORTS_LIBS="$(3)" \
+# endpoints of each path group that a port's search reads, of which the report keeps the worst of each check and clock
+HANDOFF_PORT_ENDS ?= 20
+ports_session = PORTS_CORNER=$(call corner_name,$(1)) PORTS_DESIGN=$(2) PORTS_LIBS="$(3)" PORTS_ENDS=$(HANDOFF_PORT_ENDS) \
 	PORTS_WRAPPER=$(abspath $(HANDOFF_WRAPPER)) PORTS_ODB=$(abspath $(HANDOFF_ODB)) PORTS_SPEF=$(abspath $(HANDOFF_DIR))/pacarana_mp.spef \
 	PORTS_SDC=$(abspath $(or $(5),$(CHECKS_SDC))) PORTS_REPORT=$(abspath $(4)) \
 	$(HANDOFF_SESSION) scripts/handoff_ports.tcl > $(basename $(4)).log 2>&1 $(call status,$(basename $(4)).status)
@@ -126,6 +128,12 @@ handoff-check-bad: $(HANDOFF_WRAPPER)
 	@$(call ports_session,fast:FF,delivered,$(call checks_libs,FF),$(HANDOFF_BAD)/helper_func_fast.txt,$(CHECKS_SDC))
 	@$(call refuse,$(JUDGE)/handoff_check.py constraints --own $(HANDOFF_BAD)/own_func_fast.txt --delivered $(HANDOFF_BAD)/helper_func_fast.txt \
 		--status $(HANDOFF_BAD)/own_func_fast.status $(HANDOFF_BAD)/helper_func_fast.status --name func_fast,handoff_constraints)
+	python3 tests/cases/handoff_sdc_joined_bound.py $(CHECKS_SDC) $(HANDOFF_BAD)/func.sdc
+	@$(call refuse,SDC_CORNER=slow SDC_LIBS="$(call checks_libs,SS)" SDC_ODB=$(abspath $(HANDOFF_ODB)) \
+		SDC_SPEF=$(abspath $(HANDOFF_DIR))/pacarana_mp.spef SDC_SOURCE=$(HANDOFF_BAD)/func.sdc SDC_OUTPUT=$(abspath $(HANDOFF_BAD))/joined_func_slow.sdc \
+		$(HANDOFF_SESSION) scripts/handoff_sdc.tcl > $(HANDOFF_BAD)/joined_bound.log 2>&1,handoff_sdc)
+	@grep -q "a bound given -from alone reaches" $(HANDOFF_BAD)/joined_bound.log \
+		|| { echo "handoff_sdc refused the joined bound for another reason:"; tail -n 5 $(HANDOFF_BAD)/joined_bound.log; exit 1; }
 
 handoff-compare:
 	@failed=""; for check in handoff-compare-views handoff-compare-constraints; do \

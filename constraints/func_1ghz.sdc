@@ -71,7 +71,9 @@ set_input_delay {*}$ahb_outside 0 [get_ports hresetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 
 # hresetn is asynchronous and enters only the first stage of its two-flop synchronizer and the gate that holds hreadyout high in reset.
-# No master reads hreadyout before it addresses the slave, two hclk cycles after the release at the earliest, so both paths are bounded to one hclk period
+# No master reads hreadyout before it addresses the slave, two hclk cycles after the release at the earliest, so both paths are bounded to one hclk period.
+# The path to hreadyout has a bound of its own, so that the delivered constraints, whose output delays count from the clock's reference arrival, take that arrival back from it alone
+set_max_delay 5000 -ignore_clock_latency -from [get_ports hresetn] -to [get_ports hreadyout]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports hresetn]
 
 # core_clk and hclk crossings

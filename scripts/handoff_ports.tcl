@@ -67,26 +67,34 @@ if {$design in {own delivered}} {
   set_propagated_clock [all_clocks]
 }
 
-# worst path through each port, in ps
+# the worst path of each check and clock through each port, in ps: the timer's worst path of a
+# path group alone would hide a port's setup against its clock behind a bound of the same group,
+# such as the one from hresetn to hreadyout
 foreach port [get_ports *] {
   set name [get_full_name $port]
   set direction [get_property $port direction]
   puts $out "PORT $name $direction"
   foreach min_max {max min} {
     if {$direction eq "input"} {
-      set ends [find_timing_paths -from $port -path_delay $min_max]
+      set ends [find_timing_paths -from $port -path_delay $min_max -group_path_count $::env(PORTS_ENDS) -endpoint_path_count 1]
     } else {
-      set ends [find_timing_paths -to $port -path_delay $min_max]
+      set ends [find_timing_paths -to $port -path_delay $min_max -group_path_count $::env(PORTS_ENDS) -endpoint_path_count 1]
     }
-    set found 0
+    set worst [dict create]
     foreach end $ends {
       if {[$end is_unconstrained]} {
         continue
       }
       set clock [$end target_clk]
+      set kind [list [string map {{ } _} [$end check_role]] [expr {$clock eq "NULL" ? "none" : [get_name $clock]}]]
+      if {![dict exists $worst $kind] || [$end slack] < [[dict get $worst $kind] slack]} {
+        dict set worst $kind $end
+      }
+    }
+    set found 0
+    dict for {kind end} $worst {
       puts $out [format "PATH %s %s %.2f %s %s %.2f %s %.3f" $name $min_max [expr {[$end slack] * 1e12}] \
-        [string map {{ } _} [$end check_role]] [expr {$clock eq "NULL" ? "none" : [get_name $clock]}] \
-        [expr {[$end data_arrival_time] * 1e12}] [get_full_name [$end pin]] [expr {abs([$end crpr]) * 1e12}]]
+        {*}$kind [expr {[$end data_arrival_time] * 1e12}] [get_full_name [$end pin]] [expr {abs([$end crpr]) * 1e12}]]
       incr found
     }
     if {!$found} {

@@ -48,6 +48,34 @@ foreach line $lines {
   }
 }
 
+# a bound without clock latency given -from alone must not reach an output whose delay counts from a
+# reference: its delivered form could not take the reference back from that path alone
+set bounded_outputs {}
+foreach line $lines {
+  if {[regexp $bound_pattern $line -> indent command value middle objects]} {
+    lappend bounded_outputs {*}[port_names $objects]
+  }
+}
+foreach line $lines {
+  if {![regexp {^\s*(set_max_delay|set_min_delay)\s.*-ignore_clock_latency} $line] || [regexp {\s-to\s} $line]} {
+    continue
+  }
+  if {![regexp {\s-from\s+(\[(?:[^][]|\[[^][]*\])*\])} $line -> from]} {
+    continue
+  }
+  set referenced [lmap port [dict keys $output_reference] {expr {$port in $bounded_outputs ? [continue] : $port}}]
+  if {![llength $referenced]} {
+    continue
+  }
+  set path_delay [expr {[string match set_max_delay* [string trimleft $line]] ? "max" : "min"}]
+  foreach end [find_timing_paths -from [uplevel #0 [list subst $from]] -to [get_ports $referenced] -path_delay $path_delay \
+                 -group_path_count 1000 -endpoint_path_count 1] {
+    if {![$end is_unconstrained]} {
+      fail "a bound given -from alone reaches [get_full_name [$end pin]], whose delay counts from a reference; give that path a bound with -to: $line"
+    }
+  }
+}
+
 set mode [file rootname [file tail $source_file]]
 set written [list "# pacarana_mp $mode constraints at the $corner corner, for the routed layout delivered with them"]
 set tree_block ""

@@ -260,8 +260,21 @@ foreach half [expr {$along_y ? {south north} : {west east}}] side {0 1} {
       foreach gate $tap_gates([list $column $row]) {
         lappend loads [$gate findITerm CLK]
       }
-      lassign [tap_location $tap_gates([list $column $row])] tap_x tap_y
-      lappend trunk [trunk_buffer clock_trunk_tap_${column}_$row $tap_master $tap_x $tap_y $branch_net $loads]
+      if {[llength $loads] <= $::env(CLOCK_TRUNK_TAP_LOADS)} {
+        lassign [tap_location $tap_gates([list $column $row])] tap_x tap_y
+        lappend trunk [trunk_buffer clock_trunk_tap_${column}_$row $tap_master $tap_x $tap_y $branch_net $loads]
+        continue
+      }
+      # more gates than a tap drives: the tap's part of the core holds groups of gates apart, and
+      # each group by place takes a tap of its own at its centre
+      set k 0
+      foreach group [place_groups $loads $::env(CLOCK_TRUNK_TAP_LOADS)] {
+        lassign $group x y group_loads
+        lassign [clear_of_macros $x $y] tap_x tap_y
+        lappend trunk [trunk_buffer clock_trunk_tap_${column}_${row}_$k $tap_master $tap_x $tap_y $branch_net $group_loads]
+        utl::info FLW 959 "clock_trunk_tap_${column}_${row}_$k takes [llength $group_loads] of the [llength $loads] gates nearest tap $column $row"
+        incr k
+      }
     }
   }
 }

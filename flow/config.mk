@@ -74,6 +74,11 @@ export CLOCK_GATE_CELL         = ICGx2_ASAP7_75t_SL
 export CLOCK_TRUNK_ROOT_CELL   = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_BRANCH_CELL = BUFx24_ASAP7_75t_SL
 export CLOCK_TRUNK_TAP_CELL    = BUFx12f_ASAP7_75t_SL
+# a tap drives at most the eight gates that the most loaded tap of release 1.0's trunk drives; where
+# more gates are nearest one tap, they are split by place among taps of their own. The derivative's
+# north-east tap took the tracker's four regional gates beside the data buffer's eight SRAM gates,
+# reached them 27 ps after the other gates and missed the trunk spread at 37.6 ps (signoff-15)
+export CLOCK_TRUNK_TAP_LOADS   = 8
 # the trunk's gates by name, the regional gates and the two beside each SRAM; the trunk and the
 # padding stop on any other gate that is not an entry-level gate below a regional gate
 export CLOCK_TRUNK_GATES       = u_gate_* *.u_read_gate.u_icg *.u_write_gate.u_icg

@@ -94,9 +94,10 @@ def trunk_stage(name, role):
     part = match.group(1)
     if part == "root":
         return "root"
-    tap = re.match(r"^tap_(\d+)_(\d+)$", part)
+    tap = re.match(r"^tap_(\d+)_(\d+)(?:_(\d+))?$", part)
     if tap:
-        return f"tap, column {tap.group(1)} row {tap.group(2)}"
+        group = f", group {tap.group(3)}" if tap.group(3) is not None else ""
+        return f"tap, column {tap.group(1)} row {tap.group(2)}{group}"
     return f"{part} branch"
 
 

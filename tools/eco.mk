@@ -24,7 +24,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ECO_STAGE = FLOW_ORFS='$(ECO_ORFS)' FLOW_THREADS=$(FLOW_THREADS) tools/flow_stages.sh $(ECO_RESULTS) flow/eco_config.mk
 ECO_STAGES = \
 	eco_patch:5_2_route.odb:run,RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl,RUN_LOG_NAME_STEM=5_eco_patch:$(FLOW_RESULTS)/6_final.odb,$(ECO_PATCH_DIR)/edits.tsv,flow/eco_patch.tcl,flow/spare_cells.tcl,flow/spare_cells.mk:ECO_START_ODB,ECO_START_SDC,ECO_SPARE_CELLS,ECO_TREE_SINKS,ECO_HOLD_SETUP_MARGIN,ECO_REPAIR_TOOL_ARGS,ECO_SETUP_TOOL_ARGS \
-	eco_fill:6_1_fill.odb:run,RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl,RUN_LOG_NAME_STEM=5_eco_fill:flow/eco_fill.tcl,flow/eco_route.tcl,flow/clock_report.tcl:ECO_HOLD_MARGIN,ECO_SETUP_MARGIN,ECO_HOLD_SETUP_MARGIN,ECO_REPAIR_TOOL_ARGS,ECO_SETUP_TOOL_ARGS \
+	eco_fill:6_1_fill.odb:run,RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl,RUN_LOG_NAME_STEM=5_eco_fill:flow/eco_fill.tcl,flow/eco_route.tcl,flow/clock_report.tcl:ECO_SLEW_MARGIN,ECO_HOLD_MARGIN,ECO_SETUP_MARGIN,ECO_HOLD_SETUP_MARGIN,ECO_REPAIR_TOOL_ARGS,ECO_SETUP_TOOL_ARGS \
 	6_report:6_final.def:do-6_final.sdc,do-6_report:: \
 	gds:6_final.gds:do-gds::GDS_ALLOW_EMPTY
 

@@ -89,3 +89,18 @@ metal-nets:
 		METAL_NETS_OUT=$(abspath $(METAL_PATCH_DIR))/nets.tsv laypnr -threads 4 -exit scripts/metal_nets.tcl > $(METAL_PATCH_DIR)/nets.log 2>&1 \
 		|| { tail -n 20 $(METAL_PATCH_DIR)/nets.log; exit 1; }
 	tail -n 1 $(METAL_PATCH_DIR)/nets.log
+
+# the slew at SS of each net that the change rerouted, in release 1.1's layout and in this one, for
+# the run record; nets.tsv comes from metal-nets
+METAL_SLEW_LIBS = $(call checks_libs,SS)
+metal_slew_session = METAL_SLEW_LIBS="$(METAL_SLEW_LIBS)" METAL_SLEW_LAYOUT=$(abspath $(1)) METAL_SLEW_SDC=$(CURDIR)/$(CHECKS_SDC) \
+	METAL_SLEW_NETS=$(abspath $(METAL_PATCH_DIR))/nets.tsv METAL_SLEW_OUT=$(abspath $(2)) RCX_RULES=$(CHECKS_PLATFORM)/rcx_patterns.rules \
+	laypnr -threads 4 -exit scripts/metal_slew.tcl > $(basename $(2)).log 2>&1 || { tail -n 20 $(basename $(2)).log; exit 1; }
+.PHONY: metal-slew
+metal-slew:
+	$(call metal_slew_session,$(ECO_RESULTS)/6_final.odb,$(METAL_PATCH_DIR)/slew_start.tsv)
+	$(call metal_slew_session,$(METAL_RESULTS)/6_final.odb,$(METAL_PATCH_DIR)/slew.tsv)
+	@join -t "$$(printf '\t')" <(sort $(METAL_PATCH_DIR)/slew_start.tsv) <(sort $(METAL_PATCH_DIR)/slew.tsv) | sort -t "$$(printf '\t')" -k6 -g -r \
+		| awk -F '\t' 'BEGIN {print "net\tpins before\tslew before ps\tpins after\tslew after ps\tworst pin after"} {print $$1 "\t" $$2 "\t" $$3 "\t" $$5 "\t" $$6 "\t" $$7}' \
+		> $(METAL_PATCH_DIR)/slew_table.tsv
+	head -n 6 $(METAL_PATCH_DIR)/slew_table.tsv

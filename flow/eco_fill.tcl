@@ -31,7 +31,8 @@ global_route -start_incremental
 
 # slew and load of the nets that new cells drive, judged on the extracted routes: the patch
 # session's placement estimate left fanouts of about 30 over the slew limit once routed. The
-# nets that start cells drive are held, so that the repair buffers new nets only.
+# nets that start cells drive are held, so that the repair buffers new nets only. The margin
+# leaves room for the loads that a later metal-only change taps from these nets.
 set start_set [dict create]
 foreach name $start_cells {
   dict set start_set $name 1
@@ -52,7 +53,7 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 foreach net $held_nets {
   $net setDoNotTouch 0
 }

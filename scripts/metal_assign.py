@@ -242,27 +242,113 @@ def assign(args):
     gating_inputs = {gated["net"] for gated in patch["gated"].values()}
     buffers = [item for master in args.tap_buffers for item in spares.get(master, [])]
     # of the layout nets that carry the signal, the tap takes the one whose driver lies
-    # nearest a free spare buffer
-    taps = {}
+    # nearest a free spare buffer. The taps share the spares so that the farthest spare from its
+    # tapped driver is as near as it can be (a bottleneck matching), since the wire to the spare
+    # loads the tapped net, which the change cannot resize: taken tap by tap in the order of their
+    # names, or nearest pair first, the spares beside one ECO net's INVx1 with 18 loads went to
+    # other taps, and its spare 64 um away put the net over the slew limit. Within that farthest
+    # distance, the sum of the squared distances is the least
+    options = {}
     for port, net in sorted(patch["inputs"].items()):
         if net in gating_inputs or not any(port in pins.values() for _, pins in cells.values()):
             continue
-        choices = []
+        best = {}
         for candidate in [net] + patch["alternatives"].get(port, []):
             driver = layout.driver.get(candidate)
             if driver is None or driver[0] == "port" or driver[0] not in components:
                 continue
             for spare in buffers:
-                choices.append((math.dist(spare[1:], place(driver[0])), candidate != net, candidate, spare))
-        if not choices:
-            continue
-        _, _, chosen, spare = min(choices)
-        buffers.remove(spare)
-        for free in spares.values():
-            if spare in free:
-                free.remove(spare)
-        patch["inputs"][port] = chosen
-        taps[port] = spare
+                option = (math.dist(spare[1:], place(driver[0])), candidate != net, candidate)
+                if spare not in best or option < best[spare]:
+                    best[spare] = option
+        if best:
+            options[port] = sorted((option, spare) for spare, option in best.items())
+
+    def matching(reach):
+        """Each tap to a spare within reach of its driver, by augmenting paths; None if one is left."""
+        owner = {}
+
+        def place_tap(port, seen):
+            for (distance, _, _), spare in options[port]:
+                if distance > reach or spare in seen:
+                    continue
+                seen.add(spare)
+                if spare not in owner or place_tap(owner[spare], seen):
+                    owner[spare] = port
+                    return True
+            return False
+
+        for port in sorted(options):
+            if not place_tap(port, set()):
+                return None
+        return {port: spare for spare, port in owner.items()}
+
+    def least_squares(options, reach):
+        """Each tap to a spare within reach, with the least sum of squared distances (the Hungarian method)."""
+        ports = sorted(options)
+        columns = sorted({spare for choices in options.values() for _, spare in choices})
+        cost = [[math.inf] * len(columns) for _ in ports]
+        for row, port in enumerate(ports):
+            for (distance, _, _), spare in options[port]:
+                if distance <= reach:
+                    cost[row][columns.index(spare)] = distance * distance
+        rows, width = len(ports), len(columns)
+        u, v = [0.0] * (rows + 1), [0.0] * (width + 1)
+        match, way = [0] * (width + 1), [0] * (width + 1)
+        for row in range(1, rows + 1):
+            match[0] = row
+            column = 0
+            least = [math.inf] * (width + 1)
+            used = [False] * (width + 1)
+            while True:
+                used[column] = True
+                current, delta, following = match[column], math.inf, 0
+                for other in range(1, width + 1):
+                    if not used[other]:
+                        reduced = cost[current - 1][other - 1] - u[current] - v[other]
+                        if reduced < least[other]:
+                            least[other], way[other] = reduced, column
+                        if least[other] < delta:
+                            delta, following = least[other], other
+                if delta == math.inf:
+                    raise SystemExit("the free spare buffers within reach can't serve every tap")
+                for other in range(width + 1):
+                    if used[other]:
+                        u[match[other]] += delta
+                        v[other] -= delta
+                    else:
+                        least[other] -= delta
+                column = following
+                if match[column] == 0:
+                    break
+            while column:
+                previous = way[column]
+                match[column] = match[previous]
+                column = previous
+        return {ports[match[column] - 1]: columns[column - 1] for column in range(1, width + 1) if match[column]}
+
+    taps = {}
+    tap_reach = {}
+    if options:
+        reaches = sorted({option[0] for choices in options.values() for option, _ in choices})
+        low, high = 0, len(reaches) - 1
+        if matching(reaches[high]) is None:
+            raise SystemExit("the free spare buffers can't serve every tap")
+        while low < high:
+            middle = (low + high) // 2
+            if matching(reaches[middle]) is None:
+                low = middle + 1
+            else:
+                high = middle
+        for port, spare in sorted(least_squares(options, reaches[low]).items()):
+            option = next(option for option, item in options[port] if item == spare)
+            buffers.remove(spare)
+            for free in spares.values():
+                if spare in free:
+                    free.remove(spare)
+            patch["inputs"][port] = option[2]
+            taps[port] = spare
+            tap_reach[port] = option[0]
 
     def net_of(port, tapped=True):
         if tapped and port in taps:
@@ -351,7 +437,8 @@ def assign(args):
         out.write(f"clock leaf {leaf_net} of {args.clock_gate}, {len(leaf_sinks)} sinks before\n")
         out.write(f"scan chain {chain}: after {previous}, ahead of {following}\n")
         for port, spare in sorted(taps.items()):
-            out.write(f"tap {patch['inputs'][port]} through {spare[0]} at {spare[1]:.3f} {spare[2]:.3f}\n")
+            out.write(f"tap {patch['inputs'][port]} through {spare[0]} at {spare[1]:.3f} {spare[2]:.3f}, "
+                      f"{tap_reach[port]:.1f} um from its driver\n")
         for spare, source, net in tree:
             loads = sum(1 for value in state_net.values() if value == net)
             out.write(f"tree {spare[0]} at {spare[1]:.3f} {spare[2]:.3f} from {source}, {loads} loads of the flop's output\n")

@@ -2,7 +2,7 @@
 pacarana_mp clock tree
 =======================
 
-core_clk enters pacarana_mp at the middle of the north edge. The port drives a port buffer, which drives the clock multiplexer u_core_clock_mux, where test_mode selects scan_clk in shift mode. Synthesis maps the multiplexer to one OA222 cell. Its output drives a placed trunk: a root buffer beside the multiplexer, a west and an east branch buffer at the middle of each half of the core, and eight tap buffers in four columns and two rows. Each tap drives the clock gates nearest to it. There are 41 gates, each a pmp_clock_gate on one ICG cell with its test enable on scan_en. Fifteen are regional gates, four of them free-running with the enable tied high, and two sit in each of the 13 SRAM wrappers, one for rclk and one for wclk. The port buffer, the multiplexer, the trunk buffers and the gates are SLVT cells, as are the buffers of the tree builder. Below each gate the tree builder makes a leaf tree, all to one target latency. A gate whose sinks would still arrive early then gets a chain of padding buffers right after it, so that its sinks arrive with the latest of the others. Each core_clk path passes exactly one gate. hclk has a separate small tree in the north-west and is not covered here.
+core_clk enters pacarana_mp at the middle of the north edge. The port drives a port buffer, which drives the clock multiplexer u_core_clock_mux, where test_mode selects scan_clk in shift mode. Synthesis maps the multiplexer to one OA222 cell. Its output drives a placed trunk: a root buffer beside the multiplexer, a west and an east branch buffer at the middle of each half of the core, and tap buffers at eight places in four columns and two rows. Each gate takes its nearest place, and a place's tap drives at most eight gates: where more are nearest one place, they are split by their own places among taps of their own (``CLOCK_TRUNK_TAP_LOADS``). In the build no place has more than eight, so it has eight taps. There are 41 gates, each a pmp_clock_gate on one ICG cell with its test enable on scan_en. Fifteen are regional gates, four of them free-running with the enable tied high, and two sit in each of the 13 SRAM wrappers, one for rclk and one for wclk. The port buffer, the multiplexer, the trunk buffers and the gates are SLVT cells, as are the buffers of the tree builder. Below each gate the tree builder makes a leaf tree, all to one target latency. A gate whose sinks would still arrive early then gets a chain of padding buffers right after it, so that its sinks arrive with the latest of the others. Each core_clk path passes exactly one gate. hclk has a separate small tree in the north-west and is not covered here.
 
 The flow builds the trunk in ``flow/clock_trunk.tcl`` and pads the gates in ``flow/clock_repair.tcl``. It finds each part by query, and the names below are those that it gives.
 

@@ -487,7 +487,7 @@ The buffer's western column starts 68.9 um from the core's west edge, west of th
 
 The return bus and its controls are about 290 wires. They run south from the buffer's channel along the east band past the cluster to the south edge, on M5 and M7, the vertical pair that matches the build's M4 and M6, and over the cluster where they must. M3 is left to the cells' own pin access, and the memory views block M1 to M4 over every macro. Split evenly, the bus takes about 7.0 um of M5 at the pitch of 48 nm and 9.3 um of M7 at 64 nm, within a band of 16.5 um, of which the straps take about 6% on M5 and 11% on M7. On M3 and M5 it would need about 94% of the band's free M5, or two thirds of an M3 that the cells also use, and global routing would overflow (*pacarana_mp design review*, T1). The path from request to command now crosses the height of 186.8 um, the same distance as the build's width, and the return bus crosses it the other way.
 
-The core_clk port sits at the middle of the west edge, with u_core_clock_mux placed 4 um inside it and the trunk root at the multiplexer. The trunk runs to the centre and then north and south along the middle (``CLOCK_TRUNK_AXIS`` = y). Its taps stand in two columns by four rows, at a quarter and three quarters of the width and at the middle of each quarter of the height, and each gate takes its nearest tap. A branch buffer at a quarter of the height drives the taps of the south half, and one at three quarters those of the north half. This is the build's trunk turned, so each distance from the root to a branch buffer and from a branch buffer to a tap equals the build's before either moves clear of the macros. Taps and branch buffers move out of groups of macros as in the build, but only macros within 2 um of each other form a group (``CLOCK_MACRO_GROUP_REACH``). With the build's reach of a channel and a micron, the cluster, the payload and the data buffer formed one group over most of the core, and every tap and entry buffer inside it was moved to its west side.
+The core_clk port sits at the middle of the west edge, with u_core_clock_mux placed 4 um inside it and the trunk root at the multiplexer. The trunk runs to the centre and then north and south along the middle (``CLOCK_TRUNK_AXIS`` = y). Its taps stand in two columns by four rows, at a quarter and three quarters of the width and at the middle of each quarter of the height, and each gate takes its nearest tap. A tap drives at most eight gates, as in every configuration: the tracker's four regional gates, 3 to 6 um east of the middle, and the data buffer's and payload's ten SRAM gates are nearest the north-east tap, and they are split between two taps, one beside the tracker's gates and one beside the data buffer, so that the tracker's gates are not reached later than the others. A branch buffer at a quarter of the height drives the taps of the south half, and one at three quarters those of the north half. This is the build's trunk turned, so each distance from the root to a branch buffer and from a branch buffer to a tap equals the build's before either moves clear of the macros. Taps and branch buffers move out of groups of macros as in the build, but only macros within 2 um of each other form a group (``CLOCK_MACRO_GROUP_REACH``). With the build's reach of a channel and a micron, the cluster, the payload and the data buffer formed one group over most of the core, and every tap and entry buffer inside it was moved to its west side.
 
 The write-strobe gates of release 1.4 stay, and each gate's flops are kept together, so that the tree below the gate is a single level. Spread over the tracker, one entry's 46 address flops needed a root buffer above their leaf buffers, and the build's latest sink missed 350 ps with the late derate by 0.8 ps. Before global placement, ``flow/gate_net_weights.tcl`` gives the clock net of every entry-level gate (a clock gate clocked by another clock gate, 229 in all) four times the weight of a plain net (``GATE_NET_WEIGHT``), so that the placer keeps each gate's flops together and their logic around them. Flops drawn together after placement left their logic behind, and global routing overflowed (tall-01). An entry-level gate over 100 flops (the order queue's state gate and the tracker's four state gates) needs two leaf levels, and behind an entry buffer it became the latest sink, so its regional gate drives it directly (``CLOCK_ENTRY_DIRECT_SINKS``). The trunk's arrivals at the 15 regional gates lie within 12.2 ps of each other at SS. The latest sink is 298.1 ps at SS and 313.0 ps with the late derate, against 350 ps, and the skew over flops and SRAM clock pins is 36.8 ps (tall-01, with the flow's extraction).
 
@@ -667,7 +667,7 @@ The flop then joins the scan chain of the register whose leaf it shares. That re
 Release 1.2 on the spares
 -------------------------
 
-Release 1.2 (CTRL.train_hold) is the first change made this way. The new register takes the spare flop nearest the CTRL register, on the u_gate_cfg leaf with the nearest sink and on the scan chain of the register beside it on that leaf. The gates on the training retire, the read-back of bit 1 and the flop's own D logic take spare NAND, NOR, AOI, OAI and inverter cells. Spare buffers stand beside the drivers of the layout nets that the new logic reads, so that each such net gains one pin and a short wire, and they make up the tree that carries the flop's output to the gates. Further spare buffers mend the hold of the new logic at FF. The table below, from release 1.2's layout, counts the spares taken and those left in each module (generated by ``make metal-tables``).
+Release 1.2 (CTRL.train_hold) is the first change made this way. The new register takes the spare flop nearest the CTRL register, on the u_gate_cfg leaf with the nearest sink and on the scan chain of the register beside it on that leaf. The gates on the training retire, the read-back of bit 1 and the flop's own D logic take spare NAND, NOR, AOI, OAI and inverter cells. Spare buffers tap the layout nets that the new logic reads, so that each such net gains one pin and one wire, and they make up the tree that carries the flop's output to the gates. The wire to a tap's spare loads a net whose driver the change cannot resize, so the taps share the free spare buffers so that the farthest from its tapped driver is as near as it can be, and within that distance with the least sum of squared distances; the ECO's routed repair leaves 20% of the slew limit free on the nets that its new cells drive (``ECO_SLEW_MARGIN``). ``make metal-slew`` tables the slew at SS of every net that the change reroutes, before and after it. Further spare buffers mend the hold of the new logic at FF. The table below, from release 1.2's layout, counts the spares taken and those left in each module (generated by ``make metal-tables``).
 
 .. include:: spare_cells_metal.inc
 

@@ -15,7 +15,7 @@ include tools/metal.mk
 
 SIGNOFF_CONFIG = signoff/pacarana_mp.toml
 # the run that the committed clock tables come from
-CLOCK_DOC_RUN ?= signoff-15
+CLOCK_DOC_RUN ?= signoff-16
 
 .PHONY: help ci bench function model early signoff signoff-run doc-picture
 
@@ -323,7 +323,7 @@ ECO_VARS = CHECKS_DIR=$(ECO_DIR)/checks CHECKS_LAYOUT=$(ECO_LAYOUT)/6_final.def 
 IDLE_GATES_TESTS_ECO = workload random idle_gaps index_spacing data_first lookup_sweep core_reset ahb_reset buffer_full cancels errors count_saturation count_aliases \
 	ahb_pipelined ahb_slow landing_write
 # the run that the committed tables of release 1.1 come from
-ECO_RUN ?= signoff-15
+ECO_RUN ?= signoff-16
 # checks that simulate the RTL take the patched copy; their bad inputs stay on the frozen RTL
 ECO_RTL_VARS = SYNTH_SOURCES="$(ECO_SOURCES)"
 
@@ -360,7 +360,7 @@ METAL_VARS = CHECKS_DIR=$(METAL_DIR)/checks CHECKS_LAYOUT=$(METAL_LAYOUT)/6_fina
 	CLOSING_THROUGH_FILE=$(abspath $(METAL_PATCH_DIR))/through.txt CLOSING_PATHS_SESSIONS="func:SS:setup shift:SS:setup func:FF:hold shift:FF:hold" \
 	SPARE_TABLE_DEF=$(METAL_LAYOUT)/6_final.def SPARE_TABLE_DIR=$(METAL_DIR)/spare_table SPARE_TABLE_ARGS=--taken
 # the run that the committed tables of release 1.2 come from
-METAL_RUN ?= signoff-15
+METAL_RUN ?= signoff-16
 METAL_RTL_VARS = SYNTH_SOURCES="$(METAL_SOURCES)"
 
 .PHONY: metal-tables metal-signoff-run metal-lef-compare
@@ -403,7 +403,7 @@ GHZ_VARS = $(GHZ_FLOW_VARS) CHECKS_DIR=$(GHZ_DIR)/checks CHECKS_LAYOUT=$(GHZ_RES
 	CLOCK_DOC_DIR=$(GHZ_DIR)/clock_doc CLOSING_PATHS_DIR=$(GHZ_DIR)/closing_paths CLOCK_DOC_RUN=$(GHZ_RUN) \
 	SPARE_TABLE_DEF=$(GHZ_RESULTS)/6_final.def SPARE_TABLE_DIR=$(GHZ_DIR)/spare_table
 # the run that the committed tables of release 1.3 come from
-GHZ_RUN ?= signoff-15
+GHZ_RUN ?= signoff-16
 GHZ_RTL_VARS = SYNTH_SOURCES="$(GHZ_SOURCES)"
 
 .PHONY: ghz-tables
@@ -431,7 +431,7 @@ LP_VARS = $(LP_FLOW_VARS) CHECKS_DIR=$(LP_DIR)/checks CHECKS_LAYOUT=$(LP_RESULTS
 	CLOCK_DOC_DIR=$(LP_DIR)/clock_doc CLOSING_PATHS_DIR=$(LP_DIR)/closing_paths CLOCK_DOC_RUN=$(LP_RUN) \
 	SPARE_TABLE_DEF=$(LP_RESULTS)/6_final.def SPARE_TABLE_DIR=$(LP_DIR)/spare_table
 # the run that the committed tables of release 1.7 come from
-LP_RUN ?= signoff-15
+LP_RUN ?= signoff-16
 LP_RTL_VARS = SYNTH_SOURCES="$(LP_SOURCES)"
 
 .PHONY: lp-tables
@@ -589,7 +589,7 @@ TALL_VARS = $(TALL_FLOW_VARS) CHECKS_DIR=$(TALL_DIR)/checks CHECKS_LAYOUT=$(TALL
 	CLOCK_DOC_DIR=$(TALL_DIR)/clock_doc CLOSING_PATHS_DIR=$(TALL_DIR)/closing_paths CLOCK_DOC_RUN=$(TALL_RUN) \
 	SPARE_TABLE_DEF=$(TALL_RESULTS)/6_final.def SPARE_TABLE_DIR=$(TALL_DIR)/spare_table
 # the run that the committed tables of release 1.6 come from
-TALL_RUN ?= signoff-15
+TALL_RUN ?= signoff-16
 
 .PHONY: tall-tables tall-checks tall-idle-gates tall-checks-bad tall-handoff tall-handoff-check tall-handoff-check-bad \
 	tall-handoff-compare tall-closing-paths tall-clock-doc tall-flow-check tall-flow-check-bad tall-equivalence-placed

@@ -260,7 +260,7 @@ The clock tree and clock-to-output arcs of the Liberty views are nominal delays,
      - -0.44 to 0.11 ps
      - -0.33 to 0 ps
 
-The block bounds its reset and scan ports by a maximum delay without clock latency, which a timing view cannot carry. Their late checks therefore differ. In signoff-02, at SS, the view gives core_rst_n 270 ps more slack than the block, hresetn 130 ps more and scan_in 130 to 232 ps more, and scan_out 349 to 362 ps less. At TT the figures are 211, 93 and 94 to 173 ps more, and 280 to 290 ps less, and at FF 179, 73 and 73 to 142 ps more, and 244 to 251 ps less. The die therefore times core_rst_n and hresetn as asynchronous inputs, and the scan ports in shift with the block's shift constraints.
+The block bounds its reset and scan ports by a maximum delay without clock latency, which a timing view cannot carry. Their late checks therefore differ. In release 1.1's views of signoff-16, at SS, the view gives core_rst_n 250 ps more slack than the block and scan_in 135 to 227 ps more, and scan_out 332 to 356 ps less. At TT the figures are 196 and 97 to 167 ps more, and 266 to 284 ps less, and at FF 167 and 76 to 135 ps more, and 232 to 246 ps less. hresetn's latest check is its bounded path through the gate to hreadyout, which the view carries as a combinational arc and gives within 0.4 ps of the block; its setup and hold against hclk stand in the view beside it. The die therefore times core_rst_n and hresetn as asynchronous inputs, and the scan ports in shift with the block's shift constraints. The delivered constraints give hresetn's path to hreadyout a bound of its own, from which they take back hclk's reference arrival, and agree with the block's own within 0.02 ps at every port check, mode and corner.
 
 make handoff-compare also times the routed block in each mode at each corner twice, with the delivered SPEF and the libraries of sign-off. The first session reads the block's own constraints as sign-off reads them, on the built tree and with the sign-off tool's Tcl file. The second reads the delivered file alone. The worst setup and hold slack at each port is then compared. The own constraints credit each output path with the clock reconvergence pessimism of the clock path that its launching register shares with the reference register. A delivered file cannot name that register, and at the die the neighbour's register is not on the block's tree, so the credit is taken off the own slack before the comparison. Each port check must then agree within 0.05 ps. The timer gives slack to 0.01 ps and the files give the arrivals to 0.001 ps, so equal constraints differ by 0.01 ps at most, while the reference of a neighbouring corner is at least 20.9 ps away (the early arrival of hclk at TT and at FF).
 

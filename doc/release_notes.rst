@@ -2,6 +2,27 @@
 pacarana_mp release notes
 =========================
 
+Release 1.10
+============
+
+Release 1.10 mends the three failures of release 1.9's layouts at their causes, and lays the configurations that they touch out again (route-08, signoff-16). The RTL, the testbench and the ports are release 1.9's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - what it closes
+   * - the metal-only change's taps share the spare buffers by a bottleneck matching on their distance from the tapped driver, with the least sum of squared distances within it (``scripts/metal_assign.py``); the ECO's routed repair keeps 20% of slew and load margin on its new nets (``ECO_SLEW_MARGIN``)
+     - taken in the order of their names, the taps left eco_net_47, an INVx1 with 18 loads, a spare 64 um away, and release 1.2 failed the slew limit at 0.327 ns against 0.32. Its spare now stands 19.6 um away, the farthest tap 40.5 um, and the net reaches 283.0 ps on the flow's extraction (``make metal-slew``, route-08); sign-off's slew check passes
+   * - a trunk tap drives at most eight gates, and more gates nearest one tap place are split by place among taps of their own (``CLOCK_TRUNK_TAP_LOADS``)
+     - the derivative's tracker gates had joined the data buffer's on one tap of 14 loads, 27 ps late: the trunk spread was 37.6 ps against 30. It is 11.8 ps at SS now; the build's and the grade's taps of nine gates part too (12.6 and 17.4 ps). Release 1.0's trunk is unchanged
+   * - hresetn's path to hreadyout has a bound of its own in both functional constraint files, the delivered constraints take hclk's reference arrival back from it, and their writer refuses a bound from an input that reaches such an output without one; the hand-off port reports keep the worst path of each check and clock
+     - the Liberty check found no setup of hresetn against hclk, hidden behind the bound to hreadyout in the same path group, and the delivered constraints kept the reference arrival on that path, up to 214 ps apart from the block's own
+
+No ECO or metal-only script or patch went out of use: release 1.1 is made by its ECO script on release 1.0's layout, which is unchanged byte for byte, and release 1.2 by its metal-only change on that ECO.
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 2454843 laid all six configurations out again, their final DEFs equal to the working checkout's, and gave **SIGNOFF PASS** for all six with the project's own checks passing, status 0, in 1 h 16 min (signoff-16). Six sign-off runs without ``--record`` in the same clone then gave SIGNOFF PASS in all six, the record check passing against the renewed ``runs/signoff.csv``. CI ran ``.ci/run`` from a clean clone of 0ab642b, the last commit before the records, in 533 s with the machine otherwise idle, all six lanes passing. No run with the release bars was made, and seeds 2 to 4 of the mutant draws were not drawn again. Release 1.10 is tagged v1.10, on the commit that adds these records to 2454843.
+
 Release 1.9
 ===========
 

@@ -547,6 +547,26 @@ Each run is named by its stage and number, and the figures in the other document
      - 0
      - SIGNOFF PASS in five, release 1.2 FAIL on slew (0.327 ns at 19 pins); own checks: the derivative's trunk spread 37.6 ps and the hand-off checks of every configuration fail; status 2
      - `signoff-15 <signoff-15.rst>`_
+   * - route-08
+     - 4343ad3 to e1f1b47, working checkout
+     - release 1.9's failures reproduced, then the trunk taps, the hresetn bound and release 1.2's taps mended, five assignment runs of the taps
+     - \-
+     - 0
+     - \-
+     - \-
+     - 0
+     - derivative's spread 37.6 to 11.8 ps; the hand-off checks pass on the derivative; release 1.2's tapped ECO net 334.7 to 283.0 ps on the flow's extraction, sign-off's electrical group passes
+     - `route-08 <route-08.rst>`_
+   * - signoff-16
+     - 2454843, clean clone
+     - make signoff of release 1.10 with ``--record``, six configurations, with the own checks, then six runs without ``--record``
+     - +38.6 (grade), +98.0 (1.2), +122.1 (1.0)
+     - 0
+     - +9.0 (FF, 1.0)
+     - \-
+     - 0
+     - SIGNOFF PASS in all six; own checks pass, trunk spread at most 17.4 ps, hand-off checks and comparisons pass; status 0 in 4,557 s
+     - `signoff-16 <signoff-16.rst>`_
 
 Release 1.0
 ===========
@@ -602,3 +622,8 @@ Release 1.9
 ===========
 
 Release 1.9 mends two faults that every configuration shared: hreadyout is now high while hresetn is asserted, and a memory answer in the cycle before a read on its tag is dropped and counted instead of being taken as the read's answer. bench-11 records the two new runs before and after the mend in every tree. route-07 records the six layouts made again, in which release 1.0's pins moved until they were taken from the released table, and the metal-only change's search was mended. signoff-14, the first clean-clone run, found the ECO's slew over the limit, which its routed stage now repairs. signoff-15 rebuilt all six from a clean clone of e648590: SIGNOFF PASS for releases 1.0, 1.1, 1.3, 1.6 and 1.7, release 1.2 failing on the slew of one net that its metal-only change taps, and the own checks failing on the derivative's trunk spread and on every configuration's hand-off views, all three listed in signoff/pending. Release 1.9 is tagged v1.9.
+
+Release 1.10
+============
+
+Release 1.10 mends the three failures that release 1.9's layouts left, at their causes. route-08 records the runs before the mends and after them in the working checkout: the derivative's trunk tap that took the tracker's gates beside the data buffer's, now parted so that no tap drives more than eight gates; hresetn's bound that covered its path to hreadyout and hid its setup against hclk from the hand-off reports, now split; and release 1.2's taps, which left an ECO net a spare 64 um away, now matched so that the farthest stands 40.5 um away, with the ECO keeping 20% of slew margin. signoff-16 rebuilt all six from a clean clone of 2454843: SIGNOFF PASS in all six, the project's own checks passing, status 0. Six runs without ``--record`` in the same clone then gave SIGNOFF PASS with the record check passing in all six. Release 1.10 is tagged v1.10.

@@ -52,7 +52,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - A core reset alone leaves the mesh stop with a spent credit and then 32 fresh ones, and the controller grants no command credits again.
      - medium
      - core_rst_n also resets the far end of both credit links. Results and answers during reset and initialization are discarded.
-     - core_reset and ahb_reset runs of the testbench (bench-01).
+     - core_reset and ahb_reset runs of the testbench (bench-01). The core_reset run sends memory answers in the two cycles before the synchronized reset takes effect and reads COUNT_ERRORS after the reset (bench-12).
    * - R9
      - Each clocked SRAM draws 4.3 mW from its Liberty view on top of the 2.5 mW of the specification. The drop is then budgeted low.
      - medium

@@ -767,7 +767,7 @@ A SystemVerilog reference model predicts every command, response and count from 
    * - lookup_sweep
      - each stream's latency swept from 1 to 24 cycles
    * - core_reset
-     - core reset in mid-traffic with the link models reset alongside, the first command credit 8 cycles after release, a request and an access as soon as they are allowed, a core reset that meets an AHB burst. Then, with test_mode at 1, a core reset and an AHB reset released on scan_clk, the initial credits and a STATUS read counted in scan_clk cycles, and every output change at a rising edge of scan_clk
+     - core reset in mid-traffic with the link models reset alongside, memory answers in the two cycles before the synchronized reset takes effect and during the reset, with COUNT_ERRORS read after it, the first command credit 8 cycles after release, a request and an access as soon as they are allowed, a core reset that meets an AHB burst. Then, with test_mode at 1, a core reset and an AHB reset released on scan_clk, the initial credits and a STATUS read counted in scan_clk cycles, and every output change at a rising edge of scan_clk
    * - ahb_reset
      - hresetn alone in mid-transfer and in a burst, an access and a burst in the first cycle after it ends
    * - buffer_full

@@ -2268,6 +2268,13 @@ module pacarana_mp_tb;
           a.cancelled = 1'b0;
           a.data = rnd256(STREAM_PROGRAM);
           a.injected = 1'b1;
+          // memory answers in the two cycles after core_rst_n falls, before the synchronized
+          // reset takes effect; the reset must end the one that the block captures, which
+          // otherwise reaches the tracker after the reset as a stray answer and a counted error
+          for (int k = 1; k <= 2; k++) begin
+            a.due = asserted + k;
+            injections.push_back(a);
+          end
           a.due = asserted + 8;
           injections.push_back(a);
           rogue_requests.push_back(asserted + 9);

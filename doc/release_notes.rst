@@ -2,6 +2,23 @@
 pacarana_mp release notes
 =========================
 
+Release 1.11
+============
+
+Release 1.11 changes the testbench and its mutant cases alone. The RTL, the constraints, the layouts and the ports are release 1.10's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - what it closes
+   * - the core_reset run sends a memory answer in each of the two cycles after core_rst_n falls, before the synchronized reset takes effect, and reads every count after the reset as before (``tb/pacarana_mp_tb.sv``)
+     - ``pmp_data_buffer.sv`` without the reset of ``capture_valid`` passed release 1.10's core_reset run in all five trees, in which no answer reached the port in the last cycle before the synchronized reset. The flag then kept that answer through the reset and the tracker counted it as a stray answer after it. The run now fails on that fault with COUNT_ERRORS 1 against the model's 0, and passes on the RTL (bench-12)
+   * - five mutant cases, one a tree, in ``tests/cases/mutants.tsv``
+     - ``make mutant-cases`` runs the fault in every tree with each release signed off: 71 cases, all caught
+
+``make signoff`` from a clean clone of commit 5406126 laid all six configurations out again, their final DEFs equal to signoff-16's byte for byte, and gave **SIGNOFF PASS** in all six with the record check passing against ``runs/signoff.csv`` and the project's own checks passing, status 0, in 2 h 26 min (signoff-17). CI ran ``.ci/run`` from a clean clone of the same commit in 1,000 s with the machine otherwise idle, all six lanes passing. No run with the release bars was made, and seeds 2 to 4 of the mutant draws were not drawn again. Release 1.11 is tagged v1.11, on the commit that adds these records to 5406126.
+
 Release 1.10
 ============
 

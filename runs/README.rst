@@ -567,6 +567,26 @@ Each run is named by its stage and number, and the figures in the other document
      - 0
      - SIGNOFF PASS in all six; own checks pass, trunk spread at most 17.4 ps, hand-off checks and comparisons pass; status 0 in 4,557 s
      - `signoff-16 <signoff-16.rst>`_
+   * - bench-12
+     - 8b2d72e and 5406126, working checkout
+     - the core_reset run with memory answers before the synchronized reset, on the RTL with and without capture_valid's reset in five trees, with coverage, mutant draws, mutant cases and the idle clock-gate rule
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - the fault passes release 1.10's run and fails the new one in every tree; mutant cases 71 of 71; configured draws 28 of 30 and 19 of 20 in all five
+     - `bench-12 <bench-12.rst>`_
+   * - signoff-17
+     - 5406126, clean clone
+     - make signoff of release 1.11 without ``--record``, six configurations, with the own checks
+     - +38.6 (grade), +98.0 (1.2), +122.1 (1.0)
+     - 0
+     - +9.0 (FF, 1.0)
+     - \-
+     - 0
+     - six layouts equal to signoff-16 byte for byte; SIGNOFF PASS in all six, record check passing in each; own checks pass; status 0 in 8,784 s
+     - `signoff-17 <signoff-17.rst>`_
 
 Release 1.0
 ===========
@@ -627,3 +647,8 @@ Release 1.10
 ============
 
 Release 1.10 mends the three failures that release 1.9's layouts left, at their causes. route-08 records the runs before the mends and after them in the working checkout: the derivative's trunk tap that took the tracker's gates beside the data buffer's, now parted so that no tap drives more than eight gates; hresetn's bound that covered its path to hreadyout and hid its setup against hclk from the hand-off reports, now split; and release 1.2's taps, which left an ECO net a spare 64 um away, now matched so that the farthest stands 40.5 um away, with the ECO keeping 20% of slew margin. signoff-16 rebuilt all six from a clean clone of 2454843: SIGNOFF PASS in all six, the project's own checks passing, status 0. Six runs without ``--record`` in the same clone then gave SIGNOFF PASS with the record check passing in all six. Release 1.10 is tagged v1.10.
+
+Release 1.11
+============
+
+Release 1.11 adds a test to the testbench alone. bench-12 records the core_reset run's memory answers in the two cycles before the synchronized reset, which catch a capture flag that the reset does not clear, with the fault run before and after in every tree and five new mutant cases. signoff-17 rebuilt all six from a clean clone of 5406126 with the same layouts as signoff-16: SIGNOFF PASS in all six, the record check passing, the project's own checks passing, status 0. Release 1.11 is tagged v1.11.
